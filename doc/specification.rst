@@ -1059,9 +1059,11 @@ Clocks, test and power
 ----------------------
 
 * ``core_clk`` enters at the middle of the south edge. Above the leaf buffers
-  its tree runs on M6 and M7 only, on wires of 0.16 um with 0.072 um spacing.
-  The kit allows these layers no wire of twice the minimum width (0.032 um),
-  so the trunk takes the next legal width. The macros' clock pins are sinks of
+  its tree runs on M6 and M7 only, on wires of the minimum width (0.032 um)
+  with twice the minimum spacing (0.064 um). The kit allows these layers no
+  wire of twice the minimum width, and its next legal width (0.16 um) asks
+  0.072 um beside it, a gap that the detailed router neither keeps nor checks
+  (``runs/trunk_spacing.rst``). The macros' clock pins are sinks of
   the register tree, each on a copy of the nearest flop leaf's buffer.
 * ``reg_clk`` has its own small tree by the same rule.
 * Clock gates are ICG cells behind the clock-gate wrapper, with ``scan_en`` as

@@ -95,14 +95,15 @@ repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 
 # TRUNK RULE
-# The kit allows M6 and M7 no wire of twice the minimum width (the deck's M6.W.3 and M7.W.3 bar even
-# multiples, and the LEF's width table lists 0.032, 0.16, 0.288 um). The trunk takes the next legal
-# width, 0.16 um, with the 0.072 um spacing that the LEF asks of wide wires.
+# The trunk keeps the minimum width with twice the minimum spacing. The kit's width table allows
+# M6 and M7 only 0.032 um and then 0.16 um and up, and the router neither keeps nor reports the
+# LEF's 0.072 um spacing beside a wider wire, which left spacing markers and an open trunk net at
+# sign-off with 0.16 um trunk wires (runs eco-6 and eco-8).
 set trunk_width {}
 set trunk_spacing {}
 foreach layer $longlife_clock_trunk_layers {
-  lappend trunk_width $layer 0.16
-  lappend trunk_spacing $layer 0.072
+  lappend trunk_width $layer 0.032
+  lappend trunk_spacing $layer 0.064
 }
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 

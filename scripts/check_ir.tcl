@@ -1,11 +1,13 @@
 # LAUNCH
-# Run as 'tclsh scripts/check_ir.tcl DATABASE [SPEF] [-out DIR] [-activity A] [-sources TOML]
+# Run as 'tclsh scripts/check_ir.tcl DATABASE [SPEF] [-out DIR] [-activity A|FILE] [-sources TOML]
 # [-limits TOML]'. The script starts OpenROAD on itself and hands it the arguments through the
 # environment, since OpenROAD passes none to a script. Under OpenROAD it reads IR_DROP_ARGS.
+# A number after -activity is the assumed activity of every input. Anything else is a file of
+# set_power_activity commands for this netlist, as scripts/workload_activity.py writes it.
 set defaults [dict create -out build/own_checks/ir -activity 0.1 -sources signoff/obe.power.toml \
   -limits signoff/obe.limits.toml]
 if {[info commands read_db] eq ""} {
-  set usage "usage: check_ir.tcl DATABASE \[SPEF\] \[-out DIR\] \[-activity A\] \[-sources TOML\] \[-limits TOML\]"
+  set usage "usage: check_ir.tcl DATABASE \[SPEF\] \[-out DIR\] \[-activity A|FILE\] \[-sources TOML\] \[-limits TOML\]"
   set options {}
   set paths {}
   while {[llength $argv] > 0} {
@@ -25,8 +27,8 @@ if {[info commands read_db] eq ""} {
     exit 2
   }
   set paths [lmap path $paths {file normalize $path}]
-  foreach name {-out -sources -limits} {
-    if {[dict exists $options $name]} {
+  foreach name {-out -sources -limits -activity} {
+    if {[dict exists $options $name] && ![string is double -strict [dict get $options $name]]} {
       dict set options $name [file normalize [dict get $options $name]]
     }
   }
@@ -184,6 +186,71 @@ proc check_ir {defaults} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
+  # ACTIVITY
+  # With a number, every input switches at that rate and OpenSTA propagates it through the logic
+  # and the registers. With a file, its pins and ports carry the workload's activity and OpenSTA
+  # propagates the rest from them. Clocks toggle at their SDC periods, except below annotated gates.
+  set activity [dict get $options -activity]
+  set clock_rates [lmap clock [all_clocks] {
+    format "%s %.0f MHz" [get_name $clock] [expr {1e6 / [get_property $clock period]}]
+  }]
+  if {[string is double -strict $activity]} {
+    if {$activity <= 0} {
+      miss "input activity '$activity' is not a positive number"
+    }
+    set input_duty 0.5
+    if {[catch {
+      set_power_activity -input -activity $activity -duty $input_duty -clock core_clk
+    } message]} {
+      miss "activity: $message"
+    }
+    set activity_note "assumed activity $activity"
+    puts [format "ir_drop: activity assumed, not the workload's: inputs %g transitions per core_clk cycle at duty %g, propagated by OpenSTA; clocks two transitions per period (%s); scan_en held low" \
+      $activity $input_duty [join $clock_rates {, }]]
+  } else {
+    if {![file isfile $activity]} {
+      miss "activity file $activity is missing"
+    }
+    set activity_lines [regexp -all -line -inline {^set_power_activity .*$} [read_text $activity]]
+    if {[llength $activity_lines] == 0} {
+      miss "$activity holds no set_power_activity command"
+    }
+
+    # A pin that the file names but the netlist lacks gives only a warning, so the annotated pins
+    # are counted against the file's lines. Inputs that the file leaves out get no activity.
+    set annotation ""
+    suppress_message STA 363
+    if {[catch {
+      set_power_activity -input -activity 0 -duty 0 -clock core_clk
+      source $activity
+      tee -variable annotation {report_activity_annotation}
+    } message]} {
+      miss "activity file [file tail $activity]: $message"
+    }
+    unsuppress_message STA 363
+    if {![regexp {input\s+(\d+)} $annotation -> annotated]} {
+      set annotated 0
+    }
+    if {$annotated < [llength $activity_lines]} {
+      set absent 0
+      foreach line $activity_lines {
+        if {[regexp {^set_power_activity -(pins|input_ports) \{([^\}]*)\}} $line -> kind name]} {
+          set found [expr {$kind eq "pins" ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+          if {$found eq "" && [incr absent] <= 3} {
+            puts "ERROR activity file names [string map {pins pin input_ports port} $kind] $name, which [file tail $odb] does not hold"
+          }
+        }
+        if {$absent >= 3} {
+          break
+        }
+      }
+      miss "[expr {[llength $activity_lines] - $annotated}] of the [llength $activity_lines] pins and ports of [file tail $activity] are not in [file tail $odb], so it was written for another netlist"
+    }
+    set activity_note "workload activity of [llength $activity_lines] pins"
+    puts [format "ir_drop: activity of the workload from %s: %d pins and ports annotated (flop outputs, gated clocks, macro outputs, inputs), other nets propagated by OpenSTA; clocks two transitions per period (%s) above the clock gates" \
+      [file tail $activity] $annotated [join $clock_rates {, }]]
+  }
+
   # PARASITICS
   set routed 0
   foreach net [$block getNets] {
@@ -211,25 +278,6 @@ proc check_ir {defaults} {
   }
   puts "ir_drop: [file tail $odb], parasitics $parasitics"
 
-  # ACTIVITY
-  # The workload's activity is not read here. Every input switches at the rate below and
-  # OpenSTA propagates it through the logic and the registers. Clocks toggle at their SDC periods.
-  set input_activity [dict get $options -activity]
-  if {![string is double -strict $input_activity] || $input_activity <= 0} {
-    miss "input activity '$input_activity' is not a positive number"
-  }
-  set input_duty 0.5
-  if {[catch {
-    set_power_activity -input -activity $input_activity -duty $input_duty -clock core_clk
-  } message]} {
-    miss "activity: $message"
-  }
-  set clock_rates [lmap clock [all_clocks] {
-    format "%s %.0f MHz" [get_name $clock] [expr {1e6 / [get_property $clock period]}]
-  }]
-  puts [format "ir_drop: activity assumed, not the workload's: inputs %g transitions per core_clk cycle at duty %g, propagated by OpenSTA; clocks two transitions per period (%s); scan_en held low" \
-    $input_activity $input_duty [join $clock_rates {, }]]
-
   # POWER
   set scene [sta::cmd_scene]
   if {[catch {
@@ -248,7 +296,7 @@ proc check_ir {defaults} {
   }
 
   # MACRO POWER
-  # Each macro draws at least the specification's 2 mW. Where its own Liberty power at the assumed
+  # Each macro draws at least the specification's 2 mW. Where its own Liberty power at the given
   # activity is lower, psm gets the difference as an added instance power.
   set macro_floor_w 2e-3
   set macro_count 0
@@ -429,7 +477,7 @@ proc check_ir {defaults} {
       lappend failed [format "%s %.2f%%" $net $drop_pct($net)]
     }
   }
-  puts [format "ir_drop: %.1f mW analysed, run time %.1f min" [expr {1e3 * $analysed_w}] $minutes]
+  puts [format "ir_drop: %.1f mW analysed at the %s, run time %.1f min" [expr {1e3 * $analysed_w}] $activity_note $minutes]
   if {[llength $failed] > 0} {
     puts [format "IR DROP FAILED: %s above %.1f%% of the supply" [join $failed {, }] $limit_pct]
     exit 1

@@ -391,3 +391,38 @@ The own checks of ``make signoff`` on eco-8: scan shift, clock slew (at most
 core, SLVT 4.8% of 63,455 cells) pass; clock layers fail on 261 nets, and the
 IR drop check reads 3.19% on VDD and 3.36% on VSS. The full sign-off run of
 eco-8 was not waited for.
+
+Macro leaves kept whole (eco-9)
+-------------------------------
+
+Flow of commit 13b58bb (the split leaves the macros' leaves alone), with the
+0.16 um trunk rule, on the same route-13 database. The first pass moved the
+same twelve leaf buffers, split no leaf, resized or added 154 cells and
+rerouted 292 nets, and after one DRT-1231 retry ended with 132 router
+markers. The second pass read -3.35 ps of setup and +0.95 ps of hold on the
+extracted wires, resized or added 59 cells, rerouted 120 nets and ended with
+2 router markers and no retry.
+
+Sign-off on the final database (run ``eco9_quick``, clocks, slack, routing and
+electrical only):
+
+==============================  ================  ================
+Figure                          eco-8             eco-9
+==============================  ================  ================
+Setup at SS                     +5.0 ps           +6.5 ps
+Hold at FF                      +3.2 ps           +3.7 ps
+Clock slew at TT                pass              pass
+Electrical                      pass              pass
+Open nets                       1                 2
+Shorts                          1                 0
+Spacing and area markers        81                54
+==============================  ================  ================
+
+Both open nets are trunk nets with the 0.16 um rule
+(``clknet_0_u_tree.g_level[8].g_macro.u_level.token_clk`` and
+``clknet_0_u_tree.g_level[5].g_macro.u_level.u_log.g_entry[1].entry_clk``),
+each with a load pin on M1 that sign-off's readback finds unconnected while
+the router reported none. Every spacing marker again lies beside a wide trunk
+wire. So the open nets, the short of eco-8 and the spacing markers all come
+with the wide trunk wire, and the trunk rule now keeps the minimum width with
+twice the minimum spacing (commit a7022e2). eco-9 is not the candidate.

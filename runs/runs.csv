@@ -52,3 +52,4 @@ eco-6,d3c5d03 (flow of cb188e1),final,63050,0.00618,0.0,0.00401,0,0 router; 24 s
 eco-7 first pass,d3c5d03 (flow of c43cf2e),5_3_eco,,,,,0,"11,825 router, stopped",,,trunk_spacing.rst
 eco-8 first pass,d3c5d03 (flow of e25c8f4; extracted),5_3_eco,,-0.00296,-0.01147,-0.00682,0,228,,,route_closure.rst
 eco-8,d3c5d03 (flow of e25c8f4),final,,0.004987,0.0,0.003247,0,"2 router; 81 sign-off, 1 open, 1 short",13089,0.56,route_closure.rst
+eco-9,d3c5d03 (flow of 13b58bb),final,,0.006533,0.0,0.003665,0,"2 router; 54 sign-off, 2 open",,,route_closure.rst

@@ -25,7 +25,7 @@ record, and everything that fails is on the pending list. The run before it
 record, both brought up to date from it. What stays open is the clock slew at TT
 on one leaf (69.6 ps against 60 on 5 pins), 24 routing spacing markers beside
 clock trunk wires, power and IR drop (the command refuses the locked macro
-power of 0.0), and two own checks: clock layers and IR drop. Every miss is
+power of 0.0), and the own clock layer check. Every miss is
 listed under Open and in `signoff/pending`.
 
 A later run, eco-8, moves the leaf buffers that stood far from their
@@ -61,7 +61,7 @@ Timing figures rest on the macros' typical-only views derated by
 | Maximum transition, data | 150 ps | no pin over | `full_11` electrical |
 | Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 78.7 ps at SS on 15,044 clock pins; 69.6 ps at TT on 5 of 11,635 pins of the ingress register's leaf | `scripts/check_clock_slew.tcl`, `full_11` clocks |
 | Clock nets above the leaf buffers | M6 and M7 only | 243 of 1,346 nets fail with 992 um below M6 away from their pins; every net has the trunk rule | `scripts/clock_layers.py` on eco-6 |
-| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check 3.26% VDD and 3.40% VSS at 125.9 mW (activity 0.1) | `full_11`; `make ir-drop` on eco-6 |
+| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.90% VDD and 1.93% VSS at 86.6 mW (3.26% and 3.40% at an assumed activity of 0.1) | `make ir-drop` on eco-6 (commit 7572a1b) |
 | Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, and 76.4 mW in all | `full_12` power instance list; `pwr16` (signoff 1.6d) |
 | DRC and LVS | clean | DRC and LVS clean; 24 routing spacing markers | `full_11` drc, lvs, routing |
 | Latency, uncontended | <= 19 cycles | 16 (15, 16 with a rank-0 pass) | bench, `latency` run |
@@ -132,20 +132,20 @@ Open:
   away from their pins, which the detailed router places outside the
   guides. Two reroutes with other rules left 210 and 133 failures
   (`runs/clock_layers_cause.rst`).
-- IR drop: the own check reads 3.26% on VDD and 3.40% on VSS at an activity
-  of 0.1 (125.9 mW), worst in the level-8 channel. A grid with M5 pairs
-  outside every keep-out reads 1.32 and 1.42% on placement estimates, but left
-  global routing unconverged (`runs/ir_grid_channel.rst`).
+- IR drop: the own check passes at the workload's activity with 1.90% on VDD
+  and 1.93% on VSS (86.6 mW), worst in the level-8 channel, so the margin is
+  small. The activity comes from the testbench's add and remove stream on the
+  RTL, carried onto every flop, clock gate, macro read port and input of the
+  netlist by name, and OpenSTA propagates it through the logic
+  (`runs/ir_workload.rst`). At an assumed activity of 0.1 the check reads
+  3.26% and 3.40% (125.9 mW).
 - Power and IR drop in the command: `signoff` stops with "power.macro_mw:
   fakeregfile_64x64 must be a macro of the layout, with a power above zero",
   because the locked limits set the macros' added power to 0.0. This is a
   tool row, tried again in `full_11` and with signoff 1.6d in `pwr16`, with
   the same result. The own IR check stands in for IR drop. The power check's
   instance list, which it writes before it stops, gives each macro 5.51 to
-  5.53 mW at the workload, above the specification's 2 mW. An own IR check at
-  the workload's activity was tried from a gate-level trace of the workload
-  run, and Verilator did not build the traced netlist
-  (`runs/ir_workload.rst`).
+  5.53 mW at the workload, above the specification's 2 mW.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`runs/views_trial.rst`).
 - Occupancy: the built steps guarantee one level a side. The rebuild of the

@@ -850,6 +850,44 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        table of ``make -C model occupancy``, row "Refused adds, full side".
        Not run yet: bench ``failures`` run with a burst of refused adds,
        ``FIGURE update_mops``.
+   * - L1
+     - Gated subtrees spread their arrivals by over 100 ps, and the hold
+       repair of the global-route stage put chains of buffers on scan inputs
+       and before a long wire into a level-7 macro's write data, the worst
+       setup path of route-5.
+     - high
+     - Every clock gate is taken to ICGx4 and the branches are balanced
+       after the tree. Hold is repaired after the tree with a setup margin
+       and on the extracted wires in the ECO, never at global route.
+     - ``runs/cts_balance.rst``: flop groups from 269 to 394 ps (cts-4)
+       against 364 to 399 ps (cts-5). Run rel-1 meets hold at FF by +3.9 ps
+       in sign-off's timing.
+   * - L2
+     - ``core_rst_n`` runs without a register to ``op_ready`` and
+       ``res_valid``, so the top level sees a path from an input to outputs
+       and every register on the reset is a port register.
+     - medium
+     - The engine reset passes one register beside its pin.
+     - ``runs/reset_retiming.rst``: a walk back from every output bit of the
+       RTL reaches no input (the frozen RTL reached two). Port skew passes
+       in run rel-1 (184 port registers on ``core_clk``).
+   * - L3
+     - The final netlist differed from the RTL on 31 outputs and 338
+       register next states.
+     - high
+     - Fixed at the cause in ``obe_issue`` and ``obe_undo_log`` (section RTL
+       freeze of the README).
+     - Sign-off's RTL comparison passes in run rel-1.
+   * - L4
+     - Trunk nets leave M6 and M7 after the incremental routes of the repair
+       and ECO stages.
+     - medium
+     - Every trunk net takes the trunk rule before the first global route,
+       and the ECO's incremental routes keep the clock layer range. The
+       detailed router still places short wires below M6 near pins.
+     - ``scripts/clock_layers.py`` on rel-1's final database: 184 of the
+       trunk nets fail with 265 um below M6 away from their pins, two of them
+       split leaves without the rule. Open.
 
 Review of the guarded rebuild
 -----------------------------

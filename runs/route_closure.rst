@@ -426,3 +426,68 @@ the router reported none. Every spacing marker again lies beside a wide trunk
 wire. So the open nets, the short of eco-8 and the spacing markers all come
 with the wide trunk wire, and the trunk rule now keeps the minimum width with
 twice the minimum spacing (commit a7022e2). eco-9 is not the candidate.
+
+Minimum-width trunk, whole flow (rel-1)
+---------------------------------------
+
+``make signoff`` in a clean checkout of commit a7022e2 with an empty build
+folder, four threads for every stage and ten for detailed routing. The trunk
+rule keeps the minimum width with twice the minimum spacing
+(``runs/trunk_spacing.rst``). Synthesis, floorplan and placement are those of
+place-15. The checkout was moved forward to commit 7572a1b before the own
+checks ran and to 86a41f2 before the sign-off run. Those two commits change
+the IR check, the pending list and the README only, not the flow, RTL or
+constraints.
+
+==============================  =========  =========  =============
+Stage                           Setup      Hold       Markers
+==============================  =========  =========  =============
+Tree (4_cts)                    +27.2 ps   +10.0 ps
+Global route, before repair     -114.9 ps  -39.3 ps   no overflow
+Global route, after repair      +10.3 ps   -39.3 ps
+Detailed route, extracted       -22.0 ps   -37.7 ps   0
+ECO first pass, extracted       +5.1 ps    +0.5 ps    835
+ECO second pass (final)         +5.1 ps    +3.9 ps    0
+==============================  =========  =========  =============
+
+Hold at global route had a TNS of -2.28 ns, against -0.11 ns on route-13. The
+worst path runs inside level 5, from ``stage_slot[0]`` (clock at 213.5 ps) to
+``token[312]`` (302.2 ps), and the arrivals are 40 to 55 ps later than with
+the wide trunk. The ECO's first pass moved the same twelve leaf buffers, split
+two leaves (169.9 and 170.9 ps at SS), repaired 428 hold endpoints with 884
+new or resized cells and rerouted 1,742 nets. Its detailed route stopped once
+with DRT-1231 on a scan-enable net, and after the retry it stayed at 835
+markers to its 64th iteration, most of them shorts and end-of-line keep-outs
+on M2 and M3 around the new buffers. The second pass repaired 14 hold
+endpoints with 16 cells, rerouted 32 nets and left no router marker.
+
+Sign-off (``full`` in the release folder): SIGNOFF OPEN, 27 checks passed,
+open only the power and IR rows that the command cannot run. Routing reads no
+open net, short or spacing marker, and clocks pass with the clock slew at TT
+within 60 ps.
+
+=============================  ================  ================
+Figure                         eco-6 (full_12)   rel-1
+=============================  ================  ================
+Setup at SS                    +6.2 ps           +5.1 ps
+Hold at FF                     +4.0 ps           +3.9 ps
+Clock slew at TT               69.6 ps, 5 over   pass
+Routing markers, sign-off      24                0
+Placed cells                   63,050            63,806
+Own clock slew at SS           78.7 ps, pass     117.8 ps, 2 over
+Own clock layers               243 nets          184 nets
+Own IR drop, workload          1.90/1.93%        1.90/1.92%
+=============================  ================  ================
+
+Two own checks still fail. The clock slew check reads 117.8 ps at SS on the
+CLK pins of two level-4 clock gates (``g_entry[1]`` and ``g_entry[5]`` of the
+undo log). Their leaf, ``clknet_leaf_35_core_clk``, has a BUFx8 at (97.6,
+23.5) um that drives four clock gates spread from 62 to 127 um in x. The
+ECO's split counts a net that drives clock gates as a trunk net and leaves it
+alone, so this leaf was never split, and it has no trunk rule either. The
+clock layer check fails 184 nets with 265 um of wire below M6 away from their
+pins (36.6 um on M2, 79.7 on M3, 53.1 on M4, 95.3 on M5), and two of the
+failures are the leaves that the ECO split, which now drive a buffer without
+the trunk rule. Both are fixes to the ECO's split: a leaf that drives clock
+gates is split like any other, and a split leaf that keeps a buffer as its
+load takes the trunk rule before the first pass routes it.

@@ -53,3 +53,8 @@ eco-7 first pass,d3c5d03 (flow of c43cf2e),5_3_eco,,,,,0,"11,825 router, stopped
 eco-8 first pass,d3c5d03 (flow of e25c8f4; extracted),5_3_eco,,-0.00296,-0.01147,-0.00682,0,228,,,route_closure.rst
 eco-8,d3c5d03 (flow of e25c8f4),final,,0.004987,0.0,0.003247,0,"2 router; 81 sign-off, 1 open, 1 short",13089,0.56,route_closure.rst
 eco-9,d3c5d03 (flow of 13b58bb),final,,0.006533,0.0,0.003665,0,"2 router; 54 sign-off, 2 open",,,route_closure.rst
+rel-1 global route,d3c5d03 (flow of a7022e2: minimum-width trunk rule),5_1_global_route,,0.01032,0.0,-0.03929,0,,,,route_closure.rst
+rel-1 routed,d3c5d03 (flow of a7022e2; extracted),5_route,,-0.02201,-0.04676,-0.03774,0,0,,,route_closure.rst
+rel-1 first pass,d3c5d03 (flow of a7022e2; extracted),5_3_eco,,0.0051,0.0,0.00054,0,835,,,route_closure.rst
+rel-1,d3c5d03 (flow of a7022e2),final,63806,0.005099,0.0,0.003948,0,0,10563,0.652,route_closure.rst
+place-rb1,rebuild branch 9033f1f,3_place,,-0.30326,-673.976,0.01134,,,13461,0.53,rebuild_place.rst

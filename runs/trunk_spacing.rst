@@ -58,8 +58,30 @@ Not run
 
 * Keep-outs only beside the signal wires that stand too close were not tried,
   since finding them means repeating the sign-off routing check in the flow.
-* No narrower trunk rule was routed through a whole flow. A spacing-only rule
-  (32 nm wide, 72 nm apart) would need no wide-wire spacing at all, and it
-  more than halved the trunk wire below M6 in a reroute trial (run record
-  Clock trunk below M6), but it raises the trunk's resistance fivefold against
-  the clock slew limits.
+
+Minimum-width trunk rule (run rel-1)
+------------------------------------
+
+The trunk rule now keeps the minimum width (32 nm) with twice the minimum
+spacing (64 nm) on M6 and M7 (commit a7022e2), so no trunk wire is wide and
+the LEF's 72 nm spacing never applies. The whole flow was run with it from a
+clean checkout (run rel-1). The detailed route ended with no marker, and the
+ECO's second pass too. Sign-off's readback (run ``rel_quick``) then found no
+open net, no short and no spacing marker:
+
+==============================  ================  ================
+Figure                          eco-9 (160 nm)    rel-1 (32 nm)
+==============================  ================  ================
+Open nets                       2                 0
+Shorts                          0                 0
+Spacing and area markers        54                0
+Clock nets failing the layer    not run           184
+check
+Wire below M6 away from pins    not run           265 um
+==============================  ================  ================
+
+The narrow trunk is five times as resistive. Its clock arrivals came out about
+40 to 55 ps later at global route than with the wide rule, and hold at the
+first extraction read -37.7 ps over 428 endpoints (-28.9 ps on route-13), so
+the ECO's first pass rerouted 1,742 nets (section rel-1 of the route closure
+record). eco-6's 992 um of trunk wire below M6 fell to 265 um.

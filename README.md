@@ -10,36 +10,34 @@ a flat ASAP7 block of about 54,000 cells before the clock tree and nine
 fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 100 C).
 
-![Routed layout, run eco-6](runs/route.png)
+![Routed layout, run rel-1](runs/route.png)
 
 ## Status
 
 Not signed off. The RTL, testbench, constraints and flow are complete at
-full size. The flow routes the design to GDS and meets setup and hold in all
-corners in sign-off's timing (run eco-6). The last sign-off run (`full_12`, on
-eco-6) ends SIGNOFF OPEN with 25 checks passed, among them timing at every
-corner, data slew, DRC, LVS, the bench, coverage, mutants, gate-level
+full size. The release run rel-1, `make signoff` from a clean checkout with an
+empty build folder, routes the design to GDS and ends its sign-off run
+SIGNOFF OPEN with 27 checks passed, among them timing at every corner, clocks,
+routing, data slew, DRC, LVS, the bench, coverage, mutants, gate-level
 simulation, equivalence, the RTL comparison, crossings, port skew and the run
-record, and everything that fails is on the pending list. The run before it
-(`full_11`) also failed on pending rows that no longer failed and on the run
-record, both brought up to date from it. What stays open is the clock slew at TT
-on one leaf (69.6 ps against 60 on 5 pins), 24 routing spacing markers beside
-clock trunk wires, power and IR drop (the command refuses the locked macro
-power of 0.0), and the own clock layer check. Every miss is
-listed under Open and in `signoff/pending`.
+record. Open in the command are only power and IR drop, which it cannot run on
+the locked macro power of 0.0 (tool rows). Two own checks fail, so
+`make signoff` ends with status 1: the clock slew check (117.8 ps at SS on the
+clock pins of two clock gates, 80 ps allowed) and the clock layer check (184
+trunk nets with wire below M6). The own IR check passes at the workload's
+activity with 1.90% on VDD and 1.92% on VSS. Every miss is listed under Open
+and in `signoff/pending`.
 
-A later run, eco-8, moves the leaf buffers that stood far from their
-registers in the ECO and closes the clock slew at TT (setup +5.0 ps, hold
-+3.2 ps), but its second pass left an open trunk net, a short and 81 spacing
-markers, so the release candidate stays eco-6 (`runs/route_closure.rst`).
-The flow of the current commit is eco-8's, with the macros' clock leaves no
-longer split, which has not been run.
+The routed figures come from rel-1: RTL of commit d3c5d03, flow of commit
+a7022e2, which keeps the clock trunk at the minimum width with twice the
+minimum spacing. The checkout was moved forward to commit 7572a1b (the own IR
+check at the workload's activity) before the own checks ran, and to 86a41f2
+(the pending list) before the sign-off run. Neither changes the flow, RTL or
+constraints. The run record is `runs/route_closure.rst`, section rel-1.
 
-The routed figures come from eco-6, built from a clean checkout by the flow of
-commit cb188e1 on the RTL of commit d3c5d03, and from `full_11` and `full_12`
-(the configuration of commit 22d7bbf, whose flow is that of cb188e1). The signed-off configuration has not been run
-from a clean checkout in one `make signoff`: the ECO's second pass was run
-again on its own after a router stop (see `runs/route_closure.rst`).
+No release is tagged. The partial rebuild of the tree (Occupancy below) is
+built in RTL on the branch `rebuild` and is not merged, and release 1.0 is to
+carry it.
 
 The floorplan stage gives an outline of 183.114 by 130.950 um (23,979 um2),
 inside the 25,000 um2 goal.
@@ -53,25 +51,26 @@ Timing figures rest on the macros' typical-only views derated by
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +6.2 ps at SS, +220.8 ps at TT | `full_11` on eco-6 |
-| Hold, FF and SS | >= 0 | +4.0 ps at FF, +13.3 ps at SS | `full_11` |
-| Cells | about 48,000 | 52,100 synthesized (47,944 logic cells), 63,050 placed with tree, hold buffers and repair | `full_11` |
-| Starting utilization | 52% | 52% at floorplan, 64.9% of the L core routed | floorplan check on eco-6 |
-| SLVT share | <= 25% of cells | 4.8% of 63,050 | floorplan check on eco-6 |
-| Maximum transition, data | 150 ps | no pin over | `full_11` electrical |
-| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 78.7 ps at SS on 15,044 clock pins; 69.6 ps at TT on 5 of 11,635 pins of the ingress register's leaf | `scripts/check_clock_slew.tcl`, `full_11` clocks |
-| Clock nets above the leaf buffers | M6 and M7 only | 243 of 1,346 nets fail with 992 um below M6 away from their pins; every net has the trunk rule | `scripts/clock_layers.py` on eco-6 |
-| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.90% VDD and 1.93% VSS at 86.6 mW (3.26% and 3.40% at an assumed activity of 0.1) | `make ir-drop` on eco-6 (commit 7572a1b) |
-| Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, and 76.4 mW in all | `full_12` power instance list; `pwr16` (signoff 1.6d) |
-| DRC and LVS | clean | DRC and LVS clean; 24 routing spacing markers | `full_11` drc, lvs, routing |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.1 ps at SS, +187.6 ps at TT | `full` of rel-1 |
+| Hold, FF and SS | >= 0 | +3.9 ps at FF, +13.4 ps at SS | `full` of rel-1 |
+| Cells | about 48,000 | 52,100 synthesized (47,944 logic cells), 63,806 placed with tree, hold buffers and repair | `full` of rel-1 |
+| Starting utilization | 52% | 52% at floorplan, 65.2% of the L core routed | floorplan check on rel-1 |
+| SLVT share | <= 25% of cells | 4.8% of 63,806 | floorplan check on rel-1 |
+| Maximum transition, data | 150 ps | no pin over | `full` of rel-1, electrical |
+| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 44.9 ps at TT on 11,635 register clock pins; at SS 117.8 ps on the clock pins of two level-4 clock gates, every other clock pin within 80 ps | `full` of rel-1, clocks; `scripts/check_clock_slew.tcl` on rel-1 |
+| Port skew | 50 ps | 35.0 ps at SS over 184 port registers | `full` of rel-1, clocks |
+| Clock nets above the leaf buffers | M6 and M7 only | 184 nets fail with 265 um below M6 away from their pins, two of them without the trunk rule | `scripts/clock_layers.py` on rel-1 |
+| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.90% VDD and 1.92% VSS at 86.8 mW (3.26% and 3.40% at an assumed activity of 0.1, eco-6) | `make ir-drop` in `make signoff` of rel-1 |
+| Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, and 76.4 mW in all | `full_12` power instance list (eco-6) |
+| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-1, drc, lvs, routing |
 | Latency, uncontended | <= 19 cycles | 16 (15, 16 with a rank-0 pass) | bench, `latency` run |
 | Sustained add and remove rate | >= 250 M/s | 661.7 M/s, both sides mixed; all-failing burst 365 M/s | bench, `workload` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.53% of branches | `full_11` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `full_11` mutants |
-| Guaranteed occupancy | 511 levels a side (plan) | 1 level with the built steps; the rebuild, modelled and not built, argues 30, lowest refusal found 70 | reference model (`make -C model test`, occupancy search), specification, Partial rebuild |
-| First refusal, ascending ticks one a cycle | 256 live levels | 9 on the built RTL, against the model's 256 | `make bench-targets` (`ascending`, `descending`) |
-| First refusal, random ticks, 25 seeds | median 256 | least 13, median 38 on the built RTL, against the model's 256 and 267 | `make bench-targets` (`fill`) |
-| Window of 128 moving 10,000 ticks | no refusal | refused at 9 while filling on the built RTL | `make bench-targets` (`drift`) |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.53% of branches | `full` of rel-1, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `full` of rel-1, mutants |
+| Guaranteed occupancy | 511 levels a side (plan) | 1 level with the built steps; the rebuild argues 30, lowest refusal found 70 in the model | reference model (`make -C model test`, occupancy search), specification, Partial rebuild |
+| First refusal, ascending ticks one a cycle | 256 live levels | 9 on the built RTL, against the model's 256; 256 on the branch `rebuild` | `make bench-targets` (`ascending`, `descending`) |
+| First refusal, random ticks, 25 seeds | median 256 | least 13, median 38 on the built RTL, against the model's 256 and 267; 256 and 267 on the branch `rebuild` | `make bench-targets` (`fill`) |
+| Window of 128 moving 10,000 ticks | no refusal | refused at 9 while filling on the built RTL; no refusal on the branch `rebuild`, whose window of 254 misses the bench's drain limit | `make bench-targets` (`drift`) |
 
 ## Closed and open
 
@@ -89,87 +88,90 @@ Closed:
   pins, macros, grid, scan swap and stitching by clock-gate group, placement,
   clock trees with the trunk rule on every net above the leaf buffers, global
   routing, detailed routing, the two-pass ECO stage, fill, final database,
-  DEF and GDS (eco-6).
-- Timing: setup +6.2 ps at SS and hold +4.0 ps at FF in sign-off's timing on
-  eco-6, with no data slew over 150 ps. The causes and fixes are in
-  `runs/route_closure.rst`.
-- DRC: the M7.W.3 markers of `full_10` came from the grid's M7 landings and are
-  gone with a wider cut pitch; `full_11` reads no DRC marker.
-- Sign-off on eco-6 (`full_12`, SIGNOFF OPEN): lock, design, bench,
-  coverage, mutants, gate-level simulation, size, equivalence, RTL
-  comparison, structure, crossings, placement, macros, grid, parasitics,
-  corners, slack, electrical, DRC, LVS, port skew, constraints, exceptions,
-  goals and the run record pass.
-- Own checks on eco-6: the scan shift simulation through all nine chains
-  (11,631 flops), the clock transition check at SS, the derate check and the
-  floorplan check pass. The four-state reset check passes on the RTL
+  DEF and GDS (rel-1).
+- Timing: setup +5.1 ps at SS and hold +3.9 ps at FF in sign-off's timing on
+  rel-1, with no data slew over 150 ps and port skew within 50 ps.
+- Routing: the trunk at the minimum width leaves no open net, short or spacing
+  marker in sign-off's readback. The 160 nm trunk wires of eco-6 to eco-9 met
+  a wide-wire spacing that the router neither keeps nor checks, and left 24 to
+  81 markers and up to two open trunk nets (`runs/trunk_spacing.rst`).
+- Clock slew at TT: 44.9 ps at most on the register clock pins of rel-1. The
+  ECO moves leaf buffers that stand far from their registers and splits slow
+  leaves.
+- Sign-off of rel-1 (SIGNOFF OPEN): lock, design, bench, coverage, mutants,
+  gate-level simulation, size, equivalence, RTL comparison, structure,
+  crossings, placement, macros, grid, parasitics, corners, slack, clocks,
+  electrical, routing, DRC, LVS, constraints, exceptions, goals and the run
+  record pass.
+- Own checks on rel-1: the scan shift simulation through all nine chains, the
+  derate check, the floorplan check and the IR drop check at the workload's
+  activity pass. The four-state reset check passes on the RTL
   (`runs/reset_xcheck.rst`).
-- The hand-off views (`make views`) written from eco-6, and their trial in a
-  fresh OpenROAD session in an L-shaped parent (`make views-trial`,
-  `runs/views_trial.rst`), run again on eco-6 with the same single failure
-  below.
+- The hand-off views (`make views`) are written by `make signoff` of rel-1.
+  Their trial in a fresh OpenROAD session in an L-shaped parent
+  (`make views-trial`, `runs/views_trial.rst`) was last run on eco-6, with the
+  single failure below.
 - Review rows C6 to C8 (engine reset and register handshake) are answered:
   the RTL already behaves as the rows ask, and the specification, interface,
   message model and bench now say and test so.
 
 Open:
 
-- Clock slew at TT: 69.6 ps against sign-off's 60 ps on five flops of the
-  ingress register's leaf on eco-6 (`full_11`), whose buffer stood 29.5 um
-  from its registers on a 96 um leaf. In eco-8 the ECO moves such buffers to
-  their registers, and the clocks check passes, but that database is not the
-  candidate (routing above).
-- Routing: 24 spacing markers on M6 and M7 in `full_11`, each between a clock
-  net with the trunk rule and a signal net, most of them nets that the ECO
-  added. The LEF asks 72 nm beside a wire wider than 33 nm, and the router
-  neither keeps nor checks that gap beside a 160 nm trunk wire, so it leaves
-  32 nm. Thin keep-outs beside every wide trunk wire left the ECO's detailed
-  route at 11,825 markers, and that trial was stopped
-  (`runs/trunk_spacing.rst`). Eco-8 rerouted more nets and has 81 such
-  markers, an open trunk net and a short where the second pass's retry
-  routed a trunk net again.
-- Clock layers: 243 of 1,346 nets above the leaf buffers carry wire below M6
-  away from their pins, which the detailed router places outside the
-  guides. Two reroutes with other rules left 210 and 133 failures
-  (`runs/clock_layers_cause.rst`).
-- IR drop: the own check passes at the workload's activity with 1.90% on VDD
-  and 1.93% on VSS (86.6 mW), worst in the level-8 channel, so the margin is
-  small. The activity comes from the testbench's add and remove stream on the
-  RTL, carried onto every flop, clock gate, macro read port and input of the
-  netlist by name, and OpenSTA propagates it through the logic
-  (`runs/ir_workload.rst`). At an assumed activity of 0.1 the check reads
-  3.26% and 3.40% (125.9 mW).
+- Own clock slew at SS: 117.8 ps on the clock pins of two level-4 clock gates
+  (`g_entry[1]` and `g_entry[5]` of the undo log) in rel-1, against 80 ps.
+  Their leaf has one BUFx8 for four clock gates spread over 65 um, and the
+  ECO's leaf split treats a net that drives clock gates as a trunk net, so it
+  never splits it. Fix: split such leaves too.
+- Clock layers: 184 of the nets above the leaf buffers carry wire below M6
+  away from their pins in rel-1 (265 um in all, against 992 um on eco-6),
+  which the detailed router places outside the guides. Two of the failures
+  are leaves that the ECO split, which then drive a buffer without the trunk
+  rule. Fix: give a split leaf the rule before the first pass routes it
+  (`runs/route_closure.rst`, section rel-1).
 - Power and IR drop in the command: `signoff` stops with "power.macro_mw:
   fakeregfile_64x64 must be a macro of the layout, with a power above zero",
   because the locked limits set the macros' added power to 0.0. This is a
-  tool row, tried again in `full_11` and with signoff 1.6d in `pwr16`, with
-  the same result. The own IR check stands in for IR drop. The power check's
+  tool row, tried again in `full_11`, in `pwr16` with signoff 1.6d, and in
+  rel-1, with the same result. The own IR check stands in for IR drop and
+  passes with a small margin (1.90% and 1.92%). It takes the activity of the
+  testbench's add and remove stream on the RTL, carried onto every flop, clock
+  gate, macro read port and input of the netlist by name, and lets OpenSTA
+  propagate it through the logic (`runs/ir_workload.rst`). The power check's
   instance list, which it writes before it stops, gives each macro 5.51 to
-  5.53 mW at the workload, above the specification's 2 mW.
+  5.53 mW at the workload on eco-6, above the specification's 2 mW.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`runs/views_trial.rst`).
 - Occupancy: the built steps guarantee one level a side. The rebuild of the
   reference model reaches 256 live levels for ascending orders, 256 least
   and 267 median for random orders, and moves windows of up to 254 levels
-  without a refusal. A refused add answers in 17 cycles. It misses four
-  targets: the argued guarantee is 30 levels and the lowest refusal found is
-  70 (128 asked); ascending and descending ticks run at 105 and 104, random
-  ticks at 47 and a drifting window of 128 at 187 million updates a second
-  (250 asked); and the estimate is about 5,500 cells (about 3,000 asked).
+  without a refusal. It misses four targets: the argued guarantee is 30
+  levels and the lowest refusal found is 70 (128 asked); the update rates
+  while rebuilding stay under 250 million a second for ascending, random and
+  drifting ticks; and its size is well above the 3,000 cells asked.
   `model/review/rate_bound.py` shows that no choice of subtree reaches 250 for
   ascending (at most 168) or random ticks (at most 160) with the specified
-  trigger. The rebuild is not built in RTL. Its first step (the rotation
-  engine removed, removes that unlink, side counts, subtree sizes and fit
-  flags, free counts, and the attach's cancel) is on the branch
-  `rebuild-stage1` and not merged: it rebuilds nothing yet, so ascending
-  ticks are still refused at 9 live levels, and the workload falls to 380
-  million updates a second because every fitting attach cancels.
-- The testbench's rebuild targets (`make bench-targets`, `+rebuild`) compare
-  every status of the model's streams with the block's. On the built RTL they
-  fail as expected: ascending and descending ticks are refused at 9 live
-  levels against the model's 256, random fills at 13 least and 38 median, and
-  the drifting window while it fills (`runs/bench_targets.rst`). The
-  twelve listed runs keep the built RTL's expectations.
+  trigger.
+- The rebuild in RTL is on the branch `rebuild` and not merged. It removes the
+  rotation engine and builds the unlink at remove, the choice, the check from
+  the free counts, the census, the traversal, the layout stages, the refused
+  adds' second pass, the give-up flag and the shrink. On it, `make
+  bench-targets` passes 14 of 17 runs: ascending and descending ticks hold
+  256 live levels, random fills 256 least and 267 median, every status and
+  every rebuilt layout as the model's, and the workload runs at 257.4 million
+  updates a second. Drift fails at the window of 254 (the census reads every
+  key, about 572 slots a move, and the stream's drain exceeds the bench's
+  limit), and the attach and occupancy runs differ from the bench by one
+  REBALANCES on each remove that unlinks, where the specification and the
+  bench's expectations disagree. Trial synthesis gives 60,874 cells
+  (10,553 um2), and placement misses setup by 303 ps on 3,970 endpoints, in
+  the rebuild's choice, the free maps and the level stages
+  (`runs/rebuild_place.rst`). Static timing of the new logic, coverage,
+  mutants and the Murphi models were not run on it.
+- The testbench's rebuild targets (`make bench-targets`, `+rebuild`) fail on
+  the RTL of main as expected: ascending and descending ticks are refused at
+  9 live levels, random fills at 13 least and 38 median, and the drifting
+  window while it fills (`runs/bench_targets.rst`). The twelve listed runs
+  keep the built RTL's expectations.
 - A rotate holds five issue slots beside its update, and a reclaim or refill
   four, against the four that the rate target allows in all.
 

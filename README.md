@@ -151,10 +151,11 @@ Open:
   `model/review/rate_bound.py` shows that no choice of subtree reaches 250 for
   ascending (at most 168) or random ticks (at most 160) with the specified
   trigger.
-- The rebuild in RTL is on the branch `rebuild` and not merged. It removes the
-  rotation engine and builds the unlink at remove, the choice, the check from
-  the free counts, the census, the traversal, the layout stages, the refused
-  adds' second pass, the give-up flag and the shrink. On it, `make
+- The rebuild in RTL is on the branch `rebuild` (commit 9033f1f) and not
+  merged. It removes the rotation engine and builds the unlink at remove, the
+  choice, the check from the free counts, the census, the traversal, the
+  layout stages, the refused adds' second pass, the give-up flag and the
+  shrink. On it, `make
   bench-targets` passes 14 of 17 runs: ascending and descending ticks hold
   256 live levels, random fills 256 least and 267 median, every status and
   every rebuilt layout as the model's, and the workload runs at 257.4 million

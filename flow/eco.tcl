@@ -142,20 +142,24 @@ if {$eco_leaves} {
 # A leaf over 66 ps at SS is split. The ratio of TT to SS clock slew on the slowest leaf was 0.88
 # (69.6 and 78.7 ps, run full_12), so 66 ps keeps the command's 60 ps at TT with a margin. The
 # macros' leaves are left alone: split, they drove a buffer without the trunk rule (eco-8), and the
-# TT limit is for register clock pins.
+# TT limit is for register clock pins. Leaves of clock gates are split too. One BUFx8 drove four
+# gates over 65 um and gave 117.8 ps at two of them (rel-1).
+# The new buffer takes the slow loads within 30 um of the slowest, since slow loads on both sides
+# of the driver have their centre next to it.
 set leaf_limit 66.0
 set leaf_far 55.0
+set leaf_cluster_um 30.0
 set split_leaves {}
+set split_trunks {}
 if {$eco_leaves} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
     set driver ""
-    set far {}
+    set slow {}
     set worst 0.0
-    set sum_x 0.0
-    set sum_y 0.0
+    set worst_xy {}
     set trunk 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -163,7 +167,7 @@ if {$eco_leaves} {
         set driver $inst
         continue
       }
-      if {([regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [drives_loads $inst])
+      if {([regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [drives_loads $inst])
           || [[$inst getMaster] isBlock]} {
         set trunk 1
       }
@@ -172,14 +176,13 @@ if {$eco_leaves} {
         continue
       }
       set slew [get_property $pin slew_max]
+      lassign [$iterm getAvgXY] found x y
       if {$slew > $worst} {
         set worst $slew
+        set worst_xy [list $x $y]
       }
       if {$slew > $leaf_far} {
-        lappend far $pin
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend slow [list $pin $x $y]
       }
     }
     if {$trunk || $worst <= $leaf_limit || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
@@ -187,6 +190,18 @@ if {$eco_leaves} {
       continue
     }
     set dbu [$block getDbUnitsPerMicron]
+    lassign $worst_xy worst_x worst_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $slow {
+      lassign $load pin x y
+      if {max(abs($x - $worst_x), abs($y - $worst_y)) <= $leaf_cluster_um * $dbu} {
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
     set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
     set index [llength $split_leaves]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $far \
@@ -196,9 +211,22 @@ if {$eco_leaves} {
       $new_net setSigType CLOCK
     }
     lappend split_leaves [format "%s %.1f ps, %d loads moved" [$net getName] $worst [llength $far]]
+
+    # A leaf that gave every load to the new buffer is now a trunk net, and takes the trunk rule
+    # before the first route (two such nets went without it in run rel-1).
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+    }
+    if {$buffers_only} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      lappend split_trunks [$net getName]
+    }
   }
 }
-puts "ECO [llength $split_leaves] clock leaves split"
+puts "ECO [llength $split_leaves] clock leaves split, [llength $split_trunks] of them now trunk nets"
 foreach line $split_leaves {
   puts "  $line"
 }

@@ -491,3 +491,73 @@ failures are the leaves that the ECO split, which now drive a buffer without
 the trunk rule. Both are fixes to the ECO's split: a leaf that drives clock
 gates is split like any other, and a split leaf that keeps a buffer as its
 load takes the trunk rule before the first pass routes it.
+
+Clock-gate leaves split (eco-10 and rel-2)
+------------------------------------------
+
+The ECO's leaf split now treats a leaf that drives clock gates like a leaf of
+registers (commit aa8ee40). Slow loads on both sides of a driver have their
+centre next to it, so the new buffer takes only the slow loads within 30 um
+of the slowest. A leaf that gives every load to the new buffer drives
+buffers alone, so it takes the trunk rule before the first pass routes it.
+
+eco-10 ran the two ECO passes and everything after them on rel-1's routed
+database (``make signoff`` in the release folder, moved forward to commit
+aa8ee40, so that only the ECO stages and later were redone). The first pass
+moved the same twelve leaf buffers and split three leaves:
+
+.. code-block:: text
+
+   ECO 3 clock leaves split, 2 of them now trunk nets
+     clknet_leaf_35_core_clk 113.8 ps, 2 loads moved
+     clknet_leaf_43_core_clk_regs 169.9 ps, 13 loads moved
+     clknet_leaf_15_u_tree.g_level\[5\].g_macro.u_level.token_clk 170.9 ps, 17 loads moved
+
+It repaired 422 hold endpoints with 820 buffers (875 new or resized cells),
+rerouted 1,724 nets and ended at 801 router markers. On its extracted wires
+setup read +5.1 ps and hold +0.4 ps. The second pass repaired 16 hold
+endpoints with 18 cells, rerouted 36 nets and left no marker.
+
+=============================  ================  ================
+Figure                         rel-1             eco-10
+=============================  ================  ================
+Setup at SS                    +5.1 ps           +5.0 ps
+Hold at FF                     +3.9 ps           +3.9 ps
+Clock slew at TT               44.9 ps           44.9 ps
+Port skew at SS                35.0 ps           35.3 ps
+Routing markers, sign-off      0                 0
+Own clock slew at SS           117.8 ps, 2 over  71.4 ps, pass
+Own clock layers               184 nets          184 nets
+Clock layers without the rule  2                 0
+Own IR drop, workload          1.90/1.92%        1.90/1.92%
+=============================  ================  ================
+
+Sign-off (``full``): SIGNOFF OPEN, 27 checks passed, open only the power and
+IR rows that the command cannot run. The clock slew check passes, with the
+slowest clock pin at 71.4 ps (the input of ``clkbuf_3_5_0_core_clk_regs``),
+and both split leaves that now drive a buffer carry the trunk rule.
+
+The clock layer check still fails 184 nets with 269 um of wire below M6 away
+from their pins. The median per net is 1.2 um and 158 nets have 2 um or less.
+The pieces are short M5 jogs between two V5 vias in the middle of an M6 run,
+and M3 to M5 detours of up to a few micrometres beside a driver or load pin
+where the M6 track above the pin is taken. The detailed router takes the
+global route's guides as a cost and has no layer range for one net, and 176
+of the failures are already in the routed database before the ECO.
+
+A trial rerouted only the 184 failing nets on a copy of eco-10's database,
+with their wires destroyed and the router's layers set to M6 and M7 for that
+route (``detailed_route -bottom_routing_layer`` is refused as deprecated, so
+by ``set_routing_layers -signal M6-M7``). The maze router found no path to
+the nets' M1 pins on 81 of them in its first iteration (DRT-0255), and the
+trial was stopped. Routing every trunk net with its via stacks and no jog
+below M6 needs a layer range for one net, which the detailed router does not
+have.
+
+rel-2 is ``make signoff`` in a clean checkout of commit aa8ee40 with an empty
+build folder, four threads for every stage and ten for routing. Its stages
+give the same databases as rel-1's up to the routed one, and its ECO passes,
+final database, own checks and sign-off give the figures of eco-10 exactly:
+setup +5.0 ps at SS, hold +3.9 ps at FF, SIGNOFF OPEN with 27 checks passed,
+the clock slew check passing at 71.4 ps and the clock layer check failing on
+184 nets. It is the release candidate of the RTL before the rebuild.

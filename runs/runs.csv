@@ -58,3 +58,7 @@ rel-1 routed,d3c5d03 (flow of a7022e2; extracted),5_route,,-0.02201,-0.04676,-0.
 rel-1 first pass,d3c5d03 (flow of a7022e2; extracted),5_3_eco,,0.0051,0.0,0.00054,0,835,,,route_closure.rst
 rel-1,d3c5d03 (flow of a7022e2),final,63806,0.005099,0.0,0.003948,0,0,10563,0.652,route_closure.rst
 place-rb1,rebuild branch 9033f1f,3_place,,-0.30326,-673.976,0.01134,,,13461,0.53,rebuild_place.rst
+eco-10 first pass,d3c5d03 (flow of aa8ee40 on rel-1's routed database; extracted),5_3_eco,,0.00513,0.0,0.00043,0,801,,,route_closure.rst
+eco-10,d3c5d03 (flow of aa8ee40 on rel-1's routed database),final,63799,0.005027,0.0,0.00388,0,0,10562,0.652,route_closure.rst
+cltrial,d3c5d03 (eco-10's database; 184 trunk nets rerouted with the router's layers at M6 and M7),5_4_eco,,,,,,,,,route_closure.rst
+rel-2,d3c5d03 (flow of aa8ee40),final,63799,0.005027,0.0,0.00388,0,0,10562,0.652,route_closure.rst

@@ -180,3 +180,23 @@ database gave the same items: pins 33, 33, 129 and 102 on their edges, the
 notch open, the notch placement failing (DPL-0033), and slacks of +798.6 ps
 (ingress, setup), +179.1 ps (ingress, hold), +143.0 ps (result, setup) and
 +288.9 ps (result, hold) at SS with ideal parent clocks.
+
+On the final views of rel-2
+---------------------------
+
+``make views-trial`` on the views that ``make signoff`` of rel-2 wrote from
+its final database gave the same items again, with the notch placement the
+one failure:
+
+.. code-block:: text
+
+   PINS notch_west 33
+   PINS notch_south 33
+   PINS west 129
+   PINS south 102
+   FAIL check_placement rejects the parent flop in the notch (DPL-0033)
+   SLACK ingress max 788.3 ps
+   SLACK ingress min 225.7 ps
+   SLACK result max 133.5 ps
+   SLACK result min 329.0 ps
+   VIEWS TRIAL FAILED: 1 failures

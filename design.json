@@ -19,7 +19,6 @@
     "rtl/obe_reset_retime.sv",
     "rtl/obe_resolve.sv",
     "rtl/obe_result.sv",
-    "rtl/obe_rotate.sv",
     "rtl/obe_tree.sv",
     "rtl/obe_tree_find_first.sv",
     "rtl/obe_tree_stage.sv",

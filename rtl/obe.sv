@@ -34,22 +34,13 @@ module obe
   uop_t     resolve_uop;
   outcome_t resolve_outcome;
   logic     flush;
+  logic     flush_cancel;
   logic     book_clear;
   logic     tree_busy;
   logic     tree_idle;
 
-  uop_t     rot_uop;
-  logic     rot_request;
-  logic     rot_grant;
-  logic     hold_valid;
-  logic     hold_side;
-  logic     rot_busy;
-  logic     update_done;
-
-  step_read_t  [LEVELS-1:0]      step_read;
-  step_write_t [1:0][LEVELS-1:0] step_write;
-  logic        [LEVELS-1:0]      validate_valid;
-  node_t       [LEVELS-1:0]      validate_node;
+  logic [1:0][8:0]             side_count;
+  logic [LEVELS-1:1][1:0][8:0] free_count;
 
   logic       enable;
   logic       clear_request;
@@ -77,9 +68,6 @@ module obe
 
   // TREE ACTIVITY
   // The tree stages never stall, so a micro-operation leaves resolve ten cycles after it is taken.
-  logic       tree_validate_valid;
-  logic [3:0] tree_validate_level;
-  node_t      tree_validate_node;
   logic [9:0] tree_taken;
 
   always_ff @(posedge core_clk) begin
@@ -91,11 +79,6 @@ module obe
   end
 
   assign tree_idle = tree_taken == '0;
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_validate
-    assign validate_valid[level] = tree_validate_valid && tree_validate_level == 4'(level);
-    assign validate_node[level] = tree_validate_node;
-  end
 
   // ORDERING
   obe_order u_order (
@@ -109,18 +92,12 @@ module obe
     .res_data        (res_data),
     .issue_uop       (issue_uop),
     .flush           (flush),
+    .flush_cancel    (flush_cancel),
     .book_clear      (book_clear),
     .tree_busy       (tree_busy),
     .tree_idle       (tree_idle),
     .resolve_uop     (resolve_uop),
     .resolve_outcome (resolve_outcome),
-    .rot_request     (rot_request),
-    .rot_uop         (rot_uop),
-    .rot_grant       (rot_grant),
-    .hold_valid      (hold_valid),
-    .hold_side       (hold_side),
-    .rot_busy        (rot_busy),
-    .update_done     (update_done),
     .enable          (enable),
     .clear_request   (clear_request),
     .clear_done      (clear_done),
@@ -128,6 +105,7 @@ module obe
     .count_query     (count_query),
     .count_refusal   (count_refusal),
     .count_error     (count_error),
+    .count_rebalance (count_rebalance),
     .bid_levels      (bid_levels),
     .ask_levels      (ask_levels),
     .queue_empty     (queue_empty),
@@ -141,37 +119,21 @@ module obe
     .scan_en         (scan_en),
     .issue_uop       (issue_uop),
     .flush           (flush),
+    .flush_cancel    (flush_cancel),
     .clear           (book_clear),
     .busy            (tree_busy),
+    .side_count      (side_count),
+    .free_count      (free_count),
     .resolve_uop     (resolve_uop),
-    .resolve_outcome (resolve_outcome),
-    .step_read       (step_read),
-    .step_write      (step_write),
-    .validate_valid  (tree_validate_valid),
-    .validate_level  (tree_validate_level),
-    .validate_node   (tree_validate_node)
+    .resolve_outcome (resolve_outcome)
   );
 
-  // ROTATION
-  obe_rotate u_rotate (
-    .clk             (core_clk),
-    .rst_n           (engine_rst_n),
-    .resolve_uop     (resolve_uop),
-    .resolve_outcome (resolve_outcome),
-    .update_done     (update_done),
-    .flush           (flush),
-    .rot_request     (rot_request),
-    .rot_uop         (rot_uop),
-    .rot_grant       (rot_grant),
-    .hold_valid      (hold_valid),
-    .hold_side       (hold_side),
-    .rot_busy        (rot_busy),
-    .step_read       (step_read),
-    .step_write      (step_write),
-    .validate_valid  (validate_valid),
-    .validate_node   (validate_node),
-    .count_rebalance (count_rebalance)
-  );
+  // REBUILD
+  // No subtree is rebuilt yet, and REBALANCES counts the unlinks that resolve reports. The side
+  // counts and free counts are what the engine's choice reads.
+  logic unused_counts;
+
+  assign unused_counts = ^{side_count, free_count};
 
   // REGISTERS
   obe_registers u_registers (

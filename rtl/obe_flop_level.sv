@@ -20,11 +20,6 @@ module obe_flop_level
   input  logic [1:0]                root_present,
   input  logic [1:0]                free_valid,          // next free slot of the level below, per side
   input  logic [1:0][SLOT_BITS-1:0] free_slot,
-  input  logic                      step_read_here,
-  input  logic [SLOT_BITS-1:0]      step_read_slot_below,
-  input  step_write_t [1:0]         step_write_here,
-  input  logic [1:0][SLOT_BITS-1:0] step_slot_below,
-  input  logic [1:0]                step_into_attached_below,
   input  logic                      undo_freeze,
   input  logic                      undo_pop,
   output logic                      undo_valid,
@@ -32,10 +27,13 @@ module obe_flop_level
   output logic                      take_below,
   output logic                      take_own,
   output logic                      free_own,
+  output logic                      free_below,
+  output logic [SLOT_BITS-1:0]      free_below_slot,
   output logic                      stage_side,
   output logic [SLOT_BITS-1:0]      stage_slot,
-  output logic                      validate_en,
-  output node_t                     validate_node
+  output logic                      count_write,         // level 0 only
+  output logic [8:0]                count_next,
+  input  logic [1:0][8:0]           side_count
 );
 
   localparam int SLOT_COUNT = 1 << LEVEL;
@@ -92,15 +90,11 @@ module obe_flop_level
     .token                    (token),
     .node                     (node),
     .root_present             (root_present[token.uop.side]),
+    .side_count               (side_count[token.uop.side]),
     .flush                    (flush),
     .freeze                   (undo_freeze),
     .free_valid               (free_valid[token.uop.side]),
     .free_slot                (free_slot[token.uop.side]),
-    .step_read_here           (step_read_here),
-    .step_read_slot_below     (step_read_slot_below),
-    .step_write_here          (step_write_here),
-    .step_slot_below          (step_slot_below),
-    .step_into_attached_below (step_into_attached_below),
     .token_next               (token_out),
     .read_en_below            (read_en_below),
     .read_slot_below          (read_slot_below),
@@ -115,12 +109,14 @@ module obe_flop_level
     .take_below               (take_below),
     .take_own                 (take_own),
     .free_own                 (free_own),
-    .validate_en              (validate_en)
+    .free_below               (free_below),
+    .free_below_slot          (free_below_slot),
+    .count_write              (count_write),
+    .count_next               (count_next)
   );
 
   assign stage_side = token.uop.side;
   assign stage_slot = token.slot;
-  assign validate_node = node;
 
   // UNDO LOG
   obe_undo_log #(

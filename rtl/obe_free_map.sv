@@ -9,14 +9,15 @@ module obe_free_map #(
   input  logic                       clear,          // every slot free
   input  logic                       take,           // the first ready slot of take_side is used
   input  logic                       take_side,
-  input  logic                       release_en,     // a used slot becomes free
-  input  logic                       release_side,
-  input  logic [INDEX_BITS-1:0]      release_slot,
-  input  logic                       claim_en,       // a free slot is used again by an undo
-  input  logic                       claim_side,
-  input  logic [INDEX_BITS-1:0]      claim_slot,
+  input  logic [1:0]                 release_en,     // used slots become free, two ports
+  input  logic [1:0]                 release_side,
+  input  logic [1:0][INDEX_BITS-1:0] release_slot,
+  input  logic [1:0]                 claim_en,       // free slots are used again by a restore, two ports
+  input  logic [1:0]                 claim_side,
+  input  logic [1:0][INDEX_BITS-1:0] claim_slot,
   output logic [1:0]                 next_valid,
-  output logic [1:0][INDEX_BITS-1:0] next_slot
+  output logic [1:0][INDEX_BITS-1:0] next_slot,
+  output logic [1:0][INDEX_BITS:0]   free_count
 );
 
   // Every free slot is in exactly one place: the map of its side or one of that side's two ready
@@ -27,19 +28,21 @@ module obe_free_map #(
   logic [1:0][INDEX_BITS-1:0] first_slot;
   logic [1:0]                 second_valid;
   logic [1:0][INDEX_BITS-1:0] second_slot;
+  logic                       claiming;
 
   assign next_valid = first_valid;
   assign next_slot = first_slot;
+  assign claiming = |claim_en;
 
   // REFILL CHOICE
   // The choice uses only registers, so it does not wait for the take. A claim takes the clear
-  // port, so it stops the refill for that cycle.
+  // ports, so it stops the refill for that cycle.
   logic [1:0] candidate;
   logic       refill;
   logic       refill_side;
 
   for (genvar side = 0; side < 2; side++) begin : g_candidate
-    assign candidate[side] = !second_valid[side] && (|free[side]) && !claim_en;
+    assign candidate[side] = !second_valid[side] && (|free[side]) && !claiming;
   end
 
   assign refill_side = candidate[1] && (!candidate[0] || (first_valid[0] && !first_valid[1]));
@@ -57,46 +60,67 @@ module obe_free_map #(
     .index (found_slot)
   );
 
-  // DECODERS
-  // One slot is set and one cleared a cycle at most: a release and a refill in normal operation,
-  // an undone take and an undone release during a restore.
-  logic                  clear_en;
-  logic                  clear_side;
-  logic [INDEX_BITS-1:0] clear_slot;
-  logic                  claim_in_map;
-  logic [1:0]            claim_first;
-  logic [1:0]            claim_second;
+  // CLAIMS
+  // A claimed slot is either in a ready register or in the map.
+  logic [1:0]      claim_in_map;
+  logic [1:0][1:0] claim_first;      // by port, then side
+  logic [1:0][1:0] claim_second;
 
-  for (genvar side = 0; side < 2; side++) begin : g_claim
-    assign claim_first[side] = claim_en && (claim_side == 1'(side)) && first_valid[side]
-      && (first_slot[side] == claim_slot);
-    assign claim_second[side] = claim_en && (claim_side == 1'(side)) && second_valid[side]
-      && (second_slot[side] == claim_slot);
+  for (genvar port = 0; port < 2; port++) begin : g_claim
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      assign claim_first[port][side] = claim_en[port] && (claim_side[port] == 1'(side)) && first_valid[side]
+        && (first_slot[side] == claim_slot[port]);
+      assign claim_second[port][side] = claim_en[port] && (claim_side[port] == 1'(side)) && second_valid[side]
+        && (second_slot[side] == claim_slot[port]);
+    end
+    assign claim_in_map[port] = claim_en[port] && !(|claim_first[port]) && !(|claim_second[port]);
   end
 
-  assign claim_in_map = claim_en && !(|claim_first) && !(|claim_second);
-  assign clear_en = claim_in_map || (refill && found);
-  assign clear_side = claim_en ? claim_side : refill_side;
-  assign clear_slot = claim_en ? claim_slot : found_slot;
+  // DIRECT RELEASE
+  // A release into a side with no ready slot becomes its first ready slot at once, so that an
+  // add in the next slot can attach below a pointer that the release has just cleared.
+  logic [1:0] direct;                  // by port
 
-  logic [SLOT_COUNT-1:0] set_decoded;
-  logic [SLOT_COUNT-1:0] clear_decoded;
+  for (genvar port = 0; port < 2; port++) begin : g_direct
+    if (port == 0) begin : g_first_port
+      assign direct[port] = release_en[port] && !first_valid[release_side[port]];
+    end else begin : g_second_port
+      assign direct[port] = release_en[port] && !first_valid[release_side[port]]
+        && !(direct[0] && (release_side[0] == release_side[port]));
+    end
+  end
+
+  // DECODERS
+  logic [1:0][SLOT_COUNT-1:0] set_decoded;     // by port
+  logic [1:0][SLOT_COUNT-1:0] clear_decoded;   // claim ports, refill on port 0 when no claim
+  logic [1:0]                 clear_en;
+  logic [1:0]                 clear_side;
+
+  assign clear_en[0] = claim_in_map[0] || (refill && found);
+  assign clear_side[0] = claiming ? claim_side[0] : refill_side;
+  assign clear_en[1] = claim_in_map[1];
+  assign clear_side[1] = claim_side[1];
 
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_decode
-    assign set_decoded[slot] = release_slot == INDEX_BITS'(slot);
-    assign clear_decoded[slot] = clear_slot == INDEX_BITS'(slot);
+    assign set_decoded[0][slot] = release_slot[0] == INDEX_BITS'(slot);
+    assign set_decoded[1][slot] = release_slot[1] == INDEX_BITS'(slot);
+    assign clear_decoded[0][slot] = (claiming ? claim_slot[0] : found_slot) == INDEX_BITS'(slot);
+    assign clear_decoded[1][slot] = claim_slot[1] == INDEX_BITS'(slot);
   end
 
   // MAPS
   for (genvar side = 0; side < 2; side++) begin : g_map
-    logic set_side;
-    logic clear_this_side;
-    logic map_enable;
-    logic map_clk;
+    logic [1:0] set_here;
+    logic [1:0] clear_here;
+    logic       map_enable;
+    logic       map_clk;
 
-    assign set_side = release_en && (release_side == 1'(side));
-    assign clear_this_side = clear_en && (clear_side == 1'(side));
-    assign map_enable = !rst_n || clear || set_side || clear_this_side;
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      assign set_here[port] = release_en[port] && !direct[port] && (release_side[port] == 1'(side));
+      assign clear_here[port] = clear_en[port] && (clear_side[port] == 1'(side));
+    end
+
+    assign map_enable = !rst_n || clear || (|set_here) || (|clear_here);
 
     obe_clock_gate u_gate (
       .clk         (clk),
@@ -112,16 +136,27 @@ module obe_free_map #(
       if (!rst_n || clear) begin
         map <= ~SLOT_COUNT'(3);
       end else begin
-        map <= (set_decoded & {SLOT_COUNT{set_side}}) | (map & ~(clear_decoded & {SLOT_COUNT{clear_this_side}}));
+        map <= (set_decoded[0] & {SLOT_COUNT{set_here[0]}})
+             | (set_decoded[1] & {SLOT_COUNT{set_here[1]}})
+             | (map & ~(clear_decoded[0] & {SLOT_COUNT{clear_here[0]}})
+                    & ~(clear_decoded[1] & {SLOT_COUNT{clear_here[1]}}));
       end
     end
 
     assign free[side] = map;
 
     // READY SLOTS
-    logic refill_here;
+    logic                  refill_here;
+    logic                  direct_here;
+    logic [INDEX_BITS-1:0] direct_slot;
+    logic                  lose_first;
+    logic                  lose_second;
 
     assign refill_here = refill && found && (refill_side == 1'(side));
+    assign direct_here = (direct[0] && (release_side[0] == 1'(side))) || (direct[1] && (release_side[1] == 1'(side)));
+    assign direct_slot = (direct[0] && (release_side[0] == 1'(side))) ? release_slot[0] : release_slot[1];
+    assign lose_first = (take && (take_side == 1'(side))) || claim_first[0][side] || claim_first[1][side];
+    assign lose_second = claim_second[0][side] || claim_second[1][side];
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
@@ -129,11 +164,20 @@ module obe_free_map #(
         first_slot[side] <= INDEX_BITS'(0);
         second_valid[side] <= 1'b1;
         second_slot[side] <= INDEX_BITS'(1);
-      end else if ((take && (take_side == 1'(side))) || claim_first[side]) begin
+      end else if (direct_here) begin
+        first_valid[side] <= 1'b1;
+        first_slot[side] <= direct_slot;
+        second_valid[side] <= refill_here;
+        second_slot[side] <= found_slot;
+      end else if (lose_first && lose_second) begin
+        first_valid[side] <= refill_here;
+        first_slot[side] <= found_slot;
+        second_valid[side] <= 1'b0;
+      end else if (lose_first) begin
         first_valid[side] <= second_valid[side] || refill_here;
         first_slot[side] <= second_valid[side] ? second_slot[side] : found_slot;
         second_valid[side] <= 1'b0;
-      end else if (claim_second[side]) begin
+      end else if (lose_second) begin
         second_valid[side] <= 1'b0;
       end else if (!first_valid[side]) begin
         first_valid[side] <= refill_here;
@@ -143,6 +187,35 @@ module obe_free_map #(
         second_slot[side] <= found_slot;
       end
     end
+
+    // FREE COUNT
+    logic [INDEX_BITS:0] count;
+    logic [1:0]          released;
+    logic [1:0]          claimed;
+    logic                taken;
+
+    for (genvar port = 0; port < 2; port++) begin : g_count
+      assign released[port] = release_en[port] && (release_side[port] == 1'(side));
+      assign claimed[port] = claim_en[port] && (claim_side[port] == 1'(side));
+    end
+    assign taken = take && (take_side == 1'(side));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        count <= (INDEX_BITS+1)'(SLOT_COUNT);
+      end else begin
+        count <= count + (INDEX_BITS+1)'(released[0]) + (INDEX_BITS+1)'(released[1])
+                       - (INDEX_BITS+1)'(claimed[0]) - (INDEX_BITS+1)'(claimed[1]) - (INDEX_BITS+1)'(taken);
+      end
+    end
+
+    assign free_count[side] = count;
   end
+
+  // CHECKS
+  // A direct release finds no ready slot, so the map of that side is empty and the side
+  // takes nothing in that cycle.
+  direct_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(direct[0] && take && take_side == release_side[0]));
 
 endmodule

@@ -32,14 +32,6 @@ module obe_issue
   input  logic                        beat_held,
   output logic                        replay_wait,
 
-  // ROTATION ENGINE
-  input  logic                        rot_request,
-  input  uop_t                        rot_uop,
-  output logic                        rot_grant,
-  input  logic                        hold_valid,
-  input  logic                        hold_side,
-  input  logic                        rot_busy,
-
   // BOOK CLEAR
   input  logic                        clear_request,
   output logic                        book_clear,
@@ -60,20 +52,15 @@ module obe_issue
   uop_t                        uop_q;
 
   // ARBITRATION
-  // A pending rank-0 pass takes the slot after its remove ahead of everything, the
-  // rotation hold included. The pass only reads, and a step never changes which level
-  // is best, so the pass sees either all of a step or none of it.
+  // A pending rank-0 pass takes the slot after its remove ahead of everything.
   logic halted;
   logic clear_stop;
-  logic side_held;
   logic issue_pass;
 
   assign halted = flush || replay_wait_q || tree_busy;
   assign clear_stop = clear_drain_q || book_clear_q || clear_done_q;
-  assign side_held = hold_valid && hold_side == issue_entry.side;
   assign issue_pass = pass_pending_q && !flush;
-  assign rot_grant = rot_request && !halted && !pass_pending_q && !book_clear_q && !clear_done_q;
-  assign issue_take = issue_available && !halted && !pass_pending_q && !rot_request && !side_held && !clear_stop;
+  assign issue_take = issue_available && !halted && !pass_pending_q && !clear_stop;
 
   // SPECULATIVE BEST
   // Each side holds the best as it will be once every issued update has succeeded. While
@@ -235,7 +222,7 @@ module obe_issue
   logic drained;
 
   assign drained = !pass_pending_q && !uop_valid_q && tree_idle && !tree_busy && !resolve_valid && !beat_held
-                   && !flush && !replay_wait_q && !rot_busy && !rot_request;
+                   && !flush && !replay_wait_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +250,7 @@ module obe_issue
   logic uop_clk;
   uop_t uop_next;
 
-  assign issue_any = issue_pass || rot_grant || issue_take;
+  assign issue_any = issue_pass || issue_take;
 
   always_comb begin
     uop_next = '0;
@@ -271,10 +258,6 @@ module obe_issue
       uop_next.kind = UOP_RANK0;
       uop_next.side = pass_side_q;
       uop_next.queue_index = pass_index_q;
-    end else if (rot_grant) begin
-      uop_next = rot_uop;
-      uop_next.has_result = 1'b0;
-      uop_next.bad = 1'b0;
     end else begin
       uop_next.kind = uop_kind_t'(issue_entry.bad ? 3'd0 : issue_entry.opcode);
       uop_next.side = issue_entry.side;

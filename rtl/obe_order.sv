@@ -19,20 +19,13 @@ module obe_order
   // TREE
   output uop_t         issue_uop,
   output logic         flush,
+  output logic         flush_cancel,
   output logic         book_clear,
   input  logic         tree_busy,
   input  logic         tree_idle,
   input  uop_t         resolve_uop,
   input  outcome_t     resolve_outcome,
 
-  // ROTATION ENGINE
-  input  logic         rot_request,
-  input  uop_t         rot_uop,
-  output logic         rot_grant,
-  input  logic         hold_valid,
-  input  logic         hold_side,
-  input  logic         rot_busy,
-  output logic         update_done,
 
   // REGISTERS
   input  logic         enable,
@@ -42,6 +35,7 @@ module obe_order
   output logic         count_query,
   output logic         count_refusal,
   output logic         count_error,
+  output logic         count_rebalance,
   output logic [8:0]   bid_levels,
   output logic [8:0]   ask_levels,
   output logic         queue_empty,
@@ -70,6 +64,8 @@ module obe_order
   logic                        beat_held;
   level_t                      best_bid;
   level_t                      best_ask;
+
+  logic                        unused_update_done;
 
   // RESOLVE TO RESULT
   logic                        record_valid;
@@ -130,12 +126,6 @@ module obe_order
     .pass_tick       (pass_tick),
     .beat_held       (beat_held),
     .replay_wait     (replay_wait),
-    .rot_request     (rot_request),
-    .rot_uop         (rot_uop),
-    .rot_grant       (rot_grant),
-    .hold_valid      (hold_valid),
-    .hold_side       (hold_side),
-    .rot_busy        (rot_busy),
     .clear_request   (clear_request),
     .book_clear      (book_clear),
     .clear_done      (clear_done)
@@ -149,6 +139,7 @@ module obe_order
     .resolve_outcome (resolve_outcome),
     .book_clear      (book_clear),
     .flush           (flush),
+    .flush_cancel    (flush_cancel),
     .squash          (replay_wait),
     .rank0_follows   (rank0_follows),
     .flush_index     (flush_index),
@@ -164,11 +155,12 @@ module obe_order
     .best_ask        (best_ask),
     .bid_levels      (bid_levels),
     .ask_levels      (ask_levels),
-    .update_done     (update_done),
+    .update_done     (unused_update_done),
     .count_update    (count_update),
     .count_query     (count_query),
     .count_refusal   (count_refusal),
     .count_error     (count_error),
+    .count_rebalance (count_rebalance),
     .record_valid    (record_valid),
     .record          (record)
   );
@@ -195,7 +187,7 @@ module obe_order
     if (!rst_n) begin
       engine_idle_q <= 1'b1;
     end else begin
-      engine_idle_q <= queue_empty && tree_idle && !tree_busy && !rot_busy;
+      engine_idle_q <= queue_empty && tree_idle && !tree_busy;
     end
   end
 

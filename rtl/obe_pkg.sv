@@ -31,8 +31,8 @@ package obe_pkg;
     UOP_REMOVE   = 3'd3,
     UOP_QUERY    = 3'd4,
     UOP_RANK0    = 3'd5,   // best refresh after a remove of the best
-    UOP_VALIDATE = 3'd6,   // rotation step, read only
-    UOP_WRITE    = 3'd7    // rotation step, write only
+    UOP_TRAVERSE = 3'd6,   // rebuild: rank query that releases each old node at its first read
+    UOP_PATH     = 3'd7    // rebuild: read-only search that records the trigger's path
   } uop_kind_t;
 
   typedef struct packed {
@@ -45,7 +45,7 @@ package obe_pkg;
     logic [QUEUE_INDEX_BITS-1:0] queue_index;   // owning queue entry, for results and replay
     logic                        has_result;    // a result beat belongs to this micro-operation
     logic                        bad;           // rejected at issue, passes the tree untouched
-    logic                        writer;        // second writer of a rotation step
+    logic                        census;        // a traversal that reads only
   } uop_t;
 
   // NODE
@@ -107,22 +107,9 @@ package obe_pkg;
     logic                 parent_from_left;
     logic [SLOT_BITS-1:0] grand_slot;
     node_t                grand;          // grandparent as left by this micro-operation
+    logic                 fit_found;      // a subtree of the path fits with the sizes as found
+    logic                 fit_added;      // a subtree of the path fits with the add's level counted
+    logic                 unlinked;       // a remove unlinked a subtree left without a live level
   } outcome_t;
-
-  // ROTATION STEP ACTIONS, ONE PER LEVEL
-  typedef struct packed {
-    logic                 read_en;        // the validator reads this slot
-    logic [SLOT_BITS-1:0] read_slot;
-  } step_read_t;
-
-  typedef struct packed {
-    logic                 write_en;
-    logic [SLOT_BITS-1:0] slot;
-    node_t                node;
-    logic                 attach_en;      // child pointer of the written node takes the next free slot below
-    logic                 attach_left;
-    logic                 into_attached;  // write the slot that the level above attached, not 'slot'
-    logic                 free_en;        // release 'slot' in this level's free map
-  } step_write_t;
 
 endpackage

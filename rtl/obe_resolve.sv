@@ -12,6 +12,7 @@ module obe_resolve
   input  outcome_t                    resolve_outcome,
   input  logic                        book_clear,
   output logic                        flush,
+  output logic                        flush_cancel,    // the flush restores only younger writes
 
   // ISSUE AND QUEUE
   input  logic                        squash,          // waiting for replay, nothing at resolve is live
@@ -38,6 +39,7 @@ module obe_resolve
   output logic                        count_query,
   output logic                        count_refusal,
   output logic                        count_error,
+  output logic                        count_rebalance,
 
   // RECORD FOR THE RESULT
   output logic                        record_valid,
@@ -47,9 +49,9 @@ module obe_resolve
   logic flush_q;
   logic unused_fields;
 
-  // The outcome's path fields and the uop's writer belong to other units, and a probe uses
-  // only the lowest bit of the rank.
-  assign unused_fields = ^{resolve_outcome, resolve_uop.rank[8:1], resolve_uop.writer};
+  // The outcome's path fields belong to other units, and a probe uses only the lowest bit of
+  // the rank.
+  assign unused_fields = ^{resolve_outcome, resolve_uop.rank[8:1], resolve_uop.census};
 
   // CLASSIFY
   // A probe is a change of quantity zero, which is otherwise bad at issue. Its rank bit 0
@@ -129,8 +131,16 @@ module obe_resolve
   logic   hold_beat;
   level_t found_level;
 
+  logic   attach_trigger;
+
   assign done = status == ST_DONE;
   assign failed = (is_add || is_remove) && !done;
+
+  // An add that attaches at level 8 with a subtree of its path that fits is a rebuild trigger.
+  // It keeps its result and its writes, and the younger micro-operations are cancelled and
+  // replayed as after a flush.
+  assign attach_trigger = is_add && done && resolve_outcome.allocated
+                          && (resolve_outcome.level == 4'(LEVELS - 1)) && resolve_outcome.fit_added;
   assign probe_wrong = is_probe && (probe_of_add ? !(found_live || ends_full) : found_live);
   assign update_done = (is_add || is_change || is_remove) && done;
   assign hold_beat = is_remove && done && rank0_follows;
@@ -152,32 +162,40 @@ module obe_resolve
   // FLUSH
   logic [QUEUE_INDEX_BITS-1:0] flush_index_q;
   logic                        flush_self_q;
+  logic                        flush_cancel_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_q <= 1'b0;
       flush_self_q <= 1'b0;
+      flush_cancel_q <= 1'b0;
       flush_index_q <= '0;
     end else begin
-      flush_q <= failed || probe_wrong;
-      if (failed || probe_wrong) begin
+      flush_q <= failed || probe_wrong || attach_trigger;
+      if (failed || probe_wrong || attach_trigger) begin
         flush_self_q <= probe_wrong;
+        flush_cancel_q <= attach_trigger;
         flush_index_q <= resolve_uop.queue_index;
       end
     end
   end
 
   assign flush = flush_q;
+  assign flush_cancel = flush_cancel_q;
   assign flush_self = flush_self_q;
   assign flush_index = flush_index_q;
 
   // FAILURE MARKS
   // Updates cancelled by a flush still reach resolve while the tree restores. Their
-  // outcome is a guess, taken only to replay the entry as a probe.
+  // outcome is a guess, taken only to replay the entry as a probe. An add refused at a live
+  // level-8 node is marked only when no subtree of its path fits, because otherwise it must be
+  // replayed as an add for its own check.
   logic cancelled_update;
+  logic refused_unfit;
 
   assign cancelled_update = resolve_uop.valid && (flush_q || squash) && resolve_uop.has_result && !resolve_uop.bad;
-  assign mark_set = cancelled_update && (resolve_uop.kind == UOP_ADD ? (found_live || resolve_outcome.full)
+  assign refused_unfit = resolve_outcome.full && !resolve_outcome.fit_found;
+  assign mark_set = cancelled_update && (resolve_uop.kind == UOP_ADD ? (found_live || refused_unfit)
                                                                      : (resolve_uop.kind == UOP_REMOVE && !found_live));
   assign mark_clear = probe_wrong;
 
@@ -225,6 +243,7 @@ module obe_resolve
   logic count_query_q;
   logic count_refusal_q;
   logic count_error_q;
+  logic count_rebalance_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,11 +251,13 @@ module obe_resolve
       count_query_q <= 1'b0;
       count_refusal_q <= 1'b0;
       count_error_q <= 1'b0;
+      count_rebalance_q <= 1'b0;
     end else begin
       count_update_q <= update_done;
       count_query_q <= is_query;
       count_refusal_q <= (is_add || is_probe) && !probe_wrong && status == ST_FULL;
       count_error_q <= beat_op && !probe_wrong && (status == ST_DUPLICATE || status == ST_MISSING || status == ST_BAD);
+      count_rebalance_q <= update_done && is_remove && resolve_outcome.unlinked;
     end
   end
 
@@ -244,6 +265,7 @@ module obe_resolve
   assign count_query = count_query_q;
   assign count_refusal = count_refusal_q;
   assign count_error = count_error_q;
+  assign count_rebalance = count_rebalance_q;
 
   // HELD REMOVE
   // A remove followed by its rank-0 pass gives its beat one cycle late, with the best that

@@ -1,4 +1,4 @@
-// Bid and ask order-statistics trees: nine level stages, free maps, undo and rotation hooks.
+// Bid and ask order-statistics trees: nine level stages, free maps, side counts and undo.
 module obe_tree
   import obe_pkg::*;
   import obe_tree_pkg::*;
@@ -11,13 +11,10 @@ module obe_tree
   output logic                          busy,             // flush restore in progress
 
   input  logic                          flush,            // cycle after resolve of a failing update
+  input  logic                          flush_cancel,     // with flush: the update at resolve keeps its own writes
   input  logic                          clear,            // empty both sides, tree idle
-
-  input  step_read_t  [LEVELS-1:0]      step_read,        // validator reads, held while it passes
-  input  step_write_t [1:0][LEVELS-1:0] step_write,       // writer actions, indexed by the writer bit
-  output logic                          validate_valid,
-  output logic [3:0]                    validate_level,
-  output node_t                         validate_node,
+  output logic [1:0][8:0]               side_count,
+  output logic [LEVELS-1:1][1:0][8:0]   free_count,       // free slots of each level and side
 
   output uop_t                          resolve_uop,
   output outcome_t                      resolve_outcome
@@ -25,9 +22,11 @@ module obe_tree
 
   // UNDO SEQUENCE
   // The flush cycle restores the newest entry of every log, and level L goes on for 9 - L more
-  // cycles, so all logs unwind the same cycles of history together.
+  // cycles, so all logs unwind the same cycles of history together. A cancel stops one entry
+  // short at every level, before the entry of the update at resolve.
   logic                    undo_running;
   logic [3:0]              undo_step;
+  logic                    undo_cancel;
   logic                    undo_freeze;
   logic [LEVELS-1:0]       undo_pop;
 
@@ -35,9 +34,11 @@ module obe_tree
     if (!rst_n) begin
       undo_running <= 1'b0;
       undo_step <= '0;
+      undo_cancel <= 1'b0;
     end else if (flush) begin
       undo_running <= 1'b1;
       undo_step <= 4'd1;
+      undo_cancel <= flush_cancel;
     end else if (undo_running) begin
       undo_running <= undo_step != 4'd9;
       undo_step <= undo_step + 1'b1;
@@ -48,7 +49,7 @@ module obe_tree
   assign busy = undo_freeze;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_pop
-    assign undo_pop[level] = flush || (undo_running && (undo_step <= 4'(9 - level)));
+    assign undo_pop[level] = flush || (undo_running && (undo_step <= 4'(9 - level) - 4'(undo_cancel)));
   end
 
   // ISSUE
@@ -61,8 +62,6 @@ module obe_tree
     level_token[0].rank = (issue_uop.kind == UOP_RANK0) ? 9'd0 : issue_uop.rank;
     case (issue_uop.kind)
       UOP_ADD, UOP_CHANGE, UOP_REMOVE, UOP_QUERY, UOP_RANK0: level_token[0].mode = MODE_SEARCH;
-      UOP_VALIDATE: level_token[0].mode = MODE_VALIDATE;
-      UOP_WRITE: level_token[0].mode = MODE_WRITE;
       default: level_token[0].mode = MODE_NONE;
     endcase
     if (issue_uop.bad) begin
@@ -88,33 +87,17 @@ module obe_tree
   logic [LEVELS-1:0]                 undo_valid;
   log_entry_t [LEVELS-1:0]           undo_entry;
   logic [LEVELS-1:0]                 free_own;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEVELS-1:0]                 free_below;
+  logic [LEVELS-1:0][SLOT_BITS-1:0]  free_below_slot;
+  logic [LEVELS-1:0]                 count_write;
+  logic [LEVELS-1:0][8:0]            count_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                              take_root;
   logic [LEVELS-1:0]                 stage_side;
-  logic [LEVELS-1:0]                 validate_en;
-  node_t [LEVELS-1:0]                validate_nodes;
   logic [1:0]                        root_present;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    logic [SLOT_BITS-1:0]       read_slot_step;
-    step_write_t [1:0]          write_here;
-    logic [1:0][SLOT_BITS-1:0]  write_slot_below;
-    logic [1:0]                 into_attached_below;
-
-    assign write_here[0] = step_write[0][level];
-    assign write_here[1] = step_write[1][level];
-
-    if (level < LEVELS - 1) begin : g_below
-      assign read_slot_step = step_read[level + 1].read_slot;
-      assign write_slot_below[0] = step_write[0][level + 1].slot;
-      assign write_slot_below[1] = step_write[1][level + 1].slot;
-      assign into_attached_below[0] = step_write[0][level + 1].into_attached;
-      assign into_attached_below[1] = step_write[1][level + 1].into_attached;
-    end else begin : g_bottom
-      assign read_slot_step = '0;
-      assign write_slot_below = '0;
-      assign into_attached_below = '0;
-    end
-
     if (level < FLOP_LEVELS) begin : g_flop
       logic unused_take_own;
 
@@ -136,11 +119,6 @@ module obe_tree
         .root_present             (root_present),
         .free_valid               (free_valid[level]),
         .free_slot                (free_slot[level]),
-        .step_read_here           (step_read[level].read_en),
-        .step_read_slot_below     (read_slot_step),
-        .step_write_here          (write_here),
-        .step_slot_below          (write_slot_below),
-        .step_into_attached_below (into_attached_below),
         .undo_freeze              (undo_freeze),
         .undo_pop                 (undo_pop[level]),
         .undo_valid               (undo_valid[level]),
@@ -148,10 +126,13 @@ module obe_tree
         .take_below               (take_below[level]),
         .take_own                 (unused_take_own),
         .free_own                 (free_own[level]),
+        .free_below               (free_below[level]),
+        .free_below_slot          (free_below_slot[level]),
         .stage_side               (stage_side[level]),
         .stage_slot               (stage_slot[level]),
-        .validate_en              (validate_en[level]),
-        .validate_node            (validate_nodes[level])
+        .count_write              (count_write[level]),
+        .count_next               (count_next[level]),
+        .side_count               (side_count)
       );
 
       if (level == 0) begin : g_root
@@ -181,21 +162,19 @@ module obe_tree
         .bypass_below_slot        (bypass_next_slot[level + 1]),
         .free_valid               (free_valid[level]),
         .free_slot                (free_slot[level]),
-        .step_read_here           (step_read[level].read_en),
-        .step_read_slot_below     (read_slot_step),
-        .step_write_here          (write_here),
-        .step_slot_below          (write_slot_below),
-        .step_into_attached_below (into_attached_below),
         .undo_freeze              (undo_freeze),
         .undo_pop                 (undo_pop[level]),
         .undo_valid               (undo_valid[level]),
         .undo_entry               (undo_entry[level]),
         .take_below               (take_below[level]),
         .free_own                 (free_own[level]),
+        .free_below               (free_below[level]),
+        .free_below_slot          (free_below_slot[level]),
         .stage_side               (stage_side[level]),
         .stage_slot               (stage_slot[level]),
-        .validate_en              (validate_en[level]),
-        .validate_node            (validate_nodes[level])
+        .count_write              (count_write[level]),
+        .count_next               (count_next[level]),
+        .side_count               (side_count)
       );
     end
   end
@@ -235,24 +214,53 @@ module obe_tree
     end
   end
 
+  // SIDE COUNTS
+  // Level 0 changes a side's live count as it writes, and its log restores the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      side_count <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        if (count_write[0] && (stage_side[0] == 1'(side))) begin
+          side_count[side] <= count_next[0];
+        end
+        if (root_undo && undo_entry[0].count_restore && (undo_entry[0].side == 1'(side))) begin
+          side_count[side] <= undo_entry[0].old_count;
+        end
+      end
+    end
+  end
+
   // FREE MAPS OF LEVELS 1 TO 8
-  // A level's map is taken from by the stage above and released by its own stage. A restore
-  // gives back the slots taken by the level above and takes again the slots that this level
-  // released. Stages and restores never act in the same cycle, so they share one release port.
+  // A level's map is taken from by the stage above and released by its own stage and by the
+  // unlink of the stage above. A restore gives back the slots taken by the level above and takes
+  // again the slots that were released. Stages and restores never act in the same cycle, so they
+  // share the release ports.
   for (genvar level = 1; level < LEVELS; level++) begin : g_map
     logic                          release_undo;
-    logic                          release_en;
-    logic                          release_side;
-    logic [level-1:0]              release_slot;
-    logic                          claim_en;
+    logic [1:0]                    release_en;
+    logic [1:0]                    release_side;
+    logic [1:0][level-1:0]         release_slot;
+    logic [1:0]                    claim_en;
+    logic [1:0]                    claim_side;
+    logic [1:0][level-1:0]         claim_slot;
     logic [1:0]                    next_valid;
     logic [1:0][level-1:0]         next_slot;
+    logic [1:0][level:0]           count;
 
     assign release_undo = undo_pop[level - 1] && undo_valid[level - 1] && undo_entry[level - 1].take_below;
-    assign release_en = free_own[level] || release_undo;
-    assign release_side = release_undo ? undo_entry[level - 1].side : stage_side[level];
-    assign release_slot = release_undo ? undo_entry[level - 1].below_slot[level-1:0] : stage_slot[level][level-1:0];
-    assign claim_en = undo_pop[level] && undo_valid[level] && undo_entry[level].free_own;
+    assign release_en[0] = free_own[level] || release_undo;
+    assign release_side[0] = release_undo ? undo_entry[level - 1].side : stage_side[level];
+    assign release_slot[0] = release_undo ? undo_entry[level - 1].below_slot[level-1:0] : stage_slot[level][level-1:0];
+    assign release_en[1] = free_below[level - 1];
+    assign release_side[1] = stage_side[level - 1];
+    assign release_slot[1] = free_below_slot[level - 1][level-1:0];
+    assign claim_en[0] = undo_pop[level] && undo_valid[level] && undo_entry[level].free_own;
+    assign claim_side[0] = undo_entry[level].side;
+    assign claim_slot[0] = undo_entry[level].slot[level-1:0];
+    assign claim_en[1] = undo_pop[level - 1] && undo_valid[level - 1] && undo_entry[level - 1].free_below;
+    assign claim_side[1] = undo_entry[level - 1].side;
+    assign claim_slot[1] = undo_entry[level - 1].below_slot[level-1:0];
 
     obe_free_map #(
       .SLOT_COUNT (1 << level),
@@ -268,47 +276,22 @@ module obe_tree
       .release_side (release_side),
       .release_slot (release_slot),
       .claim_en     (claim_en),
-      .claim_side   (undo_entry[level].side),
-      .claim_slot   (undo_entry[level].slot[level-1:0]),
+      .claim_side   (claim_side),
+      .claim_slot   (claim_slot),
       .next_valid   (next_valid),
-      .next_slot    (next_slot)
+      .next_slot    (next_slot),
+      .free_count   (count)
     );
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       assign free_valid[level - 1][side] = next_valid[side];
       assign free_slot[level - 1][side] = SLOT_BITS'(next_slot[side]);
+      assign free_count[level][side] = 9'(count[side]);
     end
   end
 
   assign free_valid[LEVELS - 1] = '0;
   assign free_slot[LEVELS - 1] = '0;
-
-  // VALIDATOR READ
-  logic validate_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      validate_valid <= 1'b0;
-    end else begin
-      validate_valid <= |validate_en;
-    end
-  end
-
-  obe_clock_gate u_validate_gate (
-    .clk         (clk),
-    .enable      (|validate_en),
-    .test_enable (scan_en),
-    .gated_clk   (validate_clk)
-  );
-
-  always_ff @(posedge validate_clk) begin
-    for (int level = 0; level < LEVELS; level++) begin
-      if (validate_en[level]) begin
-        validate_level <= 4'(level);
-        validate_node <= validate_nodes[level];
-      end
-    end
-  end
 
   // RESOLVE REGISTER
   /* verilator lint_off UNUSEDSIGNAL */

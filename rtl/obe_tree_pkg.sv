@@ -8,8 +8,7 @@ package obe_tree_pkg;
     MODE_NONE     = 3'd0,   // ended, bubble or bad: pass without reading or writing
     MODE_SEARCH   = 3'd1,   // read the node at the slot and decide
     MODE_ATTACH   = 3'd2,   // write the new node into the slot that the level above took
-    MODE_VALIDATE = 3'd3,   // rotation validator
-    MODE_WRITE    = 3'd4    // rotation writer
+    MODE_PASS     = 3'd3    // rebuild micro-operation above its subtree's top, reads nothing
   } stage_mode_t;
 
   // PIPELINE TOKEN
@@ -20,6 +19,8 @@ package obe_tree_pkg;
     logic [SLOT_BITS-1:0] slot;        // slot visited at this level
     logic                 went_left;   // this slot is the left child of the node above
     logic [8:0]           rank;        // remaining rank of a query or rank-0 pass
+    logic [8:0]           size;        // live levels below the slot, as found
+    logic                 single_above; // the node above held one live level
     outcome_t             outcome;
   } token_t;
 
@@ -31,8 +32,11 @@ package obe_tree_pkg;
     node_t                old_node;
     logic                 take_below;  // below_slot was taken from the next level's free map
     logic [SLOT_BITS-1:0] below_slot;
+    logic                 free_below;  // below_slot was released to the next level's free map
     logic                 free_own;    // slot was released at this level
     logic                 take_own;    // slot was taken at this level (root)
+    logic                 count_restore; // level 0: the side's live count was changed
+    logic [8:0]           old_count;
   } log_entry_t;
 
   localparam int LOG_ENTRY_BITS = $bits(log_entry_t);

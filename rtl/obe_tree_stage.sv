@@ -8,15 +8,11 @@ module obe_tree_stage
   input  token_t                          token,
   input  node_t                           node,              // node at the token's slot, newest value
   input  logic                            root_present,      // level 0 only
+  input  logic [8:0]                      side_count,        // level 0 only, live levels of the token's side
   input  logic                            flush,
   input  logic                            freeze,            // flush or restore in progress, nothing is written
   input  logic                            free_valid,        // next free slot below, token's side
   input  logic [SLOT_BITS-1:0]            free_slot,
-  input  logic                            step_read_here,
-  input  logic [SLOT_BITS-1:0]            step_read_slot_below,
-  input  step_write_t [1:0]               step_write_here,   // indexed by the writer bit
-  input  logic [1:0][SLOT_BITS-1:0]       step_slot_below,
-  input  logic [1:0]                      step_into_attached_below,
   input  logic                            bypass_below_valid, // bypass entry of the level below after this edge
   input  logic                            bypass_below_side,
   input  logic [SLOT_BITS-1:0]            bypass_below_slot,
@@ -31,14 +27,16 @@ module obe_tree_stage
   output logic                            take_below,
   output logic                            take_own,
   output logic                            free_own,
-  output logic                            validate_en
+  output logic                            free_below,
+  output logic [SLOT_BITS-1:0]            free_below_slot,
+  output logic                            count_write,       // level 0 only
+  output logic [8:0]                      count_next
 );
 
   localparam bit LAST = LEVEL == LEVELS - 1;
 
   /* verilator lint_off UNUSEDSIGNAL */
   uop_t        uop;
-  step_write_t step;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        is_add;
   logic        is_change;
@@ -49,11 +47,8 @@ module obe_tree_stage
   logic        root_missing;
   logic        search;
   logic        attach;
-  logic        writer;
-  logic        validator;
 
   assign uop = token.uop;
-  assign step = step_write_here[uop.writer];
   assign is_add = uop.kind == UOP_ADD;
   assign is_change = uop.kind == UOP_CHANGE;
   assign is_remove = uop.kind == UOP_REMOVE;
@@ -69,8 +64,6 @@ module obe_tree_stage
   assign root_missing = (LEVEL == 0) && !root_present;
   assign search = token.valid && (token.mode == MODE_SEARCH) && !root_missing;
   assign attach = token.valid && ((token.mode == MODE_ATTACH) || ((token.mode == MODE_SEARCH) && root_missing && is_add));
-  assign writer = token.valid && (token.mode == MODE_WRITE);
-  assign validator = token.valid && (token.mode == MODE_VALIDATE);
 
   // KEY AND RANK COMPARE
   logic                  key_equal;
@@ -88,6 +81,25 @@ module obe_tree_stage
   assign rank_less = token.rank < count;
   assign rank_hit = (token.rank == count) && live;
   assign rank_right = token.rank - count - {8'd0, live};
+
+  // SUBTREE SIZES
+  // The root's size is the side's live count, and each level passes its child's size down. A
+  // subtree topped here fits when its balanced layout ends at level 7 or above.
+  localparam logic [8:0] FIT_LIMIT = 9'((1 << (LEVELS - 1 - LEVEL)) - 1);
+
+  logic [8:0] size;
+  logic [8:0] child_size;
+  logic       single;
+  logic       fit_found;
+  logic       fit_added;
+
+  assign size = (LEVEL == 0) ? side_count : token.size;
+  assign child_size = key_less ? count : size - count - {8'd0, live};
+  assign single = size == 9'd1;
+  assign fit_found = size <= FIT_LIMIT;
+  /* verilator lint_off UNSIGNED */
+  assign fit_added = size < FIT_LIMIT;
+  /* verilator lint_on UNSIGNED */
 
   // CHILD SELECT
   logic                  go_left;
@@ -112,15 +124,25 @@ module obe_tree_stage
   assign allocate = search && is_add && need_child && !LAST && free_valid;
   assign full = search && is_add && need_child && (LAST ? live : !free_valid);
 
-  // A dropped reclaim step can leave a dead level-8 node behind. It has no children, so an add
-  // that reaches it takes the node over, which keeps the key order and leaves no dead leaf to refuse it.
+  // An add that needs a child of a dead level-8 node takes the node over, which keeps the key
+  // order. Unlinking leaves no such node, and the rule stays as the reference model has it.
   logic reuse_dead;
 
   assign reuse_dead = LAST && is_add && !key_equal && !live;
 
+  // UNLINK
+  // A remove that leaves a subtree without a live level unlinks it at the parent of its top,
+  // which clears its pointer and releases the top's slot in its own write. The nodes below the
+  // top release their own slots as the remove passes them. A remove that ends missing has these
+  // releases undone by its flush.
+  logic unlink;
+  logic chain;
+
+  assign unlink = search && is_remove && !key_equal && child_present && (child_size == 9'd1) && !single;
+  assign chain = search && is_remove && single && ((LEVEL == 0) || token.single_above);
+
   // NODE AS LEFT BY THIS LEVEL
   node_t updated;
-  node_t step_node;
 
   always_comb begin
     updated = node;
@@ -152,48 +174,41 @@ module obe_tree_stage
       updated.right_present = 1'b1;
       updated.right_slot = free_slot;
     end
-    updated = mask_node(updated, LEVEL);
-  end
-
-  always_comb begin
-    step_node = step.node;
-    if (step.attach_en) begin
-      if (step.attach_left) begin
-        step_node.left_present = 1'b1;
-        step_node.left_slot = free_slot;
-      end else begin
-        step_node.right_present = 1'b1;
-        step_node.right_slot = free_slot;
-      end
+    if (unlink && key_less) begin
+      updated.left_present = 1'b0;
     end
-    step_node = mask_node(step_node, LEVEL);
+    if (unlink && !key_less) begin
+      updated.right_present = 1'b0;
+    end
+    updated = mask_node(updated, LEVEL);
   end
 
   // WRITE AND FREE MAP CHANGES
   // An update writes back every node that it visits, changed or not, so that the write enable
   // does not wait for the compare.
-  logic step_write;
-
-  assign step_write = writer && step.write_en;
-  assign write_en = ((search && is_update) || attach || step_write) && !freeze;
-  assign take_below = (allocate || (writer && step.attach_en && free_valid && !LAST)) && !freeze;
+  assign write_en = ((search && is_update) || attach) && !freeze;
+  assign take_below = allocate && !freeze;
   assign take_own = (LEVEL == 0) && attach && !freeze;
-  assign free_own = writer && step.free_en && !freeze;
-  assign validate_en = validator && step_read_here && !flush;
+  assign free_own = chain && !freeze;
+  assign free_below = unlink && !freeze;
+  assign free_below_slot = (key_less ? node.left_slot : node.right_slot) & slot_mask(LEVEL + 1);
 
   always_comb begin
     if (attach) begin
       write_node = mask_node(leaf_node(uop.tick, uop.qty), LEVEL);
-    end else if (writer) begin
-      write_node = step_node;
     end else begin
       write_node = updated;
     end
   end
 
+  // SIDE COUNT
+  // Level 0 changes the side's live count on the way down, as the left counts change.
+  assign count_write = (LEVEL == 0) && ((search && (is_add || is_remove)) || attach) && !freeze;
+  assign count_next = attach ? 9'd1 : (is_add ? side_count + 9'd1 : side_count - 9'd1);
+
   // UNDO LOG ENTRY
-  // A slot that a step released can be taken again inside the window, so even a new node's write
-  // restores the old word.
+  // A slot that an unlink released can be taken again inside the window, so even a new node's
+  // write restores the old word.
   always_comb begin
     log_entry = '0;
     log_entry.restore = write_en;
@@ -201,26 +216,17 @@ module obe_tree_stage
     log_entry.slot = token.slot & slot_mask(LEVEL);
     log_entry.old_node = mask_node(node, LEVEL);
     log_entry.take_below = take_below;
-    log_entry.below_slot = free_slot & slot_mask(LEVEL + 1);
+    log_entry.below_slot = free_below ? free_below_slot : (free_slot & slot_mask(LEVEL + 1));
+    log_entry.free_below = free_below;
     log_entry.free_own = free_own;
     log_entry.take_own = take_own;
+    log_entry.count_restore = count_write;
+    log_entry.old_count = side_count;
   end
 
-  assign log_valid = write_en || take_below || take_own || free_own;
+  assign log_valid = write_en || take_below || take_own || free_own || free_below || count_write;
 
   // NEXT LEVEL
-  logic [SLOT_BITS-1:0] other_slot;
-
-  always_comb begin
-    if (validator) begin
-      other_slot = step_read_slot_below;
-    end else if (step_into_attached_below[uop.writer]) begin
-      other_slot = free_slot;
-    end else begin
-      other_slot = step_slot_below[uop.writer];
-    end
-  end
-
   // The read address of the level below is the loop that sets the clock. A missing child is replaced
   // by the next free slot on each side before the compare is known, so that the new node's slot is
   // read for the undo log without a later choice.
@@ -231,12 +237,11 @@ module obe_tree_stage
   assign left_target = node.left_present ? node.left_slot : free_slot;
   assign right_target = node.right_present ? node.right_slot : free_slot;
   assign search_slot = go_left ? left_target : right_target;
-  assign read_slot_below = ((token.mode == MODE_SEARCH) ? search_slot : other_slot) & slot_mask(LEVEL + 1);
+  assign read_slot_below = search_slot & slot_mask(LEVEL + 1);
   // The bypass match of the level below is decided here for each candidate address, so that the
   // level below selects its node with a register instead of an address compare.
   logic hit_left;
   logic hit_right;
-  logic hit_other;
 
   function automatic logic bypass_match(logic [SLOT_BITS-1:0] slot);
     return bypass_below_valid && (bypass_below_side == uop.side)
@@ -245,16 +250,17 @@ module obe_tree_stage
 
   assign hit_left = bypass_match(left_target);
   assign hit_right = bypass_match(right_target);
-  assign hit_other = bypass_match(other_slot);
-  assign read_hit_below = (token.mode == MODE_SEARCH) ? (go_left ? hit_left : hit_right) : hit_other;
+  assign read_hit_below = go_left ? hit_left : hit_right;
 
-  assign read_en_below = token.valid && (token.mode != MODE_NONE) && (token.mode != MODE_ATTACH) && keep;
+  assign read_en_below = token.valid && (token.mode == MODE_SEARCH) && keep;
 
   always_comb begin
     token_next = token;
     token_next.valid = token.valid && keep;
     token_next.went_left = go_left;
     token_next.slot = read_slot_below;
+    token_next.size = child_size;
+    token_next.single_above = single;
     if (search && is_rank && !go_left) begin
       token_next.rank = rank_right;
     end
@@ -263,8 +269,6 @@ module obe_tree_stage
       token_next.mode = MODE_SEARCH;
     end else if (allocate) begin
       token_next.mode = MODE_ATTACH;
-    end else if (validator || writer) begin
-      token_next.mode = token.mode;
     end else begin
       token_next.mode = MODE_NONE;
     end
@@ -279,6 +283,15 @@ module obe_tree_stage
       token_next.outcome.slot = token.slot & slot_mask(LEVEL);
       token_next.outcome.from_left = token.went_left;
       token_next.outcome.level = 4'(LEVEL);
+    end
+
+    if (search && is_add) begin
+      token_next.outcome.fit_found = token.outcome.fit_found || fit_found;
+      token_next.outcome.fit_added = token.outcome.fit_added || fit_added;
+    end
+
+    if (unlink || (chain && (LEVEL == 0))) begin
+      token_next.outcome.unlinked = 1'b1;
     end
 
     if (search && !is_rank) begin

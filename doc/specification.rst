@@ -75,11 +75,11 @@ Every micro-operation visits one level a cycle from the root down.
   child of a live level-8 node is refused with ``full``. An add that needs a
   child of a dead level-8 node takes that node over with its own tick and
   quantity. A level-8 node has no children, so the key order holds, and the
-  counts above it are those that a reclaim and an attach would leave. A free slot exists at
-  level ``L + 1`` when a level-``L`` node lacks a child, because each node at
-  ``L + 1`` has a parent at ``L``. The exception is the cycle or two after a
-  rotation writer unlinks a node and before it releases the slot, when such an
-  add is refused with ``full`` and changes nothing.
+  counts above it are those that an unlink and an attach would leave. A free
+  slot exists at level ``L + 1`` when a level-``L`` node lacks a child, because
+  each node at ``L + 1`` has a parent at ``L``. An unlink releases the slot in
+  the write that clears the pointer, and a release into a side that has no
+  ready slot is made ready at once, so an add in the next slot finds it.
 * An add that ends on a dead node of its tick revives it with its quantity. An
   add that ends on a live node of its tick is a duplicate.
 * A remove that ends on a live node writes its quantity to zero. The node stays
@@ -131,7 +131,7 @@ would see the old word. Each macro level therefore keeps the last address and
 word that it wrote, one entry, and a read of that address takes the kept word.
 Flop levels need no bypass. With the bypass every micro-operation sees every
 older effect at each level it reaches. Every write to a macro level replaces the
-entry, undo and rotation writes too, or a replayed micro-operation would be
+entry, undo writes too, or a replayed micro-operation would be
 handed the word that a restore had undone.
 
 Undo log
@@ -139,7 +139,7 @@ Undo log
 
 Each level keeps a log of the writes made in its last ``10 - L`` cycles: the
 slot, the old node, and the free-map changes made by that write (a slot taken
-at the level below, a slot freed or taken at its own level). Level 0 also logs
+or released at the level below, a slot freed or taken at its own level). Level 0 also logs
 the side's live count as the write found it (row D16). The log shifts one
 entry a cycle, with or without a write. When a flush starts, the log holds
 exactly the failing update's own write and every younger write at that level.
@@ -153,14 +153,13 @@ and younger queries may have read them. At resolve such an update starts a
 flush, in the next cycle:
 
 1. Every younger micro-operation is cancelled. It writes no node, takes or
-   releases no slot and gives no result. Queries, rank-0 passes, rotation
-   micro-operations and the one in the issue register are dropped. Adds,
+   releases no slot and gives no result. Queries, rank-0 passes and the one
+   in the issue register are dropped. Adds,
    changes and removes in the tree finish their search, as described below.
 2. Each level restores its log youngest first, one entry a cycle, writing the
    old node and undoing its free-map changes. Level 0 takes ten cycles. The
    tree reports busy until every log is empty.
-3. The failing update's result is given as usual. Rotation steps in flight or
-   pending are dropped.
+3. The failing update's result is given as usual.
 4. The speculative best of each side is set to the best at resolve, and the
    issue pointer is set to the queue entry after the failing update. Issue
    resumes when the tree is idle, replaying those entries in order.
@@ -209,8 +208,7 @@ an add of tick 7 and a remove of tick 7 can both be cancelled with the add's
 attach blocked, and the remove's search then misses tick 7 and marks it. On
 replay the add ends ``done``, the probe finds tick 7 live, and its flush
 replays the remove, which ends ``done``. A ``full`` mark can be wrong in the
-same way, because the rotation steps that a flush drops change the tree's shape
-but not its key set. A probe leaves every count as it found it, so the
+same way, because a rebuild changes the tree's shape but not its key set. A probe leaves every count as it found it, so the
 operations behind it see the counts of the older operations alone. Each flush
 either gives the failing update's result or clears a mark, and the entry that a
 wrong probe rewinds to is then the oldest in flight. Replay therefore always
@@ -282,8 +280,8 @@ The hazard check holds the head operation:
 * during a flush and while the tree is busy undoing or still holds cancelled
   searches,
 * in the slot after a remove that needs a rank-0 pass, which takes that slot,
-* while a rotation step holds the operation's side, between its validator and
-  its last writer, and in the slots that the step's micro-operations take,
+* while the restore after the cancel of a rebuild trigger runs, as after a
+  flush,
 * while a book clear drains.
 
 Best tracking
@@ -312,50 +310,23 @@ by its rank-0 pass takes its best from the pass, one cycle later.
 Rotation engine
 ---------------
 
-The engine keeps the trees fit to hold more levels. It decides a step at the
-resolve of an update, from the nodes that the update visited, and a step never
-changes any result. One step is handled at a time, and an update that would
-start a step while one is pending starts none.
+The frozen design kept the trees fit with single steps next to the node that an
+update touched: the reclaim of a dead leaf, the refill of a dead node from its
+leaf child and the rotation of a chain of three single children. The partial
+rebuild of section Occupancy replaces them. The unlink at a remove takes the
+place of the reclaim, and the RTL has no refill or rotation. The Steps column
+of section Occupancy keeps the frozen figures for comparison.
 
-============  =================================================  =======  ========
-Step          Shape                                              Depth    Writers
-============  =================================================  =======  ========
-reclaim       A remove left a dead node with no children         2        1
-refill        A remove left a dead node with one child, a leaf    2        1
-rotate        An add made a chain of three single children       3        2
-============  =================================================  =======  ========
-
-* Reclaim clears the parent's pointer and frees the dead node's slot. A dead
-  root is reclaimed too, and every step written counts in REBALANCES.
-* Refill moves the leaf child's tick and quantity into the dead node, which is
-  its in-order neighbour, clears the pointer and frees the leaf's slot. The
-  counts above do not change.
-* Rotate turns a chain of three single children, levels ``L - 1`` to ``L + 1``,
-  into its middle key at ``L - 1`` with the other two as its children at level
-  ``L``, and frees the slot at ``L + 1``. It needs two writes at level ``L``, so it
-  has two writers.
-
-A step runs as micro-operations in issue slots. The validator re-reads every
-node that the step changes. The writer writes top down, and is dropped if the
-validator read a node different from what the step was decided on. The
-validator's reports come one cycle after each level it reads, so the first
-writer issues the step's depth plus one slots after the validator, and its top
-write comes after the last report. No operation of that side issues between the
-validator and the last writer, and nothing at all issues between the two
-writers of a rotate, because a flush from an operation between them would undo
-the second writer and keep the first. Operations of the other side may fill the
-other slots. The plan asked that an update, its rank-0 pass and its step hold
-at most four issue slots together. With these rules a reclaim or refill holds
-four slots and a rotate five beside its update, so a one-sided stream of
-rebalancing adds falls below one update in four slots. The engine handles one
-step at a time and drops a step that would start while another is pending, and
-the workload run measures the sustained rate with rebalancing.
+REBALANCES counts every remove that ends ``done`` having unlinked a subtree,
+and every rebuild that writes its subtree. A trigger with no subtree that fits,
+a rebuild that gives up and a rebuild dropped before its first issue count
+nothing.
 
 Occupancy
 ---------
 
 A side holds its 511 levels only when all nine tree levels are full. The
-rotation engine repairs the tree only next to the node that an update touched,
+frozen rotation engine repaired the tree only next to the node that an update touched,
 so the number of levels held at the first refused add depends on the order of
 the operations. The figures below come from the reference model, which applies
 the step of every update before the next operation and never drops one. They
@@ -394,7 +365,7 @@ holds a live level.
 Partial rebuild
 ~~~~~~~~~~~~~~~
 
-The RTL does not have this rebuild yet. A side is kept fit to hold more levels
+A side is kept fit to hold more levels
 by laying out again, balanced, a subtree on the path of an update. The rebuild
 copies the subtree in place. Every new node is written into a slot of its
 level that is free when its write comes, and that slot is either free from the
@@ -903,6 +874,45 @@ over registers, and the takes use the ready next-free register of each level.
 The read data of a macro level gains no source, and each flop level's read
 multiplexer gains one input.
 
+RTL
+^^^
+
+The RTL has the parts of the rebuild that lie in the level stages and at
+resolve, and rebuilds no subtree yet:
+
+* The unlink at a remove, at the parent's stage, with the lower chain nodes
+  releasing their own slots. A level's free map has two release ports and two
+  claim ports, because the unlink of one remove and the chain release of the
+  remove before it can meet at one level in one cycle, and so can their
+  restores.
+* The live count of each side, changed at level 0 and logged there, the
+  subtree size passed down each level stage, and the two fit flags of an add's
+  path (sizes as found, and with the add's level counted).
+* The free count of each level and side, kept beside its free map.
+* An add that attaches at level 8 with a subtree that fits cancels the younger
+  micro-operations and resumes ingress after their restore. It is not
+  replayed.
+* The rule of section Refused adds for the failure mark of a cancelled add.
+
+The choice, the check from the free counts, the census, the traversal, the
+layout generator, the held words, the delay line, the second pass of a refused
+add, the give-up flag and the shrink are not built. An add that needs a child
+of a live level-8 node is therefore refused, and ascending ticks are refused
+at 9 live levels.
+
+The RTL times one rule differently from the reference model's defaults. The
+trigger's cancel is taken at resolve, like a flush, and not from the level-7
+stage. It cancels the 11 slots behind the add and restores every log entry of
+the 9 - ``L`` cycles before the cancel at level ``L``, with or without a write,
+so level 0 takes nine cycles. The add's own entries are kept. The model's
+matching options are ``early_cancel=False`` and ``skip_unwritten=False``. It
+changes no result and no layout. The slot figures of section Slots per update
+assume the default options and are to be counted again with these two when the
+rebuild is built.
+
+The trial synthesis of this RTL gives 46,371 cells and 8,807 um2 against
+52,109 cells and 9,560 um2 for the design with the rotation engine.
+
 Open items
 ^^^^^^^^^^
 
@@ -1160,7 +1170,8 @@ Ordering           Ingress register, queue, issue, hazard check, speculative    
                    best, rank-0 passes, flush and replay, resolve, best bid
                    and ask, result formatting and result register
 Tree               Levels 0 to 8 of both sides, free maps, bypass, undo logs     ``obe_tree``
-Rotation engine    Step decision, validator and writer micro-operations          ``obe_rotate``
+Rebuild            Unlink, side counts, subtree sizes and fit flags in the       ``obe_tree``,
+                   level stages, cancel of an attach trigger at resolve          ``obe_resolve``
 Register port      reg_clk interface, request and acknowledge crossing,          ``obe_registers``
                    control, status and counters
 Wrappers           SRAM, clock gate, synchronizer                                ``obe_sram``,

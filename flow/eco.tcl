@@ -80,8 +80,71 @@ proc drives_loads {inst} {
   return 0
 }
 
-set leaf_limit 75.0
-set leaf_far 60.0
+# A leaf buffer placed far from its registers drives a long leaf. The ingress register's leaf
+# buffer stood 30 um from its five registers on a 96 um wire and gave 69.6 ps at TT against 60
+# (run full_12). Such a driver moves to the centre of its registers with the leaf's dummy loads,
+# and its input wire grows instead, which carries one buffer input.
+set leaf_move_um 20.0
+set moved [dict create]
+if {$eco_leaves} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set dummies {}
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+        if {[drives_loads $inst]} {
+          set trunk 1
+        } else {
+          lappend dummies $inst
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend registers $inst
+      } else {
+        set trunk 1
+      }
+    }
+    if {$trunk || $driver eq "" || [llength $registers] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $registers {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    set box [$driver getBBox]
+    set distance [expr {(abs([$box xMin] + [$box getDX] / 2.0 - $centre_x) + abs([$box yMin] + [$box getDY] / 2.0 - $centre_y)) / $dbu}]
+    if {$distance <= $leaf_move_um} {
+      continue
+    }
+    foreach inst [concat [list $driver] $dummies] {
+      set inst_box [$inst getBBox]
+      $inst setLocation [expr {int($centre_x - [$inst_box getDX] / 2.0)}] [expr {int($centre_y - [$inst_box getDY] / 2.0)}]
+      $inst setPlacementStatus PLACED
+      dict set moved [$inst getName] $inst
+    }
+    puts [format "ECO leaf driver %s moved %.1f um to its %d registers" [$driver getName] $distance [llength $registers]]
+  }
+}
+
+# A leaf over 66 ps at SS is split. The ratio of TT to SS clock slew on the slowest leaf was 0.88
+# (69.6 and 78.7 ps, run full_12), so 66 ps keeps the command's 60 ps at TT with a margin. The
+# macros' leaves are left alone: split, they drove a buffer without the trunk rule (eco-8), and the
+# TT limit is for register clock pins.
+set leaf_limit 66.0
+set leaf_far 55.0
 set split_leaves {}
 if {$eco_leaves} {
   foreach net [$block getNets] {
@@ -100,7 +163,8 @@ if {$eco_leaves} {
         set driver $inst
         continue
       }
-      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [drives_loads $inst]} {
+      if {([regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && [drives_loads $inst])
+          || [[$inst getMaster] isBlock]} {
         set trunk 1
       }
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -118,7 +182,8 @@ if {$eco_leaves} {
         set sum_y [expr {$sum_y + $y}]
       }
     }
-    if {$trunk || $worst <= $leaf_limit || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$trunk || $worst <= $leaf_limit || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [dict exists $moved [$driver getName]]} {
       continue
     }
     set dbu [$block getDbUnitsPerMicron]
@@ -246,7 +311,7 @@ repair_timing -hold -hold_margin 4
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }

@@ -24,9 +24,13 @@ module obe_tb;
   localparam int FULL_MAYBE = 0;
   localparam int FULL_NEVER = 1;
   localparam int FULL_ALWAYS = 2;
+  localparam int FULL_ANY = 3;  // after a stream has left the model's order, at any occupancy
 
   localparam int SIDE_CAPACITY = 511;
   localparam int GUARANTEED_OCCUPANCY = 1;  // live levels of a side, specification section Occupancy
+  localparam int REBUILD_OCCUPANCY = 30;  // with the partial rebuild, section Occupancy bound
+  localparam int TARGET_OCCUPANCY = 256;  // live levels at the first refusal of ascending and random adds
+  localparam real TARGET_MOPS = 250.0;
   localparam int LATENCY_LIMIT = 19;
   localparam int LATENCY_DESIGN = 15;
   localparam int LATENCY_BEST_REMOVE = 16;
@@ -245,11 +249,36 @@ module obe_tb;
 
   // BENCH STATE
 
+  localparam int TARGET_RECORDS = 16384;
+  localparam int RECORD_OPERATION = 0;
+  localparam int RECORD_STREAM = 1;
+  localparam int RECORD_MOVES = 2;
+  localparam int RECORD_SLOTS = 3;
+  localparam int RECORD_MEASURE = 4;
+  localparam int RECORD_END = 15;
+
+  typedef struct {
+    int side;
+    int number;
+    int refusal;  // live levels at the first refusal, -1 for none
+    int model;
+    longint operations;  // measured, up to and including the first refusal
+    longint cycles;
+    longint model_operations;
+    longint model_slots;  // issue slots that the model holds for them, 0 when not counted
+    bit took;
+  } stream_result_t;
+
+  bit [31:0] target_records[TARGET_RECORDS];
+  stream_result_t stream_results[$];
+
   typedef struct {
     bit [63:0] word;
     longint accept_edge;
     longint index;
     int full_rule;
+    int expected;  // status that the reference model gives, or -1
+    longint ordinal;  // place in the measured part of a stream, or -1
   } pending_t;
 
   real core_period;
@@ -259,8 +288,12 @@ module obe_tb;
   int seed;
   int unsigned rng_state;
   bit failed;
+  bit rebuild;  // expectations of the partial rebuild, which the RTL does not have yet
+  int guaranteed_occupancy;
   bit junk_when_idle;
   int full_rule;  // taken by each operation at acceptance
+  int offer_expected;  // taken with it
+  longint offer_ordinal;
   longint watchdog_cycles;
 
   longint edge_count;
@@ -303,6 +336,15 @@ module obe_tb;
   int worst_latency;  // over operations offered with nothing in flight
   int first_refusal_levels;
   int refusals_in_test;
+
+  // Model streams, one at a time
+  string target_folder;
+  string target_misses[$];
+  bit stream_stopped;  // the block refused where the model did not
+  bit stream_took;  // the block took an add that the model refused
+  int stream_refusal;  // live levels at the block's first refusal, or -1
+  longint stream_refusal_ordinal;
+  longint stream_refusal_edge;
 
   bit clear_open;
   bit clear_acked;
@@ -404,13 +446,13 @@ module obe_tb;
       return expected == actual;
     end
     status = candidate.outcome(word);
-    if (status == ST_DONE && word[2:0] == OP_ADD && rule == FULL_ALWAYS) begin
+    if (status == ST_DONE && word[2:0] == OP_ADD && (rule == FULL_ALWAYS || (rule == FULL_ANY && actual[10:8] == ST_FULL))) begin
       expected = candidate.update_beat(word, ST_FULL);
       return expected == actual;
     end
     // A refused path ends at a level-8 node, so nine levels must have been added since the book was empty.
     if (status == ST_DONE && word[2:0] == OP_ADD && actual[10:8] == ST_FULL && rule == FULL_MAYBE
-        && candidate.levels(side) >= GUARANTEED_OCCUPANCY && candidate.grown[side] >= 9) begin
+        && candidate.levels(side) >= guaranteed_occupancy && candidate.grown[side] >= 9) begin
       expected = candidate.update_beat(word, ST_FULL);
       return expected == actual;
     end
@@ -459,7 +501,7 @@ module obe_tb;
       string reason = "";
       if (actual[10:8] == ST_FULL && op.word[2:0] == OP_ADD)
         reason = $sformatf(", full with %0d live levels on that side (guaranteed %0d) and %0d added since the last reset or clear",
-                           live_before, GUARANTEED_OCCUPANCY, grown_before);
+                           live_before, guaranteed_occupancy, grown_before);
       fail($sformatf("result mismatch for %s: expected %s, got %s (expected %h, got %h)%s",
                      describe_op(op.word), describe_beat(first_expected), describe_beat(actual),
                      first_expected, actual, reason));
@@ -479,6 +521,38 @@ module obe_tb;
       end
       default: seen_errors++;
     endcase
+  endfunction
+
+  // A model stream's status first. A refusal where the model adds ends the stream, and the operations
+  // behind it are then held to the book alone, because the model's statuses no longer apply.
+  function automatic void judge_stream(inout pending_t op, input bit [127:0] actual);
+    int side = int'(op.word[3]);
+    bit [2:0] status = actual[10:8];
+    bit adding = op.word[2:0] == OP_ADD;
+    if (stream_stopped) begin
+      op.full_rule = FULL_ANY;
+      return;
+    end
+    if (status == op.expected[2:0] || (adding && status == ST_FULL && op.expected == ST_DONE)) begin
+      if (status == ST_FULL && stream_refusal < 0) begin
+        stream_refusal = books[0].levels(side);
+        stream_refusal_ordinal = op.ordinal;
+        stream_refusal_edge = op.accept_edge;
+      end
+      if (status != op.expected[2:0]) begin
+        stream_stopped = 1;
+        op.full_rule = FULL_ANY;
+      end else
+        op.full_rule = (status == ST_FULL) ? FULL_ALWAYS : FULL_NEVER;
+      return;
+    end
+    if (adding && status == ST_DONE && op.expected == ST_FULL) begin
+      stream_took = 1;
+      op.full_rule = FULL_NEVER;
+      return;
+    end
+    fail($sformatf("status %0d where the reference model gives %0d for %s", status, op.expected,
+                   describe_op(op.word)));
   endfunction
 
   // A clear with no operation left on the old side of it has emptied every book.
@@ -574,6 +648,8 @@ module obe_tb;
           last_latency = int'(edge_count - op.accept_edge);
           last_beat_edge = edge_count;
           beats_checked++;
+          if (op.expected >= 0)
+            judge_stream(op, res_data);
           check_beat(op, res_data);
         end
         if (pending.size() == 0)
@@ -591,6 +667,8 @@ module obe_tb;
         op.accept_edge = edge_count + 1;
         op.index = accepted_total;
         op.full_rule = full_rule;
+        op.expected = offer_expected;
+        op.ordinal = offer_ordinal;
         pending.push_back(op);
         accepted_total++;
       end
@@ -1415,6 +1493,282 @@ module obe_tb;
       check_counters("failures");
     endtask
 
+    // TEST: MODEL STREAMS, ONE OFFERED A CYCLE
+
+    static function void miss(string text);
+      if (target_misses.size() < 40)
+        $display("MISS %s", text);
+      target_misses.push_back(text);
+    endfunction
+
+    static function void fail_misses();
+      fail($sformatf("%0d targets missed, the first: %s", target_misses.size(), target_misses[0]));
+    endfunction
+
+    static function string levels_text(int levels);
+      return (levels < 0) ? "none" : $sformatf("%0d", levels);
+    endfunction
+
+    static function real mops(longint operations, longint cycles);
+      return (cycles <= 0) ? 0.0 : 1000.0 * operations / (cycles * core_period);
+    endfunction
+
+    // Rates are figures, judged against the requirements' 250 million a second by a printed line only.
+    // The run passes or fails on its results and occupancies.
+    static function void report_rate(string name, longint operations, longint cycles, longint model_operations,
+                                     longint model_slots);
+      real rate = mops(operations, cycles);
+      string model = (model_slots > 0) ? $sformatf("%0.1f", 1000.0 * model_operations / model_slots)
+                                       : string'("not counted");
+      $display("%s: %0d operations in %0d cycles, %0.1f million a second, model %s", name, operations, cycles, rate,
+               model);
+      $display("FIGURE %s_mops %0.1f", name, rate);
+      if (rate < TARGET_MOPS)
+        $display("%s: %0.1f million a second is below the target of %0.0f", name, rate, TARGET_MOPS);
+    endfunction
+
+    static task stream_op(bit [2:0] opcode, int side, int tick, int status, longint ordinal, ref longint first_edge,
+                          ref longint last_edge);
+      offer_expected = status;
+      offer_ordinal = ordinal;
+      if (opcode == OP_ADD)
+        add(side, tick);
+      else
+        remove(side, tick);
+      offer_expected = -1;
+      offer_ordinal = -1;
+      if (ordinal >= 0) begin
+        last_edge = pending[pending.size() - 1].accept_edge;
+        if (first_edge < 0)
+          first_edge = last_edge;
+      end
+    endtask
+
+    static task finish_stream(string name, ref stream_result_t result, input longint first_edge,
+                              input longint last_edge, input longint ordinal);
+      drain();
+      sweep();
+      result.refusal = stream_refusal;
+      result.took = stream_took;
+      if (first_edge < 0 || (stream_refusal >= 0 && stream_refusal_edge < first_edge)) begin
+        result.operations = 0;
+        result.cycles = 0;
+      end else if (stream_refusal >= 0) begin
+        result.operations = stream_refusal_ordinal + 1;
+        result.cycles = stream_refusal_edge - first_edge + 1;
+      end else begin
+        result.operations = ordinal;
+        result.cycles = last_edge - first_edge + 1;
+      end
+      if (result.refusal < 0 && result.model < 0)
+        $display("%s %s %0d: no refusal, as in the model", name, result.side ? "ask" : "bid", result.number);
+      else
+        $display("%s %s %0d: first refusal at %s live levels, model %s%s", name, result.side ? "ask" : "bid",
+                 result.number, levels_text(result.refusal), levels_text(result.model),
+                 result.took ? string'(", the model's refusal taken") : string'(""));
+      $display("%s %s %0d: %0d operations in %0d cycles, %0.1f million a second", name, result.side ? "ask" : "bid",
+               result.number, result.operations, result.cycles, mops(result.operations, result.cycles));
+      stream_results.push_back(result);
+    endtask
+
+    // Plays every stream of a file from the model, each from a reset, with gap idle cycles after each
+    // operation. Each stream ends at its first refusal, the model's or the block's.
+    static task play(string name, int gap = 0);
+      int index = 0;
+      bit running = 0;
+      int model_live = 0;
+      longint ordinal = 0;
+      longint first_edge = -1;
+      longint last_edge = -1;
+      stream_result_t result;
+      string path = {target_folder, "/", name, ".hex"};
+
+      stream_results.delete();
+      foreach (target_records[i])
+        target_records[i] = 32'hEEEE_EEEE;
+      $readmemh(path, target_records);
+      section($sformatf("streams of %s, %0d idle cycles between operations", path, gap));
+      forever begin
+        bit [31:0] record = target_records[index];
+        int kind = int'(record[31:28]);
+        int side = int'(record[16]);
+        index++;
+        // The simulator finishes only when time moves on, so a failing file must end the loop here.
+        if (index >= TARGET_RECORDS) begin
+          fail($sformatf("%s has no end record", path));
+          return;
+        end
+
+        if (kind == RECORD_STREAM || kind == RECORD_END) begin
+          if (running)
+            finish_stream(name, result, first_edge, last_edge, ordinal);
+          if (kind == RECORD_END)
+            break;
+          start_core();
+          stream_stopped = 0;
+          stream_took = 0;
+          stream_refusal = -1;
+          stream_refusal_ordinal = -1;
+          result = '{side: side, number: int'(record[15:0]), refusal: -1, model: -1, operations: 0, cycles: 0,
+                     model_operations: 0, model_slots: 0, took: 0};
+          model_live = 0;
+          ordinal = 0;
+          first_edge = -1;
+          last_edge = -1;
+          running = 1;
+          continue;
+        end
+        if (!running) begin
+          fail($sformatf("%s: record %08h before the first stream", path, record));
+          return;
+        end
+
+        case (kind)
+          RECORD_OPERATION: begin
+            bit [2:0] opcode = record[19:17];
+            int status = int'(record[22:20]);
+            if (status == ST_FULL && result.model < 0)
+              result.model = model_live;
+            if (status == ST_DONE)
+              model_live += (opcode == OP_ADD) ? 1 : -1;
+            result.model_operations++;
+            if (!stream_stopped) begin
+              stream_op(opcode, side, int'(record[15:0]), status, ordinal, first_edge, last_edge);
+              ordinal++;
+              if (gap > 0)
+                idle(gap);
+            end
+          end
+          RECORD_MOVES: begin
+            for (int move = 0; move < int'(record[15:0]) && !stream_stopped; move++) begin
+              int high;
+              int low;
+              void'(intent.level[result.side].last(high));
+              stream_op(OP_ADD, result.side, high + 1, ST_DONE, ordinal, first_edge, last_edge);
+              void'(intent.level[result.side].first(low));
+              stream_op(OP_REMOVE, result.side, low, ST_DONE, ordinal + 1, first_edge, last_edge);
+              ordinal += 2;
+              if (gap > 0)
+                idle(gap);
+            end
+            result.model_operations += 2 * int'(record[15:0]);
+          end
+          RECORD_MEASURE: begin
+            ordinal = 0;
+            first_edge = -1;
+            result.model_operations = 0;
+          end
+          RECORD_SLOTS: result.model_slots = record[27:0];
+          default: begin
+            fail($sformatf("%s: unknown record %08h", path, record));
+            return;
+          end
+        endcase
+      end
+    endtask
+
+    // Least first refusal and the rate over the streams of the last file
+    static function int least_refusal();
+      int least = -1;
+      foreach (stream_results[i])
+        if (least < 0 || (stream_results[i].refusal >= 0 && stream_results[i].refusal < least))
+          least = stream_results[i].refusal;
+      return least;
+    endfunction
+
+    static function void report_streams_rate(string name);
+      longint operations = 0;
+      longint cycles = 0;
+      longint model_operations = 0;
+      longint model_slots = 0;
+      foreach (stream_results[i]) begin
+        operations += stream_results[i].operations;
+        cycles += stream_results[i].cycles;
+        model_operations += stream_results[i].model_operations;
+        model_slots += stream_results[i].model_slots;
+      end
+      report_rate(name, operations, cycles, model_operations, model_slots);
+    endfunction
+
+    // Every refusal must be the model's and at or above the target.
+    static function void judge_refusals(string name, int target);
+      foreach (stream_results[i]) begin
+        stream_result_t result = stream_results[i];
+        string which = $sformatf("%s %s %0d", name, result.side ? "ask" : "bid", result.number);
+        if (result.refusal != result.model)
+          miss($sformatf("%s: first refusal at %s live levels, the model's at %s", which,
+                         levels_text(result.refusal), levels_text(result.model)));
+        else if (result.refusal >= 0 && result.refusal < target)
+          miss($sformatf("%s: first refusal at %0d live levels, below %0d", which, result.refusal, target));
+      end
+    endfunction
+
+    // Ticks from empty on each side until the first refusal, one a cycle and then spaced
+    static task test_edges(string name);
+      int dense[$];
+      play(name);
+      judge_refusals(name, TARGET_OCCUPANCY);
+      $display("FIGURE %s_levels %0d", name, least_refusal());
+      report_streams_rate(name);
+      if (name != "ascending")
+        return;
+      foreach (stream_results[i])
+        dense.push_back(stream_results[i].refusal);
+      play(name, 30);
+      judge_refusals({name, " spaced"}, TARGET_OCCUPANCY);
+      foreach (stream_results[i])
+        if (stream_results[i].refusal != dense[i])
+          miss($sformatf("%s spaced %0d: first refusal at %s live levels, one a cycle at %s", name, i,
+                         levels_text(stream_results[i].refusal), levels_text(dense[i])));
+    endtask
+
+    // Random distinct ticks, one stream a seed
+    static task test_fill();
+      int found[$];
+      int model[$];
+      int median;
+      int model_median;
+      play("fill");
+      judge_refusals("fill", 0);
+      foreach (stream_results[i]) begin
+        found.push_back((stream_results[i].refusal < 0) ? SIDE_CAPACITY : stream_results[i].refusal);
+        model.push_back(stream_results[i].model);
+      end
+      found.sort();
+      model.sort();
+      median = found[found.size() / 2];
+      model_median = model[model.size() / 2];
+      $display("fill: %0d seeds, first refusal least %0d and median %0d live levels, model %0d and %0d",
+               found.size(), found[0], median, model[0], model_median);
+      $display("FIGURE fill_least_levels %0d", found[0]);
+      $display("FIGURE fill_median_levels %0d", median);
+      if (median < TARGET_OCCUPANCY)
+        miss($sformatf("fill: median first refusal at %0d live levels, below %0d", median, TARGET_OCCUPANCY));
+      report_streams_rate("fill");
+    endtask
+
+    // Windows moving up one tick at a time, no refusal allowed
+    static task test_drift();
+      play("drift");
+      foreach (stream_results[i])
+        if (stream_results[i].refusal >= 0 || stream_results[i].model >= 0)
+          miss($sformatf("drift of %0d: refusal at %s live levels, the model's at %s", stream_results[i].number,
+                         levels_text(stream_results[i].refusal), levels_text(stream_results[i].model)));
+      report_rate("drift", stream_results[0].operations, stream_results[0].cycles,
+                  stream_results[0].model_operations, stream_results[0].model_slots);
+      $display("drift of %0d: %0d operations in %0d cycles, %0.1f million a second", stream_results[1].number,
+               stream_results[1].operations, stream_results[1].cycles,
+               mops(stream_results[1].operations, stream_results[1].cycles));
+    endtask
+
+    // Removes of ticks not held, then adds of ticks held, after a balanced load of 200
+    static task test_failing_burst();
+      play("failing");
+      report_rate("failing", stream_results[0].operations, stream_results[0].cycles,
+                  stream_results[0].model_operations, stream_results[0].model_slots);
+      report_rate("duplicate", stream_results[1].operations, stream_results[1].cycles, 0, 0);
+    endtask
+
     // TEST: OCCUPANCY AT THE FIRST REFUSAL (R6)
 
     static function void report_refusal(string order, int side);
@@ -1520,6 +1874,12 @@ module obe_tb;
       report_refusal("hollowed 511 bid", BID);
       sweep();
       check_counters("occupancy");
+    endtask
+
+    // The rebuild's snapshot, balanced and hollowed shapes from the model
+    static task test_occupancy_streams();
+      play("occupancy");
+      judge_refusals("occupancy", 0);
     endtask
 
     // TEST: RESETS
@@ -2001,6 +2361,7 @@ module obe_tb;
       bit [31:0] value;
       bit [31:0] lower;
       bit [31:0] upper;
+      int chain;
 
       section("identity, reset values and the address map");
       expect_reg(REG_ID, ID_VALUE, "identity");
@@ -2027,23 +2388,30 @@ module obe_tb;
       random_traffic(300, 8, 80, 10);
       check_counters("after random traffic");
 
-      section("chains of three single children below the flop levels, then a dead leaf");
+      // A chain of three rotates on the built engine. The rebuild starts only at an attach at level 8,
+      // which takes a chain of four.
+      chain = rebuild ? 4 : 3;
+      if (rebuild)
+        section("chains of single children from level 4 down to level 8, then a dead leaf");
+      else
+        section("chains of three single children below the flop levels, then a dead leaf");
       start_core();
       load_perfect(ASK, 5, 50000, 64);
       drain();
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < chain; i++) begin
         add(ASK, 50000 + 64 + 8 + i);
         idle(40);
       end
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < chain; i++) begin
         add(ASK, 50000 + 3 * 64 + 8 - i);
         idle(40);
       end
       remove(ASK, 50000 + 3 * 64 + 6);
       idle(40);
-      check_counters("after rotation");
+      check_counters(rebuild ? "after rebalancing" : "after rotation");
       if (last_rebalances == 0)
-        fail("REBALANCES still zero after chains of three single children");
+        fail(rebuild ? "REBALANCES still zero after attaches at level 8"
+                     : "REBALANCES still zero after chains of three single children");
       sweep();
 
       section("counters read while they count");
@@ -2611,27 +2979,36 @@ module obe_tb;
       return STEP_BASE + (2 * position + 1) * (1 << (depth - 1 - level)) * STEP_SPACING;
     endfunction
 
-    // REBALANCES at rest, against the steps taken since the last read
-    static task expect_steps(int added, string what);
+    // REBALANCES at rest, against the steps taken since the last read. With the rebuild it counts the
+    // rebuilds that the reference model writes, and a wrong count is a miss, so that the run goes on
+    // to check the book.
+    static task expect_steps(int steps, int rebuilds, string what);
       bit [31:0] value;
+      int added = rebuild ? rebuilds : steps;
       drain(60);
       reg_read(REG_REBALANCES, value);
-      if (value != last_rebalances + added)
+      if (value != last_rebalances + added && rebuild)
+        miss($sformatf("%s: REBALANCES reads %0d, the model's rebuilds give %0d", what, value,
+                       last_rebalances + added));
+      else if (value != last_rebalances + added)
         fail($sformatf("%s: REBALANCES reads %0d, expected %0d", what, value, last_rebalances + added));
       last_rebalances = value;
     endtask
 
-    static task spaced_add(int side, int key, string what, int steps);
+    static task spaced_add(int side, int key, string what, int steps, int rebuilds);
       add(side, tick_of_key(side, key));
-      expect_steps(steps, what);
+      expect_steps(steps, rebuilds, what);
     endtask
 
+    // A remove starts no rebuild on a side that has never held 256 levels, nor on a full one.
     static task spaced_remove(int side, int key, string what, int steps);
       remove(side, tick_of_key(side, key));
-      expect_steps(steps, what);
+      expect_steps(steps, 0, what);
     endtask
 
-    // Every step below is decided alone, with the engine idle before and after, so none may be dropped.
+    // Every update below runs alone, with the engine idle before and after, so no step may be dropped.
+    // Only an add that attaches at level 8 with a subtree of its path that fits starts a rebuild, at
+    // depths 6 and 7 here.
     static task test_steps();
       for (int depth = 1; depth <= 8; depth++)
         for (int shape = 0; shape < 8; shape++) begin
@@ -2642,7 +3019,7 @@ module obe_tb;
           start_core();
           for (int side = 0; side < 2; side++)
             load_perfect(side, depth, STEP_BASE, STEP_SPACING);
-          expect_steps(0, $sformatf("perfect tree of depth %0d", depth));
+          expect_steps(0, 0, $sformatf("perfect tree of depth %0d", depth));
           full_rule = FULL_NEVER;
 
           for (int side = 0; side < 2; side++) begin
@@ -2652,35 +3029,39 @@ module obe_tb;
             case (shape)
               0: spaced_remove(side, key, "remove of a leaf", 1);
               1: begin
-                spaced_add(side, key - half, "add below a leaf", 0);
+                spaced_add(side, key - half, "add below a leaf", 0, 0);
                 spaced_remove(side, key, "remove of a node with a leaf on the left", 1);
                 query(side, 2 * leaf);
               end
               2: begin
-                spaced_add(side, key + half, "add below a leaf", 0);
+                spaced_add(side, key + half, "add below a leaf", 0, 0);
                 spaced_remove(side, key, "remove of a node with a leaf on the right", 1);
                 query(side, 2 * leaf);
               end
               3: begin
-                spaced_add(side, key + half, "add below a leaf", 0);
+                spaced_add(side, key + half, "add below a leaf", 0, 0);
                 spaced_remove(side, key + half, "remove of a new leaf", 1);
-                spaced_add(side, key + quarter, "add where a leaf was reclaimed", 0);
+                spaced_add(side, key + quarter,
+                           rebuild ? "add where a leaf was unlinked" : "add where a leaf was reclaimed", 0, 0);
               end
               default: begin
                 bit child_left = shape[0];
                 bit grandchild_left = shape[1];
                 int child = child_left ? key - half : key + half;
                 int grandchild = grandchild_left ? child - quarter : child + quarter;
-                spaced_add(side, child, "add below a leaf", 0);
+                spaced_add(side, child, "add below a leaf", 0, 0);
                 if (depth == 8) begin
                   full_rule = FULL_ALWAYS;
-                  spaced_add(side, grandchild, "add below a level-8 node", 0);
+                  spaced_add(side, grandchild, "add below a level-8 node", 0, 0);
                   full_rule = FULL_NEVER;
                 end else begin
                   spaced_add(side, grandchild, $sformatf("add making a chain, child %s, grandchild %s",
-                                                         child_left ? "left" : "right", grandchild_left ? "left" : "right"), 1);
+                                                         child_left ? string'("left") : string'("right"),
+                                                         grandchild_left ? string'("left") : string'("right")),
+                             1, (depth == 7) ? 1 : 0);
                   spaced_add(side, grandchild_left ? child - quarter - 4 : child + quarter + 4,
-                             "add below the rotated node", 0);
+                             rebuild ? "add below the chain" : "add below the rotated node", 0,
+                             (depth >= 6) ? 1 : 0);
                 end
               end
             endcase
@@ -2795,7 +3176,7 @@ module obe_tb;
       start_core();
       for (int side = 0; side < 2; side++)
         load_perfect(side, 9, FULL_BASE, FULL_SPACING);
-      expect_steps(0, "perfect load of 511 levels");
+      expect_steps(0, 0, "perfect load of 511 levels");
       check_counters("capacity");
 
       section("adds below level-8 nodes");
@@ -2815,7 +3196,7 @@ module obe_tb;
         int key = full_leaf_key(gaps[i]);
         spaced_remove(side, key, $sformatf("remove of level-8 leaf %0d", gaps[i]), 1);
         query(side, (side == ASK) ? gaps[i] * 2 : 510 - gaps[i] * 2);
-        spaced_add(side, key, $sformatf("add into the slot of leaf %0d", gaps[i]), 0);
+        spaced_add(side, key, $sformatf("add into the slot of leaf %0d", gaps[i]), 0, 0);
         query(side, (side == ASK) ? gaps[i] * 2 : 510 - gaps[i] * 2);
         full_rule = FULL_ALWAYS;
         add(side, tick_of_key(side, key + 8));
@@ -2830,7 +3211,7 @@ module obe_tb;
       foreach (burst[i])
         for (int side = 0; side < 2; side++)
           add(side, tick_of_key(side, full_leaf_key(burst[i]) + 8));
-      expect_steps(0, "adds into the gaps");
+      expect_steps(0, 0, "adds into the gaps");
       full_rule = FULL_ALWAYS;
       for (int side = 0; side < 2; side++)
         add(side, tick_of_key(side, full_leaf_key(burst[0]) - 8));
@@ -2934,6 +3315,11 @@ module obe_tb;
     worst_latency = 0;
     first_refusal_levels = -1;
     refusals_in_test = 0;
+    offer_expected = -1;
+    offer_ordinal = -1;
+    stream_stopped = 0;
+    stream_took = 0;
+    stream_refusal = -1;
     clear_deadline = 0;
     reset_model();
 
@@ -2941,6 +3327,10 @@ module obe_tb;
       test_name = "operations";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("targets=%s", target_folder))
+      target_folder = "tb/targets";
+    rebuild = $test$plusargs("rebuild");
+    guaranteed_occupancy = rebuild ? REBUILD_OCCUPANCY : GUARANTEED_OCCUPANCY;
     core_period = 1.0;
     void'($value$plusargs("period_ns=%f", core_period));
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -2955,8 +3345,13 @@ module obe_tb;
       "operations": watchdog_cycles = 20000;
       "attach": watchdog_cycles = 60000;
       "best": watchdog_cycles = 20000;
-      "failures": watchdog_cycles = 150000;
-      "occupancy": watchdog_cycles = 300000;
+      "failures": watchdog_cycles = rebuild ? 200000 : 150000;
+      "occupancy": watchdog_cycles = rebuild ? 1500000 : 300000;
+      "ascending": watchdog_cycles = 100000;
+      "descending": watchdog_cycles = 100000;
+      "fill": watchdog_cycles = 600000;
+      "drift": watchdog_cycles = 600000;
+      "failing_burst": watchdog_cycles = 100000;
       "resets": watchdog_cycles = 200000;
       "registers": watchdog_cycles = 250000;
       "workload": watchdog_cycles = 30000;
@@ -2968,6 +3363,8 @@ module obe_tb;
       "capacity": watchdog_cycles = 60000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (!rebuild && test_name inside {"ascending", "descending", "fill", "drift", "failing_burst"})
+      fail($sformatf("test %s holds the rebuild's targets and needs +rebuild", test_name));
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -2992,8 +3389,8 @@ module obe_tb;
     join
     Bench::idle(2);
 
-    // The bench is held to twelve runs, so the step, step flush and capacity tests also run inside
-    // the listed runs of the same subject.
+    // The bench is held to twelve runs, so the step, step flush and capacity tests also run inside the
+    // listed runs of the same subject.
     case (test_name)
       "operations": Bench::test_operations();
       "attach": begin
@@ -3007,9 +3404,17 @@ module obe_tb;
         Bench::test_full_level_flush();
       end
       "occupancy": begin
-        Bench::test_occupancy();
+        if (rebuild)
+          Bench::test_occupancy_streams();
+        else
+          Bench::test_occupancy();
         Bench::test_steps();
       end
+      "ascending": Bench::test_edges("ascending");
+      "descending": Bench::test_edges("descending");
+      "fill": Bench::test_fill();
+      "drift": Bench::test_drift();
+      "failing_burst": Bench::test_failing_burst();
       "resets": Bench::test_resets();
       "registers": Bench::test_registers();
       "workload": Bench::test_workload();
@@ -3026,6 +3431,8 @@ module obe_tb;
     endcase
 
     Bench::drain();
+    if (target_misses.size() != 0)
+      Bench::fail_misses();
     if (!failed) begin
       $display("test %s: %0d operations, %0d core cycles, %0d refusals", test_name, accepted_total, edge_count,
                refusals_in_test);

@@ -19,6 +19,9 @@
     "rtl/obe_reset_retime.sv",
     "rtl/obe_resolve.sv",
     "rtl/obe_result.sv",
+    "rtl/obe_rebuild_layout.sv",
+    "rtl/obe_rebuild_writer.sv",
+    "rtl/obe_rebuild.sv",
     "rtl/obe_tree.sv",
     "rtl/obe_tree_find_first.sv",
     "rtl/obe_tree_stage.sv",

@@ -38,9 +38,15 @@ module obe
   logic     book_clear;
   logic     tree_busy;
   logic     tree_idle;
+  logic        rebuild_start;
+  logic [1:0]  rebuild_cause;
+  logic        rebuild_side;
+  logic [15:0] rebuild_tick;
+  logic [1:0]  give_up_clear;
+  logic        rebuilt;
+  logic        rebuild_decided;
+  logic        rebuild_passed;
 
-  logic [1:0][8:0]             side_count;
-  logic [LEVELS-1:1][1:0][8:0] free_count;
 
   logic       enable;
   logic       clear_request;
@@ -93,6 +99,13 @@ module obe
     .issue_uop       (issue_uop),
     .flush           (flush),
     .flush_cancel    (flush_cancel),
+    .rebuild_start   (rebuild_start),
+    .rebuild_cause   (rebuild_cause),
+    .rebuild_side    (rebuild_side),
+    .rebuild_tick    (rebuild_tick),
+    .give_up_clear   (give_up_clear),
+    .rebuild_decided (rebuild_decided),
+    .rebuild_passed  (rebuild_passed),
     .book_clear      (book_clear),
     .tree_busy       (tree_busy),
     .tree_idle       (tree_idle),
@@ -122,18 +135,24 @@ module obe
     .flush_cancel    (flush_cancel),
     .clear           (book_clear),
     .busy            (tree_busy),
-    .side_count      (side_count),
-    .free_count      (free_count),
+    .rebuild_start   (rebuild_start),
+    .rebuild_cause   (rebuild_cause),
+    .rebuild_side    (rebuild_side),
+    .rebuild_tick    (rebuild_tick),
+    .give_up_clear   (give_up_clear),
+    .rebuilt         (rebuilt),
+    .rebuild_decided (rebuild_decided),
+    .rebuild_passed  (rebuild_passed),
     .resolve_uop     (resolve_uop),
     .resolve_outcome (resolve_outcome)
   );
 
-  // REBUILD
-  // No subtree is rebuilt yet, and REBALANCES counts the unlinks that resolve reports. The side
-  // counts and free counts are what the engine's choice reads.
-  logic unused_counts;
+  // REBALANCES
+  // Unlinks come from resolve and rebuilds from the engine, which runs only while ingress is
+  // held, so the two never meet in one cycle.
+  logic rebalance_event;
 
-  assign unused_counts = ^{side_count, free_count};
+  assign rebalance_event = count_rebalance || rebuilt;
 
   // REGISTERS
   obe_registers u_registers (
@@ -155,7 +174,7 @@ module obe
     .count_query     (count_query),
     .count_refusal   (count_refusal),
     .count_error     (count_error),
-    .count_rebalance (count_rebalance),
+    .count_rebalance (rebalance_event),
     .bid_levels      (bid_levels),
     .ask_levels      (ask_levels),
     .queue_empty     (queue_empty),

@@ -33,7 +33,18 @@ module obe_flop_level
   output logic [SLOT_BITS-1:0]      stage_slot,
   output logic                      count_write,         // level 0 only
   output logic [8:0]                count_next,
-  input  logic [1:0][8:0]           side_count
+  input  logic [1:0][8:0]           side_count,
+  input  logic                      entry_clear,         // rebuild: old-node entry emptied
+  input  logic                      engine_write_en,     // rebuild: new node written
+  input  logic                      engine_side,
+  input  logic [SLOT_BITS-1:0]      engine_slot,
+  input  node_t                     engine_node,
+  output logic                      visit_first,
+  output logic                      release_old,
+  output logic                      path_valid,
+  output logic                      path_left,
+  output logic [8:0]                path_size,
+  output logic [8:0]                path_count
 );
 
   localparam int SLOT_COUNT = 1 << LEVEL;
@@ -69,13 +80,50 @@ module obe_flop_level
   end
 
   // NODE READ
+  // A rebuild read of the node in the old-node entry takes the entry, because the node's slot may
+  // already hold a new node.
   node_t [1:0][SLOT_COUNT-1:0] nodes;
+  node_t stored_node;
   node_t node;
+  logic  entry_hit;
 
   if (LEVEL == 0) begin : g_root_read
-    assign node = nodes[token.uop.side][0];
+    assign stored_node = nodes[token.uop.side][0];
   end else begin : g_read
-    assign node = nodes[token.uop.side][token.slot[LEVEL-1:0]];
+    assign stored_node = nodes[token.uop.side][token.slot[LEVEL-1:0]];
+  end
+
+  // OLD-NODE ENTRY
+  logic                 entry_valid;
+  logic                 entry_side;
+  logic [SLOT_BITS-1:0] entry_slot;
+  node_t                entry_node;
+  logic                 engine_read;
+  logic                 entry_clk;
+
+  assign entry_hit = entry_valid && (token.uop.kind == UOP_TRAVERSE) && (entry_side == token.uop.side)
+                     && ((entry_slot & slot_mask(LEVEL)) == (token.slot & slot_mask(LEVEL)));
+  assign node = entry_hit ? entry_node : stored_node;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || entry_clear) begin
+      entry_valid <= 1'b0;
+    end else if (engine_read) begin
+      entry_valid <= 1'b1;
+    end
+  end
+
+  obe_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (engine_read),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_side <= token.uop.side;
+    entry_slot <= token.slot;
+    entry_node <= node;
   end
 
   // STAGE
@@ -92,6 +140,7 @@ module obe_flop_level
     .root_present             (root_present[token.uop.side]),
     .side_count               (side_count[token.uop.side]),
     .flush                    (flush),
+    .entry_hit                (entry_hit),
     .freeze                   (undo_freeze),
     .free_valid               (free_valid[token.uop.side]),
     .free_slot                (free_slot[token.uop.side]),
@@ -112,7 +161,14 @@ module obe_flop_level
     .free_below               (free_below),
     .free_below_slot          (free_below_slot),
     .count_write              (count_write),
-    .count_next               (count_next)
+    .count_next               (count_next),
+    .engine_read              (engine_read),
+    .visit_first              (visit_first),
+    .release_old              (release_old),
+    .path_valid               (path_valid),
+    .path_left                (path_left),
+    .path_size                (path_size),
+    .path_count               (path_count)
   );
 
   assign stage_side = token.uop.side;
@@ -135,7 +191,8 @@ module obe_flop_level
   );
 
   // NODE WRITE
-  // A restore takes the write port in the cycles of a flush, when no stage writes.
+  // A restore takes the write port in the cycles of a flush, when no stage writes. Rebuild writes
+  // come while only rebuild micro-operations are in the tree, and those write nothing.
   logic                 write_en;
   logic                 write_side;
   logic [SLOT_BITS-1:0] write_slot;
@@ -147,6 +204,11 @@ module obe_flop_level
       write_side = undo_entry.side;
       write_slot = undo_entry.slot;
       write_node = undo_entry.old_node;
+    end else if (engine_write_en) begin
+      write_en = 1'b1;
+      write_side = engine_side;
+      write_slot = engine_slot;
+      write_node = engine_node;
     end else begin
       write_en = stage_write_en;
       write_side = token.uop.side;

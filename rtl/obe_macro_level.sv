@@ -37,7 +37,18 @@ module obe_macro_level
   output logic [SLOT_BITS-1:0]      stage_slot,
   output logic                      count_write,         // level 0 only
   output logic [8:0]                count_next,
-  input  logic [1:0][8:0]           side_count
+  input  logic [1:0][8:0]           side_count,
+  input  logic                      entry_clear,         // rebuild: bypass entry emptied
+  input  logic                      engine_write_en,     // rebuild: new node written
+  input  logic                      engine_side,
+  input  logic [SLOT_BITS-1:0]      engine_slot,
+  input  node_t                     engine_node,
+  output logic                      visit_first,
+  output logic                      release_old,
+  output logic                      path_valid,
+  output logic                      path_left,
+  output logic [8:0]                path_size,
+  output logic [8:0]                path_count
 );
 
   // MACRO ORGANIZATION
@@ -125,34 +136,47 @@ module obe_macro_level
 
   // BYPASS
   // The word written at an edge is not seen by the read addressed at that same edge, so the last
-  // write is kept and replaces the macro's word when the addresses match.
+  // write is kept and replaces the macro's word when the addresses match. During a rebuild the
+  // entry is the old node that the traversal read last, rebuild writes leave it alone, and it is
+  // emptied before ordinary operations read the level again.
   logic                 bypass_valid;
   logic                 bypass_side;
   logic [SLOT_BITS-1:0] bypass_slot;
   node_t                bypass_node;
   logic                 bypass_clk;
   logic                 bypass_hit;
+  logic                 bypass_load;
+  logic                 engine_read;
+  logic                 stage_or_undo_write;
   node_t                node;
 
+  assign bypass_load = stage_or_undo_write || engine_read;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || entry_clear) begin
       bypass_valid <= 1'b0;
-    end else if (write_en) begin
+    end else if (bypass_load) begin
       bypass_valid <= 1'b1;
     end
   end
 
   obe_clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (write_en),
+    .enable      (bypass_load),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_side <= write_side;
-    bypass_slot <= write_slot;
-    bypass_node <= write_node;
+    if (stage_or_undo_write) begin
+      bypass_side <= write_side;
+      bypass_slot <= write_slot;
+      bypass_node <= write_node;
+    end else begin
+      bypass_side <= token.uop.side;
+      bypass_slot <= token.slot;
+      bypass_node <= node;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -163,9 +187,9 @@ module obe_macro_level
     end
   end
 
-  assign bypass_next_valid = write_en || bypass_valid;
-  assign bypass_next_side = write_en ? write_side : bypass_side;
-  assign bypass_next_slot = write_en ? write_slot : bypass_slot;
+  assign bypass_next_valid = !entry_clear && (bypass_load || bypass_valid);
+  assign bypass_next_side = stage_or_undo_write ? write_side : (engine_read ? token.uop.side : bypass_side);
+  assign bypass_next_slot = stage_or_undo_write ? write_slot : (engine_read ? token.slot : bypass_slot);
   assign node = bypass_hit ? bypass_node : mask_node(unpack_node(bank_data), LEVEL);
 
   // STAGE
@@ -183,6 +207,7 @@ module obe_macro_level
     .root_present             (1'b1),
     .side_count               (side_count[token.uop.side]),
     .flush                    (flush),
+    .entry_hit                (bypass_hit),
     .freeze                   (undo_freeze),
     .free_valid               (free_valid[token.uop.side]),
     .free_slot                (free_slot[token.uop.side]),
@@ -203,7 +228,14 @@ module obe_macro_level
     .free_below               (free_below),
     .free_below_slot          (free_below_slot),
     .count_write              (count_write),
-    .count_next               (count_next)
+    .count_next               (count_next),
+    .engine_read              (engine_read),
+    .visit_first              (visit_first),
+    .release_old              (release_old),
+    .path_valid               (path_valid),
+    .path_left                (path_left),
+    .path_size                (path_size),
+    .path_count               (path_count)
   );
 
   assign stage_side = token.uop.side;
@@ -226,15 +258,24 @@ module obe_macro_level
   );
 
   // WRITE PORT
-  // A restore takes the write port in the cycles of a flush, when no stage writes.
+  // A restore takes the write port in the cycles of a flush, when no stage writes. Rebuild writes
+  // come while only rebuild micro-operations are in the tree, and those write nothing.
   always_comb begin
+    stage_or_undo_write = 1'b0;
     if (undo_pop) begin
       write_en = undo_valid && undo_entry.restore;
+      stage_or_undo_write = write_en;
       write_side = undo_entry.side;
       write_slot = undo_entry.slot;
       write_node = undo_entry.old_node;
+    end else if (engine_write_en) begin
+      write_en = 1'b1;
+      write_side = engine_side;
+      write_slot = engine_slot;
+      write_node = mask_node(engine_node, LEVEL);
     end else begin
       write_en = stage_write_en;
+      stage_or_undo_write = write_en;
       write_side = token.uop.side;
       write_slot = token.slot;
       write_node = stage_write_node;

@@ -20,6 +20,13 @@ module obe_order
   output uop_t         issue_uop,
   output logic         flush,
   output logic         flush_cancel,
+  output logic         rebuild_start,
+  output logic [1:0]   rebuild_cause,
+  output logic         rebuild_side,
+  output logic [15:0]  rebuild_tick,
+  output logic [1:0]   give_up_clear,
+  input  logic         rebuild_decided,
+  input  logic         rebuild_passed,
   output logic         book_clear,
   input  logic         tree_busy,
   input  logic         tree_idle,
@@ -66,6 +73,8 @@ module obe_order
   level_t                      best_ask;
 
   logic                        unused_update_done;
+  logic                        refusal_rewind;
+  logic [QUEUE_INDEX_BITS-1:0] refusal_index;
 
   // RESOLVE TO RESULT
   logic                        record_valid;
@@ -90,9 +99,9 @@ module obe_order
     .issue_index     (issue_index),
     .issue_take      (issue_take),
     .issue_rank0     (issue_rank0),
-    .rewind          (flush),
-    .rewind_after    (flush_index),
-    .rewind_self     (flush_self),
+    .rewind          (flush || refusal_rewind),
+    .rewind_after    (refusal_rewind ? refusal_index : flush_index),
+    .rewind_self     (refusal_rewind || flush_self),
     .resolve_index   (resolve_uop.queue_index),
     .resolve_rank0   (rank0_follows),
     .mark_set        (mark_set),
@@ -140,6 +149,15 @@ module obe_order
     .book_clear      (book_clear),
     .flush           (flush),
     .flush_cancel    (flush_cancel),
+    .rebuild_start   (rebuild_start),
+    .rebuild_cause   (rebuild_cause),
+    .rebuild_side    (rebuild_side),
+    .rebuild_tick    (rebuild_tick),
+    .give_up_clear   (give_up_clear),
+    .rebuild_decided (rebuild_decided),
+    .rebuild_passed  (rebuild_passed),
+    .refusal_rewind  (refusal_rewind),
+    .refusal_index   (refusal_index),
     .squash          (replay_wait),
     .rank0_follows   (rank0_follows),
     .flush_index     (flush_index),

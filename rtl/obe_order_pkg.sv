@@ -43,6 +43,11 @@ package obe_order_pkg;
     level_t                      level;        // level found by a query
   } record_t;
 
+  // CAUSES OF REBUILD ENGINE WORK
+  localparam logic [1:0] CAUSE_ATTACH  = 2'd0;
+  localparam logic [1:0] CAUSE_REFUSAL = 2'd1;
+  localparam logic [1:0] CAUSE_SHRINK  = 2'd2;
+
   // KEY ORDER
   function automatic logic better(logic side, logic [15:0] tick, logic [15:0] than);
     return side_key(side, tick) < side_key(side, than);

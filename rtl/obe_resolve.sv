@@ -13,6 +13,15 @@ module obe_resolve
   input  logic                        book_clear,
   output logic                        flush,
   output logic                        flush_cancel,    // the flush restores only younger writes
+  output logic                        rebuild_start,   // with flush: the rebuild engine takes the update's path
+  output logic [1:0]                  rebuild_cause,
+  output logic                        rebuild_side,
+  output logic [15:0]                 rebuild_tick,
+  output logic [1:0]                  give_up_clear,
+  input  logic                        rebuild_decided, // refused add: the engine's check is known
+  input  logic                        rebuild_passed,
+  output logic                        refusal_rewind,  // replay from the refused add itself
+  output logic [QUEUE_INDEX_BITS-1:0] refusal_index,
 
   // ISSUE AND QUEUE
   input  logic                        squash,          // waiting for replay, nothing at resolve is live
@@ -132,6 +141,14 @@ module obe_resolve
   level_t found_level;
 
   logic   attach_trigger;
+  logic   refusal_check;
+  logic   shrink;
+  logic   shrink_now;
+  logic   shrink_wait_q;
+  logic   shrink_after_pass;
+  logic   cancel;
+  logic   engine_start;
+  logic [1:0] engine_cause;
 
   assign done = status == ST_DONE;
   assign failed = (is_add || is_remove) && !done;
@@ -141,6 +158,20 @@ module obe_resolve
   // replayed as after a flush.
   assign attach_trigger = is_add && done && resolve_outcome.allocated
                           && (resolve_outcome.level == 4'(LEVELS - 1)) && resolve_outcome.fit_added;
+  // An add refused at a live level-8 node with a subtree of its path that fits waits for the
+  // engine's check from the free counts. It gives no beat here, and the engine's decision either
+  // replays it from its own entry or gives its full beat.
+  assign refusal_check = is_add && resolve_outcome.full && resolve_outcome.fit_found;
+
+  // A remove that leaves its side below half its peak, once the peak is 256 or more, rebuilds the
+  // whole side. The cancel waits for the remove's rank-0 pass when it has one, because the
+  // remove's beat takes its best from the pass and a replay would not issue the pass again.
+  assign shrink_now = shrink && !rank0_follows;
+  assign shrink_after_pass = shrink_wait_q && is_pass;
+  assign cancel = attach_trigger || shrink_now || shrink_after_pass;
+  assign engine_start = cancel || refusal_check;
+  assign engine_cause = attach_trigger ? CAUSE_ATTACH : (refusal_check ? CAUSE_REFUSAL : CAUSE_SHRINK);
+
   assign probe_wrong = is_probe && (probe_of_add ? !(found_live || ends_full) : found_live);
   assign update_done = (is_add || is_change || is_remove) && done;
   assign hold_beat = is_remove && done && rank0_follows;
@@ -163,6 +194,10 @@ module obe_resolve
   logic [QUEUE_INDEX_BITS-1:0] flush_index_q;
   logic                        flush_self_q;
   logic                        flush_cancel_q;
+  logic                        rebuild_start_q;
+  logic [1:0]                  rebuild_cause_q;
+  logic                        rebuild_side_q;
+  logic [15:0]                 rebuild_tick_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,15 +205,30 @@ module obe_resolve
       flush_self_q <= 1'b0;
       flush_cancel_q <= 1'b0;
       flush_index_q <= '0;
+      rebuild_start_q <= 1'b0;
+      rebuild_cause_q <= CAUSE_ATTACH;
+      rebuild_side_q <= 1'b0;
+      rebuild_tick_q <= '0;
     end else begin
-      flush_q <= failed || probe_wrong || attach_trigger;
-      if (failed || probe_wrong || attach_trigger) begin
+      flush_q <= failed || probe_wrong || cancel;
+      if (failed || probe_wrong || cancel) begin
         flush_self_q <= probe_wrong;
-        flush_cancel_q <= attach_trigger;
+        flush_cancel_q <= cancel;
         flush_index_q <= resolve_uop.queue_index;
+        rebuild_start_q <= engine_start;
+        rebuild_cause_q <= engine_cause;
+        rebuild_side_q <= resolve_uop.side;
+        rebuild_tick_q <= resolve_uop.tick;
       end
     end
   end
+
+  assign rebuild_start = rebuild_start_q;
+  assign rebuild_cause = rebuild_cause_q;
+  assign rebuild_side = rebuild_side_q;
+  assign rebuild_tick = rebuild_tick_q;
+  assign give_up_clear[0] = update_done && (is_add || is_remove) && !resolve_uop.side;
+  assign give_up_clear[1] = update_done && (is_add || is_remove) && resolve_uop.side;
 
   assign flush = flush_q;
   assign flush_cancel = flush_cancel_q;
@@ -202,6 +252,8 @@ module obe_resolve
   // BEST AND LEVELS
   level_t [1:0]     best_q;
   logic [1:0][8:0]  levels_q;
+  logic [1:0][8:0]  peak_q;
+  logic [1:0]       shrink_side;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic here;
@@ -231,6 +283,34 @@ module obe_resolve
         end
       end
     end
+
+    // PEAK
+    // A shrink attempt sets the peak to the live count whether or not its rebuild is written.
+    logic [8:0] after_remove;
+
+    assign after_remove = levels_q[side] - 9'd1;
+    assign shrink_side[side] = here && update_done && is_remove && (peak_q[side] >= 9'd256)
+                               && ({after_remove, 1'b0} < {1'b0, peak_q[side]});
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || book_clear) begin
+        peak_q[side] <= '0;
+      end else if (here && update_done && is_add && (levels_q[side] == peak_q[side])) begin
+        peak_q[side] <= levels_q[side] + 9'd1;
+      end else if (shrink_side[side]) begin
+        peak_q[side] <= after_remove;
+      end
+    end
+  end
+
+  assign shrink = (|shrink_side) && (resolve_uop.side ? ask_levels : bid_levels) != 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shrink_wait_q <= 1'b0;
+    end else begin
+      shrink_wait_q <= shrink && rank0_follows;
+    end
   end
 
   assign best_bid = best_q[0];
@@ -255,7 +335,8 @@ module obe_resolve
     end else begin
       count_update_q <= update_done;
       count_query_q <= is_query;
-      count_refusal_q <= (is_add || is_probe) && !probe_wrong && status == ST_FULL;
+      count_refusal_q <= ((is_add || is_probe) && !probe_wrong && status == ST_FULL && !refusal_check)
+                         || (rebuild_decided && !rebuild_passed);
       count_error_q <= beat_op && !probe_wrong && (status == ST_DUPLICATE || status == ST_MISSING || status == ST_BAD);
       count_rebalance_q <= update_done && is_remove && resolve_outcome.unlinked;
     end
@@ -294,7 +375,24 @@ module obe_resolve
   record_t record_next;
   record_t record_q;
 
-  assign record_load = held_q || (beat_op && !hold_beat && !probe_wrong);
+  // REFUSAL WAITING FOR ITS CHECK
+  // Nothing else resolves while the engine decides, so the full beat has the record to itself.
+  logic                        refusal_full;
+  logic [QUEUE_INDEX_BITS-1:0] refusal_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refusal_index_q <= '0;
+    end else if (refusal_check) begin
+      refusal_index_q <= resolve_uop.queue_index;
+    end
+  end
+
+  assign refusal_full = rebuild_decided && !rebuild_passed;
+  assign refusal_rewind = rebuild_decided && rebuild_passed;
+  assign refusal_index = refusal_index_q;
+
+  assign record_load = held_q || refusal_full || (beat_op && !hold_beat && !probe_wrong && !refusal_check);
 
   always_comb begin
     record_next.queue_index = resolve_uop.queue_index;
@@ -305,6 +403,12 @@ module obe_resolve
       record_next.queue_index = held_index_q;
       record_next.query = 1'b0;
       record_next.status = ST_DONE;
+    end
+    if (refusal_full) begin
+      record_next.queue_index = refusal_index_q;
+      record_next.query = 1'b0;
+      record_next.status = ST_FULL;
+      record_next.level = NO_LEVEL;
     end
   end
 

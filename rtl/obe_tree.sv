@@ -13,8 +13,15 @@ module obe_tree
   input  logic                          flush,            // cycle after resolve of a failing update
   input  logic                          flush_cancel,     // with flush: the update at resolve keeps its own writes
   input  logic                          clear,            // empty both sides, tree idle
-  output logic [1:0][8:0]               side_count,
-  output logic [LEVELS-1:1][1:0][8:0]   free_count,       // free slots of each level and side
+
+  input  logic                          rebuild_start,    // with flush: the update at resolve starts engine work
+  input  logic [1:0]                    rebuild_cause,
+  input  logic                          rebuild_side,
+  input  logic [15:0]                   rebuild_tick,
+  input  logic [1:0]                    give_up_clear,
+  output logic                          rebuilt,
+  output logic                          rebuild_decided,
+  output logic                          rebuild_passed,
 
   output uop_t                          resolve_uop,
   output outcome_t                      resolve_outcome
@@ -46,14 +53,18 @@ module obe_tree
   end
 
   assign undo_freeze = flush || undo_running;
-  assign busy = undo_freeze;
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_pop
     assign undo_pop[level] = flush || (undo_running && (undo_step <= 4'(9 - level) - 4'(undo_cancel)));
   end
 
   // ISSUE
+  // The rebuild engine issues its own micro-operations while ingress is held.
   token_t [LEVELS:0] level_token;
+  token_t            engine_token;
+  logic              engine_busy;
+
+  assign busy = undo_freeze || engine_busy;
 
   always_comb begin
     level_token[0] = '0;
@@ -66,6 +77,9 @@ module obe_tree
     endcase
     if (issue_uop.bad) begin
       level_token[0].mode = MODE_NONE;
+    end
+    if (engine_token.valid) begin
+      level_token[0] = engine_token;
     end
   end
 
@@ -94,8 +108,26 @@ module obe_tree
   logic [LEVELS-1:0][8:0]            count_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                              take_root;
+  logic [1:0][8:0]                   side_count;
+  logic [LEVELS-1:1][1:0][8:0]       free_count;          // free slots of each level and side
   logic [LEVELS-1:0]                 stage_side;
   logic [1:0]                        root_present;
+
+  // REBUILD SIGNALS
+  logic                              entry_clear;
+  logic                              engine_side;
+  logic [LEVELS-1:0]                 engine_write_en;
+  logic [LEVELS-1:0][SLOT_BITS-1:0]  engine_write_slot;
+  node_t [LEVELS-1:0]                engine_write_node;
+  logic [LEVELS-1:1]                 engine_take;
+  logic [LEVELS-1:0]                 visit_first;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEVELS-1:0]                 release_old;         // level 0 holds only the top
+  logic [LEVELS-1:0]                 path_valid;          // level 8 is not recorded
+  logic [LEVELS-1:0]                 path_left;
+  logic [LEVELS-1:0][8:0]            path_size;
+  logic [LEVELS-1:0][8:0]            path_count;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     if (level < FLOP_LEVELS) begin : g_flop
@@ -132,7 +164,18 @@ module obe_tree
         .stage_slot               (stage_slot[level]),
         .count_write              (count_write[level]),
         .count_next               (count_next[level]),
-        .side_count               (side_count)
+        .side_count               (side_count),
+        .entry_clear              (entry_clear),
+        .engine_write_en          (engine_write_en[level]),
+        .engine_side              (engine_side),
+        .engine_slot              (engine_write_slot[level]),
+        .engine_node              (engine_write_node[level]),
+        .visit_first              (visit_first[level]),
+        .release_old              (release_old[level]),
+        .path_valid               (path_valid[level]),
+        .path_left                (path_left[level]),
+        .path_size                (path_size[level]),
+        .path_count               (path_count[level])
       );
 
       if (level == 0) begin : g_root
@@ -174,7 +217,18 @@ module obe_tree
         .stage_slot               (stage_slot[level]),
         .count_write              (count_write[level]),
         .count_next               (count_next[level]),
-        .side_count               (side_count)
+        .side_count               (side_count),
+        .entry_clear              (entry_clear),
+        .engine_write_en          (engine_write_en[level]),
+        .engine_side              (engine_side),
+        .engine_slot              (engine_write_slot[level]),
+        .engine_node              (engine_write_node[level]),
+        .visit_first              (visit_first[level]),
+        .release_old              (release_old[level]),
+        .path_valid               (path_valid[level]),
+        .path_left                (path_left[level]),
+        .path_size                (path_size[level]),
+        .path_count               (path_count[level])
       );
     end
   end
@@ -186,6 +240,11 @@ module obe_tree
   assign bypass_next_valid[LEVELS] = 1'b0;
   assign bypass_next_side[LEVELS] = 1'b0;
   assign bypass_next_slot[LEVELS] = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  token_t resolve_token;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic   resolve_valid;
 
   // ROOT PRESENCE
   // The root of a side exists while its level-0 free-map bit is set.
@@ -249,7 +308,7 @@ module obe_tree
     logic [1:0][level:0]           count;
 
     assign release_undo = undo_pop[level - 1] && undo_valid[level - 1] && undo_entry[level - 1].take_below;
-    assign release_en[0] = free_own[level] || release_undo;
+    assign release_en[0] = free_own[level] || release_old[level] || release_undo;
     assign release_side[0] = release_undo ? undo_entry[level - 1].side : stage_side[level];
     assign release_slot[0] = release_undo ? undo_entry[level - 1].below_slot[level-1:0] : stage_slot[level][level-1:0];
     assign release_en[1] = free_below[level - 1];
@@ -270,8 +329,8 @@ module obe_tree
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .clear        (clear),
-      .take         (take_below[level - 1]),
-      .take_side    (stage_side[level - 1]),
+      .take         (take_below[level - 1] || engine_take[level]),
+      .take_side    (engine_take[level] ? engine_side : stage_side[level - 1]),
       .release_en   (release_en),
       .release_side (release_side),
       .release_slot (release_slot),
@@ -293,11 +352,64 @@ module obe_tree
   assign free_valid[LEVELS - 1] = '0;
   assign free_slot[LEVELS - 1] = '0;
 
+  // REBUILD ENGINE
+  logic                                  tree_empty;
+  logic                                  key_valid;
+  logic [LEVELS-1:1][1:0]                ready_valid;
+  logic [LEVELS-1:1][1:0][SLOT_BITS-1:0] ready_slot;
+
+  always_comb begin
+    tree_empty = !resolve_valid;
+    for (int level = 1; level <= LEVELS; level++) begin
+      if (level_token[level].valid) begin
+        tree_empty = 1'b0;
+      end
+    end
+  end
+
+  for (genvar level = 1; level < LEVELS; level++) begin : g_ready
+    assign ready_valid[level] = free_valid[level - 1];
+    assign ready_slot[level] = free_slot[level - 1];
+  end
+
+  assign key_valid = resolve_valid && (resolve_token.uop.kind == UOP_TRAVERSE) && !resolve_token.uop.census;
+
+  obe_rebuild u_rebuild (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (flush && rebuild_start),
+    .cause         (rebuild_cause),
+    .start_side    (rebuild_side),
+    .start_tick    (rebuild_tick),
+    .tree_empty    (tree_empty),
+    .give_up_clear (give_up_clear),
+    .busy          (engine_busy),
+    .token         (engine_token),
+    .path_valid    (path_valid[LEVELS-2:0]),
+    .path_left     (path_left[LEVELS-2:0]),
+    .path_slot     (stage_slot[LEVELS-2:0]),
+    .path_size     (path_size[LEVELS-2:0]),
+    .path_count    (path_count[LEVELS-2:0]),
+    .visit_first   (visit_first),
+    .key_valid     (key_valid),
+    .key_tick      (resolve_token.outcome.node.tick),
+    .key_qty       (resolve_token.outcome.node.qty),
+    .free_count    (free_count),
+    .ready_valid   (ready_valid),
+    .ready_slot    (ready_slot),
+    .side          (engine_side),
+    .take          (engine_take),
+    .entry_clear   (entry_clear),
+    .write_en      (engine_write_en),
+    .write_slot    (engine_write_slot),
+    .write_node    (engine_write_node),
+    .rebuilt       (rebuilt),
+    .decided       (rebuild_decided),
+    .passed        (rebuild_passed)
+  );
+
   // RESOLVE REGISTER
-  /* verilator lint_off UNUSEDSIGNAL */
-  token_t resolve_token;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic   resolve_valid;
   logic   resolve_clk;
 
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ package obe_tree_pkg;
     logic [8:0]           rank;        // remaining rank of a query or rank-0 pass
     logic [8:0]           size;        // live levels below the slot, as found
     logic                 single_above; // the node above held one live level
+    logic [3:0]           top;         // rebuild: level of the subtree's top
     outcome_t             outcome;
   } token_t;
 

@@ -13,6 +13,7 @@ module obe_tree_stage
   input  logic                            freeze,            // flush or restore in progress, nothing is written
   input  logic                            free_valid,        // next free slot below, token's side
   input  logic [SLOT_BITS-1:0]            free_slot,
+  input  logic                            entry_hit,         // the node is the old-node entry of a rebuild read
   input  logic                            bypass_below_valid, // bypass entry of the level below after this edge
   input  logic                            bypass_below_side,
   input  logic [SLOT_BITS-1:0]            bypass_below_slot,
@@ -30,7 +31,14 @@ module obe_tree_stage
   output logic                            free_below,
   output logic [SLOT_BITS-1:0]            free_below_slot,
   output logic                            count_write,       // level 0 only
-  output logic [8:0]                      count_next
+  output logic [8:0]                      count_next,
+  output logic                            engine_read,       // a census or traversal micro-operation reads here
+  output logic                            visit_first,       // first read of an old node below the subtree's top
+  output logic                            release_old,       // that read releases the node's slot
+  output logic                            path_valid,        // a path micro-operation reads here
+  output logic                            path_left,
+  output logic [8:0]                      path_size,
+  output logic [8:0]                      path_count
 );
 
   localparam bit LAST = LEVEL == LEVELS - 1;
@@ -52,7 +60,10 @@ module obe_tree_stage
   assign is_add = uop.kind == UOP_ADD;
   assign is_change = uop.kind == UOP_CHANGE;
   assign is_remove = uop.kind == UOP_REMOVE;
-  assign is_rank = (uop.kind == UOP_QUERY) || (uop.kind == UOP_RANK0);
+  // A rebuild micro-operation searches by the trigger's key above its subtree's top and by rank
+  // from the top down.
+  assign is_rank = (uop.kind == UOP_QUERY) || (uop.kind == UOP_RANK0)
+                   || ((uop.kind == UOP_TRAVERSE) && (4'(LEVEL) >= token.top));
   assign is_update = is_add || is_change || is_remove;
 
   // Updates that a flush cancels finish their search without effect, so that resolve
@@ -225,6 +236,20 @@ module obe_tree_stage
   end
 
   assign log_valid = write_en || take_below || take_own || free_own || free_below || count_write;
+
+  // REBUILD READS
+  // Every old node below the top is read from its level once, at the first micro-operation that
+  // passes it, and the traversal releases its slot there. Later passes take the node from the
+  // level's old-node entry.
+  assign engine_read = search && (uop.kind == UOP_TRAVERSE);
+  /* verilator lint_off UNSIGNED */
+  assign visit_first = engine_read && (4'(LEVEL) > token.top) && !entry_hit;
+  /* verilator lint_on UNSIGNED */
+  assign release_old = visit_first && !uop.census;
+  assign path_valid = search && (uop.kind == UOP_PATH);
+  assign path_left = key_less;
+  assign path_size = size;
+  assign path_count = count;
 
   // NEXT LEVEL
   // The read address of the level below is the loop that sets the clock. A missing child is replaced

@@ -1,0 +1,656 @@
+// Partial rebuild engine: path record, choice of subtree, census and rank traversal.
+module obe_rebuild
+  import obe_pkg::*;
+  import obe_tree_pkg::*;
+  import obe_order_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // TRIGGER
+  input  logic                                  start,          // with the cancel or flush at resolve
+  input  logic [1:0]                            cause,
+  input  logic                                  start_side,
+  input  logic [15:0]                           start_tick,
+  input  logic                                  tree_empty,     // no micro-operation in the levels or at resolve
+  input  logic [1:0]                            give_up_clear,  // an add or remove of that side ended done
+  output logic                                  busy,
+
+  // MICRO-OPERATIONS
+  output token_t                                token,
+
+  // TREE TAPS
+  input  logic [LEVELS-2:0]                     path_valid,
+  input  logic [LEVELS-2:0]                     path_left,
+  input  logic [LEVELS-2:0][SLOT_BITS-1:0]      path_slot,
+  input  logic [LEVELS-2:0][8:0]                path_size,
+  input  logic [LEVELS-2:0][8:0]                path_count,
+  input  logic [LEVELS-1:0]                     visit_first,
+  input  logic                                  key_valid,
+  input  logic [15:0]                           key_tick,
+  input  logic [23:0]                           key_qty,
+
+  // FREE MAPS
+  input  logic [LEVELS-1:1][1:0][8:0]           free_count,
+  input  logic [LEVELS-1:1][1:0]                ready_valid,
+  input  logic [LEVELS-1:1][1:0][SLOT_BITS-1:0] ready_slot,
+  output logic                                  side,
+  output logic [LEVELS-1:1]                     take,
+
+  // WRITES
+  output logic                                  entry_clear,
+  output logic [LEVELS-1:0]                     write_en,
+  output logic [LEVELS-1:0][SLOT_BITS-1:0]      write_slot,
+  output node_t [LEVELS-1:0]                    write_node,
+
+  // OUTCOME
+  output logic                                  rebuilt,        // a rebuild wrote its subtree
+  output logic                                  decided,        // refused add: the check from the free counts is known
+  output logic                                  passed          // and a subtree passed it
+);
+
+  localparam logic [1:0] PACK_NONE = 2'd0;
+  localparam logic [1:0] PACK_LEFT = 2'd1;
+  localparam logic [1:0] PACK_RIGHT = 2'd2;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    RESTORE,
+    PATH_ISSUE,
+    PATH_WAIT,
+    DEMAND,
+    DECIDE,
+    PICK,
+    CENSUS,
+    TRAVERSE,
+    DRAIN,
+    FINISH
+  } state_t;
+
+  state_t     state;
+  logic [1:0] cause_q;
+  logic [15:0] tick_q;
+
+  // PATH RECORD
+  // A read-only search for the trigger's tick after the restore records the path: slot, turn,
+  // live levels below and left count of every node from the root to level 7.
+  logic [LEVELS-2:0]                  turn;
+  logic [LEVELS-2:0][SLOT_BITS-1:0]   record_slot;
+  logic [LEVELS-2:0][8:0]             record_size;
+  logic [LEVELS-2:0][8:0]             record_count;
+
+  for (genvar level = 0; level < LEVELS - 1; level++) begin : g_record
+    always_ff @(posedge clk) begin
+      if (path_valid[level]) begin
+        turn[level] <= path_left[level];
+        record_slot[level] <= path_slot[level];
+        record_size[level] <= path_size[level];
+        record_count[level] <= path_count[level];
+      end
+    end
+  end
+
+  // CANDIDATES
+  // A subtree of the path fits when its balanced layout ends at level 7 or above. Its layout is
+  // packed away from the way that the path turns below its top when it turns one way only.
+  logic [LEVELS-2:0]       fits;
+  logic [LEVELS-2:0][1:0]  packing;
+  logic [LEVELS-2:0]       short_end;
+  logic [LEVELS-2:0][14:0] fill;
+  logic [LEVELS-2:0][3:0]  spare;
+  logic [LEVELS-2:0]       all_right;
+  logic [LEVELS-2:0]       all_left;
+  logic                    edge_path;
+
+  function automatic logic [3:0] bit_length(logic [8:0] value);
+    bit_length = 4'd0;
+    for (int index = 0; index < 9; index++) begin
+      if (value[index]) begin
+        bit_length = 4'(index + 1);
+      end
+    end
+  endfunction
+
+  for (genvar level = 0; level < LEVELS - 1; level++) begin : g_candidate
+    localparam logic [8:0] LIMIT = 9'((1 << (LEVELS - 1 - level)) - 1);
+
+    if (level == LEVELS - 2) begin : g_last
+      assign all_right[level] = !turn[level];
+      assign all_left[level] = turn[level];
+    end else begin : g_inner
+      assign all_right[level] = !turn[level] && all_right[level + 1];
+      assign all_left[level] = turn[level] && all_left[level + 1];
+    end
+
+    assign fits[level] = (cause_q == CAUSE_SHRINK) ? (level == 0) : (record_size[level] <= LIMIT);
+    assign packing[level] = (cause_q == CAUSE_SHRINK) ? PACK_NONE
+                         : (all_right[level] ? PACK_LEFT : (all_left[level] ? PACK_RIGHT : PACK_NONE));
+    assign short_end[level] = (packing[level] != PACK_NONE) && ({1'b0, record_size[level]} + 10'd3 > {1'b0, LIMIT});
+    assign fill[level] = 15'(record_size[level]) << level;
+    assign spare[level] = 4'(LEVELS - level) - bit_length(record_size[level]);
+  end
+
+  assign edge_path = all_right[0] || all_left[0];
+
+  // SELECTED CANDIDATE
+  logic [2:0]           current;         // candidate under demand count or chosen
+  logic [3:0]           top;
+  logic [8:0]           size;
+  logic [1:0]           pack;
+  logic [SLOT_BITS-1:0] top_slot;
+  logic                 rule;            // traversal direction of the rule, descending when set
+
+  assign top = {1'b0, current};
+  assign size = record_size[current];
+  assign pack = packing[current];
+  assign top_slot = record_slot[current];
+  assign rule = (pack != PACK_NONE) ? (pack == PACK_LEFT) : ({record_count[current], 1'b0} > {1'b0, size});
+
+  // DEMAND
+  // New slots that the layout takes at each level below its top, counted along the packed end
+  // one level a cycle. A part that the end gives away is balanced, and a balanced part of n keys
+  // holds min(max(n - 2**j + 1, 0), 2**j) nodes j levels below its own top.
+  logic [3:0]              chain_level;
+  logic [8:0]              chain_keys;
+  logic [LEVELS-1:1][8:0]  demand;
+  logic [LEVELS-2:0]       register_pass;
+  logic [LEVELS-2:0]       tried;
+  logic                    chain_none;
+  logic [8:0]              chain_room;
+  logic [8:0]              part;
+  logic [3:0]              part_top;
+  logic [8:0]              chain_next;
+  logic [LEVELS-1:0][8:0]  balanced;
+  logic                    fit_pass;
+
+  assign chain_none = pack == PACK_NONE;
+  assign chain_room = 9'((9'd1 << (4'd7 - chain_level)) - 9'd1);
+  assign part = chain_none ? chain_keys : (((chain_keys - 9'd1) < chain_room) ? chain_keys - 9'd1 : chain_room);
+  assign part_top = chain_none ? chain_level : chain_level + 4'd1;
+  assign chain_next = chain_none ? 9'd0 : chain_keys - 9'd1 - part;
+
+  for (genvar depth = 0; depth < LEVELS; depth++) begin : g_balanced
+    localparam logic [8:0] ABOVE = 9'((1 << depth) - 1);
+    localparam logic [8:0] WIDTH = 9'(1 << depth);
+
+    always_comb begin
+      if (part <= ABOVE) begin
+        balanced[depth] = '0;
+      end else if (part - ABOVE > WIDTH) begin
+        balanced[depth] = WIDTH;
+      end else begin
+        balanced[depth] = part - ABOVE;
+      end
+    end
+  end
+
+  logic [LEVELS-1:1][8:0] demand_next;
+
+  always_comb begin
+    for (int depth = 1; depth < LEVELS; depth++) begin
+      demand_next[depth] = demand[depth];
+      if ((4'(depth) >= part_top) && (4'(depth) > top)) begin
+        demand_next[depth] = demand[depth] + balanced[4'(depth) - part_top];
+      end
+      if (!chain_none && (4'(depth) == chain_level) && (chain_level > top)) begin
+        demand_next[depth] = demand_next[depth] + 9'd1;
+      end
+    end
+  end
+
+  // The first micro-operation of a packed layout releases one old node at each level below the
+  // top before the first take there, so the check counts one slot more.
+  always_comb begin
+    fit_pass = 1'b1;
+    for (int depth = 1; depth < LEVELS; depth++) begin
+      if ((4'(depth) > top)
+          && ({1'b0, demand_next[depth]} > {1'b0, free_count[depth][side]} + 10'(pack != PACK_NONE))) begin
+        fit_pass = 1'b0;
+      end
+    end
+  end
+
+  // CHOICE
+  // Among the untried candidates, those that pass from the free counts come first, a packed
+  // layout near its end's capacity goes last, then on the side's edge path the least fill
+  // (live levels scaled by the top's level) and elsewhere the most levels left free, and the
+  // lower top among equals.
+  logic [2:0] scan;
+  logic       best_valid;
+  logic [2:0] best;
+
+  function automatic logic ahead_of(logic [2:0] first, logic first_census, logic [2:0] second,
+                                    logic second_census);
+    if (first_census != second_census) begin
+      ahead_of = !first_census;
+    end else if (short_end[first] != short_end[second]) begin
+      ahead_of = !short_end[first];
+    end else if (edge_path && fill[first] != fill[second]) begin
+      ahead_of = fill[first] < fill[second];
+    end else if (!edge_path && spare[first] != spare[second]) begin
+      ahead_of = spare[first] > spare[second];
+    end else begin
+      ahead_of = first > second;
+    end
+  endfunction
+
+  // Candidates are counted from the root down, and each one is compared with the best so far
+  // as its check from the free counts ends.
+  logic       next_found;
+  logic [2:0] next_candidate;
+  logic       first_found;
+  logic [2:0] first_candidate;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_candidate = '0;
+    first_found = 1'b0;
+    first_candidate = '0;
+    for (int level = LEVELS - 2; level >= 0; level--) begin
+      if (fits[level] && (3'(level) > current)) begin
+        next_found = 1'b1;
+        next_candidate = 3'(level);
+      end
+      if (fits[level]) begin
+        first_found = 1'b1;
+        first_candidate = 3'(level);
+      end
+    end
+  end
+
+  // ISSUE
+  logic [8:0] issued;
+  logic [8:0] taken;
+  logic       descending;
+  logic       census;
+  logic       second_try;          // the census runs in the other direction
+  logic       census_failed;
+  logic       issuing;
+  logic       refusal_open;        // a refused add waits for its check
+  logic [1:0] gave_up;
+  logic [2:0] settle;
+  logic [3:0] wait_count;
+  logic       phase_start;
+
+  assign issuing = (state == CENSUS || state == TRAVERSE) && !phase_start && (issued != size);
+
+  always_comb begin
+    token = '0;
+    token.valid = (state == PATH_ISSUE) || issuing;
+    token.mode = MODE_SEARCH;
+    token.uop.valid = token.valid;
+    token.uop.kind = (state == PATH_ISSUE) ? UOP_PATH : UOP_TRAVERSE;
+    token.uop.side = side;
+    token.uop.tick = tick_q;
+    token.uop.rank = descending ? size - 9'd1 - issued : issued;
+    token.uop.census = census;
+    token.rank = token.uop.rank;
+    token.top = top;
+  end
+
+  // LAYOUT
+  // A key's layout place is looked up as its micro-operation issues and delayed to its take,
+  // which comes two cycles after the micro-operation's resolve.
+  logic       place_valid;
+  logic [3:0] place_level;
+  logic [8:0] place_count;
+  logic       place_left;
+  logic       place_right;
+
+  obe_rebuild_layout u_layout (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .top       (top),
+    .size      (size),
+    .packing   (pack),
+    .in_valid  (issuing),
+    .in_index  (token.uop.rank),
+    .out_valid (place_valid),
+    .out_level (place_level),
+    .out_count (place_count),
+    .out_left  (place_left),
+    .out_right (place_right)
+  );
+
+  localparam int PLACE_DELAY = 3;
+  localparam int KEY_DELAY = 2;
+
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] level;
+    logic [8:0] count;
+    logic       left;
+    logic       right;
+  } place_t;
+
+  place_t [PLACE_DELAY:0] place_line;
+  logic [KEY_DELAY:0]                 key_line_valid;
+  logic [KEY_DELAY:0][39:0]           key_line;
+
+  assign place_line[0] = {place_valid, place_level, place_count, place_left, place_right};
+  assign key_line_valid[0] = key_valid;
+  assign key_line[0] = {key_tick, key_qty};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= PLACE_DELAY; stage++) begin
+        place_line[stage] <= '0;
+      end
+      for (int stage = 1; stage <= KEY_DELAY; stage++) begin
+        key_line_valid[stage] <= 1'b0;
+      end
+    end else begin
+      for (int stage = 1; stage <= PLACE_DELAY; stage++) begin
+        place_line[stage] <= place_line[stage - 1];
+      end
+      for (int stage = 1; stage <= KEY_DELAY; stage++) begin
+        key_line_valid[stage] <= key_line_valid[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stage = 1; stage <= KEY_DELAY; stage++) begin
+      key_line[stage] <= key_line[stage - 1];
+    end
+  end
+
+  place_t take_place;
+  logic   take_event;
+
+  assign take_place = place_line[PLACE_DELAY];
+  assign take_event = take_place.valid;
+
+  // CENSUS COUNT
+  // The census counts each level's free slots at every take as the traversal would meet them: a
+  // slot released by a first read is free for a take three cycles later, and a take finds the
+  // free slots of the cycle before.
+  logic [LEVELS-1:1][8:0] available;
+  logic [LEVELS-1:0]      release_line [2];
+  logic                   census_wait;
+
+  assign census_wait = take_event && census && (take_place.level != top) && (available[take_place.level] == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_line[0] <= '0;
+      release_line[1] <= '0;
+    end else begin
+      release_line[0] <= visit_first;
+      release_line[1] <= release_line[0];
+    end
+  end
+
+  // WRITER
+  logic       writer_clear;
+  logic       take_missed;
+  logic       held_any;
+  logic [LEVELS-1:1]                  side_ready_valid;
+  logic [LEVELS-1:1][SLOT_BITS-1:0]   side_ready_slot;
+
+  for (genvar level = 1; level < LEVELS; level++) begin : g_ready
+    assign side_ready_valid[level] = ready_valid[level][side];
+    assign side_ready_slot[level] = ready_slot[level][side];
+  end
+
+  obe_rebuild_writer u_writer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clear       (writer_clear),
+    .descending  (descending),
+    .top         (top),
+    .top_slot    (top_slot),
+    .key_valid   (take_event && !census),
+    .key_level   (take_place.level),
+    .key_count   (take_place.count),
+    .key_left    (take_place.left),
+    .key_right   (take_place.right),
+    .key_tick    (key_line[KEY_DELAY][39:24]),
+    .key_qty     (key_line[KEY_DELAY][23:0]),
+    .ready_valid (side_ready_valid),
+    .ready_slot  (side_ready_slot),
+    .take        (take),
+    .take_missed (take_missed),
+    .write_en    (write_en),
+    .write_slot  (write_slot),
+    .write_node  (write_node),
+    .held_any    (held_any)
+  );
+
+  // CONTROL
+
+  assign busy = state != IDLE;
+  assign writer_clear = phase_start && !census;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      cause_q <= CAUSE_ATTACH;
+      side <= 1'b0;
+      tick_q <= '0;
+      current <= '0;
+      chain_level <= '0;
+      chain_keys <= '0;
+      demand <= '0;
+      register_pass <= '0;
+      tried <= '0;
+      scan <= '0;
+      best_valid <= 1'b0;
+      best <= '0;
+      issued <= '0;
+      taken <= '0;
+      descending <= 1'b0;
+      census <= 1'b0;
+      second_try <= 1'b0;
+      census_failed <= 1'b0;
+      available <= '0;
+      phase_start <= 1'b0;
+      entry_clear <= 1'b0;
+      rebuilt <= 1'b0;
+      decided <= 1'b0;
+      passed <= 1'b0;
+      refusal_open <= 1'b0;
+      gave_up <= '0;
+      settle <= '0;
+      wait_count <= '0;
+    end else begin
+      phase_start <= 1'b0;
+      entry_clear <= 1'b0;
+      rebuilt <= 1'b0;
+      decided <= 1'b0;
+      passed <= 1'b0;
+      for (int side_index = 0; side_index < 2; side_index++) begin
+        if (give_up_clear[side_index]) begin
+          gave_up[side_index] <= 1'b0;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= RESTORE;
+            cause_q <= cause;
+            side <= start_side;
+            tick_q <= start_tick;
+            refusal_open <= cause == CAUSE_REFUSAL;
+            wait_count <= '0;
+          end
+        end
+
+        // The path search reads each level after its last restore write. A flush restores one
+        // entry more than a cancel, the update's own.
+        RESTORE: begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == ((cause_q == CAUSE_REFUSAL) ? 4'd7 : 4'd6)) begin
+            state <= PATH_ISSUE;
+          end
+        end
+
+        PATH_ISSUE: begin
+          state <= PATH_WAIT;
+          wait_count <= '0;
+        end
+
+        // The record of level 7 is taken eight cycles after the issue.
+        PATH_WAIT: begin
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'd7) begin
+            state <= DEMAND;
+            current <= first_candidate;
+            chain_level <= {1'b0, first_candidate};
+            chain_keys <= record_size[first_candidate];
+            demand <= '0;
+            register_pass <= '0;
+            tried <= '0;
+            best_valid <= 1'b0;
+            if (!first_found) begin
+              state <= FINISH;
+            end
+          end
+        end
+
+        // One cycle a level of the packed end.
+        DEMAND: begin
+          demand <= demand_next;
+          chain_level <= chain_level + 4'd1;
+          chain_keys <= chain_next;
+          if (chain_next == '0) begin
+            register_pass[current] <= fit_pass;
+            if (!best_valid || ahead_of(current, !fit_pass, best, !register_pass[best])) begin
+              best_valid <= 1'b1;
+              best <= current;
+            end
+            if (next_found) begin
+              current <= next_candidate;
+              chain_level <= {1'b0, next_candidate};
+              chain_keys <= record_size[next_candidate];
+              demand <= '0;
+            end else begin
+              state <= DECIDE;
+            end
+          end
+        end
+
+        // Among the candidates not yet tried.
+        PICK: begin
+          if (fits[scan] && !tried[scan]
+              && (!best_valid || ahead_of(scan, !register_pass[scan], best, !register_pass[best]))) begin
+            best_valid <= 1'b1;
+            best <= scan;
+          end
+          scan <= scan + 3'd1;
+          if (scan == 3'(LEVELS - 2)) begin
+            state <= DECIDE;
+          end
+        end
+
+        // A refused add learns its status from the first choice. A refused path whose every
+        // subtree failed sets the give-up flag, and while it is set a refused add runs no census.
+        DECIDE: begin
+          current <= best;
+          if (refusal_open) begin
+            refusal_open <= 1'b0;
+            decided <= 1'b1;
+            passed <= best_valid && register_pass[best];
+          end
+          if (!best_valid) begin
+            state <= FINISH;
+            if (cause_q == CAUSE_REFUSAL) begin
+              gave_up[side] <= 1'b1;
+            end
+          end else if (refusal_open && !register_pass[best] && gave_up[side]) begin
+            state <= FINISH;
+          end else begin
+            state <= register_pass[best] ? TRAVERSE : CENSUS;
+            census <= !register_pass[best];
+            rebuilt <= register_pass[best];
+            second_try <= 1'b0;
+            phase_start <= 1'b1;
+            entry_clear <= 1'b1;
+            issued <= '0;
+            taken <= '0;
+            census_failed <= 1'b0;
+          end
+        end
+
+        CENSUS, TRAVERSE: begin
+          if (phase_start) begin
+            descending <= second_try ? !rule : rule;
+            for (int depth = 1; depth < LEVELS; depth++) begin
+              available[depth] <= free_count[depth][side];
+            end
+          end else begin
+            if (issuing) begin
+              issued <= issued + 9'd1;
+            end
+            if (census) begin
+              for (int depth = 1; depth < LEVELS; depth++) begin
+                available[depth] <= available[depth] + 9'(release_line[1][depth])
+                                    - 9'(take_event && (take_place.level == 4'(depth)) && (take_place.level != top)
+                                         && (available[depth] != '0));
+              end
+              if (census_wait) begin
+                census_failed <= 1'b1;
+              end
+            end
+            if (take_event) begin
+              taken <= taken + 9'd1;
+            end
+            if (taken == size) begin
+              state <= DRAIN;
+              settle <= '0;
+            end
+          end
+        end
+
+        // Rebuild writes land before the entries are emptied and ingress resumes.
+        DRAIN: begin
+          settle <= settle + 3'd1;
+          if (census && !census_failed) begin
+            state <= TRAVERSE;
+            census <= 1'b0;
+            rebuilt <= 1'b1;
+            phase_start <= 1'b1;
+            entry_clear <= 1'b1;
+            issued <= '0;
+            taken <= '0;
+          end else if (census && !second_try) begin
+            state <= CENSUS;
+            second_try <= 1'b1;
+            phase_start <= 1'b1;
+            entry_clear <= 1'b1;
+            issued <= '0;
+            taken <= '0;
+            census_failed <= 1'b0;
+          end else if (census) begin
+            state <= PICK;
+            tried[current] <= 1'b1;
+            scan <= '0;
+            best_valid <= 1'b0;
+          end else if (tree_empty && settle == 3'd3) begin
+            state <= FINISH;
+            entry_clear <= 1'b1;
+          end
+        end
+
+        FINISH: begin
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CHECKS
+  no_missed_take: assert property (@(posedge clk) disable iff (!rst_n) !take_missed);
+  key_with_place: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_event && !census) || key_line_valid[KEY_DELAY]);
+  no_word_left: assert property (@(posedge clk) disable iff (!rst_n)
+    !(state == DRAIN && !census && settle == 3'd3) || !held_any);
+
+endmodule

@@ -281,7 +281,7 @@ The hazard check holds the head operation:
   searches,
 * in the slot after a remove that needs a rank-0 pass, which takes that slot,
 * while the restore after the cancel of a rebuild trigger runs, as after a
-  flush,
+  flush, and while the rebuild engine works,
 * while a book clear drains.
 
 Best tracking
@@ -623,7 +623,8 @@ An operation accepted while the engine works waits for it. One update holds
 at most 766 slots (section Slots per update), so an operation accepted just
 after a trigger's beat can wait about that long. The 19 cycles of the
 Interface note then hold only for an operation accepted while STATUS bit 1 is
-set, and the Interface note must say so when the rebuild is built (row C3).
+set, and the Interface note must say so (row C3). With the RTL's timing
+(section RTL) the same count gives about 1,700 slots.
 
 Buffer bound
 ^^^^^^^^^^^^
@@ -859,9 +860,8 @@ Total                                             1,420    about 5,500
 ================================================  =======  ==========
 
 That is about 2,500 cells over the 3,000 asked, a fifth of it for the held
-words and the delay line, and it is listed as open at this figure until a
-trial synthesis replaces it. The choice grows by about 300 cells over the
-scheme before, because its third key on the edge path is a 15-bit compare of
+words and the delay line, and section Trial synthesis gives the RTL's figure.
+The choice grows by about 300 cells over the scheme before, because its third key on the edge path is a 15-bit compare of
 ``S * 2**L`` in place of a 4-bit count of spare levels, and the path release
 adds one to each level's free count in the check, about 30 cells. The rules
 before these add about 400 cells: the pass over entries without a write is a
@@ -877,41 +877,175 @@ multiplexer gains one input.
 RTL
 ^^^
 
-The RTL has the parts of the rebuild that lie in the level stages and at
-resolve, and rebuilds no subtree yet:
+The RTL has the whole rebuild. The parts in the level stages and at resolve
+are the unlink at a remove, the side live counts, the subtree sizes and fit
+flags of each add's path and the free count of each level and side. A level's
+free map has two release ports and two claim ports, because the unlink of one
+remove and the chain release of the remove before it can meet at one level in
+one cycle, and so can their restores. The engine (``obe_rebuild``) holds the
+choice, the census and the traversal control, the layout stages
+(``obe_rebuild_layout``) find each key's new place, and the writer
+(``obe_rebuild_writer``) takes the slots and holds the words. The engine works
+as follows.
 
-* The unlink at a remove, at the parent's stage, with the lower chain nodes
-  releasing their own slots. A level's free map has two release ports and two
-  claim ports, because the unlink of one remove and the chain release of the
-  remove before it can meet at one level in one cycle, and so can their
-  restores.
-* The live count of each side, changed at level 0 and logged there, the
-  subtree size passed down each level stage, and the two fit flags of an add's
-  path (sizes as found, and with the add's level counted).
-* The free count of each level and side, kept beside its free map.
-* An add that attaches at level 8 with a subtree that fits cancels the younger
-  micro-operations and resumes ingress after their restore. It is not
-  replayed.
-* The rule of section Refused adds for the failure mark of a cancelled add.
+1. Cancel. Resolve starts the engine with the cancel of an attach or a shrink,
+   which drops the 11 slots behind the trigger and restores every log entry of
+   the 9 - ``L`` cycles before it at level ``L``, or with the flush of a
+   refused add that has a subtree that fits.
+2. Path search. Eight cycles after a cancel, or nine after a flush, every
+   level has made its last restore write, and the engine issues a read-only
+   search for the trigger's tick. Each level from 0 to 7 records its slot, its
+   turn, the live levels below it and its left count.
+3. Choice. For each subtree of the path that fits, the engine counts the new
+   slots of its layout at every level, one level of its packed end a cycle, and
+   compares them with the free counts, one more at each level for a packed
+   layout. Each candidate is compared with the best so far by the three keys of
+   section Triggers as its check ends. A shrink has the one candidate of the
+   whole side, not packed.
+4. Census, when the chosen subtree fails the check. One read-only rank
+   micro-operation for every key of the subtree is issued a slot, in the
+   direction of the rule. A level reports the first read of each old node below
+   the top, found from its old-node entry. The engine starts each level's count
+   at its free count, lowers it at every take that the layout stages place at
+   that level (key ``k`` in cycle ``k + 13``) and raises it three cycles after
+   every first read there. A take that finds the count at zero fails the pass,
+   and a failed pass is run again in the other direction. A subtree that fails
+   both ways is marked tried, and the next best is chosen.
+5. Traversal. Micro-operation ``k`` searches by the trigger's tick above the
+   top and by rank ``k`` from the top down, in the direction of the check or of
+   the census that passed. A level releases the slot of every old node below
+   the top at its first read, on the release port that the remove's own release
+   uses. These releases are not logged, because the traversal ends before any
+   later update can flush.
+6. Writes. Each key is taken from resolve and its place from the layout
+   stages, both delayed to cycle ``k + 13``. The writer takes the ready slot of
+   the key's level, or the old top's slot for the new top, writes a node without
+   a second child at once and holds a node with one at its level until the next
+   take one level down. The first child's slot is the last take one level down.
+   Held words are kept for levels 0 to 6.
+7. Resume. The last take's writes land at its edge. In the next cycle the
+   engine empties the old-node entries and lets ingress resume, so the first
+   operation after it reads level 0 two cycles after the entries are emptied.
 
-The choice, the check from the free counts, the census, the traversal, the
-layout generator, the held words, the delay line, the second pass of a refused
-add, the give-up flag and the shrink are not built. An add that needs a child
-of a live level-8 node is therefore refused, and ascending ticks are refused
-at 9 live levels.
+The old-node entry of a macro level is its bypass entry. A census or
+traversal read loads it, rebuild writes do not, and it is emptied when a
+census or traversal starts and after the last write. A flop level has a
+register of its own, which adds one input to its read multiplexer. The read
+data of a macro level gains no source.
 
-The RTL times one rule differently from the reference model's defaults. The
-trigger's cancel is taken at resolve, like a flush, and not from the level-7
-stage. It cancels the 11 slots behind the add and restores every log entry of
-the 9 - ``L`` cycles before the cancel at level ``L``, with or without a write,
-so level 0 takes nine cycles. The add's own entries are kept. The model's
-matching options are ``early_cancel=False`` and ``skip_unwritten=False``. It
-changes no result and no layout. The slot figures of section Slots per update
-assume the default options and are to be counted again with these two when the
-rebuild is built.
+A refused add whose path has a subtree that fits gives no beat at resolve and
+flushes. When the engine's check passes, the queue is rewound to the add, which
+is replayed as an ordinary add after the rebuild and gives its ``done`` beat
+then. Otherwise resolve gives the ``full`` beat and counts the refusal, and the
+engine runs the census path of step 4 unless the side's give-up flag is set.
+Resolve keeps each side's peak and starts a shrink at the resolve of the
+remove, or of its rank-0 pass when it has one. REBALANCES counts the unlinks
+from resolve and, from the engine, every rebuild whose traversal starts.
 
-The trial synthesis of this RTL gives 46,371 cells and 8,807 um2 against
-52,109 cells and 9,560 um2 for the design with the rotation engine.
+Assertions check that no take finds its level without a ready slot, that each
+key reaches the writer with its place and that no word is left held at the end
+of a traversal.
+
+Timing simplifications
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL gives every result and every layout of the reference model with its
+default options. The testbench's rebuild targets check every status against the
+model's streams, and a run with the engine's writes logged showed the same
+level and left count for every key of every rebuild (120 rebuilds of
+ascending ticks, 120 of descending ticks, 2,960 of the random fills and 6,001
+of three streams of our own that load 300 levels median first, remove 200, and
+then add and remove at random, with 16 shrinks, 10 refused adds that passed
+their check and 3 refusal rebuilds). Its timing differs from the sequence
+above in the following ways, and the model's matching options are given.
+
+=================================================  ===========================  =======================================
+Simplification                                     Model option                 Effect
+=================================================  ===========================  =======================================
+The cancel is taken at resolve and restores        ``early_cancel=False``,      2 more cancelled slots, and a restore
+every entry of its cycles                          ``skip_unwritten=False``     of 9 cycles at level 0
+The path is searched after the restore, not        ``engine="serial"``          17 slots before the choice
+recorded by the trigger's token
+The demand is counted one level of a packed end    ``engine="serial"``          ``C`` slots, 1 to 8 for each
+a cycle                                                                         candidate, and one for the decision,
+                                                                                in place of 2 for the whole choice
+The census reads every key, ``S + 13`` slots a     ``engine="serial"``          ``S + 13`` or ``2S + 26`` slots in
+direction tried, in place of ``2**(6-L) + 9``                                   place of at most 73
+for both directions
+Every key goes through the delay line              ``direct="never"``           2 slots a rebuild that passes the check
+Ingress resumes ``S + 14`` slots after the         ``engine="serial"``          3 slots a rebuild
+traversal's first issue, in place of ``S + 11``
+A refused add's beat waits for the engine's        none, latency only           the full beat leaves ``35 + C`` cycles
+decision                                                                        after acceptance in place of 17, for
+                                                                                ``C`` demand counts (1 to 36),
+                                                                                counted from the engine's states
+=================================================  ===========================  =======================================
+
+The options are those of the model's ``serial`` variant in ``make -C model
+occupancy``, and the model's test ``serial engine`` holds its slot counts to
+the RTL's (49 cycles from the cancel for the first rebuild of ascending ticks,
+as the engine's logged cycles give) and its results to those of the default
+options. The serial engine timing matched the logged cycles of all 60
+rebuilds of the first ascending stream.
+
+With these options the slots per update, counted as in section Slots per
+update, are as follows. The last column gives the rate that the testbench
+measured on the RTL for the stream closest to each one, one operation offered a
+cycle (``make -f scripts/bench_targets.mk bench-targets``).
+
+==========================  =====  ====  ====  =====  ==========  ============
+Stream                      Mean   p99   Most  M/s    Specified   RTL, bench
+==========================  =====  ====  ====  =====  ==========  ============
+Mixed workload              2.25   55    138   445    672         257 (workload run)
+All failing                 3.00   23    23    333    333         339
+Refused adds, full side     3.00   23    23    333    333
+Ascending ticks             21.03  198   534   48     105         57
+Descending ticks            21.03  198   534   48     104         57
+Random ticks                42.05  313   568   24     47          28 (fill)
+Window of 32 drifting       6.37   85    85    157    260
+Window of 128 drifting      9.84   106   462   102    187         102
+==========================  =====  ====  ====  =====  ==========  ============
+
+The bench's ascending streams run from empty to the first refusal on both
+sides and its workload run is its own mixed stream, so those columns differ
+from the model's streams. The slots of an update split as follows.
+
+==========================  ======  ======  ======  =========  ======  ======
+Stream                      Cancel  Choice  Census  Traversal  Writes  Update
+==========================  ======  ======  ======  =========  ======  ======
+Mixed workload              0.21    0.49    0.09    0.09       0.26    1.11
+Ascending ticks             2.57    7.13    3.47    3.50       3.27    1.09
+Random ticks                4.78    10.48   9.60    10.02      6.09    1.08
+Window of 32 drifting       0.81    1.91    0.00    1.12       1.03    1.50
+Window of 128 drifting      1.22    3.40    0.02    2.15       1.55    1.50
+==========================  ======  ======  ======  =========  ======  ======
+
+The choice column holds the restore wait and the path search, 17 slots a
+rebuild, and is the largest difference from the specified timing. The census
+reads a whole side in about 270 slots, so a window of 254 holds about 572 slots
+a move, and the bench's drift run, which lets a stream's last 24 operations
+drain for 5,000 cycles, does not finish it.
+
+Trial synthesis
+^^^^^^^^^^^^^^^
+
+``make synth FLOW_THREADS=4`` on this RTL gives the following, with the area
+of the nine macros included as in the other two runs.
+
+===================================  =======  ==========
+Design                               Cells    Area (um2)
+===================================  =======  ==========
+Rotation engine (frozen RTL)         52,109   9,560
+Level-stage parts of the rebuild     46,371   8,807
+Whole rebuild (this RTL)             60,105   10,509
+===================================  =======  ==========
+
+The rebuild therefore takes about 13,700 cells over the parts in the level
+stages, against the estimate of 5,500 in section Cells and the 3,000 asked.
+The RTL has 12,105 flops. Synthesized alone to generic
+gates, the layout stages take about 3,600 cells and the writer about 1,700.
+The rest is the choice with its demand count, the census count, the path
+record and the engine's write port at each level.
 
 Open items
 ^^^^^^^^^^
@@ -923,9 +1057,19 @@ Open items
   For ascending, descending and random ticks, section Slots per update shows
   that no choice of subtree reaches 250 with the trigger found in the tree
   and one take a cycle.
-* The estimate is about 5,500 cells against 3,000 (row E7).
-* An operation accepted while the engine works can wait up to 766 slots,
-  and the Interface note does not give that bound yet (row C3).
+* The trial synthesis gives about 13,700 cells for the rebuild, against the
+  estimate of 5,500 and the 3,000 asked (row E7).
+* The RTL's census reads every key, and its engine searches the path after
+  the restore (section Timing simplifications). Ascending ticks give 57
+  million updates a second on the bench and random fills 28, and a window of
+  254 does not finish within the bench's drain of 5,000 cycles. The bench's
+  workload run gives 257.
+* The testbench's rebuild expectations count only rebuilds in REBALANCES,
+  where section Rotation engine counts unlinks as well, so the attach and
+  occupancy runs with ``+rebuild`` miss on every remove that unlinks.
+* An operation accepted while the engine works can wait up to 766 slots, or
+  about 1,700 with the RTL's timing, and the Interface note does not give
+  that bound yet (row C3).
 * The rebuild's pipeline model is scaled to three and four levels. It reaches
   no census that gives a subtree up, and has no core reset, register port or
   book clear (row E9). It does not have the path release in the check from
@@ -1173,7 +1317,10 @@ Ordering           Ingress register, queue, issue, hazard check, speculative    
                    and ask, result formatting and result register
 Tree               Levels 0 to 8 of both sides, free maps, bypass, undo logs     ``obe_tree``
 Rebuild            Unlink, side counts, subtree sizes and fit flags in the       ``obe_tree``,
-                   level stages, cancel of an attach trigger at resolve          ``obe_resolve``
+                   level stages, triggers and the refused add's beat at          ``obe_resolve``,
+                   resolve, path record, choice, census, traversal, layout,      ``obe_rebuild``,
+                   takes and held words                                          ``obe_rebuild_layout``,
+                                                                                 ``obe_rebuild_writer``
 Register port      reg_clk interface, request and acknowledge crossing,          ``obe_registers``
                    control, status and counters
 Wrappers           SRAM, clock gate, synchronizer                                ``obe_sram``,

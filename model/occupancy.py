@@ -16,6 +16,8 @@ VARIANTS = {
     "shadow": dict(PREVIOUS, policy="shadow"),
     "previous": PREVIOUS,
     "rebuild": {"rebuild": True},
+    "serial": {"rebuild": True, "early_cancel": False, "skip_unwritten": False, "direct": "never",
+               "engine": "serial"},
 }
 PARTS = ("cancel", "choice", "census", "traversal", "writes", "restore", "rest")
 

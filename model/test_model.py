@@ -16,6 +16,7 @@ from book import (ADD, ASK, BID, Book, CHANGE, DONE, DUPLICATE, EMPTY, FULL,  # 
 from tree import (CANCEL_SLOTS, DECIDE, DIRECT_DELAY, EARLY_BEHIND, EARLY_SLOTS,  # noqa: E402
                   FLOP_LEVELS, FLUSH_CANCEL, FLUSH_RESTORE, FLUSH_SLOTS, HELD_BOUND, LEVELS,
                   RESTORE_SLOTS, UNCONTENDED, WORD_BOUND, WRITE_DELAY, Side, Stream, TreeBook,
+                  SERIAL_DECIDE, SERIAL_PATH, SERIAL_RESTORE, SERIAL_RESUME,
                   Work, flipped, latency, layout, lockstep, schedule, slots_held, write_cycles)
 from occupancy import drifting  # noqa: E402
 
@@ -892,6 +893,32 @@ def choice_by_fill():
             assert rates["fill"] < rates["reach"], "the order by spare levels went unseen"
 
 
+def serial_engine():
+    # The serial engine's timing changes slot counts only: the same statuses and the same
+    # tree as the specified timing, and a rebuild without a census holds the restore, the path
+    # search, one demand count for each level of each candidate's packed end, the decision, a
+    # slot a key and the drain.
+    rng = random.Random(5)
+    ticks = rng.sample(range(20000, 24000), 600)
+    operations = [(ADD, tick) for tick in ticks[:400]]
+    operations += [(REMOVE, tick) for tick in ticks[:300]] + [(ADD, tick) for tick in ticks[400:]]
+    sides = [Side(ASK, rebuild=True), Side(ASK, rebuild=True, early_cancel=False, skip_unwritten=False,
+                                             direct="never", engine="serial")]
+    for opcode, tick in operations:
+        statuses = [side.add(tick, 1) if opcode == ADD else side.remove(tick) for side in sides]
+        assert statuses[0] == statuses[1], "serial timing changed a status"
+    assert sides[0].ticks() == sides[1].ticks() and sides[0].used == sides[1].used
+    _, works = stream_works(ascending(), early_cancel=False, skip_unwritten=False, direct="never",
+                            engine="serial")
+    plain = [work for _, work in works if work.cause == "attach" and not work.census]
+    assert plain
+    for work in plain:
+        steps = work.start - SERIAL_RESTORE["cancel"] - SERIAL_PATH - SERIAL_DECIDE
+        assert steps >= 1 and work.engine() == work.start + work.size + SERIAL_RESUME
+    # the first rebuild of ascending ticks held 49 cycles from the cancel in the RTL
+    assert works[0][1].engine() == 49, works[0][1].engine()
+
+
 def main():
     failures = 0
     checks = [("directed", directed), ("layouts", layouts),
@@ -908,7 +935,7 @@ def main():
               ("unwritten entries", unwritten_entries), ("early cancel", early_cancel),
               ("direct takes", direct_takes), ("choice by reach", choice_by_reach),
               ("direction packed", direction_packed), ("path releases", path_releases),
-              ("choice by fill", choice_by_fill)]
+              ("choice by fill", choice_by_fill), ("serial engine", serial_engine)]
     for name, check in checks:
         try:
             check()

@@ -31,6 +31,16 @@ WORD_BOUND = LEVELS - 2                 # new nodes held for a right child, one 
 HELD_BOUND = WRITE_DELAY - 2 + WORD_BOUND
 SHRINK_PEAK = 256                       # peak from which a side is rebuilt as it shrinks
 
+# SERIAL ENGINE TIMING
+# The RTL's engine searches the path after the restore, counts each candidate's demand one level
+# of its packed end a cycle, reads every key in a census pass and lets ingress in after a drain.
+SERIAL_RESTORE = {"cancel": 8, "flush": 9, "early": 8}  # cancel to the path search's issue
+SERIAL_PATH = 9                         # path search issue to the first demand count
+SERIAL_DECIDE = 1                       # decision and the first census or traversal issue
+SERIAL_CENSUS = 13                      # census pass: slots besides one a key
+SERIAL_PICK = 9                         # next candidate after a census that failed both ways
+SERIAL_RESUME = 14                      # traversal: slots besides one a key up to ingress
+
 
 class Node:
     __slots__ = ("tick", "key", "qty", "left_count", "left", "right")
@@ -143,8 +153,10 @@ class Side:
                  pass_spared=True, refusal_restores_own=True, shrink_once=True,
                  remember_give_up=True, early_cancel=True, skip_unwritten=True,
                  start_rule="restored", direct="registers", resume_rule="macro",
-                 choice="fill", direction="packed", path_credit="packed"):
+                 choice="fill", direction="packed", path_credit="packed", engine="specified"):
         self.side = side
+        self.engine_timing = engine     # "specified" or "serial", slot counts only
+        self.choice_steps = 0           # serial: demand counting cycles of the last choice
         self.early_cancel = early_cancel  # an attach cancels from its level-7 stage
         self.skip_unwritten = skip_unwritten  # a cancel's restore passes entries without a write
         self.start_rule = start_rule    # "restored", "whole" restore first, or "decided" unchecked
@@ -277,6 +289,9 @@ class Side:
         entries = self.entries()
         cancel = CANCELS[self.kind][0]
         floor = max(entries)
+        if self.engine_timing == "serial":
+            start = SERIAL_RESTORE[self.kind] + SERIAL_PATH + self.choice_steps + SERIAL_DECIDE
+            return cancel, start, floor
         if self.start_rule == "whole":
             return cancel, max(DECIDE, floor), floor
         if self.start_rule == "decided":
@@ -307,16 +322,22 @@ class Side:
         self.freeze()
         if not self.refusal_restores_own:
             self.count_path(path[:-1], 1)
-        for level, slot, size, packed in self.choose(path):
+        candidates = self.choose(path)
+        self.choice_steps = sum(chain_steps(candidate[0], candidate[2], candidate[3]) for candidate in candidates)
+        for level, slot, size, packed in candidates:
             descending = self.registers(level, slot, size, packed)
             if descending is not None:
                 self.rebuild_subtree(level, slot, size, "retry", packed, descending)
                 status, _ = self.insert(tick, qty)
                 assert status == DONE, "a replay after a passed check was refused"
                 return DONE
-        if not self.gave_up and self.choose(path):
+        if not self.gave_up and candidates:
             if not self.rebuild_path(path, "refusal"):
                 self.gave_up = self.remember_give_up
+        elif candidates and self.engine_timing == "serial":
+            # the serial engine still searches the path and checks before the full beat
+            cancel, start, floor = self.timing(candidates[0][0])
+            self.work.append(Work("none", cancel=cancel, start=start, floor=max(floor, start)))
         return FULL
 
     def insert(self, tick, qty):
@@ -616,7 +637,9 @@ class Side:
             return rule, 0
         shape, new_top = layout(level, size, packed)
         census = census_slots(level)
-        for descending in (rule, not rule):
+        for passes, descending in enumerate((rule, not rule), 1):
+            if self.engine_timing == "serial":
+                census = passes * (size + SERIAL_CENSUS)
             if schedule(self, level, entries, top, shape, new_top, descending,
                         self.delay)[4] == 0:
                 return descending, census
@@ -631,8 +654,12 @@ class Side:
             self.steps["none"] += 1
             return False
         self.freeze()
+        if cause != "refusal":
+            self.choice_steps = sum(chain_steps(candidate[0], candidate[2], candidate[3]) for candidate in candidates)
         spent = 0
         for level, slot, size, packed in candidates:
+            if spent and self.engine_timing == "serial":
+                spent += SERIAL_PICK
             descending, census = self.decide(level, slot, size, packed)
             spent += census
             if descending is not None:
@@ -645,6 +672,7 @@ class Side:
 
     def attempt(self, level, slot, size, cause, packed):
         self.freeze()
+        self.choice_steps = chain_steps(level, size, packed)
         descending, census = self.decide(level, slot, size, packed)
         if descending is None:
             cancel, start, floor = self.timing(level)
@@ -690,6 +718,8 @@ class Side:
                                                          new_top, descending, delay,
                                                          self.engine, self.resume_rule)
         assert waits == 0 or self.policy == "unguarded", "a rebuild write waited for a slot"
+        if self.engine_timing == "serial":
+            resume = size + SERIAL_RESUME
 
         for depth, index, _, _ in entries:
             self.release(depth, index)
@@ -843,6 +873,18 @@ def demand(level, size, packed):
             if index != top:
                 need[node[0]] += 1
     return need
+
+
+def chain_steps(level, size, packed):
+    # serial engine: cycles that count a candidate's demand, one a level of its packed end
+    if packed is None:
+        return 1
+    steps = 0
+    while size:
+        steps += 1
+        size -= 1 + min(size - 1, (1 << (LEVELS - 2 - level)) - 1)
+        level += 1
+    return steps
 
 
 def census_slots(level):

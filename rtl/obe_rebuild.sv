@@ -139,13 +139,18 @@ module obe_rebuild
   logic [8:0]           size;
   logic [1:0]           pack;
   logic [SLOT_BITS-1:0] top_slot;
-  logic                 rule;            // traversal direction of the rule, descending when set
 
   assign top = {1'b0, current};
   assign size = record_size[current];
   assign pack = packing[current];
   assign top_slot = record_slot[current];
-  assign rule = (pack != PACK_NONE) ? (pack == PACK_LEFT) : ({record_count[current], 1'b0} > {1'b0, size});
+  function automatic logic rule_of(logic [2:0] candidate);
+    if (packing[candidate] != PACK_NONE) begin
+      rule_of = packing[candidate] == PACK_LEFT;
+    end else begin
+      rule_of = {record_count[candidate], 1'b0} > {1'b0, record_size[candidate]};
+    end
+  endfunction
 
   // DEMAND
   // New slots that the layout takes at each level below its top, counted along the packed end
@@ -269,11 +274,10 @@ module obe_rebuild
   logic       issuing;
   logic       refusal_open;        // a refused add waits for its check
   logic [1:0] gave_up;
-  logic [2:0] settle;
   logic [3:0] wait_count;
   logic       phase_start;
 
-  assign issuing = (state == CENSUS || state == TRAVERSE) && !phase_start && (issued != size);
+  assign issuing = (state == CENSUS || state == TRAVERSE) && (issued != size);
 
   always_comb begin
     token = '0;
@@ -453,7 +457,6 @@ module obe_rebuild
       passed <= 1'b0;
       refusal_open <= 1'b0;
       gave_up <= '0;
-      settle <= '0;
       wait_count <= '0;
     end else begin
       phase_start <= 1'b0;
@@ -566,6 +569,10 @@ module obe_rebuild
             state <= register_pass[best] ? TRAVERSE : CENSUS;
             census <= !register_pass[best];
             rebuilt <= register_pass[best];
+            descending <= rule_of(best);
+            for (int depth = 1; depth < LEVELS; depth++) begin
+              available[depth] <= free_count[depth][side];
+            end
             second_try <= 1'b0;
             phase_start <= 1'b1;
             entry_clear <= 1'b1;
@@ -576,38 +583,30 @@ module obe_rebuild
         end
 
         CENSUS, TRAVERSE: begin
-          if (phase_start) begin
-            descending <= second_try ? !rule : rule;
+          if (issuing) begin
+            issued <= issued + 9'd1;
+          end
+          if (census) begin
             for (int depth = 1; depth < LEVELS; depth++) begin
-              available[depth] <= free_count[depth][side];
+              available[depth] <= available[depth] + 9'(release_line[1][depth])
+                                  - 9'(take_event && (take_place.level == 4'(depth)) && (take_place.level != top)
+                                       && (available[depth] != '0));
             end
-          end else begin
-            if (issuing) begin
-              issued <= issued + 9'd1;
+            if (census_wait) begin
+              census_failed <= 1'b1;
             end
-            if (census) begin
-              for (int depth = 1; depth < LEVELS; depth++) begin
-                available[depth] <= available[depth] + 9'(release_line[1][depth])
-                                    - 9'(take_event && (take_place.level == 4'(depth)) && (take_place.level != top)
-                                         && (available[depth] != '0));
-              end
-              if (census_wait) begin
-                census_failed <= 1'b1;
-              end
-            end
-            if (take_event) begin
-              taken <= taken + 9'd1;
-            end
-            if (taken == size) begin
+          end
+          if (take_event) begin
+            taken <= taken + 9'd1;
+            if (taken == size - 9'd1) begin
               state <= DRAIN;
-              settle <= '0;
             end
           end
         end
 
-        // Rebuild writes land before the entries are emptied and ingress resumes.
+        // The last take's writes landed at its edge, and the first operation after the resume
+        // reads level 0 two cycles after the entries are emptied.
         DRAIN: begin
-          settle <= settle + 3'd1;
           if (census && !census_failed) begin
             state <= TRAVERSE;
             census <= 1'b0;
@@ -619,6 +618,10 @@ module obe_rebuild
           end else if (census && !second_try) begin
             state <= CENSUS;
             second_try <= 1'b1;
+            descending <= !descending;
+            for (int depth = 1; depth < LEVELS; depth++) begin
+              available[depth] <= free_count[depth][side];
+            end
             phase_start <= 1'b1;
             entry_clear <= 1'b1;
             issued <= '0;
@@ -629,8 +632,8 @@ module obe_rebuild
             tried[current] <= 1'b1;
             scan <= '0;
             best_valid <= 1'b0;
-          end else if (tree_empty && settle == 3'd3) begin
-            state <= FINISH;
+          end else if (tree_empty) begin
+            state <= IDLE;
             entry_clear <= 1'b1;
           end
         end
@@ -651,6 +654,6 @@ module obe_rebuild
   key_with_place: assert property (@(posedge clk) disable iff (!rst_n)
     !(take_event && !census) || key_line_valid[KEY_DELAY]);
   no_word_left: assert property (@(posedge clk) disable iff (!rst_n)
-    !(state == DRAIN && !census && settle == 3'd3) || !held_any);
+    !(state == DRAIN && !census) || !held_any);
 
 endmodule

@@ -58,7 +58,9 @@ module obe_rebuild_layout
 
     assign here = place[level];
     assign span = here.high - here.low;
+    /* verilator lint_off UNSIGNED */
     assign other = ((span - 9'd1) < ROOM) ? span - 9'd1 : ROOM;
+    /* verilator lint_on UNSIGNED */
     /* verilator lint_off UNSIGNED */
     assign active = here.valid && !here.done && (4'(level) >= top);
     /* verilator lint_on UNSIGNED */
@@ -90,10 +92,14 @@ module obe_rebuild_layout
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        place[level + 1] <= '0;
+        place[level + 1].valid <= 1'b0;
       end else begin
-        place[level + 1] <= next;
+        place[level + 1].valid <= next.valid;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      place[level + 1][$bits(place_t)-2:0] <= next[$bits(place_t)-2:0];
     end
   end
 

@@ -76,45 +76,72 @@ module obe_rebuild_writer
   node_t [LEVELS-1:0]                held_node;
   logic [LEVELS-1:0]                 completes;      // the held word of this level gets its second child
 
+  // A level-7 node of a layout that fits has no children, and no layout reaches level 8.
+  localparam int PARENT_LEVELS = LEVELS - 2;
+
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    logic hold;
-    logic held_clk;
+    if (level < PARENT_LEVELS) begin : g_parent
+      logic hold;
+      logic held_clk;
 
-    assign hold = key_valid && has_second && (key_level == 4'(level));
-    assign completes[level] = key_valid && held_valid[level] && (key_level == 4'(level + 1));
+      assign hold = key_valid && has_second && (key_level == 4'(level));
+      assign completes[level] = key_valid && held_valid[level] && (key_level == 4'(level + 1));
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        held_valid[level] <= 1'b0;
-      end else if (hold) begin
-        held_valid[level] <= 1'b1;
-      end else if (completes[level]) begin
-        held_valid[level] <= 1'b0;
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+          held_valid[level] <= 1'b0;
+        end else if (hold) begin
+          held_valid[level] <= 1'b1;
+        end else if (completes[level]) begin
+          held_valid[level] <= 1'b0;
+        end
       end
-    end
 
-    obe_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (hold || (key_valid && key_level == 4'(level))),
-      .test_enable (scan_en),
-      .gated_clk   (held_clk)
-    );
+      obe_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (hold),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
 
-    logic [SLOT_BITS-1:0] held_slot_q;
-    node_t                held_node_q;
-    logic [SLOT_BITS-1:0] last_slot_q;
+      logic [SLOT_BITS-1:0] held_slot_q;
+      node_t                held_node_q;
 
-    always_ff @(posedge held_clk) begin
-      if (hold) begin
+      always_ff @(posedge held_clk) begin
         held_slot_q <= slot;
         held_node_q <= node;
       end
-      last_slot_q <= slot;
+
+      assign held_slot[level] = held_slot_q;
+      assign held_node[level] = held_node_q;
+    end else begin : g_leaf
+      assign held_valid[level] = 1'b0;
+      assign completes[level] = 1'b0;
+      assign held_slot[level] = slot;
+      assign held_node[level] = node;
     end
 
-    assign held_slot[level] = held_slot_q;
-    assign held_node[level] = held_node_q;
-    assign last_slot[level] = last_slot_q;
+    // LAST TAKE
+    // The first child of a node is the last take one level down, so levels 1 to 7 keep it.
+    if ((level > 0) && (level < LEVELS - 1)) begin : g_last
+      logic                 last_clk;
+      logic [SLOT_BITS-1:0] last_slot_q;
+
+      obe_clock_gate u_last_gate (
+        .clk         (clk),
+        .enable      (key_valid && key_level == 4'(level)),
+        .test_enable (scan_en),
+        .gated_clk   (last_clk)
+      );
+
+      always_ff @(posedge last_clk) begin
+        last_slot_q <= slot;
+      end
+
+      assign last_slot[level] = last_slot_q;
+    end else begin : g_no_last
+      assign last_slot[level] = '0;
+    end
 
     // WRITES
     always_comb begin

@@ -505,7 +505,9 @@ and after about 190 when every subtree needs a census.
 
 Failure marks change in one rule. A cancelled add whose search ends at a live
 level-8 node sets its mark only when no subtree of its path fits, and its probe
-is right when its own search ends the same way. Otherwise it is replayed as an
+is right only when its own search ends the same way, at a live level-8 node
+with no subtree of its path that fits, because a rebuild after the mark can
+have made room. Otherwise it is replayed as an
 add and gets its own check and rebuild. A mark taken on a tree that a rebuild
 then changes would give ``full`` where the order of operations gives ``done``
 (two refused adds back to back in two regions of a full side), and every add
@@ -953,10 +955,14 @@ The RTL gives every result and every layout of the reference model with its
 default options. The testbench's rebuild targets check every status against the
 model's streams, and a run with the engine's writes logged showed the same
 level and left count for every key of every rebuild (120 rebuilds of
-ascending ticks, 120 of descending ticks, 2,960 of the random fills and 6,001
-of three streams of our own that load 300 levels median first, remove 200, and
-then add and remove at random, with 16 shrinks, 10 refused adds that passed
-their check and 3 refusal rebuilds). Its timing differs from the sequence
+ascending ticks, 120 of descending ticks, 2,960 of the random fills and 21,315
+of 66 streams of our own that load 300 levels median first, remove 200 at
+random or from the best end, and then add and remove at random, with 62
+shrinks, 20 refused adds that passed their check and 15 refusal rebuilds).
+These streams found that a probe's full mark must be judged with the fit flag
+of the probe's own path, as section Refused adds gives, and the RTL does so.
+The streams end at their first refusal, so a refused add while the give-up
+flag is set has not been run on the RTL. Its timing differs from the sequence
 above in the following ways, and the model's matching options are given.
 
 =================================================  ===========================  =======================================
@@ -1037,10 +1043,10 @@ Design                               Cells    Area (um2)
 ===================================  =======  ==========
 Rotation engine (frozen RTL)         52,109   9,560
 Level-stage parts of the rebuild     46,371   8,807
-Whole rebuild (this RTL)             60,105   10,509
+Whole rebuild (this RTL)             60,874   10,553
 ===================================  =======  ==========
 
-The rebuild therefore takes about 13,700 cells over the parts in the level
+The rebuild therefore takes about 14,500 cells over the parts in the level
 stages, against the estimate of 5,500 in section Cells and the 3,000 asked.
 The RTL has 12,105 flops. Synthesized alone to generic
 gates, the layout stages take about 3,600 cells and the writer about 1,700.
@@ -1057,7 +1063,7 @@ Open items
   For ascending, descending and random ticks, section Slots per update shows
   that no choice of subtree reaches 250 with the trigger found in the tree
   and one take a cycle.
-* The trial synthesis gives about 13,700 cells for the rebuild, against the
+* The trial synthesis gives about 14,500 cells for the rebuild, against the
   estimate of 5,500 and the 3,000 asked (row E7).
 * The RTL's census reads every key, and its engine searches the path after
   the restore (section Timing simplifications). Ascending ticks give 57

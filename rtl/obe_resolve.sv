@@ -172,7 +172,8 @@ module obe_resolve
   assign engine_start = cancel || refusal_check;
   assign engine_cause = attach_trigger ? CAUSE_ATTACH : (refusal_check ? CAUSE_REFUSAL : CAUSE_SHRINK);
 
-  assign probe_wrong = is_probe && (probe_of_add ? !(found_live || ends_full) : found_live);
+  assign probe_wrong = is_probe && (probe_of_add ? !(found_live || (ends_full && !resolve_outcome.fit_found))
+                                                 : found_live);
   assign update_done = (is_add || is_change || is_remove) && done;
   assign hold_beat = is_remove && done && rank0_follows;
 

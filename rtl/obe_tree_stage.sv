@@ -66,6 +66,10 @@ module obe_tree_stage
                    || ((uop.kind == UOP_TRAVERSE) && (4'(LEVEL) >= token.top));
   assign is_update = is_add || is_change || is_remove;
 
+  logic probe_add;
+
+  assign probe_add = is_change && (uop.qty == '0) && uop.rank[0];
+
   // Updates that a flush cancels finish their search without effect, so that resolve
   // can mark the ones that would fail.
   assign keep = !flush || is_update;
@@ -310,7 +314,9 @@ module obe_tree_stage
       token_next.outcome.level = 4'(LEVEL);
     end
 
-    if (search && is_add) begin
+    // A probe of an add needs the fit flag too, because its full mark is right only while no
+    // subtree of its path fits.
+    if (search && (is_add || probe_add)) begin
       token_next.outcome.fit_found = token.outcome.fit_found || fit_found;
       token_next.outcome.fit_added = token.outcome.fit_added || fit_added;
     end

@@ -20,9 +20,9 @@ module obe_free_map #(
   output logic [1:0][INDEX_BITS:0]   free_count
 );
 
-  // Every free slot is in exactly one place: the map of its side or one of that side's two ready
-  // registers. One take a cycle at most reaches a level, so one refill a cycle, given to the side
-  // that needs it most, keeps both sides ready.
+  // Every free slot is in exactly one place: the map of its side, one of that side's two ready
+  // registers or the pending release. One take a cycle at most reaches a level, so one refill a
+  // cycle, given to the side that needs it most, keeps both sides ready.
   logic [1:0][SLOT_COUNT-1:0] free;
   logic [1:0]                 first_valid;
   logic [1:0][INDEX_BITS-1:0] first_slot;
@@ -30,19 +30,47 @@ module obe_free_map #(
   logic [1:0][INDEX_BITS-1:0] second_slot;
   logic                       claiming;
 
-  assign next_valid = first_valid;
-  assign next_slot = first_slot;
   assign claiming = |claim_en;
+
+  // PENDING RELEASE
+  // The unlink's release on port 1 is decided late in its stage, so it is registered here and
+  // placed in the next cycle. A side without a ready slot offers the pending slot at once, so an
+  // add in the next slot can still attach below the pointer that the unlink cleared.
+  logic                  pending_valid;
+  logic                  pending_side;
+  logic [INDEX_BITS-1:0] pending_slot;
+  logic [1:0]            pending_here;
+  logic [1:0]            shown;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= release_en[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_side <= release_side[1];
+    pending_slot <= release_slot[1];
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_offer
+    assign pending_here[side] = pending_valid && (pending_side == 1'(side));
+    assign shown[side] = !first_valid[side] && pending_here[side];
+    assign next_valid[side] = first_valid[side] || pending_here[side];
+    assign next_slot[side] = first_valid[side] ? first_slot[side] : pending_slot;
+  end
 
   // REFILL CHOICE
   // The choice uses only registers, so it does not wait for the take. A claim takes the clear
-  // ports, so it stops the refill for that cycle.
+  // ports, so it stops the refill for that cycle, and a pending release fills its side instead.
   logic [1:0] candidate;
   logic       refill;
   logic       refill_side;
 
   for (genvar side = 0; side < 2; side++) begin : g_candidate
-    assign candidate[side] = !second_valid[side] && (|free[side]) && !claiming;
+    assign candidate[side] = !second_valid[side] && (|free[side]) && !claiming && !pending_here[side];
   end
 
   assign refill_side = candidate[1] && (!candidate[0] || (first_valid[0] && !first_valid[1]));
@@ -77,21 +105,31 @@ module obe_free_map #(
   end
 
   // DIRECT RELEASE
-  // A release into a side with no ready slot becomes its first ready slot at once, so that an
-  // add in the next slot can attach below a pointer that the release has just cleared.
-  logic [1:0] direct;                  // by port
+  // A release on port 0 into a side with no ready slot becomes a ready slot at once.
+  logic [1:0] direct;                  // by side
 
-  for (genvar port = 0; port < 2; port++) begin : g_direct
-    if (port == 0) begin : g_first_port
-      assign direct[port] = release_en[port] && !first_valid[release_side[port]];
-    end else begin : g_second_port
-      assign direct[port] = release_en[port] && !first_valid[release_side[port]]
-        && !(direct[0] && (release_side[0] == release_side[port]));
-    end
+  for (genvar side = 0; side < 2; side++) begin : g_direct
+    assign direct[side] = release_en[0] && (release_side[0] == 1'(side)) && !first_valid[side];
+  end
+
+  // A restore can claim the pending slot in the cycle after its release, and the release is
+  // then dropped. Otherwise the pending release goes to the map only when both ready slots stay,
+  // whatever the take.
+  logic       pending_claimed;
+  logic [1:0] pending_live;
+  logic [1:0] pending_to_map;
+
+  assign pending_claimed = (claim_en[0] && (claim_side[0] == pending_side) && (claim_slot[0] == pending_slot))
+                        || (claim_en[1] && (claim_side[1] == pending_side) && (claim_slot[1] == pending_slot));
+
+  for (genvar side = 0; side < 2; side++) begin : g_pending
+    assign pending_live[side] = pending_here[side] && !pending_claimed;
+    assign pending_to_map[side] = pending_live[side] && first_valid[side] && second_valid[side]
+      && !claim_second[0][side] && !claim_second[1][side];
   end
 
   // DECODERS
-  logic [1:0][SLOT_COUNT-1:0] set_decoded;     // by port
+  logic [1:0][SLOT_COUNT-1:0] set_decoded;     // port 0, pending release
   logic [1:0][SLOT_COUNT-1:0] clear_decoded;   // claim ports, refill on port 0 when no claim
   logic [1:0]                 clear_en;
   logic [1:0]                 clear_side;
@@ -103,7 +141,7 @@ module obe_free_map #(
 
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_decode
     assign set_decoded[0][slot] = release_slot[0] == INDEX_BITS'(slot);
-    assign set_decoded[1][slot] = release_slot[1] == INDEX_BITS'(slot);
+    assign set_decoded[1][slot] = pending_slot == INDEX_BITS'(slot);
     assign clear_decoded[0][slot] = (claiming ? claim_slot[0] : found_slot) == INDEX_BITS'(slot);
     assign clear_decoded[1][slot] = claim_slot[1] == INDEX_BITS'(slot);
   end
@@ -115,8 +153,9 @@ module obe_free_map #(
     logic       map_enable;
     logic       map_clk;
 
+    assign set_here[0] = release_en[0] && (release_side[0] == 1'(side)) && !direct[side];
+    assign set_here[1] = pending_to_map[side];
     for (genvar port = 0; port < 2; port++) begin : g_port
-      assign set_here[port] = release_en[port] && !direct[port] && (release_side[port] == 1'(side));
       assign clear_here[port] = clear_en[port] && (clear_side[port] == 1'(side));
     end
 
@@ -146,17 +185,45 @@ module obe_free_map #(
     assign free[side] = map;
 
     // READY SLOTS
-    logic                  refill_here;
-    logic                  direct_here;
-    logic [INDEX_BITS-1:0] direct_slot;
-    logic                  lose_first;
-    logic                  lose_second;
+    // The slots that stay ready fill the two registers in this order: the first, the second, the
+    // pending release, a direct release and the refill.
+    localparam int SOURCES = 5;
 
-    assign refill_here = refill && found && (refill_side == 1'(side));
-    assign direct_here = (direct[0] && (release_side[0] == 1'(side))) || (direct[1] && (release_side[1] == 1'(side)));
-    assign direct_slot = (direct[0] && (release_side[0] == 1'(side))) ? release_slot[0] : release_slot[1];
-    assign lose_first = (take && (take_side == 1'(side))) || claim_first[0][side] || claim_first[1][side];
-    assign lose_second = claim_second[0][side] || claim_second[1][side];
+    logic                                 taken;
+    logic [SOURCES-1:0]                   source_valid;
+    logic [SOURCES-1:0][INDEX_BITS-1:0]   source_slot;
+    logic                                 first_next_valid;
+    logic [INDEX_BITS-1:0]                first_next_slot;
+    logic                                 second_next_valid;
+    logic [INDEX_BITS-1:0]                second_next_slot;
+
+    assign taken = take && (take_side == 1'(side));
+
+    assign source_valid[0] = first_valid[side] && !taken && !claim_first[0][side] && !claim_first[1][side];
+    assign source_valid[1] = second_valid[side] && !claim_second[0][side] && !claim_second[1][side];
+    assign source_valid[2] = pending_live[side] && !pending_to_map[side] && !(shown[side] && taken);
+    assign source_valid[3] = direct[side];
+    assign source_valid[4] = refill && found && (refill_side == 1'(side));
+    assign source_slot[0] = first_slot[side];
+    assign source_slot[1] = second_slot[side];
+    assign source_slot[2] = pending_slot;
+    assign source_slot[3] = release_slot[0];
+    assign source_slot[4] = found_slot;
+
+    always_comb begin
+      first_next_valid = 1'b0;
+      first_next_slot = first_slot[side];
+      second_next_valid = 1'b0;
+      second_next_slot = second_slot[side];
+      for (int source = SOURCES - 1; source >= 0; source--) begin
+        if (source_valid[source]) begin
+          second_next_valid = first_next_valid;
+          second_next_slot = first_next_slot;
+          first_next_valid = 1'b1;
+          first_next_slot = source_slot[source];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
@@ -164,48 +231,44 @@ module obe_free_map #(
         first_slot[side] <= INDEX_BITS'(0);
         second_valid[side] <= 1'b1;
         second_slot[side] <= INDEX_BITS'(1);
-      end else if (direct_here) begin
-        first_valid[side] <= 1'b1;
-        first_slot[side] <= direct_slot;
-        second_valid[side] <= refill_here;
-        second_slot[side] <= found_slot;
-      end else if (lose_first && lose_second) begin
-        first_valid[side] <= refill_here;
-        first_slot[side] <= found_slot;
-        second_valid[side] <= 1'b0;
-      end else if (lose_first) begin
-        first_valid[side] <= second_valid[side] || refill_here;
-        first_slot[side] <= second_valid[side] ? second_slot[side] : found_slot;
-        second_valid[side] <= 1'b0;
-      end else if (lose_second) begin
-        second_valid[side] <= 1'b0;
-      end else if (!first_valid[side]) begin
-        first_valid[side] <= refill_here;
-        first_slot[side] <= found_slot;
-      end else if (!second_valid[side]) begin
-        second_valid[side] <= refill_here;
-        second_slot[side] <= found_slot;
+      end else begin
+        first_valid[side] <= first_next_valid;
+        first_slot[side] <= first_next_slot;
+        second_valid[side] <= second_next_valid;
+        second_slot[side] <= second_next_slot;
       end
     end
 
     // FREE COUNT
+    // The count follows the changes one cycle later, because only the rebuild engine reads it,
+    // long after the last change.
     logic [INDEX_BITS:0] count;
-    logic [1:0]          released;
+    logic                released;
     logic [1:0]          claimed;
-    logic                taken;
+    logic                released_q;
+    logic                pending_q;
+    logic [1:0]          claimed_q;
+    logic                taken_q;
 
+    assign released = release_en[0] && (release_side[0] == 1'(side));
     for (genvar port = 0; port < 2; port++) begin : g_count
-      assign released[port] = release_en[port] && (release_side[port] == 1'(side));
       assign claimed[port] = claim_en[port] && (claim_side[port] == 1'(side));
     end
-    assign taken = take && (take_side == 1'(side));
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
+        released_q <= 1'b0;
+        pending_q <= 1'b0;
+        claimed_q <= '0;
+        taken_q <= 1'b0;
         count <= (INDEX_BITS+1)'(SLOT_COUNT);
       end else begin
-        count <= count + (INDEX_BITS+1)'(released[0]) + (INDEX_BITS+1)'(released[1])
-                       - (INDEX_BITS+1)'(claimed[0]) - (INDEX_BITS+1)'(claimed[1]) - (INDEX_BITS+1)'(taken);
+        released_q <= released;
+        pending_q <= pending_here[side];
+        claimed_q <= claimed;
+        taken_q <= taken;
+        count <= count + (INDEX_BITS+1)'(released_q) + (INDEX_BITS+1)'(pending_q)
+                       - (INDEX_BITS+1)'(claimed_q[0]) - (INDEX_BITS+1)'(claimed_q[1]) - (INDEX_BITS+1)'(taken_q);
       end
     end
 
@@ -213,9 +276,12 @@ module obe_free_map #(
   end
 
   // CHECKS
-  // A direct release finds no ready slot, so the map of that side is empty and the side
-  // takes nothing in that cycle.
-  direct_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    !(direct[0] && take && take_side == release_side[0]));
+  // A take never meets a claim, because stages are frozen while a restore runs.
+  take_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    !take || next_valid[take_side]);
+  take_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && claiming));
+  ready_pair: assert property (@(posedge clk) disable iff (!rst_n)
+    (first_valid[0] || !second_valid[0]) && (first_valid[1] || !second_valid[1]));
 
 endmodule

@@ -148,6 +148,9 @@ module obe_macro_level
   logic                 bypass_load;
   logic                 engine_read;
   logic                 stage_or_undo_write;
+  logic                 local_side;         // restore or stage write
+  logic [SLOT_BITS-1:0] local_slot;
+  node_t                local_node;
   node_t                node;
 
   assign bypass_load = stage_or_undo_write || engine_read;
@@ -169,9 +172,9 @@ module obe_macro_level
 
   always_ff @(posedge bypass_clk) begin
     if (stage_or_undo_write) begin
-      bypass_side <= write_side;
-      bypass_slot <= write_slot;
-      bypass_node <= write_node;
+      bypass_side <= local_side;
+      bypass_slot <= local_slot;
+      bypass_node <= local_node;
     end else begin
       bypass_side <= token.uop.side;
       bypass_slot <= token.slot;
@@ -188,8 +191,8 @@ module obe_macro_level
   end
 
   assign bypass_next_valid = !entry_clear && (bypass_load || bypass_valid);
-  assign bypass_next_side = stage_or_undo_write ? write_side : (engine_read ? token.uop.side : bypass_side);
-  assign bypass_next_slot = stage_or_undo_write ? write_slot : (engine_read ? token.slot : bypass_slot);
+  assign bypass_next_side = stage_or_undo_write ? local_side : (engine_read ? token.uop.side : bypass_side);
+  assign bypass_next_slot = stage_or_undo_write ? local_slot : (engine_read ? token.slot : bypass_slot);
   assign node = bypass_hit ? bypass_node : mask_node(unpack_node(bank_data), LEVEL);
 
   // STAGE
@@ -259,26 +262,25 @@ module obe_macro_level
 
   // WRITE PORT
   // A restore takes the write port in the cycles of a flush, when no stage writes. Rebuild writes
-  // come while only rebuild micro-operations are in the tree, and those write nothing.
+  // come while only rebuild micro-operations are in the tree, and those write nothing. The bypass
+  // entry takes its word from the restore or the stage alone, so that no path runs from the
+  // engine's write port into the bypass match of the level above.
+  assign stage_or_undo_write = undo_pop ? (undo_valid && undo_entry.restore) : (stage_write_en && !engine_write_en);
+  assign local_side = undo_pop ? undo_entry.side : token.uop.side;
+  assign local_slot = undo_pop ? undo_entry.slot : token.slot;
+  assign local_node = undo_pop ? undo_entry.old_node : stage_write_node;
+
   always_comb begin
-    stage_or_undo_write = 1'b0;
-    if (undo_pop) begin
-      write_en = undo_valid && undo_entry.restore;
-      stage_or_undo_write = write_en;
-      write_side = undo_entry.side;
-      write_slot = undo_entry.slot;
-      write_node = undo_entry.old_node;
-    end else if (engine_write_en) begin
+    if (engine_write_en && !undo_pop) begin
       write_en = 1'b1;
       write_side = engine_side;
       write_slot = engine_slot;
       write_node = mask_node(engine_node, LEVEL);
     end else begin
-      write_en = stage_write_en;
-      stage_or_undo_write = write_en;
-      write_side = token.uop.side;
-      write_slot = token.slot;
-      write_node = stage_write_node;
+      write_en = stage_or_undo_write;
+      write_side = local_side;
+      write_slot = local_slot;
+      write_node = local_node;
     end
   end
 

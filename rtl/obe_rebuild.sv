@@ -59,7 +59,9 @@ module obe_rebuild
     RESTORE,
     PATH_ISSUE,
     PATH_WAIT,
+    LAST_CHECK,
     DEMAND,
+    SETTLE,
     DECIDE,
     PICK,
     CENSUS,
@@ -101,6 +103,8 @@ module obe_rebuild
   logic [LEVELS-2:0][3:0]  spare;
   logic [LEVELS-2:0]       all_right;
   logic [LEVELS-2:0]       all_left;
+  logic [LEVELS-2:0]       upper_right;      // the same down to level 6
+  logic [LEVELS-2:0]       upper_left;
   logic                    edge_path;
 
   function automatic logic [3:0] bit_length(logic [8:0] value);
@@ -116,12 +120,14 @@ module obe_rebuild
     localparam logic [8:0] LIMIT = 9'((1 << (LEVELS - 1 - level)) - 1);
 
     if (level == LEVELS - 2) begin : g_last
-      assign all_right[level] = !turn[level];
-      assign all_left[level] = turn[level];
+      assign upper_right[level] = 1'b1;
+      assign upper_left[level] = 1'b1;
     end else begin : g_inner
-      assign all_right[level] = !turn[level] && all_right[level + 1];
-      assign all_left[level] = turn[level] && all_left[level + 1];
+      assign upper_right[level] = !turn[level] && upper_right[level + 1];
+      assign upper_left[level] = turn[level] && upper_left[level + 1];
     end
+    assign all_right[level] = upper_right[level] && !turn[LEVELS - 2];
+    assign all_left[level] = upper_left[level] && turn[LEVELS - 2];
 
     assign fits[level] = (cause_q == CAUSE_SHRINK) ? (level == 0) : (record_size[level] <= LIMIT);
     assign packing[level] = (cause_q == CAUSE_SHRINK) ? PACK_NONE
@@ -133,6 +139,22 @@ module obe_rebuild
 
   assign edge_path = all_right[0] || all_left[0];
 
+  // The compare and the traversal read these from registers, loaded every cycle from the path
+  // record.
+  logic [LEVELS-2:0][1:0]  packing_q;
+  logic [LEVELS-2:0]       short_end_q;
+  logic [LEVELS-2:0][14:0] fill_q;
+  logic [LEVELS-2:0][3:0]  spare_q;
+  logic                    edge_path_q;
+
+  always_ff @(posedge clk) begin
+    packing_q <= packing;
+    short_end_q <= short_end;
+    fill_q <= fill;
+    spare_q <= spare;
+    edge_path_q <= edge_path;
+  end
+
   // SELECTED CANDIDATE
   logic [2:0]           current;         // candidate under demand count or chosen
   logic [3:0]           top;
@@ -142,11 +164,12 @@ module obe_rebuild
 
   assign top = {1'b0, current};
   assign size = record_size[current];
-  assign pack = packing[current];
+  assign pack = packing_q[current];
   assign top_slot = record_slot[current];
+
   function automatic logic rule_of(logic [2:0] candidate);
-    if (packing[candidate] != PACK_NONE) begin
-      rule_of = packing[candidate] == PACK_LEFT;
+    if (packing_q[candidate] != PACK_NONE) begin
+      rule_of = packing_q[candidate] == PACK_LEFT;
     end else begin
       rule_of = {record_count[candidate], 1'b0} > {1'b0, record_size[candidate]};
     end
@@ -155,25 +178,54 @@ module obe_rebuild
   // DEMAND
   // New slots that the layout takes at each level below its top, counted along the packed end
   // one level a cycle. A part that the end gives away is balanced, and a balanced part of n keys
-  // holds min(max(n - 2**j + 1, 0), 2**j) nodes j levels below its own top.
+  // holds min(max(n - 2**j + 1, 0), 2**j) nodes j levels below its own top. Each count is
+  // registered, and the check from the free counts with the compare follows in the next cycle,
+  // while the next candidate is counted.
+  logic [2:0]              chain_candidate;
   logic [3:0]              chain_level;
   logic [8:0]              chain_keys;
-  logic [LEVELS-1:1][8:0]  demand;
+  logic [1:0]              chain_pack;
+  logic                    chain_partial;    // the packing waits for the turn of level 7
+  logic                    chain_first;
+  logic                    start_right;
+  logic                    start_left;
   logic [LEVELS-2:0]       register_pass;
   logic [LEVELS-2:0]       tried;
+  logic [1:0]              pack_now;
   logic                    chain_none;
   logic [8:0]              chain_room;
   logic [8:0]              part;
   logic [3:0]              part_top;
+  logic                    chain_last;
   logic [8:0]              chain_next;
-  logic [LEVELS-1:0][8:0]  balanced;
-  logic                    fit_pass;
 
-  assign chain_none = pack == PACK_NONE;
+  // The first candidate is taken in the cycle that the level-7 record is loaded, so its packing
+  // is completed from that record's turn one cycle later.
+  always_comb begin
+    pack_now = chain_pack;
+    if (chain_partial) begin
+      if (cause_q == CAUSE_SHRINK) begin
+        pack_now = PACK_NONE;
+      end else if (start_right && !turn[LEVELS - 2]) begin
+        pack_now = PACK_LEFT;
+      end else if (start_left && turn[LEVELS - 2]) begin
+        pack_now = PACK_RIGHT;
+      end else begin
+        pack_now = PACK_NONE;
+      end
+    end
+  end
+
+  assign chain_none = pack_now == PACK_NONE;
   assign chain_room = 9'((9'd1 << (4'd7 - chain_level)) - 9'd1);
   assign part = chain_none ? chain_keys : (((chain_keys - 9'd1) < chain_room) ? chain_keys - 9'd1 : chain_room);
   assign part_top = chain_none ? chain_level : chain_level + 4'd1;
-  assign chain_next = chain_none ? 9'd0 : chain_keys - 9'd1 - part;
+  assign chain_last = chain_none || (chain_keys <= chain_room + 9'd1);
+  assign chain_next = chain_keys - 9'd1 - part;
+
+  logic [LEVELS-1:0][8:0]  balanced;
+  logic [LEVELS-1:1][8:0]  demand;
+  logic [LEVELS-1:1][8:0]  demand_next;
 
   for (genvar depth = 0; depth < LEVELS; depth++) begin : g_balanced
     localparam logic [8:0] ABOVE = 9'((1 << depth) - 1);
@@ -190,27 +242,32 @@ module obe_rebuild
     end
   end
 
-  logic [LEVELS-1:1][8:0] demand_next;
-
   always_comb begin
     for (int depth = 1; depth < LEVELS; depth++) begin
-      demand_next[depth] = demand[depth];
-      if ((4'(depth) >= part_top) && (4'(depth) > top)) begin
-        demand_next[depth] = demand[depth] + balanced[4'(depth) - part_top];
+      demand_next[depth] = chain_first ? 9'd0 : demand[depth];
+      if ((4'(depth) >= part_top) && (4'(depth) > {1'b0, chain_candidate})) begin
+        demand_next[depth] = demand_next[depth] + balanced[4'(depth) - part_top];
       end
-      if (!chain_none && (4'(depth) == chain_level) && (chain_level > top)) begin
+      if (!chain_none && (4'(depth) == chain_level) && (chain_level > {1'b0, chain_candidate})) begin
         demand_next[depth] = demand_next[depth] + 9'd1;
       end
     end
   end
 
+  // CHECK
   // The first micro-operation of a packed layout releases one old node at each level below the
   // top before the first take there, so the check counts one slot more.
+  logic       count_valid;
+  logic       count_final;
+  logic [2:0] count_candidate;
+  logic       count_packed;
+  logic       fit_pass;
+
   always_comb begin
     fit_pass = 1'b1;
     for (int depth = 1; depth < LEVELS; depth++) begin
-      if ((4'(depth) > top)
-          && ({1'b0, demand_next[depth]} > {1'b0, free_count[depth][side]} + 10'(pack != PACK_NONE))) begin
+      if ((4'(depth) > {1'b0, count_candidate})
+          && ({1'b0, demand[depth]} > {1'b0, free_count[depth][side]} + 10'(count_packed))) begin
         fit_pass = 1'b0;
       end
     end
@@ -229,12 +286,12 @@ module obe_rebuild
                                     logic second_census);
     if (first_census != second_census) begin
       ahead_of = !first_census;
-    end else if (short_end[first] != short_end[second]) begin
-      ahead_of = !short_end[first];
-    end else if (edge_path && fill[first] != fill[second]) begin
-      ahead_of = fill[first] < fill[second];
-    end else if (!edge_path && spare[first] != spare[second]) begin
-      ahead_of = spare[first] > spare[second];
+    end else if (short_end_q[first] != short_end_q[second]) begin
+      ahead_of = !short_end_q[first];
+    end else if (edge_path_q && fill_q[first] != fill_q[second]) begin
+      ahead_of = fill_q[first] < fill_q[second];
+    end else if (!edge_path_q && spare_q[first] != spare_q[second]) begin
+      ahead_of = spare_q[first] > spare_q[second];
     end else begin
       ahead_of = first > second;
     end
@@ -244,24 +301,47 @@ module obe_rebuild
   // as its check from the free counts ends.
   logic       next_found;
   logic [2:0] next_candidate;
-  logic       first_found;
-  logic [2:0] first_candidate;
+  logic       start_found;         // above level 7, whose record is not loaded yet
+  logic [2:0] start_candidate;
 
   always_comb begin
     next_found = 1'b0;
     next_candidate = '0;
-    first_found = 1'b0;
-    first_candidate = '0;
     for (int level = LEVELS - 2; level >= 0; level--) begin
-      if (fits[level] && (3'(level) > current)) begin
+      if (fits[level] && (3'(level) > chain_candidate)) begin
         next_found = 1'b1;
         next_candidate = 3'(level);
       end
+    end
+  end
+
+  always_comb begin
+    start_found = 1'b0;
+    start_candidate = '0;
+    for (int level = LEVELS - 3; level >= 0; level--) begin
       if (fits[level]) begin
-        first_found = 1'b1;
-        first_candidate = 3'(level);
+        start_found = 1'b1;
+        start_candidate = 3'(level);
       end
     end
+  end
+
+  // STEPS OF THE CHOICE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= (state == DEMAND) && chain_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DEMAND) begin
+      demand <= demand_next;
+    end
+    count_final <= chain_last && !next_found;
+    count_candidate <= chain_candidate;
+    count_packed <= !chain_none;
   end
 
   // ISSUE
@@ -317,7 +397,7 @@ module obe_rebuild
     .out_right (place_right)
   );
 
-  localparam int PLACE_DELAY = 3;
+  localparam int PLACE_DELAY = 2;
   localparam int KEY_DELAY = 2;
 
   typedef struct packed {
@@ -435,9 +515,14 @@ module obe_rebuild
       side <= 1'b0;
       tick_q <= '0;
       current <= '0;
+      chain_candidate <= '0;
       chain_level <= '0;
       chain_keys <= '0;
-      demand <= '0;
+      chain_pack <= PACK_NONE;
+      chain_partial <= 1'b0;
+      chain_first <= 1'b0;
+      start_right <= 1'b0;
+      start_left <= 1'b0;
       register_pass <= '0;
       tried <= '0;
       scan <= '0;
@@ -470,6 +555,14 @@ module obe_rebuild
         end
       end
 
+      if (count_valid) begin
+        register_pass[count_candidate] <= fit_pass;
+        if (!best_valid || ahead_of(count_candidate, !fit_pass, best, !register_pass[best])) begin
+          best_valid <= 1'b1;
+          best <= count_candidate;
+        end
+      end
+
       case (state)
         IDLE: begin
           if (start) begin
@@ -496,43 +589,58 @@ module obe_rebuild
           wait_count <= '0;
         end
 
-        // The record of level 7 is taken eight cycles after the issue.
+        // The record of level 7 is taken eight cycles after the issue, in the cycle that the
+        // first candidate above it is taken. Only when none fits is level 7 waited for.
         PATH_WAIT: begin
           wait_count <= wait_count + 4'd1;
           if (wait_count == 4'd7) begin
-            state <= DEMAND;
-            current <= first_candidate;
-            chain_level <= {1'b0, first_candidate};
-            chain_keys <= record_size[first_candidate];
-            demand <= '0;
+            state <= start_found ? DEMAND : LAST_CHECK;
+            chain_candidate <= start_candidate;
+            chain_level <= {1'b0, start_candidate};
+            chain_keys <= record_size[start_candidate];
+            chain_partial <= 1'b1;
+            chain_first <= 1'b1;
+            start_right <= upper_right[start_candidate];
+            start_left <= upper_left[start_candidate];
             register_pass <= '0;
             tried <= '0;
             best_valid <= 1'b0;
-            if (!first_found) begin
-              state <= FINISH;
+          end
+        end
+
+        LAST_CHECK: begin
+          state <= fits[LEVELS - 2] ? DEMAND : FINISH;
+          chain_candidate <= 3'(LEVELS - 2);
+          chain_level <= 4'(LEVELS - 2);
+          chain_keys <= record_size[LEVELS - 2];
+          chain_pack <= packing[LEVELS - 2];
+          chain_partial <= 1'b0;
+        end
+
+        // One cycle a level of the packed end, candidates back to back.
+        DEMAND: begin
+          chain_level <= chain_level + 4'd1;
+          chain_keys <= chain_next;
+          chain_pack <= pack_now;
+          chain_partial <= 1'b0;
+          chain_first <= 1'b0;
+          if (chain_last) begin
+            if (next_found) begin
+              chain_candidate <= next_candidate;
+              chain_level <= {1'b0, next_candidate};
+              chain_keys <= record_size[next_candidate];
+              chain_pack <= packing[next_candidate];
+              chain_first <= 1'b1;
+            end else begin
+              state <= SETTLE;
             end
           end
         end
 
-        // One cycle a level of the packed end.
-        DEMAND: begin
-          demand <= demand_next;
-          chain_level <= chain_level + 4'd1;
-          chain_keys <= chain_next;
-          if (chain_next == '0) begin
-            register_pass[current] <= fit_pass;
-            if (!best_valid || ahead_of(current, !fit_pass, best, !register_pass[best])) begin
-              best_valid <= 1'b1;
-              best <= current;
-            end
-            if (next_found) begin
-              current <= next_candidate;
-              chain_level <= {1'b0, next_candidate};
-              chain_keys <= record_size[next_candidate];
-              demand <= '0;
-            end else begin
-              state <= DECIDE;
-            end
+        // The last candidate passes the check and the compare.
+        SETTLE: begin
+          if (count_valid && count_final) begin
+            state <= DECIDE;
           end
         end
 

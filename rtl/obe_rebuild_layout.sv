@@ -19,11 +19,13 @@ module obe_rebuild_layout
   localparam logic [1:0] PACK_LEFT = 2'd1;
   localparam logic [1:0] PACK_RIGHT = 2'd2;
 
+  // A range is held relative to its lowest key: the key's index within it, its width and the
+  // index of its middle key, which each stage finds for the level below while it compares.
   typedef struct packed {
     logic       valid;
     logic [8:0] index;
-    logic [8:0] low;
-    logic [8:0] high;
+    logic [8:0] span;
+    logic [8:0] middle;
     logic       at_end;
     logic       done;
     logic [3:0] level;
@@ -32,61 +34,110 @@ module obe_rebuild_layout
     logic       right;
   } place_t;
 
-  place_t [LEVELS:0] place;
+  // MIDDLE KEY
+  // A range takes its middle key, the upper of two middles, so that its left part holds the
+  // extra key. The range at a packed end gives the other part as many keys as fit one level
+  // lower and keeps the rest. The width less one comes in separately, so that a caller can form
+  // it in the same adder as the width.
+  function automatic logic [8:0] middle_of(logic [7:0] half, logic [8:0] span_less_one, logic at_end,
+                                           logic [1:0] pack, logic [8:0] room);
+    logic [8:0] other;
+    /* verilator lint_off UNSIGNED */
+    other = (span_less_one < room) ? span_less_one : room;
+    /* verilator lint_on UNSIGNED */
+    if (at_end && pack == PACK_LEFT) begin
+      middle_of = other;
+    end else if (at_end && pack == PACK_RIGHT) begin
+      middle_of = span_less_one - other;
+    end else begin
+      middle_of = {1'b0, half};
+    end
+  endfunction
+
+  function automatic logic [8:0] room_of(int level);
+    room_of = (level < LEVELS - 1) ? 9'((1 << (LEVELS - 2 - level)) - 1) : 9'd0;
+  endfunction
+
+  // ENTRY
+  logic [8:0] top_room;
 
   always_comb begin
-    place[0] = '0;
-    place[0].valid = in_valid;
-    place[0].index = in_index;
-    place[0].high = size;
-    place[0].at_end = packing != 2'd0;
+    top_room = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (top == 4'(level)) begin
+        top_room = room_of(level);
+      end
+    end
+  end
+
+  place_t [LEVELS:0] place;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place[0].valid <= 1'b0;
+    end else begin
+      place[0].valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place[0].index <= in_index;
+    place[0].span <= size;
+    place[0].middle <= middle_of(size[8:1], size - 9'd1, packing != 2'd0, packing, top_room);
+    place[0].at_end <= packing != 2'd0;
+    place[0].done <= 1'b0;
+    place[0].level <= '0;
+    place[0].count <= '0;
+    place[0].left <= 1'b0;
+    place[0].right <= 1'b0;
   end
 
   // LEVEL STAGES
-  // A range takes its middle key, the upper of two middles, so that its left part holds the
-  // extra key. The range at a packed end gives the other part as many keys as fit one level
-  // lower and keeps the rest.
+  // The compare uses registers only, and both ways down are prepared beside it.
   for (genvar level = 0; level < LEVELS; level++) begin : g_stage
-    localparam logic [8:0] ROOM = (level < LEVELS - 1) ? 9'((1 << (LEVELS - 2 - level)) - 1) : 9'd0;
+    localparam logic [8:0] ROOM_BELOW = room_of(level + 1);
 
     place_t     here;
     place_t     next;
-    logic [8:0] span;
-    logic [8:0] other;
-    logic [8:0] middle;
     logic       active;
+    logic       left_end;
+    logic       right_end;
+    logic [8:0] right_span;
+    logic [8:0] right_span_less_one;
+    logic [8:0] right_index;
+    logic [8:0] left_middle;
+    logic [8:0] right_middle;
 
     assign here = place[level];
-    assign span = here.high - here.low;
-    /* verilator lint_off UNSIGNED */
-    assign other = ((span - 9'd1) < ROOM) ? span - 9'd1 : ROOM;
-    /* verilator lint_on UNSIGNED */
     /* verilator lint_off UNSIGNED */
     assign active = here.valid && !here.done && (4'(level) >= top);
     /* verilator lint_on UNSIGNED */
 
-    always_comb begin
-      if (here.at_end && packing == PACK_LEFT) begin
-        middle = here.low + other;
-      end else if (here.at_end && packing == PACK_RIGHT) begin
-        middle = here.high - 9'd1 - other;
-      end else begin
-        middle = here.low + {1'b0, span[8:1]};
-      end
+    assign left_end = here.at_end && packing == PACK_RIGHT;
+    assign right_end = here.at_end && packing == PACK_LEFT;
+    assign right_span = here.span + ~here.middle;
+    assign right_span_less_one = here.span + ~here.middle + 9'h1ff;
+    assign right_index = here.index + ~here.middle;
+    assign left_middle = middle_of(here.middle[8:1], here.middle - 9'd1, left_end, packing, ROOM_BELOW);
+    assign right_middle = middle_of(right_span[8:1], right_span_less_one, right_end, packing, ROOM_BELOW);
 
+    always_comb begin
       next = here;
-      if (active && here.index == middle) begin
+      if (active && here.index == here.middle) begin
         next.done = 1'b1;
         next.level = 4'(level);
-        next.count = middle - here.low;
-        next.left = middle != here.low;
-        next.right = (middle + 9'd1) != here.high;
-      end else if (active && here.index < middle) begin
-        next.high = middle;
-        next.at_end = here.at_end && packing == PACK_RIGHT;
+        next.count = here.middle;
+        next.left = here.middle != '0;
+        next.right = right_span != '0;
+      end else if (active && here.index < here.middle) begin
+        next.span = here.middle;
+        next.middle = left_middle;
+        next.at_end = left_end;
       end else if (active) begin
-        next.low = middle + 9'd1;
-        next.at_end = here.at_end && packing == PACK_LEFT;
+        next.index = right_index;
+        next.span = right_span;
+        next.middle = right_middle;
+        next.at_end = right_end;
       end
     end
 

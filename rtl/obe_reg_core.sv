@@ -163,9 +163,17 @@ module obe_reg_core (
   // COUNTERS
   assign count_event = {count_rebalance, count_error, count_refusal, count_query, count_update};
 
+  // Each bit toggles when every bit below it is set. The carries are written as wide ANDs so
+  // that synthesis builds a tree, not a ripple through 32 bits.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic counter_clk;
     logic [31:0] value;
+    logic [31:0] carry;
+
+    assign carry[0] = 1'b1;
+    for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_carry
+      assign carry[bit_index] = &value[bit_index-1:0];
+    end
 
     obe_clock_gate u_gate (
       .clk         (core_clk),
@@ -178,7 +186,7 @@ module obe_reg_core (
       if (!core_rst_n) begin
         value <= '0;
       end else begin
-        value <= value + 32'd1;
+        value <= value ^ carry;
       end
     end
 

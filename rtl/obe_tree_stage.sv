@@ -153,7 +153,16 @@ module obe_tree_stage
   logic unlink;
   logic chain;
 
-  assign unlink = search && is_remove && !key_equal && child_present && (child_size == 9'd1) && !single;
+  // The child's size is one when its count equals the size less the node and that one level,
+  // so the unlink compares with sizes taken from the token and waits for no subtraction.
+  logic [8:0] size_less_one;
+  logic [8:0] size_less_two;
+  logic       child_single;
+
+  assign size_less_one = size - 9'd1;
+  assign size_less_two = size - 9'd2;
+  assign child_single = key_less ? (count == 9'd1) : (count == (live ? size_less_two : size_less_one));
+  assign unlink = search && is_remove && !key_equal && child_present && child_single && !single;
   assign chain = search && is_remove && single && ((LEVEL == 0) || token.single_above);
 
   // NODE AS LEFT BY THIS LEVEL

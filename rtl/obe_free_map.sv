@@ -186,12 +186,18 @@ module obe_free_map #(
 
     // READY SLOTS
     // The slots that stay ready fill the two registers in this order: the first, the second, the
-    // pending release, a direct release and the refill.
+    // pending release, a direct release and the refill. Both outcomes are prepared from registers,
+    // and the take, which comes late from the stage above, only selects one.
     localparam int SOURCES = 5;
 
     logic                                 taken;
-    logic [SOURCES-1:0]                   source_valid;
+    logic [SOURCES-1:0]                   kept_valid;
+    logic [SOURCES-1:0]                   taken_valid;
     logic [SOURCES-1:0][INDEX_BITS-1:0]   source_slot;
+    logic [1:0]                           kept_next_valid;
+    logic [1:0][INDEX_BITS-1:0]           kept_next_slot;
+    logic [1:0]                           taken_next_valid;
+    logic [1:0][INDEX_BITS-1:0]           taken_next_slot;
     logic                                 first_next_valid;
     logic [INDEX_BITS-1:0]                first_next_slot;
     logic                                 second_next_valid;
@@ -199,31 +205,46 @@ module obe_free_map #(
 
     assign taken = take && (take_side == 1'(side));
 
-    assign source_valid[0] = first_valid[side] && !taken && !claim_first[0][side] && !claim_first[1][side];
-    assign source_valid[1] = second_valid[side] && !claim_second[0][side] && !claim_second[1][side];
-    assign source_valid[2] = pending_live[side] && !pending_to_map[side] && !(shown[side] && taken);
-    assign source_valid[3] = direct[side];
-    assign source_valid[4] = refill && found && (refill_side == 1'(side));
+    assign kept_valid[0] = first_valid[side] && !claim_first[0][side] && !claim_first[1][side];
+    assign kept_valid[1] = second_valid[side] && !claim_second[0][side] && !claim_second[1][side];
+    assign kept_valid[2] = pending_live[side] && !pending_to_map[side];
+    assign kept_valid[3] = direct[side];
+    assign kept_valid[4] = refill && found && (refill_side == 1'(side));
+    assign taken_valid = {kept_valid[4:3], kept_valid[2] && !shown[side], kept_valid[1], 1'b0};
     assign source_slot[0] = first_slot[side];
     assign source_slot[1] = second_slot[side];
     assign source_slot[2] = pending_slot;
     assign source_slot[3] = release_slot[0];
     assign source_slot[4] = found_slot;
 
-    always_comb begin
-      first_next_valid = 1'b0;
-      first_next_slot = first_slot[side];
-      second_next_valid = 1'b0;
-      second_next_slot = second_slot[side];
+    function automatic logic [1:0][INDEX_BITS:0] pick(logic [SOURCES-1:0] valid,
+                                                      logic [SOURCES-1:0][INDEX_BITS-1:0] slots);
+      logic [1:0][INDEX_BITS:0] picked;
+      picked = '0;
       for (int source = SOURCES - 1; source >= 0; source--) begin
-        if (source_valid[source]) begin
-          second_next_valid = first_next_valid;
-          second_next_slot = first_next_slot;
-          first_next_valid = 1'b1;
-          first_next_slot = source_slot[source];
+        if (valid[source]) begin
+          picked[1] = picked[0];
+          picked[0] = {1'b1, slots[source]};
         end
       end
+      return picked;
+    endfunction
+
+    logic [1:0][INDEX_BITS:0] kept_pick;
+    logic [1:0][INDEX_BITS:0] taken_pick;
+
+    assign kept_pick = pick(kept_valid, source_slot);
+    assign taken_pick = pick(taken_valid, source_slot);
+
+    for (genvar place = 0; place < 2; place++) begin : g_place
+      assign {kept_next_valid[place], kept_next_slot[place]} = kept_pick[place];
+      assign {taken_next_valid[place], taken_next_slot[place]} = taken_pick[place];
     end
+
+    assign first_next_valid = taken ? taken_next_valid[0] : kept_next_valid[0];
+    assign first_next_slot = taken ? taken_next_slot[0] : kept_next_slot[0];
+    assign second_next_valid = taken ? taken_next_valid[1] : kept_next_valid[1];
+    assign second_next_slot = taken ? taken_next_slot[1] : kept_next_slot[1];
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin

@@ -191,6 +191,7 @@ module obe_rebuild
   logic                    start_left;
   logic [LEVELS-2:0]       register_pass;
   logic [LEVELS-2:0]       tried;
+  logic [8:0]              chain_packed_part;  // the part if the end is packed, found a cycle ahead
   logic [1:0]              pack_now;
   logic                    chain_none;
   logic [8:0]              chain_room;
@@ -198,6 +199,8 @@ module obe_rebuild
   logic [3:0]              part_top;
   logic                    chain_last;
   logic [8:0]              chain_next;
+  logic [8:0]              next_room;
+  logic [8:0]              next_packed_part;
 
   // The first candidate is taken in the cycle that the level-7 record is loaded, so its packing
   // is completed from that record's turn one cycle later.
@@ -216,12 +219,23 @@ module obe_rebuild
     end
   end
 
+  // A packed end at level l gives away min(n - 1, 2**(7 - l) - 1) of its n keys.
+  function automatic logic [8:0] room_at(logic [3:0] level);
+    room_at = 9'((9'd1 << (4'd7 - level)) - 9'd1);
+  endfunction
+
+  function automatic logic [8:0] packed_part(logic [8:0] keys, logic [3:0] level);
+    packed_part = ((keys - 9'd1) < room_at(level)) ? keys - 9'd1 : room_at(level);
+  endfunction
+
   assign chain_none = pack_now == PACK_NONE;
-  assign chain_room = 9'((9'd1 << (4'd7 - chain_level)) - 9'd1);
-  assign part = chain_none ? chain_keys : (((chain_keys - 9'd1) < chain_room) ? chain_keys - 9'd1 : chain_room);
+  assign chain_room = room_at(chain_level);
+  assign part = chain_none ? chain_keys : chain_packed_part;
   assign part_top = chain_none ? chain_level : chain_level + 4'd1;
   assign chain_last = chain_none || (chain_keys <= chain_room + 9'd1);
-  assign chain_next = chain_keys - 9'd1 - part;
+  assign chain_next = chain_keys - 9'd1 - chain_room;
+  assign next_room = room_at(chain_level + 4'd1);
+  assign next_packed_part = ((chain_next - 9'd1) < next_room) ? chain_next - 9'd1 : next_room;
 
   logic [LEVELS-1:0][8:0]  balanced;
   logic [LEVELS-1:1][8:0]  demand;
@@ -518,6 +532,7 @@ module obe_rebuild
       chain_candidate <= '0;
       chain_level <= '0;
       chain_keys <= '0;
+      chain_packed_part <= '0;
       chain_pack <= PACK_NONE;
       chain_partial <= 1'b0;
       chain_first <= 1'b0;
@@ -598,6 +613,7 @@ module obe_rebuild
             chain_candidate <= start_candidate;
             chain_level <= {1'b0, start_candidate};
             chain_keys <= record_size[start_candidate];
+            chain_packed_part <= packed_part(record_size[start_candidate], {1'b0, start_candidate});
             chain_partial <= 1'b1;
             chain_first <= 1'b1;
             start_right <= upper_right[start_candidate];
@@ -613,6 +629,7 @@ module obe_rebuild
           chain_candidate <= 3'(LEVELS - 2);
           chain_level <= 4'(LEVELS - 2);
           chain_keys <= record_size[LEVELS - 2];
+          chain_packed_part <= packed_part(record_size[LEVELS - 2], 4'(LEVELS - 2));
           chain_pack <= packing[LEVELS - 2];
           chain_partial <= 1'b0;
         end
@@ -621,6 +638,7 @@ module obe_rebuild
         DEMAND: begin
           chain_level <= chain_level + 4'd1;
           chain_keys <= chain_next;
+          chain_packed_part <= next_packed_part;
           chain_pack <= pack_now;
           chain_partial <= 1'b0;
           chain_first <= 1'b0;
@@ -629,6 +647,7 @@ module obe_rebuild
               chain_candidate <= next_candidate;
               chain_level <= {1'b0, next_candidate};
               chain_keys <= record_size[next_candidate];
+              chain_packed_part <= packed_part(record_size[next_candidate], {1'b0, next_candidate});
               chain_pack <= packing[next_candidate];
               chain_first <= 1'b1;
             end else begin

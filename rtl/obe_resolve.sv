@@ -200,6 +200,8 @@ module obe_resolve
   logic                        rebuild_side_q;
   logic [15:0]                 rebuild_tick_q;
 
+  // The fields of a flush are read only in the cycle of the flush, so they are loaded in every
+  // cycle and the decision to flush stays off their enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_q <= 1'b0;
@@ -212,15 +214,13 @@ module obe_resolve
       rebuild_tick_q <= '0;
     end else begin
       flush_q <= failed || probe_wrong || cancel;
-      if (failed || probe_wrong || cancel) begin
-        flush_self_q <= probe_wrong;
-        flush_cancel_q <= cancel;
-        flush_index_q <= resolve_uop.queue_index;
-        rebuild_start_q <= engine_start;
-        rebuild_cause_q <= engine_cause;
-        rebuild_side_q <= resolve_uop.side;
-        rebuild_tick_q <= resolve_uop.tick;
-      end
+      flush_self_q <= probe_wrong;
+      flush_cancel_q <= cancel;
+      flush_index_q <= resolve_uop.queue_index;
+      rebuild_start_q <= engine_start;
+      rebuild_cause_q <= engine_cause;
+      rebuild_side_q <= resolve_uop.side;
+      rebuild_tick_q <= resolve_uop.tick;
     end
   end
 

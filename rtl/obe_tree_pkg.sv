@@ -19,7 +19,10 @@ package obe_tree_pkg;
     logic [SLOT_BITS-1:0] slot;        // slot visited at this level
     logic                 went_left;   // this slot is the left child of the node above
     logic [8:0]           rank;        // remaining rank of a query or rank-0 pass
-    logic [8:0]           size;        // live levels below the slot, as found
+    logic [8:0]           parent_size;  // live levels below the node above, as found
+    logic [8:0]           parent_count; // its left count
+    logic                 parent_live;
+    logic                 parent_left;  // the key is below its left child
     logic                 single_above; // the node above held one live level
     logic [3:0]           top;         // rebuild: level of the subtree's top
     outcome_t             outcome;

@@ -98,18 +98,20 @@ module obe_tree_stage
   assign rank_right = token.rank - count - {8'd0, live};
 
   // SUBTREE SIZES
-  // The root's size is the side's live count, and each level passes its child's size down. A
-  // subtree topped here fits when its balanced layout ends at level 7 or above.
+  // The root's size is the side's live count. Each level passes down its own size, left count and
+  // live bit, and the level below subtracts them from registers while it reads its node, so that
+  // no subtraction follows a read. A subtree topped here fits when its balanced layout ends at
+  // level 7 or above.
   localparam logic [8:0] FIT_LIMIT = 9'((1 << (LEVELS - 1 - LEVEL)) - 1);
 
   logic [8:0] size;
-  logic [8:0] child_size;
   logic       single;
   logic       fit_found;
   logic       fit_added;
 
-  assign size = (LEVEL == 0) ? side_count : token.size;
-  assign child_size = key_less ? count : size - count - {8'd0, live};
+  assign size = (LEVEL == 0) ? side_count
+              : (token.parent_left ? token.parent_count
+                                   : token.parent_size - token.parent_count - {8'd0, token.parent_live});
   assign single = size == 9'd1;
   assign fit_found = size <= FIT_LIMIT;
   /* verilator lint_off UNSIGNED */
@@ -157,11 +159,15 @@ module obe_tree_stage
   // so the unlink compares with sizes taken from the token and waits for no subtraction.
   logic [8:0] size_less_one;
   logic [8:0] size_less_two;
+  logic       left_single;
+  logic       right_single;
   logic       child_single;
 
   assign size_less_one = size - 9'd1;
   assign size_less_two = size - 9'd2;
-  assign child_single = key_less ? (count == 9'd1) : (count == (live ? size_less_two : size_less_one));
+  assign left_single = count == 9'd1;
+  assign right_single = live ? (count == size_less_two) : (count == size_less_one);
+  assign child_single = key_less ? left_single : right_single;
   assign unlink = search && is_remove && !key_equal && child_present && child_single && !single;
   assign chain = search && is_remove && single && ((LEVEL == 0) || token.single_above);
 
@@ -297,7 +303,10 @@ module obe_tree_stage
     token_next.valid = token.valid && keep;
     token_next.went_left = go_left;
     token_next.slot = read_slot_below;
-    token_next.size = child_size;
+    token_next.parent_size = size;
+    token_next.parent_count = count;
+    token_next.parent_live = live;
+    token_next.parent_left = key_less;
     token_next.single_above = single;
     if (search && is_rank && !go_left) begin
       token_next.rank = rank_right;

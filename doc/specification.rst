@@ -903,7 +903,12 @@ as follows.
    compares them with the free counts, one more at each level for a packed
    layout. Each candidate is compared with the best so far by the three keys of
    section Triggers as its check ends. A shrink has the one candidate of the
-   whole side, not packed.
+   whole side, not packed. The counts are registered, and the check with the
+   compare takes the next cycle while the next candidate is counted, so the
+   decision comes two cycles after the last count. The first candidate is
+   taken in the cycle in which the level-7 record is loaded, and its packing is
+   completed from the level-7 turn in its first count. When no candidate above
+   level 7 fits, the engine waits one cycle for that record.
 4. Census, when the chosen subtree fails the check. One read-only rank
    micro-operation for every key of the subtree is issued a slot, in the
    direction of the rule. A level reports the first read of each old node below
@@ -933,7 +938,40 @@ The old-node entry of a macro level is its bypass entry. A census or
 traversal read loads it, rebuild writes do not, and it is emptied when a
 census or traversal starts and after the last write. A flop level has a
 register of its own, which adds one input to its read multiplexer. The read
-data of a macro level gains no source.
+data of a macro level gains no source, and the bypass entry takes its word
+from the restore or the stage only, so no path runs from the engine's write
+port into the bypass match of the level above.
+
+The level stages, free maps and layout stages are built for the clock as
+follows.
+
+* A token carries its parent's size, left count, live bit and turn, and each
+  level finds its own size from them while it reads its node, so no
+  subtraction follows a read. The unlink compares the child's count with that
+  size less one or two.
+* The unlink's release reaches its map on the second release port late in
+  the parent's stage. The map registers it and places it in the next cycle.
+  A side with no ready slot offers the pending slot at once, so an add in the
+  next slot still attaches below the pointer that the unlink cleared, and a
+  restore that claims the pending slot in that cycle drops the release. The
+  ready registers are then filled in a fixed order: the first, the second, the
+  pending release, a direct release on the first port and the refill, and no
+  refill is made for a side with a pending release. Both outcomes, with a take
+  and without, are prepared from registers, and the take only selects one.
+* The free count follows every change one cycle late. Only the engine reads
+  it, after the restore and the path search.
+* A layout stage holds its range relative to the range's lowest key, with the
+  middle key that the stage above found for it. It compares registers and
+  prepares both ways down beside the compare. The stages take ten cycles, one
+  more than before, and the delay to the take is one shorter, so every key
+  still takes its slot in cycle ``k + 13``.
+* The demand count takes each packed part from a register found one cycle
+  ahead.
+* Resolve loads the fields of a flush (entry, cause, side and tick) in every
+  cycle, because they are read only in the cycle of the flush.
+* An event counter takes the carry above its low byte from a register loaded
+  at every count. Those bits change only when the low byte wraps and are read
+  only when it is full again, 255 counts later.
 
 A refused add whose path has a subtree that fits gives no beat at resolve and
 flushes. When the engine's check passes, the queue is rewound to the add, which
@@ -973,7 +1011,7 @@ every entry of its cycles                          ``skip_unwritten=False``     
 The path is searched after the restore, not        ``engine="serial"``          17 slots before the choice
 recorded by the trigger's token
 The demand is counted one level of a packed end    ``engine="serial"``          ``C`` slots, 1 to 8 for each
-a cycle                                                                         candidate, and one for the decision,
+a cycle, and checked in the next cycle                                          candidate, and two for the decision,
                                                                                 in place of 2 for the whole choice
 The census reads every key, ``S + 13`` slots a     ``engine="serial"``          ``S + 13`` or ``2S + 26`` slots in
 direction tried, in place of ``2**(6-L) + 9``                                   place of at most 73
@@ -981,18 +1019,24 @@ for both directions
 Every key goes through the delay line              ``direct="never"``           2 slots a rebuild that passes the check
 Ingress resumes ``S + 14`` slots after the         ``engine="serial"``          3 slots a rebuild
 traversal's first issue, in place of ``S + 11``
-A refused add's beat waits for the engine's        none, latency only           the full beat leaves ``35 + C`` cycles
+A refused add's beat waits for the engine's        none, latency only           the full beat leaves ``36 + C`` cycles
 decision                                                                        after acceptance in place of 17, for
                                                                                 ``C`` demand counts (1 to 36),
                                                                                 counted from the engine's states
+The engine waits for the level-7 record when no    none                         one slot for such a rebuild
+candidate above level 7 fits
 =================================================  ===========================  =======================================
 
 The options are those of the model's ``serial`` variant in ``make -C model
-occupancy``, and the model's test ``serial engine`` holds its slot counts to
-the RTL's (49 cycles from the cancel for the first rebuild of ascending ticks,
-as the engine's logged cycles give) and its results to those of the default
-options. The serial engine timing matched the logged cycles of all 60
-rebuilds of the first ascending stream.
+occupancy``, and the model's test ``serial engine`` holds its results to those
+of the default options. Its slot counts follow the RTL before the check was
+registered, with one cycle for the decision (49 cycles from the cancel for the
+first rebuild of ascending ticks). The RTL now takes two. Its logged engine
+cycles are one more than before for every one of the 240 rebuilds of the
+bench's ascending run and the 178 of its workload run, so that first rebuild
+holds 50. The figures below were counted with the model's decision set to two
+cycles (``SERIAL_DECIDE`` in ``model/tree.py``), and the model's option and its
+test still count one (section Open items).
 
 With these options the slots per update, counted as in section Slots per
 update, are as follows. The last column gives the rate that the testbench
@@ -1002,14 +1046,14 @@ cycle (``make -f scripts/bench_targets.mk bench-targets``).
 ==========================  =====  ====  ====  =====  ==========  ============
 Stream                      Mean   p99   Most  M/s    Specified   RTL, bench
 ==========================  =====  ====  ====  =====  ==========  ============
-Mixed workload              2.25   55    138   445    672         257 (workload run)
+Mixed workload              2.27   56    139   441    672         254 (workload run)
 All failing                 3.00   23    23    333    333         339
 Refused adds, full side     3.00   23    23    333    333
-Ascending ticks             21.03  198   534   48     105         57
-Descending ticks            21.03  198   534   48     104         57
-Random ticks                42.05  313   568   24     47          28 (fill)
-Window of 32 drifting       6.37   85    85    157    260
-Window of 128 drifting      9.84   106   462   102    187         102
+Ascending ticks             21.26  199   535   47     105         56
+Descending ticks            21.26  199   535   47     104         56
+Random ticks                42.49  314   569   24     47          28 (fill)
+Window of 32 drifting       6.45   86    86    155    260
+Window of 128 drifting      9.95   107   463   101    187         not measured
 ==========================  =====  ====  ====  =====  ==========  ============
 
 The bench's ascending streams run from empty to the first refusal on both
@@ -1019,39 +1063,67 @@ from the model's streams. The slots of an update split as follows.
 ==========================  ======  ======  ======  =========  ======  ======
 Stream                      Cancel  Choice  Census  Traversal  Writes  Update
 ==========================  ======  ======  ======  =========  ======  ======
-Mixed workload              0.21    0.49    0.09    0.09       0.26    1.11
-Ascending ticks             2.57    7.13    3.47    3.50       3.27    1.09
-Random ticks                4.78    10.48   9.60    10.02      6.09    1.08
-Window of 32 drifting       0.81    1.91    0.00    1.12       1.03    1.50
-Window of 128 drifting      1.22    3.40    0.02    2.15       1.55    1.50
+Mixed workload              0.21    0.51    0.09    0.09       0.26    1.11
+Ascending ticks             2.57    7.37    3.47    3.50       3.27    1.09
+Random ticks                4.78    10.92   9.60    10.02      6.09    1.08
+Window of 32 drifting       0.81    1.99    0.00    1.12       1.03    1.50
+Window of 128 drifting      1.22    3.51    0.02    2.15       1.55    1.50
 ==========================  ======  ======  ======  =========  ======  ======
 
 The choice column holds the restore wait and the path search, 17 slots a
-rebuild, and is the largest difference from the specified timing. The census
+rebuild, and the two decision cycles, and is the largest difference from the
+specified timing. The census
 reads a whole side in about 270 slots, so a window of 254 holds about 572 slots
 a move, and the bench's drift run, which lets a stream's last 24 operations
 drain for 5,000 cycles, does not finish it.
 
-Trial synthesis
-^^^^^^^^^^^^^^^
+Trial synthesis and placement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make synth FLOW_THREADS=4`` on this RTL gives the following, with the area
-of the nine macros included as in the other two runs.
+``make synth FLOW_THREADS=4`` gives the following, with the area of the nine
+macros included as in every row.
 
-===================================  =======  ==========
-Design                               Cells    Area (um2)
-===================================  =======  ==========
-Rotation engine (frozen RTL)         52,109   9,560
-Level-stage parts of the rebuild     46,371   8,807
-Whole rebuild (this RTL)             60,874   10,553
-===================================  =======  ==========
+=========================================  =======  ==========
+Design                                     Cells    Area (um2)
+=========================================  =======  ==========
+Rotation engine (frozen RTL)               52,109   9,560
+Level-stage parts of the rebuild           46,371   8,807
+Whole rebuild, first RTL (place-rb1)       60,874   10,553
+Whole rebuild, cut (place-rb3)             63,009   10,821
+=========================================  =======  ==========
 
-The rebuild therefore takes about 14,500 cells over the parts in the level
+The rebuild therefore takes about 16,600 cells over the parts in the level
 stages, against the estimate of 5,500 in section Cells and the 3,000 asked.
-The RTL has 12,105 flops. Synthesized alone to generic
-gates, the layout stages take about 3,600 cells and the writer about 1,700.
-The rest is the choice with its demand count, the census count, the path
-record and the engine's write port at each level.
+The RTL has 12,451 flops. The cuts of section RTL added about 2,100 cells,
+most of them in the tokens' parent fields, the free maps' pending releases
+and prepared ready slots, and the layout stages' extra register. Synthesized
+alone to generic gates, the layout stages take about 3,600 cells and the
+writer about 1,700. The rest is the choice with its demand count, the census
+count, the path record and the engine's write port at each level.
+
+``make place FLOW_THREADS=4`` with the flow of the frozen design gives the
+following at the slow corner, after the placement stage's repair. The frozen
+RTL placed at +11.0 ps.
+
+=============================  ===========  ===========  ===========
+Placed, slow corner            place-rb1    place-rb2    place-rb3
+=============================  ===========  ===========  ===========
+Setup WNS                      -303.3 ps    -123.6 ps    -2.0 ps
+Setup TNS                      -674 ns      -217 ns      -0.027 ns
+Failing endpoints              3,970        3,231        24
+Hold WNS                       +11.3 ps     +11.5 ps     +11.6 ps
+Area with macros               13,461 um2   13,642 um2   13,882 um2
+Utilization over the L         53%          53%          53%
+SLVT share                     4.0%         4.8%         4.4%
+=============================  ===========  ===========  ===========
+
+Place-rb3 is this RTL. Its 24 failing endpoints, none worse than -2.0 ps, are
+the read of the level-2 flop level into the level-3 token and the level-3 free
+map's ready registers, the level-2 node writes, two level-8 write data pins
+and a level-3 clock gate enable. Every class of place-rb1 (the choice, the
+free maps' claim registers, the layout stages, the level stages, the issue
+stage, resolve and the counters) meets or is within those 2 ps. The run record
+of the rebuild's timing gives the paths by class.
 
 Open items
 ^^^^^^^^^^
@@ -1066,10 +1138,18 @@ Open items
 * The trial synthesis gives about 14,500 cells for the rebuild, against the
   estimate of 5,500 and the 3,000 asked (row E7).
 * The RTL's census reads every key, and its engine searches the path after
-  the restore (section Timing simplifications). Ascending ticks give 57
+  the restore (section Timing simplifications). Ascending ticks give 56
   million updates a second on the bench and random fills 28, and a window of
   254 does not finish within the bench's drain of 5,000 cycles. The bench's
-  workload run gives 257.
+  workload run gives 254.5, 4.5 above the 250 asked, and every further cycle
+  of the engine's decision costs about 2.9 of it.
+* The model's serial engine timing counts one cycle for the decision where
+  the RTL takes two, and its test ``serial engine`` still holds the first
+  ascending rebuild to 49 cycles where the RTL takes 50. The figures of
+  section Timing simplifications were counted with two.
+* Place-rb3 misses setup by 2.0 ps on 24 endpoints of the level-2 and
+  level-3 flop levels, the level-3 free map and the level-8 write data
+  (section Trial synthesis and placement).
 * The testbench's rebuild expectations count only rebuilds in REBALANCES,
   where section Rotation engine counts unlinks as well, so the attach and
   occupancy runs with ``+rebuild`` miss on every remove that unlinks.

@@ -1,0 +1,118 @@
+Rebuild engine: timing at placement
+===================================
+
+The first RTL with the whole partial rebuild (place-rb1) gave the same result
+as the reference model on every bench stream but missed setup at placement by
+303 ps on 3,970 endpoints, where the frozen RTL placed at +11.0 ps. Every run
+here is ``make place FLOW_THREADS=4`` with the frozen design's flow, read at the
+slow corner after the placement stage's repair, with the flow's own
+parasitics and ``scan_en`` held low.
+
+Cause
+-----
+
+Each class had one decision that ran through more logic than a level stage in
+one cycle:
+
+* The choice (``register_pass``, ``best``, 40 cells deep) ran from the path
+  record's turns through the packing of the candidate, its part at one level,
+  the balanced count of every level, the demand adders, the check against the
+  free counts and the three-key compare into the best register.
+* The free maps' ready, map and count registers took the unlink's release in
+  the cycle that the parent decided it, after the node read, the child-size
+  subtraction and its compare (level-3 ``stage_slot`` to map 4, 30 cells).
+* A layout stage subtracted its bounds, found the middle key, compared the
+  key's index with it and subtracted again for the left count, four adders in
+  series.
+* In the level stages the unlink's subtraction and compare followed the node
+  read into the node's write data and into the next token's size. At level 7
+  the engine's side register reached the bypass match through the write port
+  multiplexer, a path that no cycle uses.
+* Resolve's flush fields waited for the flush decision on their enables, and
+  the event counters had a 32-bit ripple carry. The issue stage's paths
+  (``spec_tick_q``) were the frozen RTL's and recovered once the rest did.
+
+.. code-block:: text
+
+   place-rb1
+     69.2   69.2 v u_tree.u_rebuild.turn[3]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L)
+   ...
+     11.8 1237.1 ^ _091583_/Y (AOI21x1_ASAP7_75t_SL)
+                 u_tree.u_rebuild.register_pass[2]$_SDFFE_PN0P_/D
+                 -303.3   slack (VIOLATED)
+
+Fix
+---
+
+Place-rb2 took the first cut of every class, and place-rb3 the second:
+
+* The choice counts the demand from registers, the next packed part being
+  found a cycle ahead, and checks and compares in the next cycle while the
+  next candidate is counted. The decision comes one cycle later, and the
+  first candidate no longer reads the level-7 record in the cycle that loads
+  it.
+* A free map registers the unlink's release and offers it at once to a side
+  without a ready slot, drops it when a restore claims it in that cycle,
+  prepares the ready registers for a take and for none, and counts free slots
+  one cycle late.
+* A layout stage holds its range relative to its lowest key, with the middle
+  found by the stage above, behind one more register at the entry.
+* A token carries its parent's size, left count, live bit and turn, so each
+  level finds its size while it reads its node, and the unlink compares
+  instead of subtracting. The bypass entry takes no word from the engine.
+* Resolve loads its flush fields in every cycle, and a counter's carry above
+  its low byte comes from a register.
+
+=====================  =========  ==================  ==================  ==================
+Class                  place-rb1  place-rb2           place-rb3           under 0 ps, rb1/rb3
+=====================  =========  ==================  ==================  ==================
+Rebuild control        -303.3 ps  -110.2 ps           +5.5 ps             390 / 0
+Free maps              -286.0 ps  -117.2 ps           -2.0 ps             1,300 / 1
+Level stages           -260.2 ps  -123.6 ps           -1.8 ps             2,034 / 23
+Ordering unit          -243.3 ps  -103.5 ps           +3.6 ps             175 / 0
+Register port          -189.7 ps  -78.2 ps            +0.7 ps             31 / 0
+Resolve register       -170.1 ps  +9.1 ps             +28.1 ps            40 / 0
+Whole block WNS        -303.3 ps  -123.6 ps           -2.0 ps
+TNS                    -674 ns    -217 ns             -0.027 ns
+Hold WNS               +11.3 ps   +11.5 ps            +11.6 ps
+Cells at synthesis     60,874     61,980              63,009
+Area with macros       13,461     13,642              13,882 um2
+=====================  =========  ==================  ==================  ==================
+
+The classes are by endpoint: level stages are the flop and macro levels with
+their logs and tokens, free maps the maps of levels 1 to 8, rebuild control the
+engine, its layout stages and writer, the ordering unit the queue, issue and
+resolve, and the resolve register the tree's resolve token. Utilization stays
+at 53%.
+
+Place-rb4 also gave the flop levels' read multiplexer a copy of the token's
+side and selected the side last. Synthesis grew by 555 cells and the
+placement fell to -26.8 ps with 1,149 failing endpoints spread over every
+class, so that change was taken out again and place-rb3 stands.
+
+Function
+--------
+
+After each change bench-targets passed 14 of 17 runs, with the same three
+misses as before (drift's drain limit, and attach and occupancy on REBALANCES
+counting unlinks), and the sign-off bench (``signoff run signoff/obe.toml
+--only design,bench``) passed 15 of 16, occupancy missing its drain as before.
+The workload run gives 254.5 million updates a second (257.4 before), because
+the decision takes one cycle more. With the engine's writes logged, the
+ascending, descending, fill, occupancy, attach and workload streams wrote the
+same levels, ticks, quantities, left counts and child flags in the same order
+as place-rb1's RTL, and drift's writes are a prefix of them. The random runs
+differ, since their stimulus follows the block's timing, and they pass. The
+layout stages gave the same place as the first RTL's for every key of every
+fitting subtree, top and packing (130,305 cases), and the counters counted
+through the 32-bit wrap in a unit test. Every logged rebuild of the ascending
+and workload runs took exactly one cycle more than before.
+
+Not done
+--------
+
+Place-rb3 still misses by 2.0 ps on 24 endpoints (the level-2 read into the
+level-3 token, the level-3 free map, level-2 node writes, two level-8 write
+data pins). No clock tree, route or sign-off timing was run on this RTL, and
+the reference model's serial engine timing still counts one cycle for the
+decision.

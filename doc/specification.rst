@@ -969,9 +969,9 @@ follows.
   ahead.
 * Resolve loads the fields of a flush (entry, cause, side and tick) in every
   cycle, because they are read only in the cycle of the flush.
-* An event counter takes the carry above its low byte from a register loaded
-  at every count. Those bits change only when the low byte wraps and are read
-  only when it is full again, 255 counts later.
+* The event counters' carries are written as wide ANDs. Synthesis still
+  chains them, and the placement's repair closes them (+0.7 ps in
+  place-rb3).
 
 A refused add whose path has a subtree that fits gives no beat at resolve and
 flushes. When the engine's check passes, the queue is rewound to the add, which

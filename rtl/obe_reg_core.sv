@@ -163,14 +163,17 @@ module obe_reg_core (
   // COUNTERS
   assign count_event = {count_rebalance, count_error, count_refusal, count_query, count_update};
 
-  // Each bit toggles when every bit below it is set. Above the low byte the AND of the bits
-  // below is taken from a register loaded at every count: those bits change only when the low
-  // byte wraps, and they are read only when it is full again, 255 counts later.
+  // Each bit toggles when every bit below it is set. The carries are written as wide ANDs so
+  // that synthesis builds a tree, not a ripple through 32 bits.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic counter_clk;
     logic [31:0] value;
     logic [31:0] carry;
-    logic [31:9] upper_set;          // bits 8 up to the one below are all set
+
+    assign carry[0] = 1'b1;
+    for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_carry
+      assign carry[bit_index] = &value[bit_index-1:0];
+    end
 
     obe_clock_gate u_gate (
       .clk         (core_clk),
@@ -179,24 +182,11 @@ module obe_reg_core (
       .gated_clk   (counter_clk)
     );
 
-    assign carry[0] = 1'b1;
-    for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_carry
-      if (bit_index <= 8) begin : g_low
-        assign carry[bit_index] = &value[bit_index-1:0];
-      end else begin : g_high
-        assign carry[bit_index] = carry[8] && upper_set[bit_index];
-      end
-    end
-
     always_ff @(posedge counter_clk) begin
       if (!core_rst_n) begin
         value <= '0;
-        upper_set <= '0;
       end else begin
         value <= value ^ carry;
-        for (int bit_index = 9; bit_index < 32; bit_index++) begin
-          upper_set[bit_index] <= &(value[30:8] | ~(23'h7fffff >> (31 - bit_index)));
-        end
       end
     end
 

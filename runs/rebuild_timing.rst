@@ -60,8 +60,9 @@ Place-rb2 took the first cut of every class, and place-rb3 the second:
 * A token carries its parent's size, left count, live bit and turn, so each
   level finds its size while it reads its node, and the unlink compares
   instead of subtracting. The bypass entry takes no word from the engine.
-* Resolve loads its flush fields in every cycle, and a counter's carry above
-  its low byte comes from a register.
+* Resolve loads its flush fields in every cycle. The counters' carries are
+  written as wide ANDs, which synthesis still chains, and the repair closes
+  them.
 
 =====================  =========  ==================  ==================  ==================
 Class                  place-rb1  place-rb2           place-rb3           under 0 ps, rb1/rb3
@@ -85,18 +86,26 @@ engine, its layout stages and writer, the ordering unit the queue, issue and
 resolve, and the resolve register the tree's resolve token. Utilization stays
 at 53%.
 
-Place-rb4 also gave the flop levels' read multiplexer a copy of the token's
-side and selected the side last. Synthesis grew by 555 cells and the
-placement fell to -26.8 ps with 1,149 failing endpoints spread over every
-class, so that change was taken out again and place-rb3 stands.
+Two further trials were taken out again, and place-rb3 stands. Both also took
+a counter's carry above its low byte from a register loaded at every count,
+which passed its own unit test through the 32-bit wrap.
+
+* Place-rb4 gave the flop levels' read multiplexer a copy of the token's side
+  and selected the side last. Synthesis grew by 555 cells, and the placement
+  fell to -26.8 ps with 1,149 failing endpoints spread over every class.
+* Place-rb5 kept the side copy without the reordering (63,549 cells). Its
+  repair stopped after 1,200 moves at -287.7 ps (``RSZ-0062``), with
+  ``best_bid`` of resolve worst before and after and SLVT at 0.9% of cells,
+  so the run says nothing about the change and was not looked into further.
 
 Function
 --------
 
 After each change bench-targets passed 14 of 17 runs, with the same three
 misses as before (drift's drain limit, and attach and occupancy on REBALANCES
-counting unlinks), and the sign-off bench (``signoff run signoff/obe.toml
---only design,bench``) passed 15 of 16, occupancy missing its drain as before.
+counting unlinks). The sign-off bench (``signoff run signoff/obe.toml --only
+design,bench``), run on the first cut and on place-rb3's RTL, passed 15 of 16,
+occupancy missing its drain as before.
 The workload run gives 254.5 million updates a second (257.4 before), because
 the decision takes one cycle more. With the engine's writes logged, the
 ascending, descending, fill, occupancy, attach and workload streams wrote the
@@ -104,9 +113,8 @@ same levels, ticks, quantities, left counts and child flags in the same order
 as place-rb1's RTL, and drift's writes are a prefix of them. The random runs
 differ, since their stimulus follows the block's timing, and they pass. The
 layout stages gave the same place as the first RTL's for every key of every
-fitting subtree, top and packing (130,305 cases), and the counters counted
-through the 32-bit wrap in a unit test. Every logged rebuild of the ascending
-and workload runs took exactly one cycle more than before.
+fitting subtree, top and packing (130,305 cases). Every logged rebuild of the
+ascending and workload runs took exactly one cycle more than before.
 
 Not done
 --------

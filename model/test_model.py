@@ -915,8 +915,8 @@ def serial_engine():
     for work in plain:
         steps = work.start - SERIAL_RESTORE["cancel"] - SERIAL_PATH - SERIAL_DECIDE
         assert steps >= 1 and work.engine() == work.start + work.size + SERIAL_RESUME
-    # the first rebuild of ascending ticks held 49 cycles from the cancel in the RTL
-    assert works[0][1].engine() == 49, works[0][1].engine()
+    # the first rebuild of ascending ticks held 50 cycles from the cancel in the RTL
+    assert works[0][1].engine() == 50, works[0][1].engine()
 
 
 def main():

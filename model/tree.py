@@ -36,7 +36,7 @@ SHRINK_PEAK = 256                       # peak from which a side is rebuilt as i
 # of its packed end a cycle, reads every key in a census pass and lets ingress in after a drain.
 SERIAL_RESTORE = {"cancel": 8, "flush": 9, "early": 8}  # cancel to the path search's issue
 SERIAL_PATH = 9                         # path search issue to the first demand count
-SERIAL_DECIDE = 1                       # decision and the first census or traversal issue
+SERIAL_DECIDE = 2                       # decision in two registered steps, then the first issue
 SERIAL_CENSUS = 13                      # census pass: slots besides one a key
 SERIAL_PICK = 9                         # next candidate after a census that failed both ways
 SERIAL_RESUME = 14                      # traversal: slots besides one a key up to ingress

@@ -919,6 +919,60 @@ def serial_engine():
     assert works[0][1].engine() == 49, works[0][1].engine()
 
 
+def rebalances():
+    # REBALANCES counts every remove that unlinks a subtree and every rebuild
+    # written. The testbench's shapes below perfect trees expect these counts
+    # for each update: a remove unlinks only a node with no live level below
+    # it, and only an add that attaches at level 8 with a subtree that fits
+    # rebuilds, at depths 6 and 7.
+    base, spacing = 1000, 64
+    for side_code in (ASK, BID):
+        for depth in range(1, LEVELS):
+            for shape in range(8):
+                side = Side(side_code, rebuild=True)
+
+                def tick(key):
+                    return key if side_code == ASK else 0xFFFF ^ key
+
+                def step(opcode, key, expected):
+                    before = side.steps["detach"] + side.steps["rebuild"]
+                    unlinked = side.steps["detach"]
+                    status = side.add(tick(key), 1) if opcode == ADD else side.remove(tick(key))
+                    counted = side.steps["detach"] + side.steps["rebuild"] - before
+                    assert counted == expected, "depth %d shape %d: %d counted for %s of %d, %d expected" % (
+                        depth, shape, counted, "add" if opcode == ADD else "remove", key, expected)
+                    assert side.steps["detach"] - unlinked == (opcode == REMOVE and expected), "unlink"
+                    side.check()
+                    return status
+
+                for level in range(depth):
+                    for position in range(1 << level):
+                        assert step(ADD, base + (2 * position + 1) * (1 << (depth - 1 - level)) * spacing, 0) == DONE
+                leaf = (shape * 5 + 3 * depth) % (1 << (depth - 1))
+                key = base + (2 * leaf + 1) * spacing
+                half, quarter = spacing // 2, spacing // 4
+                if shape == 0:
+                    step(REMOVE, key, 1)
+                elif shape in (1, 2):
+                    step(ADD, key - half if shape == 1 else key + half, 0)
+                    step(REMOVE, key, 0)
+                elif shape == 3:
+                    step(ADD, key + half, 0)
+                    step(REMOVE, key + half, 1)
+                    step(ADD, key + quarter, 0)
+                else:
+                    child = key - half if shape & 1 else key + half
+                    grandchild = child - quarter if shape & 2 else child + quarter
+                    step(ADD, child, 0)
+                    if depth == LEVELS - 1:
+                        assert step(ADD, grandchild, 0) == FULL
+                    else:
+                        step(ADD, grandchild, 1 if depth == 7 else 0)
+                        step(ADD, child - quarter - 4 if shape & 2 else child + quarter + 4, 1 if depth >= 6 else 0)
+                if depth >= 3:
+                    step(REMOVE, base + (1 << (depth - 1)) * spacing, 0)
+
+
 def main():
     failures = 0
     checks = [("directed", directed), ("layouts", layouts),
@@ -935,7 +989,8 @@ def main():
               ("unwritten entries", unwritten_entries), ("early cancel", early_cancel),
               ("direct takes", direct_takes), ("choice by reach", choice_by_reach),
               ("direction packed", direction_packed), ("path releases", path_releases),
-              ("choice by fill", choice_by_fill), ("serial engine", serial_engine)]
+              ("choice by fill", choice_by_fill), ("serial engine", serial_engine),
+              ("rebalances", rebalances)]
     for name, check in checks:
         try:
             check()

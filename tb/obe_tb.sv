@@ -27,13 +27,18 @@ module obe_tb;
   localparam int FULL_ANY = 3;  // after a stream has left the model's order, at any occupancy
 
   localparam int SIDE_CAPACITY = 511;
-  localparam int GUARANTEED_OCCUPANCY = 1;  // live levels of a side, specification section Occupancy
-  localparam int REBUILD_OCCUPANCY = 30;  // with the partial rebuild, section Occupancy bound
+  localparam int GUARANTEED_OCCUPANCY = 30;  // live levels of a side, specification section Occupancy bound
   localparam int TARGET_OCCUPANCY = 256;  // live levels at the first refusal of ascending and random adds
   localparam real TARGET_MOPS = 250.0;
   localparam int LATENCY_LIMIT = 19;
   localparam int LATENCY_DESIGN = 15;
   localparam int LATENCY_BEST_REMOVE = 16;
+
+  // One update holds at most about 1,700 issue slots with the RTL's engine timing (specification,
+  // section Partial rebuild), and every accepted operation waits for those ahead of it. Waits are
+  // judged against twice that figure for each operation outstanding.
+  localparam int UPDATE_HOLD = 1700;
+  localparam int WAIT_LIMIT = 2 * UPDATE_HOLD;
 
   localparam int RESET_CORE_CYCLES = 40;  // core_clk edges, interface section Minimum lengths
   localparam int RESET_REG_CYCLES = 4;  // reg_clk edges
@@ -255,6 +260,7 @@ module obe_tb;
   localparam int RECORD_MOVES = 2;
   localparam int RECORD_SLOTS = 3;
   localparam int RECORD_MEASURE = 4;
+  localparam int RECORD_REBALANCES = 5;
   localparam int RECORD_END = 15;
 
   typedef struct {
@@ -266,6 +272,7 @@ module obe_tb;
     longint cycles;
     longint model_operations;
     longint model_slots;  // issue slots that the model holds for them, 0 when not counted
+    int model_rebalances;  // unlinks and rebuilds of the whole stream, -1 when not given
     bit took;
   } stream_result_t;
 
@@ -288,8 +295,6 @@ module obe_tb;
   int seed;
   int unsigned rng_state;
   bit failed;
-  bit rebuild;  // expectations of the partial rebuild, which the RTL does not have yet
-  int guaranteed_occupancy;
   bit junk_when_idle;
   int full_rule;  // taken by each operation at acceptance
   int offer_expected;  // taken with it
@@ -334,7 +339,6 @@ module obe_tb;
 
   int last_latency;
   int worst_latency;  // over operations offered with nothing in flight
-  int first_refusal_levels;
   int refusals_in_test;
 
   // Model streams, one at a time
@@ -345,6 +349,8 @@ module obe_tb;
   int stream_refusal;  // live levels at the block's first refusal, or -1
   longint stream_refusal_ordinal;
   longint stream_refusal_edge;
+  longint longest_gap;  // cycles between results with operations outstanding
+  int longest_wait;  // accept to result
 
   bit clear_open;
   bit clear_acked;
@@ -452,7 +458,7 @@ module obe_tb;
     end
     // A refused path ends at a level-8 node, so nine levels must have been added since the book was empty.
     if (status == ST_DONE && word[2:0] == OP_ADD && actual[10:8] == ST_FULL && rule == FULL_MAYBE
-        && candidate.levels(side) >= guaranteed_occupancy && candidate.grown[side] >= 9) begin
+        && candidate.levels(side) >= GUARANTEED_OCCUPANCY && candidate.grown[side] >= 9) begin
       expected = candidate.update_beat(word, ST_FULL);
       return expected == actual;
     end
@@ -501,7 +507,7 @@ module obe_tb;
       string reason = "";
       if (actual[10:8] == ST_FULL && op.word[2:0] == OP_ADD)
         reason = $sformatf(", full with %0d live levels on that side (guaranteed %0d) and %0d added since the last reset or clear",
-                           live_before, guaranteed_occupancy, grown_before);
+                           live_before, GUARANTEED_OCCUPANCY, grown_before);
       fail($sformatf("result mismatch for %s: expected %s, got %s (expected %h, got %h)%s",
                      describe_op(op.word), describe_beat(first_expected), describe_beat(actual),
                      first_expected, actual, reason));
@@ -516,8 +522,6 @@ module obe_tb;
       ST_FULL: begin
         seen_refusals++;
         refusals_in_test++;
-        if (first_refusal_levels < 0)
-          first_refusal_levels = books[0].levels(int'(op.word[3]));
       end
       default: seen_errors++;
     endcase
@@ -646,6 +650,10 @@ module obe_tb;
           end
           op = pending.pop_front();
           last_latency = int'(edge_count - op.accept_edge);
+          if (last_latency > longest_wait)
+            longest_wait = last_latency;
+          if (edge_count - last_beat_edge > longest_gap)
+            longest_gap = edge_count - last_beat_edge;
           last_beat_edge = edge_count;
           beats_checked++;
           if (op.expected >= 0)
@@ -654,8 +662,8 @@ module obe_tb;
         end
         if (pending.size() == 0)
           last_beat_edge = edge_count;
-        else if (edge_count - last_beat_edge > 3000)
-          fail($sformatf("no result for 3000 cycles with %0d operations outstanding", pending.size()));
+        else if (edge_count - last_beat_edge > WAIT_LIMIT)
+          fail($sformatf("no result for %0d cycles with %0d operations outstanding", WAIT_LIMIT, pending.size()));
         if (clear_open && clear_acked && pending.size() == 0)
           settle_clear();
       end
@@ -752,19 +760,20 @@ module obe_tb;
         if (taken)
           break;
         waited++;
-        if (waited > 4000)
-          fail("op_ready held low for 4000 cycles");
+        if (waited > WAIT_LIMIT)
+          fail($sformatf("op_ready held low for %0d cycles", WAIT_LIMIT));
       end
     endtask
 
     static task drain(int extra = 40);
       int waited = 0;
+      int limit = (pending.size() + 1) * WAIT_LIMIT;
       idle(1);
       while (pending.size() != 0) begin
         idle(1);
         waited++;
-        if (waited > 5000)
-          fail("outstanding operations not answered");
+        if (waited > limit)
+          fail($sformatf("%0d operations not answered after %0d cycles", pending.size(), limit));
       end
       idle(extra);
     endtask
@@ -825,7 +834,7 @@ module obe_tb;
       return tick;
     endfunction
 
-    // Keys of a perfect tree, offered level by level so that no step is needed. Every add ends at a
+    // Keys of a perfect tree, offered level by level so that no rebuild is needed. Every add ends at a
     // node that lacks the child, above level 8, so none may be refused.
     static task load_perfect(int side, int depth, int base, int spacing);
       int rule = full_rule;
@@ -1546,8 +1555,10 @@ module obe_tb;
 
     static task finish_stream(string name, ref stream_result_t result, input longint first_edge,
                               input longint last_edge, input longint ordinal);
+      bit [31:0] rebalances;
       drain();
       sweep();
+      reg_read(REG_REBALANCES, rebalances);
       result.refusal = stream_refusal;
       result.took = stream_took;
       if (first_edge < 0 || (stream_refusal >= 0 && stream_refusal_edge < first_edge)) begin
@@ -1568,6 +1579,13 @@ module obe_tb;
                  result.took ? string'(", the model's refusal taken") : string'(""));
       $display("%s %s %0d: %0d operations in %0d cycles, %0.1f million a second", name, result.side ? "ask" : "bid",
                result.number, result.operations, result.cycles, mops(result.operations, result.cycles));
+      $display("%s %s %0d: longest wait %0d cycles from acceptance and %0d between results, %0d rebalances, model %0d",
+               name, result.side ? "ask" : "bid", result.number, longest_wait, longest_gap, rebalances,
+               result.model_rebalances);
+      // The model's count holds only while the block has taken the model's path.
+      if (!stream_stopped && !stream_took && result.model_rebalances >= 0 && rebalances != result.model_rebalances)
+        miss($sformatf("%s %s %0d: REBALANCES reads %0d, the model's unlinks and rebuilds give %0d", name,
+                       result.side ? "ask" : "bid", result.number, rebalances, result.model_rebalances));
       stream_results.push_back(result);
     endtask
 
@@ -1610,7 +1628,9 @@ module obe_tb;
           stream_refusal = -1;
           stream_refusal_ordinal = -1;
           result = '{side: side, number: int'(record[15:0]), refusal: -1, model: -1, operations: 0, cycles: 0,
-                     model_operations: 0, model_slots: 0, took: 0};
+                     model_operations: 0, model_slots: 0, model_rebalances: -1, took: 0};
+          longest_gap = 0;
+          longest_wait = 0;
           model_live = 0;
           ordinal = 0;
           first_edge = -1;
@@ -1659,6 +1679,7 @@ module obe_tb;
             result.model_operations = 0;
           end
           RECORD_SLOTS: result.model_slots = record[27:0];
+          RECORD_REBALANCES: result.model_rebalances = int'(record[27:0]);
           default: begin
             fail($sformatf("%s: unknown record %08h", path, record));
             return;
@@ -1771,112 +1792,7 @@ module obe_tb;
 
     // TEST: OCCUPANCY AT THE FIRST REFUSAL (R6)
 
-    static function void report_refusal(string order, int side);
-      if (first_refusal_levels < 0)
-        $display("occupancy %s: no refusal, %0d levels held", order, model_levels(side));
-      else
-        $display("occupancy %s: first refusal at %0d levels", order, first_refusal_levels);
-    endfunction
-
-    // Direction 0 picks distinct random ticks, otherwise ticks step from start_tick.
-    static task fill_until_refusal(string order, int side, int start_tick, int direction, int gap);
-      int added = 0;
-      first_refusal_levels = -1;
-      while (first_refusal_levels < 0 && added < 600) begin
-        add(side, (direction == 0) ? fresh_tick(side, 32768, 4000) : start_tick + direction * added);
-        idle(gap);
-        added++;
-      end
-      drain();
-      report_refusal(order, side);
-    endtask
-
-    // A window of held levels moving up one tick at a time until the first refusal
-    static task move_window(string order, int side, int low, int width, int limit);
-      first_refusal_levels = -1;
-      for (int step = 0; step < limit && first_refusal_levels < 0; step++) begin
-        add(side, low + width + step);
-        remove(side, low + step);
-      end
-      drain();
-      report_refusal(order, side);
-    endtask
-
-    static task test_occupancy();
-      int ticks[$];
-      int tick;
-
-      section("ascending and descending loads from empty");
-      fill_until_refusal("ascending ask, one per cycle", ASK, 20000, 1, 0);
-      query(ASK, 0);
-      query(ASK, model_levels(ASK) - 1);
-      start_core();
-      fill_until_refusal("ascending ask, spaced", ASK, 20000, 1, 30);
-      start_core();
-      fill_until_refusal("descending bid, one per cycle", BID, 40000, -1, 0);
-      start_core();
-      fill_until_refusal("descending bid, spaced", BID, 40000, -1, 30);
-
-      section("random order");
-      for (int round = 0; round < 3; round++) begin
-        start_core();
-        fill_until_refusal($sformatf("random ask %0d", round), ASK, 0, 0, 0);
-      end
-      sweep();
-
-      section("a window of 32 levels moving up from empty");
-      start_core();
-      for (int i = 0; i < 32 && first_refusal_levels < 0; i++)
-        add(ASK, 1000 + i);
-      move_window("window of 32 ask", ASK, 1000, 32, 400);
-
-      section("snapshots loaded median first and alternately outward, then moving");
-      for (int width = 32; width <= 128; width *= 2)
-        for (int gap = 0; gap <= 30; gap += 30) begin
-          string order = $sformatf("snapshot of %0d bid", width);
-          if (gap != 0)
-            order = {order, ", spaced"};
-          start_core();
-          first_refusal_levels = -1;
-          for (int i = 0; i < width; i++) begin
-            add(BID, 5000 + width / 2 + ((i % 2) ? -(i + 1) / 2 : i / 2));
-            idle(gap);
-          end
-          drain();
-          report_refusal(order, BID);
-          move_window({order, ", moving"}, BID, 5000, width, 300);
-        end
-
-      section("a balanced snapshot of 255 moving up");
-      start_core();
-      tick_series(ticks, 10000, 1, 255);
-      load_balanced(ASK, ticks);
-      drain();
-      move_window("balanced 255 ask moving", ASK, 10000, 255, 600);
-      query(ASK, 0);
-      query(ASK, model_levels(ASK) - 1);
-      drain();
-
-      section("a balanced load of 511, the middle half removed, then prices beyond the range");
-      start_core();
-      load_perfect(BID, 9, 1000, 8);
-      drain();
-      for (int index = 128; index < 383; index++)
-        remove(BID, tick_of_key(BID, 1000 + (index + 1) * 8));
-      drain();
-      first_refusal_levels = -1;
-      tick = tick_of_key(BID, 1000);
-      for (int i = 0; i < 300 && first_refusal_levels < 0; i++) begin
-        tick++;
-        add(BID, tick);
-      end
-      drain();
-      report_refusal("hollowed 511 bid", BID);
-      sweep();
-      check_counters("occupancy");
-    endtask
-
-    // The rebuild's snapshot, balanced and hollowed shapes from the model
+    // Snapshots loaded outward and moving, a balanced 255 moving and a hollowed 511, from the model
     static task test_occupancy_streams();
       play("occupancy");
       judge_refusals("occupancy", 0);
@@ -2388,13 +2304,9 @@ module obe_tb;
       random_traffic(300, 8, 80, 10);
       check_counters("after random traffic");
 
-      // A chain of three rotates on the built engine. The rebuild starts only at an attach at level 8,
-      // which takes a chain of four.
-      chain = rebuild ? 4 : 3;
-      if (rebuild)
-        section("chains of single children from level 4 down to level 8, then a dead leaf");
-      else
-        section("chains of three single children below the flop levels, then a dead leaf");
+      // A rebuild starts only at an attach at level 8, which takes a chain of four below level 4.
+      chain = 4;
+      section("chains of single children from level 4 down to level 8, then a dead leaf");
       start_core();
       load_perfect(ASK, 5, 50000, 64);
       drain();
@@ -2408,10 +2320,9 @@ module obe_tb;
       end
       remove(ASK, 50000 + 3 * 64 + 6);
       idle(40);
-      check_counters(rebuild ? "after rebalancing" : "after rotation");
+      check_counters("after rebalancing");
       if (last_rebalances == 0)
-        fail(rebuild ? "REBALANCES still zero after attaches at level 8"
-                     : "REBALANCES still zero after chains of three single children");
+        fail("REBALANCES still zero after attaches at level 8");
       sweep();
 
       section("counters read while they count");
@@ -2768,7 +2679,7 @@ module obe_tb;
     endfunction
 
     // Levels come and go on a fixed price grid, as a book near the touch does. Adds come singly or in
-    // short ascending and descending runs, so that chains form and steps are taken.
+    // short ascending and descending runs, so that chains form and rebuilds are taken.
     static task test_workload();
       int stream = 4000;
       int ticks[$];
@@ -2841,7 +2752,7 @@ module obe_tb;
       end
       drain();
       reg_read(REG_REBALANCES, value);
-      $display("workload: %0d updates in %0d cycles, %0d refusals, %0d rebalancing steps, %0d and %0d levels held",
+      $display("workload: %0d updates in %0d cycles, %0d refusals, %0d unlinks and rebuilds, %0d and %0d levels held",
                stream, last_edge - first_edge + 1, refusals_in_test - refusals_before, value - before_rebalances,
                model_levels(BID), model_levels(ASK));
       $display("FIGURE update_mops %0.1f", 1000.0 * stream / ((last_edge - first_edge + 1) * core_period));
@@ -2969,7 +2880,7 @@ module obe_tb;
       end
     endtask
 
-    // TEST: EACH REBALANCING STEP AT EACH LEVEL
+    // TEST: UNLINKS AND REBUILDS BELOW PERFECT TREES OF EVERY DEPTH
 
     localparam int STEP_BASE = 1000;
     localparam int STEP_SPACING = 64;
@@ -2979,36 +2890,32 @@ module obe_tb;
       return STEP_BASE + (2 * position + 1) * (1 << (depth - 1 - level)) * STEP_SPACING;
     endfunction
 
-    // REBALANCES at rest, against the steps taken since the last read. With the rebuild it counts the
-    // rebuilds that the reference model writes, and a wrong count is a miss, so that the run goes on
-    // to check the book.
-    static task expect_steps(int steps, int rebuilds, string what);
+    // REBALANCES at rest, against the unlinks and rebuilds that the reference model makes since the
+    // last read. A wrong count is a miss, so that the run goes on to check the book.
+    static task expect_rebalances(int added, string what);
       bit [31:0] value;
-      int added = rebuild ? rebuilds : steps;
       drain(60);
       reg_read(REG_REBALANCES, value);
-      if (value != last_rebalances + added && rebuild)
-        miss($sformatf("%s: REBALANCES reads %0d, the model's rebuilds give %0d", what, value,
+      if (value != last_rebalances + added)
+        miss($sformatf("%s: REBALANCES reads %0d, the model's unlinks and rebuilds give %0d", what, value,
                        last_rebalances + added));
-      else if (value != last_rebalances + added)
-        fail($sformatf("%s: REBALANCES reads %0d, expected %0d", what, value, last_rebalances + added));
       last_rebalances = value;
     endtask
 
-    static task spaced_add(int side, int key, string what, int steps, int rebuilds);
+    static task spaced_add(int side, int key, string what, int rebuilds);
       add(side, tick_of_key(side, key));
-      expect_steps(steps, rebuilds, what);
+      expect_rebalances(rebuilds, what);
     endtask
 
-    // A remove starts no rebuild on a side that has never held 256 levels, nor on a full one.
-    static task spaced_remove(int side, int key, string what, int steps);
+    // A remove starts no rebuild on a side that has never held 256 levels, nor on a full one, so it
+    // counts only its unlink. A remove unlinks when the removed node has no live level below it.
+    static task spaced_remove(int side, int key, string what, int unlinks);
       remove(side, tick_of_key(side, key));
-      expect_steps(steps, 0, what);
+      expect_rebalances(unlinks, what);
     endtask
 
-    // Every update below runs alone, with the engine idle before and after, so no step may be dropped.
-    // Only an add that attaches at level 8 with a subtree of its path that fits starts a rebuild, at
-    // depths 6 and 7 here.
+    // Every update below runs alone, with the engine idle before and after. Only an add that attaches
+    // at level 8 with a subtree of its path that fits starts a rebuild, at depths 6 and 7 here.
     static task test_steps();
       for (int depth = 1; depth <= 8; depth++)
         for (int shape = 0; shape < 8; shape++) begin
@@ -3019,7 +2926,7 @@ module obe_tb;
           start_core();
           for (int side = 0; side < 2; side++)
             load_perfect(side, depth, STEP_BASE, STEP_SPACING);
-          expect_steps(0, 0, $sformatf("perfect tree of depth %0d", depth));
+          expect_rebalances(0, $sformatf("perfect tree of depth %0d", depth));
           full_rule = FULL_NEVER;
 
           for (int side = 0; side < 2; side++) begin
@@ -3029,39 +2936,37 @@ module obe_tb;
             case (shape)
               0: spaced_remove(side, key, "remove of a leaf", 1);
               1: begin
-                spaced_add(side, key - half, "add below a leaf", 0, 0);
-                spaced_remove(side, key, "remove of a node with a leaf on the left", 1);
+                spaced_add(side, key - half, "add below a leaf", 0);
+                spaced_remove(side, key, "remove of a node with a leaf on the left", 0);
                 query(side, 2 * leaf);
               end
               2: begin
-                spaced_add(side, key + half, "add below a leaf", 0, 0);
-                spaced_remove(side, key, "remove of a node with a leaf on the right", 1);
+                spaced_add(side, key + half, "add below a leaf", 0);
+                spaced_remove(side, key, "remove of a node with a leaf on the right", 0);
                 query(side, 2 * leaf);
               end
               3: begin
-                spaced_add(side, key + half, "add below a leaf", 0, 0);
+                spaced_add(side, key + half, "add below a leaf", 0);
                 spaced_remove(side, key + half, "remove of a new leaf", 1);
-                spaced_add(side, key + quarter,
-                           rebuild ? "add where a leaf was unlinked" : "add where a leaf was reclaimed", 0, 0);
+                spaced_add(side, key + quarter, "add where a leaf was unlinked", 0);
               end
               default: begin
                 bit child_left = shape[0];
                 bit grandchild_left = shape[1];
                 int child = child_left ? key - half : key + half;
                 int grandchild = grandchild_left ? child - quarter : child + quarter;
-                spaced_add(side, child, "add below a leaf", 0, 0);
+                spaced_add(side, child, "add below a leaf", 0);
                 if (depth == 8) begin
                   full_rule = FULL_ALWAYS;
-                  spaced_add(side, grandchild, "add below a level-8 node", 0, 0);
+                  spaced_add(side, grandchild, "add below a level-8 node", 0);
                   full_rule = FULL_NEVER;
                 end else begin
                   spaced_add(side, grandchild, $sformatf("add making a chain, child %s, grandchild %s",
                                                          child_left ? string'("left") : string'("right"),
                                                          grandchild_left ? string'("left") : string'("right")),
-                             1, (depth == 7) ? 1 : 0);
+                             (depth == 7) ? 1 : 0);
                   spaced_add(side, grandchild_left ? child - quarter - 4 : child + quarter + 4,
-                             rebuild ? "add below the chain" : "add below the rotated node", 0,
-                             (depth >= 6) ? 1 : 0);
+                             "add below the chain", (depth >= 6) ? 1 : 0);
                 end
               end
             endcase
@@ -3074,10 +2979,10 @@ module obe_tb;
         end
     endtask
 
-    // TEST: A FAILING UPDATE OF THE OTHER SIDE IN EVERY SLOT OF A STEP
+    // TEST: A FAILING UPDATE OF THE OTHER SIDE AT EVERY GAP AFTER AN UNLINK OR AN ATTACH
 
-    // The failing update may land before the validator, between the validator and the writers or after
-    // them, so the step may be dropped or undone, and REBALANCES is only required not to fall.
+    // The failing update's flush cancels and restores what issued after the ask update, in each cycle
+    // of its passage through the levels. REBALANCES is only required not to fall.
     static task test_step_flush();
       for (int shape = 0; shape < 5; shape++)
         for (int gap = 0; gap < 24; gap++) begin
@@ -3100,7 +3005,7 @@ module obe_tb;
               add(ASK, key - 48);
             end
             default: begin
-              // A slot freed earlier is ready first, so the slot of the step waits as the second ready slot.
+              // A slot freed earlier is ready first, so the unlinked slot waits as the second ready slot.
               remove(ASK, perfect_key(depth, depth - 1, (gap + 8) % (1 << (depth - 1))));
               drain(60);
               remove(ASK, key);
@@ -3117,16 +3022,16 @@ module obe_tb;
           drain(60);
           sweep();
           if (gap == 23)
-            check_counters("a failing update during a step");
+            check_counters("a failing update after an unlink");
         end
     endtask
 
-    // TEST: A RECLAIM UNDONE WHERE A LEVEL HAS NO FREE SLOT
+    // TEST: AN UNLINK WHERE A LEVEL HAS NO OTHER FREE SLOT
 
-    // A perfect load of depth 8 takes every level-7 slot of the ask side. The reclaim of a leaf
-    // there may be undone by the failing bid update that follows it, which leaves the leaf linked
-    // and dead. The leaf is then added back, and a leaf elsewhere is removed and added again, which
-    // needs a level-7 slot. The sweep finds any level that the second add has overwritten.
+    // A perfect load of depth 8 takes every level-7 slot of the ask side. The unlink of a leaf there
+    // releases the level's only free slot, and a failing bid update follows it at every gap. The leaf
+    // is then added back, and a leaf elsewhere is removed and added again, which needs that level-7
+    // slot. The sweep finds any level that the second add has overwritten.
     static task test_full_level_flush();
       int depth = 8;
       int leaves[2] = '{1, (1 << (depth - 1)) - 1};
@@ -3134,7 +3039,7 @@ module obe_tb;
       foreach (leaves[i])
         for (int gap = 0; gap < 20; gap++) begin
           int leaf = tick_of_key(ASK, perfect_key(depth, depth - 1, leaves[i]));
-          section($sformatf("reclaim of level-7 leaf %0d of a full ask level, failing bid update at gap %0d",
+          section($sformatf("unlink of level-7 leaf %0d of a full ask level, failing bid update at gap %0d",
                             leaves[i], gap + 1));
           start_core();
           load_perfect(ASK, depth, STEP_BASE, STEP_SPACING);
@@ -3153,7 +3058,7 @@ module obe_tb;
           full_rule = FULL_MAYBE;
           sweep();
         end
-      check_counters("reclaims undone on a full level");
+      check_counters("unlinks on a full level");
     endtask
 
 
@@ -3176,7 +3081,7 @@ module obe_tb;
       start_core();
       for (int side = 0; side < 2; side++)
         load_perfect(side, 9, FULL_BASE, FULL_SPACING);
-      expect_steps(0, 0, "perfect load of 511 levels");
+      expect_rebalances(0, "perfect load of 511 levels");
       check_counters("capacity");
 
       section("adds below level-8 nodes");
@@ -3196,7 +3101,7 @@ module obe_tb;
         int key = full_leaf_key(gaps[i]);
         spaced_remove(side, key, $sformatf("remove of level-8 leaf %0d", gaps[i]), 1);
         query(side, (side == ASK) ? gaps[i] * 2 : 510 - gaps[i] * 2);
-        spaced_add(side, key, $sformatf("add into the slot of leaf %0d", gaps[i]), 0, 0);
+        spaced_add(side, key, $sformatf("add into the slot of leaf %0d", gaps[i]), 0);
         query(side, (side == ASK) ? gaps[i] * 2 : 510 - gaps[i] * 2);
         full_rule = FULL_ALWAYS;
         add(side, tick_of_key(side, key + 8));
@@ -3211,7 +3116,7 @@ module obe_tb;
       foreach (burst[i])
         for (int side = 0; side < 2; side++)
           add(side, tick_of_key(side, full_leaf_key(burst[i]) + 8));
-      expect_steps(0, 0, "adds into the gaps");
+      expect_rebalances(0, "adds into the gaps");
       full_rule = FULL_ALWAYS;
       for (int side = 0; side < 2; side++)
         add(side, tick_of_key(side, full_leaf_key(burst[0]) - 8));
@@ -3313,7 +3218,6 @@ module obe_tb;
     next_tag = 0;
     last_latency = 0;
     worst_latency = 0;
-    first_refusal_levels = -1;
     refusals_in_test = 0;
     offer_expected = -1;
     offer_ordinal = -1;
@@ -3329,8 +3233,6 @@ module obe_tb;
       seed = 1;
     if (!$value$plusargs("targets=%s", target_folder))
       target_folder = "tb/targets";
-    rebuild = $test$plusargs("rebuild");
-    guaranteed_occupancy = rebuild ? REBUILD_OCCUPANCY : GUARANTEED_OCCUPANCY;
     core_period = 1.0;
     void'($value$plusargs("period_ns=%f", core_period));
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -3345,8 +3247,8 @@ module obe_tb;
       "operations": watchdog_cycles = 20000;
       "attach": watchdog_cycles = 60000;
       "best": watchdog_cycles = 20000;
-      "failures": watchdog_cycles = rebuild ? 200000 : 150000;
-      "occupancy": watchdog_cycles = rebuild ? 1500000 : 300000;
+      "failures": watchdog_cycles = 250000;
+      "occupancy": watchdog_cycles = 1500000;
       "ascending": watchdog_cycles = 100000;
       "descending": watchdog_cycles = 100000;
       "fill": watchdog_cycles = 600000;
@@ -3356,15 +3258,13 @@ module obe_tb;
       "registers": watchdog_cycles = 250000;
       "workload": watchdog_cycles = 30000;
       "latency": watchdog_cycles = 20000;
-      "random": watchdog_cycles = 120000;
+      "random": watchdog_cycles = 800000;
       "queries": watchdog_cycles = 20000;
       "steps": watchdog_cycles = 200000;
       "step_flush": watchdog_cycles = 300000;
       "capacity": watchdog_cycles = 60000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (!rebuild && test_name inside {"ascending", "descending", "fill", "drift", "failing_burst"})
-      fail($sformatf("test %s holds the rebuild's targets and needs +rebuild", test_name));
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -3389,8 +3289,8 @@ module obe_tb;
     join
     Bench::idle(2);
 
-    // The bench is held to twelve runs, so the step, step flush and capacity tests also run inside the
-    // listed runs of the same subject.
+    // The bench is held to twelve runs, so the step, step flush and capacity tests and the model's
+    // streams also run inside the listed runs of the same subject.
     case (test_name)
       "operations": Bench::test_operations();
       "attach": begin
@@ -3402,12 +3302,13 @@ module obe_tb;
         Bench::test_failures();
         Bench::test_step_flush();
         Bench::test_full_level_flush();
+        Bench::test_failing_burst();
       end
       "occupancy": begin
-        if (rebuild)
-          Bench::test_occupancy_streams();
-        else
-          Bench::test_occupancy();
+        Bench::test_occupancy_streams();
+        Bench::test_edges("ascending");
+        Bench::test_edges("descending");
+        Bench::test_drift();
         Bench::test_steps();
       end
       "ascending": Bench::test_edges("ascending");
@@ -3419,7 +3320,10 @@ module obe_tb;
       "registers": Bench::test_registers();
       "workload": Bench::test_workload();
       "latency": Bench::test_latency();
-      "random": Bench::test_random();
+      "random": begin
+        Bench::test_random();
+        Bench::test_fill();
+      end
       "queries": Bench::test_queries();
       "steps": Bench::test_steps();
       "step_flush": begin

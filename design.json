@@ -65,7 +65,8 @@
       "tb/targets/fill.hex",
       "tb/targets/drift.hex",
       "tb/targets/failing.hex",
-      "tb/targets/occupancy.hex"
+      "tb/targets/occupancy.hex",
+      "tb/targets/shrink.hex"
     ],
     "seconds": 40,
     "plusargs": [

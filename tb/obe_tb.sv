@@ -1798,6 +1798,13 @@ module obe_tb;
       judge_refusals("occupancy", 0);
     endtask
 
+    // Shrinks after a remove of the best, from both ends and of a full side, and a side whose refused
+    // paths give up, with refused adds while the give-up flag is set
+    static task test_shrink();
+      play("shrink");
+      judge_refusals("shrink", GUARANTEED_OCCUPANCY);
+    endtask
+
     // TEST: RESETS
 
     // A core reset from this drive slot. One operation is offered in cycle -1 only, and a second from
@@ -3254,6 +3261,7 @@ module obe_tb;
       "fill": watchdog_cycles = 600000;
       "drift": watchdog_cycles = 600000;
       "failing_burst": watchdog_cycles = 100000;
+      "shrink": watchdog_cycles = 200000;
       "resets": watchdog_cycles = 200000;
       "registers": watchdog_cycles = 250000;
       "workload": watchdog_cycles = 30000;
@@ -3306,6 +3314,7 @@ module obe_tb;
       end
       "occupancy": begin
         Bench::test_occupancy_streams();
+        Bench::test_shrink();
         Bench::test_edges("ascending");
         Bench::test_edges("descending");
         Bench::test_drift();
@@ -3316,6 +3325,7 @@ module obe_tb;
       "fill": Bench::test_fill();
       "drift": Bench::test_drift();
       "failing_burst": Bench::test_failing_burst();
+      "shrink": Bench::test_shrink();
       "resets": Bench::test_resets();
       "registers": Bench::test_registers();
       "workload": Bench::test_workload();

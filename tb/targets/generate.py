@@ -145,6 +145,47 @@ def perfect(depth, base, spacing):
     return keys
 
 
+def heavy_key(level, position):
+    return BASE + ((2 * position + 1) << (8 - level)) * 4
+
+
+def given_up(writer):
+    # 255 levels loaded level by level, four level-8 leaves under each of five
+    # heavy level-6 units, then the level-7 leaves of the other units and
+    # levels 0 to 5 removed. The shrink at 137 live levels gives up, and at 94
+    # every subtree of a refused path that fits waits both ways in its census,
+    # so the side gives up and the refused adds after it take only a flush
+    # until an add ends done. The next refusal's census then finds room.
+    heavy = (2, 3, 15, 30, 62)
+    for level in range(8):
+        for position in range(1 << level):
+            assert writer.offer(ADD, heavy_key(level, position)) == DONE
+    for unit in heavy:
+        for seven in (2 * unit, 2 * unit + 1):
+            assert writer.offer(ADD, heavy_key(8, 2 * seven)) == DONE
+            assert writer.offer(ADD, heavy_key(8, 2 * seven + 1)) == DONE
+    for unit in range(64):
+        if unit not in heavy:
+            assert writer.offer(REMOVE, heavy_key(7, 2 * unit)) == DONE
+            assert writer.offer(REMOVE, heavy_key(7, 2 * unit + 1)) == DONE
+    for level in range(6):
+        for position in range(1 << level):
+            assert writer.offer(REMOVE, heavy_key(level, position)) == DONE
+    assert writer.tree.live() == 94
+    refused = [node.tick + 1 for node in writer.tree.slots[8]
+               if node is not None and node.qty and writer.tree.clone().add(node.tick + 1, 1) == FULL]
+    assert len(refused) >= 12
+    for tick in refused[:8]:
+        assert writer.offer(ADD, tick) == FULL
+    assert writer.tree.gave_up
+    assert writer.offer(ADD, heavy_key(8, 0) + 2) == DONE and not writer.tree.gave_up
+    assert writer.offer(ADD, refused[8]) == FULL
+    for tick in refused[9:12]:
+        writer.offer(ADD, tick)
+    for tick in refused[:4]:
+        assert writer.offer(REMOVE, tick - 1) == DONE
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=HERE)
@@ -226,6 +267,38 @@ def main():
     report.append("hollowed 511 then beyond: refusal %s" % live)
     shapes.slots()
     report.append(shapes.write(arguments.output))
+
+    # shrinks of a side that held 256 levels or more, and a side whose refused paths give up
+    shrinks = Writer("shrink", command)
+    shrinks.stream(ASK, 0)
+    for tick in range(BASE + 1, BASE + 257):
+        assert shrinks.offer(ADD, tick) == DONE
+    for tick in range(BASE + 1, BASE + 141):
+        assert shrinks.offer(REMOVE, tick) == DONE
+    shrinks.offer(ADD, BASE + 1)
+    report.append("shrink of the best: %s rebuilds, %s" % (shrinks.tree.steps["rebuild"], rate(shrinks.slots())))
+    shrinks.stream(BID, 1)
+    for tick in range(BASE + 1, BASE + 257):
+        assert shrinks.offer(ADD, tick) == DONE
+    for low in range(1, 65):
+        assert shrinks.offer(REMOVE, BASE + low) == DONE
+        assert shrinks.offer(REMOVE, BASE + 257 - low) == DONE
+    assert shrinks.offer(REMOVE, BASE + 65) == DONE
+    report.append("shrink from both ends: %s rebuilds, %s" % (shrinks.tree.steps["rebuild"], rate(shrinks.slots())))
+    shrinks.stream(ASK, 2)
+    full = list(range(BASE, BASE + 511))
+    for tick in balanced(full):
+        assert shrinks.offer(ADD, tick) == DONE
+    assert shrinks.offer(ADD, BASE + 1000) == FULL
+    for tick in full[::2]:
+        assert shrinks.offer(REMOVE, tick) == DONE
+    for tick in range(BASE + 1000, BASE + 1040):
+        shrinks.offer(ADD, tick)
+    report.append("shrink of a full side: %s rebuilds, %s" % (shrinks.tree.steps["rebuild"], rate(shrinks.slots())))
+    shrinks.stream(ASK, 3)
+    given_up(shrinks)
+    report.append("given up: %s rebuilds, %s" % (shrinks.tree.steps["rebuild"], rate(shrinks.slots())))
+    report.append(shrinks.write(arguments.output))
 
     print("\n".join(str(line) for line in report))
 

@@ -66,7 +66,8 @@
       "tb/targets/drift.hex",
       "tb/targets/failing.hex",
       "tb/targets/occupancy.hex",
-      "tb/targets/shrink.hex"
+      "tb/targets/shrink.hex",
+      "tb/targets/choice.hex"
     ],
     "seconds": 40,
     "plusargs": [

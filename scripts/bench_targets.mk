@@ -6,7 +6,7 @@ PYTHON ?= python3
 # REBUILD TARGETS
 # The model's streams of section Occupancy, each as a run of its own, then the listed runs.
 BENCH_TARGETS_DIR := $(BUILD)/bench_targets
-BENCH_TARGETS_STREAMS := ascending descending fill drift failing_burst shrink
+BENCH_TARGETS_STREAMS := ascending descending fill drift failing_burst shrink choice
 BENCH_TARGETS_SECONDS ?= 300
 BENCH_TARGETS_MODELS := tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tests/cases/scan_shift_icg.v
 

@@ -274,6 +274,7 @@ module obe_tb;
     longint model_slots;  // issue slots that the model holds for them, 0 when not counted
     int model_rebalances;  // unlinks and rebuilds of the whole stream, -1 when not given
     bit took;
+    bit stopped;  // refused an add that the model takes
   } stream_result_t;
 
   bit [31:0] target_records[TARGET_RECORDS];
@@ -1561,6 +1562,7 @@ module obe_tb;
       reg_read(REG_REBALANCES, rebalances);
       result.refusal = stream_refusal;
       result.took = stream_took;
+      result.stopped = stream_stopped;
       if (first_edge < 0 || (stream_refusal >= 0 && stream_refusal_edge < first_edge)) begin
         result.operations = 0;
         result.cycles = 0;
@@ -1628,7 +1630,7 @@ module obe_tb;
           stream_refusal = -1;
           stream_refusal_ordinal = -1;
           result = '{side: side, number: int'(record[15:0]), refusal: -1, model: -1, operations: 0, cycles: 0,
-                     model_operations: 0, model_slots: 0, model_rebalances: -1, took: 0};
+                     model_operations: 0, model_slots: 0, model_rebalances: -1, took: 0, stopped: 0};
           longest_gap = 0;
           longest_wait = 0;
           model_live = 0;
@@ -1719,6 +1721,8 @@ module obe_tb;
         if (result.refusal != result.model)
           miss($sformatf("%s: first refusal at %s live levels, the model's at %s", which,
                          levels_text(result.refusal), levels_text(result.model)));
+        else if (result.stopped)
+          miss($sformatf("%s: an add refused after the first refusal, where the model adds", which));
         else if (result.refusal >= 0 && result.refusal < target)
           miss($sformatf("%s: first refusal at %0d live levels, below %0d", which, result.refusal, target));
       end
@@ -1782,12 +1786,20 @@ module obe_tb;
                mops(stream_results[1].operations, stream_results[1].cycles));
     endtask
 
-    // Removes of ticks not held, then adds of ticks held, after a balanced load of 200
+    // Removes of ticks not held, then adds of ticks held, after a balanced load of 200. Failures that
+    // follow one another share their flushes through the failure marks, so each burst must keep at
+    // least 90% of the rate of the model's slot count.
     static task test_failing_burst();
+      real model_rate;
       play("failing");
       report_rate("failing", stream_results[0].operations, stream_results[0].cycles,
                   stream_results[0].model_operations, stream_results[0].model_slots);
       report_rate("duplicate", stream_results[1].operations, stream_results[1].cycles, 0, 0);
+      model_rate = 1000.0 * stream_results[0].model_operations / stream_results[0].model_slots;
+      foreach (stream_results[i])
+        if (mops(stream_results[i].operations, stream_results[i].cycles) < 0.9 * model_rate)
+          miss($sformatf("failing %0d: %0.1f million a second, below 90%% of the model's %0.1f", i,
+                         mops(stream_results[i].operations, stream_results[i].cycles), model_rate));
     endtask
 
     // TEST: OCCUPANCY AT THE FIRST REFUSAL (R6)
@@ -1803,6 +1815,13 @@ module obe_tb;
     static task test_shrink();
       play("shrink");
       judge_refusals("shrink", GUARANTEED_OCCUPANCY);
+    endtask
+
+    // The choice of subtree where only a level-6 subtree of the path fits, and where a census gives
+    // its subtree up and the next one is rebuilt
+    static task test_choice();
+      play("choice");
+      judge_refusals("choice", GUARANTEED_OCCUPANCY);
     endtask
 
     // TEST: RESETS
@@ -3252,7 +3271,7 @@ module obe_tb;
 
     case (test_name)
       "operations": watchdog_cycles = 20000;
-      "attach": watchdog_cycles = 60000;
+      "attach": watchdog_cycles = 150000;
       "best": watchdog_cycles = 20000;
       "failures": watchdog_cycles = 250000;
       "occupancy": watchdog_cycles = 1500000;
@@ -3262,6 +3281,7 @@ module obe_tb;
       "drift": watchdog_cycles = 600000;
       "failing_burst": watchdog_cycles = 100000;
       "shrink": watchdog_cycles = 200000;
+      "choice": watchdog_cycles = 100000;
       "resets": watchdog_cycles = 200000;
       "registers": watchdog_cycles = 250000;
       "workload": watchdog_cycles = 30000;
@@ -3304,6 +3324,7 @@ module obe_tb;
       "attach": begin
         Bench::test_attach();
         Bench::test_capacity();
+        Bench::test_choice();
       end
       "best": Bench::test_best();
       "failures": begin
@@ -3326,6 +3347,7 @@ module obe_tb;
       "drift": Bench::test_drift();
       "failing_burst": Bench::test_failing_burst();
       "shrink": Bench::test_shrink();
+      "choice": Bench::test_choice();
       "resets": Bench::test_resets();
       "registers": Bench::test_registers();
       "workload": Bench::test_workload();

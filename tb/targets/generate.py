@@ -8,7 +8,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from book import ADD, ASK, BID, DONE, FULL, REMOVE, side_key  # noqa: E402
-from tree import Side, Stream  # noqa: E402
+from tree import Side, Stream, census_slots  # noqa: E402
 
 # RECORD KINDS
 OPERATION = 0
@@ -186,6 +186,55 @@ def given_up(writer):
         assert writer.offer(REMOVE, tick - 1) == DONE
 
 
+def only_level_six(writer):
+    # A full side of 255 levels. Two level-8 leaves under one level-6 unit and the unlink of a
+    # level-7 leaf of its sibling leave that level-5 subtree with 8 live levels, so an add below
+    # the sibling's other leaf finds only the sibling's level-6 subtree fitting.
+    side = writer.side
+    for level in range(8):
+        for position in range(1 << level):
+            assert writer.offer(ADD, side_key(side, heavy_key(level, position))) == DONE
+    for unit in (6, 41):
+        sibling = unit ^ 1
+        for leaf in (4 * unit, 4 * unit + 1):
+            assert writer.offer(ADD, side_key(side, heavy_key(8, leaf))) == DONE
+        assert writer.offer(REMOVE, side_key(side, heavy_key(7, 2 * sibling))) == DONE
+        rebuilds = writer.tree.steps["rebuild"]
+        assert writer.offer(ADD, side_key(side, heavy_key(8, 4 * sibling + 2))) == DONE
+        work = [entry for entry in writer.tree.work if entry.cause == "attach"]
+        assert writer.tree.steps["rebuild"] == rebuilds + 1 and work[0].level == 6
+    for position in range(0, 256, 37):
+        writer.offer(ADD, side_key(side, heavy_key(8, 2 * position + 1)))
+
+
+def census_gives_up(writer):
+    # Found by a search over sides with a few heavy level-6 units: at one attach the first
+    # subtree, at level 2, waits in both directions of its census, and the next, at level 1,
+    # passes its own.
+    rng = random.Random(12)
+    heavy = rng.sample(range(64), rng.choice((1, 2, 3, 4, 5, 6)))
+    sequence = [(ADD, heavy_key(level, position)) for level in range(8) for position in range(1 << level)]
+    for unit in heavy:
+        for seven in (2 * unit, 2 * unit + 1):
+            for leaf in (2 * seven, 2 * seven + 1):
+                if rng.random() < 0.9:
+                    sequence.append((ADD, heavy_key(8, leaf)))
+    for unit in range(64):
+        if unit not in heavy and rng.random() < 0.85:
+            sequence += [(REMOVE, heavy_key(7, 2 * unit)), (REMOVE, heavy_key(7, 2 * unit + 1))]
+    top = rng.choice((4, 5, 6))
+    for level in range(top):
+        sequence += [(REMOVE, heavy_key(level, position)) for position in range(1 << level) if rng.random() < 0.95]
+    for _ in range(200):
+        sequence.append((ADD, BASE + rng.randrange(4100)))
+    seen = False
+    for opcode, tick in sequence:
+        writer.offer(opcode, tick)
+        for work in writer.tree.work:
+            seen |= work.cause == "attach" and work.level == 1 and work.census > census_slots(1)
+    assert seen, "no census gave its subtree up before a level-1 rebuild"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=HERE)
@@ -298,7 +347,31 @@ def main():
     shrinks.stream(ASK, 3)
     given_up(shrinks)
     report.append("given up: %s rebuilds, %s" % (shrinks.tree.steps["rebuild"], rate(shrinks.slots())))
+    # A peak of 260 shrinks at 129 live levels, where a peak of 256 would wait for 127, and
+    # the unlinks of the removes between them differ.
+    shrinks.stream(BID, 4)
+    rng = random.Random(0)
+    ticks = list(range(BASE, BASE + 260))
+    for tick in balanced(ticks):
+        assert shrinks.offer(ADD, tick) == DONE
+    rng.shuffle(ticks)
+    for tick in ticks[:140]:
+        assert shrinks.offer(REMOVE, tick) == DONE
+    for tick in rng.sample(range(BASE - 2000, BASE + 2000), 300)[:120]:
+        shrinks.offer(ADD, tick)
+    report.append("peak of 260: %s rebuilds, %s" % (shrinks.tree.steps["rebuild"], rate(shrinks.slots())))
     report.append(shrinks.write(arguments.output))
+
+    # the choice when only a level-6 subtree fits, and when a census gives its subtree up
+    choice = Writer("choice", command)
+    for side in (ASK, BID):
+        choice.stream(side, side)
+        only_level_six(choice)
+        report.append("only level 6: %s rebuilds, %s" % (choice.tree.steps["rebuild"], rate(choice.slots())))
+    choice.stream(ASK, 2)
+    census_gives_up(choice)
+    report.append("census given up: %s rebuilds, %s" % (choice.tree.steps["rebuild"], rate(choice.slots())))
+    report.append(choice.write(arguments.output))
 
     print("\n".join(str(line) for line in report))
 

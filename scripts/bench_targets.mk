@@ -4,9 +4,10 @@ PYTHON ?= python3
 .PHONY: bench-targets
 
 # REBUILD TARGETS
-# The model's streams of section Occupancy, each as a run of its own, then the listed runs.
+# The model's streams of section Occupancy and the latency of refused adds offered alone, each as a
+# run of its own, then the listed runs. The refused adds miss the interface's 19 cycles on this RTL.
 BENCH_TARGETS_DIR := $(BUILD)/bench_targets
-BENCH_TARGETS_STREAMS := ascending descending fill drift failing_burst shrink choice
+BENCH_TARGETS_TESTS := ascending descending fill drift failing_burst shrink choice refused_latency
 BENCH_TARGETS_SECONDS ?= 300
 BENCH_TARGETS_MODELS := tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_128x64.v tests/cases/scan_shift_icg.v
 
@@ -19,7 +20,7 @@ bench-targets:
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	  $(BENCH_TARGETS_MODELS) $$sources tb/obe_tb.sv > $(BENCH_TARGETS_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_TARGETS_DIR)/build.log; echo "bench-targets: build failed"; exit 2; }
-	@{ for stream in $(BENCH_TARGETS_STREAMS); do echo "+test=$$stream"; done; \
+	@{ for test in $(BENCH_TARGETS_TESTS); do echo "+test=$$test"; done; \
 	  $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
 	} > $(BENCH_TARGETS_DIR)/runs.txt || exit 2
 	@status=0; \

@@ -2889,6 +2889,73 @@ module obe_tb;
         fail($sformatf("uncontended latency %0d above %0d", worst_latency, LATENCY_LIMIT));
     endtask
 
+    // TEST: LATENCY OF REFUSED ADDS OFFERED ALONE
+
+    // A refused add is offered with nothing in flight, so its beat is held to the interface's 19
+    // cycles like any other; a later beat is a miss.
+    static task timed_refusal(int side, int tick, string what);
+      longint offered;
+      bit [31:0] status;
+      // STATUS bit 1 is set once the engine has finished the work of the last refusal.
+      do
+        reg_read(REG_STATUS, status);
+      while (status != 32'h3);
+      next_drive();
+      offered = edge_count;
+      offer(make_op(OP_ADD, side, tick, random_quantity(), 0));
+      if (pending.size() != 1 || pending[0].accept_edge != offered + 1)
+        fail($sformatf("%s not accepted in the first cycle with the queue empty", what));
+      drain(30);
+      $display("latency %s: %0d cycles, %s", what, last_latency, books[0].holds(side, tick) ? "done" : "full");
+      if (last_latency > LATENCY_LIMIT)
+        miss($sformatf("latency of %s is %0d cycles, above %0d", what, last_latency, LATENCY_LIMIT));
+    endtask
+
+    static function int heavy_key(int level, int position);
+      return 20000 + ((2 * position + 1) << (8 - level)) * 4;
+    endfunction
+
+    static task test_refused_latency();
+      int ticks[$];
+      int heavy[5] = '{2, 3, 15, 30, 62};
+
+      section("refused adds below dead level-7 nodes of a side of 507 levels, whose checks pass");
+      tick_series(ticks, 1000, 4, 511);
+      load_balanced(ASK, ticks);
+      drain();
+      foreach (ticks[i])
+        if (ticks[i] inside {1048, 1052, 2600, 2604})
+          remove(ASK, ticks[i]);
+      drain();
+      timed_refusal(ASK, 1057, "refused add whose check passes");
+      timed_refusal(ASK, 2609, "second refused add whose check passes");
+      sweep();
+
+      // Every subtree of the refused path waits both ways in its census (specification, section
+      // Occupancy bound), so the add is full and the side gives up.
+      section("refused adds on the side of the lowest refusal found");
+      start_core();
+      for (int level = 0; level < 8; level++)
+        for (int position = 0; position < (1 << level); position++)
+          add(ASK, heavy_key(level, position));
+      foreach (heavy[i])
+        for (int leaf = 4 * heavy[i]; leaf < 4 * heavy[i] + 4; leaf++)
+          add(ASK, heavy_key(8, leaf));
+      for (int unit = 0; unit < 64; unit++)
+        if (!(unit inside {heavy})) begin
+          remove(ASK, heavy_key(7, 2 * unit));
+          remove(ASK, heavy_key(7, 2 * unit + 1));
+        end
+      for (int level = 0; level < 6; level++)
+        for (int position = 0; position < (1 << level); position++)
+          remove(ASK, heavy_key(level, position));
+      drain();
+      timed_refusal(ASK, 20067, "refused add whose census gives every subtree up");
+      timed_refusal(ASK, 20077, "refused add with the give-up flag set");
+      sweep();
+      check_counters("refused latency");
+    endtask
+
     // TEST: RANDOM MIXED TRAFFIC
 
     static task test_random();
@@ -3282,6 +3349,7 @@ module obe_tb;
       "failing_burst": watchdog_cycles = 100000;
       "shrink": watchdog_cycles = 200000;
       "choice": watchdog_cycles = 100000;
+      "refused_latency": watchdog_cycles = 60000;
       "resets": watchdog_cycles = 200000;
       "registers": watchdog_cycles = 250000;
       "workload": watchdog_cycles = 30000;
@@ -3348,6 +3416,7 @@ module obe_tb;
       "failing_burst": Bench::test_failing_burst();
       "shrink": Bench::test_shrink();
       "choice": Bench::test_choice();
+      "refused_latency": Bench::test_refused_latency();
       "resets": Bench::test_resets();
       "registers": Bench::test_registers();
       "workload": Bench::test_workload();

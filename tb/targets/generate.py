@@ -207,6 +207,22 @@ def only_level_six(writer):
         writer.offer(ADD, side_key(side, heavy_key(8, 2 * position + 1)))
 
 
+def only_level_seven(writer):
+    # 511 levels loaded as medians of halves. In two regions a level-7 node and its left leaf are
+    # removed, and an add below the right leaf is refused there with only the dead node's level-7
+    # subtree fitting, so the engine rebuilds it and the add is done.
+    ticks = list(range(1000, 3044, 4))
+    for tick in balanced(ticks):
+        assert writer.offer(ADD, tick) == DONE
+    for tick in (1052, 1048, 2604, 2600):
+        assert writer.offer(REMOVE, tick) == DONE
+    for tick in (1057, 2609):
+        assert writer.offer(ADD, tick) == DONE
+        assert (writer.tree.work[0].cause, writer.tree.work[0].level) == ("retry", 7)
+    for tick in (1059, 2611, 1061, 1046):
+        writer.offer(ADD, tick)
+
+
 def census_gives_up(writer):
     # Found by a search over sides with a few heavy level-6 units: at one attach the first
     # subtree, at level 2, waits in both directions of its census, and the next, at level 1,
@@ -371,6 +387,9 @@ def main():
     choice.stream(ASK, 2)
     census_gives_up(choice)
     report.append("census given up: %s rebuilds, %s" % (choice.tree.steps["rebuild"], rate(choice.slots())))
+    choice.stream(ASK, 3)
+    only_level_seven(choice)
+    report.append("only level 7: %s rebuilds, %s" % (choice.tree.steps["rebuild"], rate(choice.slots())))
     report.append(choice.write(arguments.output))
 
     print("\n".join(str(line) for line in report))

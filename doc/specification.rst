@@ -1073,9 +1073,10 @@ Window of 128 drifting      1.22    3.51    0.02    2.15       1.55    1.50
 The choice column holds the restore wait and the path search, 17 slots a
 rebuild, and the two decision cycles, and is the largest difference from the
 specified timing. The census
-reads a whole side in about 270 slots, so a window of 254 holds about 572 slots
-a move, and the bench's drift run, which lets a stream's last 24 operations
-drain for 5,000 cycles, does not finish it.
+reads a whole side in about 270 slots, so a window of 254 holds about 576 slots
+a move. The bench allows 3,400 cycles between two results, twice the bound
+of about 1,700, and a drain of 3,400 cycles for each operation outstanding
+and one more.
 
 Trial synthesis and placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1139,23 +1140,24 @@ Open items
   estimate of 5,500 and the 3,000 asked (row E7).
 * The RTL's census reads every key, and its engine searches the path after
   the restore (section Timing simplifications). Ascending ticks give 56
-  million updates a second on the bench and random fills 28, and a window of
-  254 does not finish within the bench's drain of 5,000 cycles. The bench's
-  workload run gives 254.5, 4.5 above the 250 asked, and every further cycle
-  of the engine's decision costs about 2.9 of it.
-* The model's serial engine timing counts one cycle for the decision where
-  the RTL takes two, and its test ``serial engine`` still holds the first
-  ascending rebuild to 49 cycles where the RTL takes 50. The figures of
-  section Timing simplifications were counted with two.
+  million updates a second on the bench, random fills 28 and the drifting
+  window 101. The bench's workload run gives 254.5, 4.5 above the 250 asked,
+  and every further cycle of the engine's decision costs about 2.9 of it.
+* A refused add that waits for the engine answers later than the 19 cycles
+  of the Interface note. Offered alone with the engine idle, its ``done``
+  beat after a check that passes leaves 64 cycles after acceptance and its
+  ``full`` beat 40 (bench run ``refused_latency`` in ``make bench-targets``,
+  which fails on it).
 * Place-rb3 misses setup by 2.0 ps on 24 endpoints of the level-2 and
   level-3 flop levels, the level-3 free map and the level-8 write data
   (section Trial synthesis and placement).
-* The testbench's rebuild expectations count only rebuilds in REBALANCES,
-  where section Rotation engine counts unlinks as well, so the attach and
-  occupancy runs with ``+rebuild`` miss on every remove that unlinks.
-* An operation accepted while the engine works can wait up to 766 slots, or
-  about 1,700 with the RTL's timing, and the Interface note does not give
-  that bound yet (row C3).
+* An operation waits for every update ahead of it in the queue, and each can
+  hold up to 766 slots, or about 1,700 with the RTL's timing. A count by
+  hand, not run, gives about 1,950 with the RTL's timing when the last
+  candidate passes its census only in the second direction. On the drifting
+  window of 254 the longest wait from acceptance was 6,923 cycles, behind
+  twelve whole-side rebuilds of 576 cycles each, as the model's serial
+  timing gives. The Interface note does not give that bound yet (row C3).
 * The rebuild's pipeline model is scaled to three and four levels. It reaches
   no census that gives a subtree up, and has no core reset, register port or
   book clear (row E9). It does not have the path release in the check from

@@ -121,6 +121,29 @@ Not done
 
 Place-rb3 still misses by 2.0 ps on 24 endpoints (the level-2 read into the
 level-3 token, the level-3 free map, level-2 node writes, two level-8 write
-data pins). No clock tree, route or sign-off timing was run on this RTL, and
-the reference model's serial engine timing still counts one cycle for the
-decision.
+data pins). No route or sign-off timing was run on this RTL. The reference
+model's serial engine now counts two decision cycles (``SERIAL_DECIDE``), and
+its test holds the first ascending rebuild to the RTL's 50 cycles.
+
+Bench on the merged testbench
+-----------------------------
+
+With the testbench's rebuild expectations made the default (REBALANCES
+counting unlinks and rebuilds, the targets inside the twelve listed runs,
+3,400 cycles allowed between two results), the place-rb3 RTL passes the
+command's design, bench, coverage and mutant checks (run ``ci_rb``):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 83 s
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 223 s
+   figures: bench_failing_mops=339 bench_ascending_levels=256 bench_ascending_mops=56.2
+   bench_drift_mops=100.8 bench_update_mops=254.5 bench_latency_cycles=16
+   bench_fill_least_levels=256 bench_fill_median_levels=267 bench_fill_mops=27.7
+
+Coverage reads 99.84% of lines and 99.07% of branches, and the mutants 27 of
+30 and 15 of 20 in control. ``make bench-targets`` passes 19 of 20 runs. The
+miss is ``refused_latency``: a refused add offered alone with the engine idle
+answers ``done`` 64 cycles after acceptance when its check passes, and
+``full`` after 40, against 19.

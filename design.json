@@ -19,7 +19,9 @@
     "rtl/obe_reset_retime.sv",
     "rtl/obe_resolve.sv",
     "rtl/obe_result.sv",
-    "rtl/obe_rotate.sv",
+    "rtl/obe_rebuild_layout.sv",
+    "rtl/obe_rebuild_writer.sv",
+    "rtl/obe_rebuild.sv",
     "rtl/obe_tree.sv",
     "rtl/obe_tree_find_first.sv",
     "rtl/obe_tree_stage.sv",
@@ -63,7 +65,9 @@
       "tb/targets/fill.hex",
       "tb/targets/drift.hex",
       "tb/targets/failing.hex",
-      "tb/targets/occupancy.hex"
+      "tb/targets/occupancy.hex",
+      "tb/targets/shrink.hex",
+      "tb/targets/choice.hex"
     ],
     "seconds": 40,
     "plusargs": [

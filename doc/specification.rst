@@ -75,11 +75,11 @@ Every micro-operation visits one level a cycle from the root down.
   child of a live level-8 node is refused with ``full``. An add that needs a
   child of a dead level-8 node takes that node over with its own tick and
   quantity. A level-8 node has no children, so the key order holds, and the
-  counts above it are those that a reclaim and an attach would leave. A free slot exists at
-  level ``L + 1`` when a level-``L`` node lacks a child, because each node at
-  ``L + 1`` has a parent at ``L``. The exception is the cycle or two after a
-  rotation writer unlinks a node and before it releases the slot, when such an
-  add is refused with ``full`` and changes nothing.
+  counts above it are those that an unlink and an attach would leave. A free
+  slot exists at level ``L + 1`` when a level-``L`` node lacks a child, because
+  each node at ``L + 1`` has a parent at ``L``. An unlink releases the slot in
+  the write that clears the pointer, and a release into a side that has no
+  ready slot is made ready at once, so an add in the next slot finds it.
 * An add that ends on a dead node of its tick revives it with its quantity. An
   add that ends on a live node of its tick is a duplicate.
 * A remove that ends on a live node writes its quantity to zero. The node stays
@@ -131,7 +131,7 @@ would see the old word. Each macro level therefore keeps the last address and
 word that it wrote, one entry, and a read of that address takes the kept word.
 Flop levels need no bypass. With the bypass every micro-operation sees every
 older effect at each level it reaches. Every write to a macro level replaces the
-entry, undo and rotation writes too, or a replayed micro-operation would be
+entry, undo writes too, or a replayed micro-operation would be
 handed the word that a restore had undone.
 
 Undo log
@@ -139,7 +139,7 @@ Undo log
 
 Each level keeps a log of the writes made in its last ``10 - L`` cycles: the
 slot, the old node, and the free-map changes made by that write (a slot taken
-at the level below, a slot freed or taken at its own level). Level 0 also logs
+or released at the level below, a slot freed or taken at its own level). Level 0 also logs
 the side's live count as the write found it (row D16). The log shifts one
 entry a cycle, with or without a write. When a flush starts, the log holds
 exactly the failing update's own write and every younger write at that level.
@@ -153,14 +153,13 @@ and younger queries may have read them. At resolve such an update starts a
 flush, in the next cycle:
 
 1. Every younger micro-operation is cancelled. It writes no node, takes or
-   releases no slot and gives no result. Queries, rank-0 passes, rotation
-   micro-operations and the one in the issue register are dropped. Adds,
+   releases no slot and gives no result. Queries, rank-0 passes and the one
+   in the issue register are dropped. Adds,
    changes and removes in the tree finish their search, as described below.
 2. Each level restores its log youngest first, one entry a cycle, writing the
    old node and undoing its free-map changes. Level 0 takes ten cycles. The
    tree reports busy until every log is empty.
-3. The failing update's result is given as usual. Rotation steps in flight or
-   pending are dropped.
+3. The failing update's result is given as usual.
 4. The speculative best of each side is set to the best at resolve, and the
    issue pointer is set to the queue entry after the failing update. Issue
    resumes when the tree is idle, replaying those entries in order.
@@ -209,8 +208,7 @@ an add of tick 7 and a remove of tick 7 can both be cancelled with the add's
 attach blocked, and the remove's search then misses tick 7 and marks it. On
 replay the add ends ``done``, the probe finds tick 7 live, and its flush
 replays the remove, which ends ``done``. A ``full`` mark can be wrong in the
-same way, because the rotation steps that a flush drops change the tree's shape
-but not its key set. A probe leaves every count as it found it, so the
+same way, because a rebuild changes the tree's shape but not its key set. A probe leaves every count as it found it, so the
 operations behind it see the counts of the older operations alone. Each flush
 either gives the failing update's result or clears a mark, and the entry that a
 wrong probe rewinds to is then the oldest in flight. Replay therefore always
@@ -282,8 +280,8 @@ The hazard check holds the head operation:
 * during a flush and while the tree is busy undoing or still holds cancelled
   searches,
 * in the slot after a remove that needs a rank-0 pass, which takes that slot,
-* while a rotation step holds the operation's side, between its validator and
-  its last writer, and in the slots that the step's micro-operations take,
+* while the restore after the cancel of a rebuild trigger runs, as after a
+  flush, and while the rebuild engine works,
 * while a book clear drains.
 
 Best tracking
@@ -312,50 +310,23 @@ by its rank-0 pass takes its best from the pass, one cycle later.
 Rotation engine
 ---------------
 
-The engine keeps the trees fit to hold more levels. It decides a step at the
-resolve of an update, from the nodes that the update visited, and a step never
-changes any result. One step is handled at a time, and an update that would
-start a step while one is pending starts none.
+The frozen design kept the trees fit with single steps next to the node that an
+update touched: the reclaim of a dead leaf, the refill of a dead node from its
+leaf child and the rotation of a chain of three single children. The partial
+rebuild of section Occupancy replaces them. The unlink at a remove takes the
+place of the reclaim, and the RTL has no refill or rotation. The Steps column
+of section Occupancy keeps the frozen figures for comparison.
 
-============  =================================================  =======  ========
-Step          Shape                                              Depth    Writers
-============  =================================================  =======  ========
-reclaim       A remove left a dead node with no children         2        1
-refill        A remove left a dead node with one child, a leaf    2        1
-rotate        An add made a chain of three single children       3        2
-============  =================================================  =======  ========
-
-* Reclaim clears the parent's pointer and frees the dead node's slot. A dead
-  root is reclaimed too, and every step written counts in REBALANCES.
-* Refill moves the leaf child's tick and quantity into the dead node, which is
-  its in-order neighbour, clears the pointer and frees the leaf's slot. The
-  counts above do not change.
-* Rotate turns a chain of three single children, levels ``L - 1`` to ``L + 1``,
-  into its middle key at ``L - 1`` with the other two as its children at level
-  ``L``, and frees the slot at ``L + 1``. It needs two writes at level ``L``, so it
-  has two writers.
-
-A step runs as micro-operations in issue slots. The validator re-reads every
-node that the step changes. The writer writes top down, and is dropped if the
-validator read a node different from what the step was decided on. The
-validator's reports come one cycle after each level it reads, so the first
-writer issues the step's depth plus one slots after the validator, and its top
-write comes after the last report. No operation of that side issues between the
-validator and the last writer, and nothing at all issues between the two
-writers of a rotate, because a flush from an operation between them would undo
-the second writer and keep the first. Operations of the other side may fill the
-other slots. The plan asked that an update, its rank-0 pass and its step hold
-at most four issue slots together. With these rules a reclaim or refill holds
-four slots and a rotate five beside its update, so a one-sided stream of
-rebalancing adds falls below one update in four slots. The engine handles one
-step at a time and drops a step that would start while another is pending, and
-the workload run measures the sustained rate with rebalancing.
+REBALANCES counts every remove that ends ``done`` having unlinked a subtree,
+and every rebuild that writes its subtree. A trigger with no subtree that fits,
+a rebuild that gives up and a rebuild dropped before its first issue count
+nothing.
 
 Occupancy
 ---------
 
 A side holds its 511 levels only when all nine tree levels are full. The
-rotation engine repairs the tree only next to the node that an update touched,
+frozen rotation engine repaired the tree only next to the node that an update touched,
 so the number of levels held at the first refused add depends on the order of
 the operations. The figures below come from the reference model, which applies
 the step of every update before the next operation and never drops one. They
@@ -394,7 +365,7 @@ holds a live level.
 Partial rebuild
 ~~~~~~~~~~~~~~~
 
-The RTL does not have this rebuild yet. A side is kept fit to hold more levels
+A side is kept fit to hold more levels
 by laying out again, balanced, a subtree on the path of an update. The rebuild
 copies the subtree in place. Every new node is written into a slot of its
 level that is free when its write comes, and that slot is either free from the
@@ -534,7 +505,9 @@ and after about 190 when every subtree needs a census.
 
 Failure marks change in one rule. A cancelled add whose search ends at a live
 level-8 node sets its mark only when no subtree of its path fits, and its probe
-is right when its own search ends the same way. Otherwise it is replayed as an
+is right only when its own search ends the same way, at a live level-8 node
+with no subtree of its path that fits, because a rebuild after the mark can
+have made room. Otherwise it is replayed as an
 add and gets its own check and rebuild. A mark taken on a tree that a rebuild
 then changes would give ``full`` where the order of operations gives ``done``
 (two refused adds back to back in two regions of a full side), and every add
@@ -652,7 +625,8 @@ An operation accepted while the engine works waits for it. One update holds
 at most 766 slots (section Slots per update), so an operation accepted just
 after a trigger's beat can wait about that long. The 19 cycles of the
 Interface note then hold only for an operation accepted while STATUS bit 1 is
-set, and the Interface note must say so when the rebuild is built (row C3).
+set, and the Interface note must say so (row C3). With the RTL's timing
+(section RTL) the same count gives about 1,700 slots.
 
 Buffer bound
 ^^^^^^^^^^^^
@@ -888,9 +862,8 @@ Total                                             1,420    about 5,500
 ================================================  =======  ==========
 
 That is about 2,500 cells over the 3,000 asked, a fifth of it for the held
-words and the delay line, and it is listed as open at this figure until a
-trial synthesis replaces it. The choice grows by about 300 cells over the
-scheme before, because its third key on the edge path is a 15-bit compare of
+words and the delay line, and section Trial synthesis gives the RTL's figure.
+The choice grows by about 300 cells over the scheme before, because its third key on the edge path is a 15-bit compare of
 ``S * 2**L`` in place of a 4-bit count of spare levels, and the path release
 adds one to each level's free count in the check, about 30 cells. The rules
 before these add about 400 cells: the pass over entries without a write is a
@@ -903,6 +876,256 @@ over registers, and the takes use the ready next-free register of each level.
 The read data of a macro level gains no source, and each flop level's read
 multiplexer gains one input.
 
+RTL
+^^^
+
+The RTL has the whole rebuild. The parts in the level stages and at resolve
+are the unlink at a remove, the side live counts, the subtree sizes and fit
+flags of each add's path and the free count of each level and side. A level's
+free map has two release ports and two claim ports, because the unlink of one
+remove and the chain release of the remove before it can meet at one level in
+one cycle, and so can their restores. The engine (``obe_rebuild``) holds the
+choice, the census and the traversal control, the layout stages
+(``obe_rebuild_layout``) find each key's new place, and the writer
+(``obe_rebuild_writer``) takes the slots and holds the words. The engine works
+as follows.
+
+1. Cancel. Resolve starts the engine with the cancel of an attach or a shrink,
+   which drops the 11 slots behind the trigger and restores every log entry of
+   the 9 - ``L`` cycles before it at level ``L``, or with the flush of a
+   refused add that has a subtree that fits.
+2. Path search. Eight cycles after a cancel, or nine after a flush, every
+   level has made its last restore write, and the engine issues a read-only
+   search for the trigger's tick. Each level from 0 to 7 records its slot, its
+   turn, the live levels below it and its left count.
+3. Choice. For each subtree of the path that fits, the engine counts the new
+   slots of its layout at every level, one level of its packed end a cycle, and
+   compares them with the free counts, one more at each level for a packed
+   layout. Each candidate is compared with the best so far by the three keys of
+   section Triggers as its check ends. A shrink has the one candidate of the
+   whole side, not packed. The counts are registered, and the check with the
+   compare takes the next cycle while the next candidate is counted, so the
+   decision comes two cycles after the last count. The first candidate is
+   taken in the cycle in which the level-7 record is loaded, and its packing is
+   completed from the level-7 turn in its first count. When no candidate above
+   level 7 fits, the engine waits one cycle for that record.
+4. Census, when the chosen subtree fails the check. One read-only rank
+   micro-operation for every key of the subtree is issued a slot, in the
+   direction of the rule. A level reports the first read of each old node below
+   the top, found from its old-node entry. The engine starts each level's count
+   at its free count, lowers it at every take that the layout stages place at
+   that level (key ``k`` in cycle ``k + 13``) and raises it three cycles after
+   every first read there. A take that finds the count at zero fails the pass,
+   and a failed pass is run again in the other direction. A subtree that fails
+   both ways is marked tried, and the next best is chosen.
+5. Traversal. Micro-operation ``k`` searches by the trigger's tick above the
+   top and by rank ``k`` from the top down, in the direction of the check or of
+   the census that passed. A level releases the slot of every old node below
+   the top at its first read, on the release port that the remove's own release
+   uses. These releases are not logged, because the traversal ends before any
+   later update can flush.
+6. Writes. Each key is taken from resolve and its place from the layout
+   stages, both delayed to cycle ``k + 13``. The writer takes the ready slot of
+   the key's level, or the old top's slot for the new top, writes a node without
+   a second child at once and holds a node with one at its level until the next
+   take one level down. The first child's slot is the last take one level down.
+   Held words are kept for levels 0 to 6.
+7. Resume. The last take's writes land at its edge. In the next cycle the
+   engine empties the old-node entries and lets ingress resume, so the first
+   operation after it reads level 0 two cycles after the entries are emptied.
+
+The old-node entry of a macro level is its bypass entry. A census or
+traversal read loads it, rebuild writes do not, and it is emptied when a
+census or traversal starts and after the last write. A flop level has a
+register of its own, which adds one input to its read multiplexer. The read
+data of a macro level gains no source, and the bypass entry takes its word
+from the restore or the stage only, so no path runs from the engine's write
+port into the bypass match of the level above.
+
+The level stages, free maps and layout stages are built for the clock as
+follows.
+
+* A token carries its parent's size, left count, live bit and turn, and each
+  level finds its own size from them while it reads its node, so no
+  subtraction follows a read. The unlink compares the child's count with that
+  size less one or two.
+* The unlink's release reaches its map on the second release port late in
+  the parent's stage. The map registers it and places it in the next cycle.
+  A side with no ready slot offers the pending slot at once, so an add in the
+  next slot still attaches below the pointer that the unlink cleared, and a
+  restore that claims the pending slot in that cycle drops the release. The
+  ready registers are then filled in a fixed order: the first, the second, the
+  pending release, a direct release on the first port and the refill, and no
+  refill is made for a side with a pending release. Both outcomes, with a take
+  and without, are prepared from registers, and the take only selects one.
+* The free count follows every change one cycle late. Only the engine reads
+  it, after the restore and the path search.
+* A layout stage holds its range relative to the range's lowest key, with the
+  middle key that the stage above found for it. It compares registers and
+  prepares both ways down beside the compare. The stages take ten cycles, one
+  more than before, and the delay to the take is one shorter, so every key
+  still takes its slot in cycle ``k + 13``.
+* The demand count takes each packed part from a register found one cycle
+  ahead.
+* Resolve loads the fields of a flush (entry, cause, side and tick) in every
+  cycle, because they are read only in the cycle of the flush.
+* The event counters' carries are written as wide ANDs. Synthesis still
+  chains them, and the placement's repair closes them (+0.7 ps in
+  place-rb3).
+
+A refused add whose path has a subtree that fits gives no beat at resolve and
+flushes. When the engine's check passes, the queue is rewound to the add, which
+is replayed as an ordinary add after the rebuild and gives its ``done`` beat
+then. Otherwise resolve gives the ``full`` beat and counts the refusal, and the
+engine runs the census path of step 4 unless the side's give-up flag is set.
+Resolve keeps each side's peak and starts a shrink at the resolve of the
+remove, or of its rank-0 pass when it has one. REBALANCES counts the unlinks
+from resolve and, from the engine, every rebuild whose traversal starts.
+
+Assertions check that no take finds its level without a ready slot, that each
+key reaches the writer with its place and that no word is left held at the end
+of a traversal.
+
+Timing simplifications
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL gives every result and every layout of the reference model with its
+default options. The testbench's rebuild targets check every status against the
+model's streams, and a run with the engine's writes logged showed the same
+level and left count for every key of every rebuild (120 rebuilds of
+ascending ticks, 120 of descending ticks, 2,960 of the random fills and 21,315
+of 66 streams of our own that load 300 levels median first, remove 200 at
+random or from the best end, and then add and remove at random, with 62
+shrinks, 20 refused adds that passed their check and 15 refusal rebuilds).
+These streams found that a probe's full mark must be judged with the fit flag
+of the probe's own path, as section Refused adds gives, and the RTL does so.
+The streams end at their first refusal, so a refused add while the give-up
+flag is set has not been run on the RTL. Its timing differs from the sequence
+above in the following ways, and the model's matching options are given.
+
+=================================================  ===========================  =======================================
+Simplification                                     Model option                 Effect
+=================================================  ===========================  =======================================
+The cancel is taken at resolve and restores        ``early_cancel=False``,      2 more cancelled slots, and a restore
+every entry of its cycles                          ``skip_unwritten=False``     of 9 cycles at level 0
+The path is searched after the restore, not        ``engine="serial"``          17 slots before the choice
+recorded by the trigger's token
+The demand is counted one level of a packed end    ``engine="serial"``          ``C`` slots, 1 to 8 for each
+a cycle, and checked in the next cycle                                          candidate, and two for the decision,
+                                                                                in place of 2 for the whole choice
+The census reads every key, ``S + 13`` slots a     ``engine="serial"``          ``S + 13`` or ``2S + 26`` slots in
+direction tried, in place of ``2**(6-L) + 9``                                   place of at most 73
+for both directions
+Every key goes through the delay line              ``direct="never"``           2 slots a rebuild that passes the check
+Ingress resumes ``S + 14`` slots after the         ``engine="serial"``          3 slots a rebuild
+traversal's first issue, in place of ``S + 11``
+A refused add's beat waits for the engine's        none, latency only           the full beat leaves ``36 + C`` cycles
+decision                                                                        after acceptance in place of 17, for
+                                                                                ``C`` demand counts (1 to 36),
+                                                                                counted from the engine's states
+The engine waits for the level-7 record when no    none                         one slot for such a rebuild
+candidate above level 7 fits
+=================================================  ===========================  =======================================
+
+The options are those of the model's ``serial`` variant in ``make -C model
+occupancy``, and the model's test ``serial engine`` holds its results to those
+of the default options. Its slot counts follow the RTL before the check was
+registered, with one cycle for the decision (49 cycles from the cancel for the
+first rebuild of ascending ticks). The RTL now takes two. Its logged engine
+cycles are one more than before for every one of the 240 rebuilds of the
+bench's ascending run and the 178 of its workload run, so that first rebuild
+holds 50. The figures below were counted with the model's decision set to two
+cycles (``SERIAL_DECIDE`` in ``model/tree.py``), and the model's option and its
+test still count one (section Open items).
+
+With these options the slots per update, counted as in section Slots per
+update, are as follows. The last column gives the rate that the testbench
+measured on the RTL for the stream closest to each one, one operation offered a
+cycle (``make -f scripts/bench_targets.mk bench-targets``).
+
+==========================  =====  ====  ====  =====  ==========  ============
+Stream                      Mean   p99   Most  M/s    Specified   RTL, bench
+==========================  =====  ====  ====  =====  ==========  ============
+Mixed workload              2.27   56    139   441    672         254 (workload run)
+All failing                 3.00   23    23    333    333         339
+Refused adds, full side     3.00   23    23    333    333
+Ascending ticks             21.26  199   535   47     105         56
+Descending ticks            21.26  199   535   47     104         56
+Random ticks                42.49  314   569   24     47          28 (fill)
+Window of 32 drifting       6.45   86    86    155    260
+Window of 128 drifting      9.95   107   463   101    187         not measured
+==========================  =====  ====  ====  =====  ==========  ============
+
+The bench's ascending streams run from empty to the first refusal on both
+sides and its workload run is its own mixed stream, so those columns differ
+from the model's streams. The slots of an update split as follows.
+
+==========================  ======  ======  ======  =========  ======  ======
+Stream                      Cancel  Choice  Census  Traversal  Writes  Update
+==========================  ======  ======  ======  =========  ======  ======
+Mixed workload              0.21    0.51    0.09    0.09       0.26    1.11
+Ascending ticks             2.57    7.37    3.47    3.50       3.27    1.09
+Random ticks                4.78    10.92   9.60    10.02      6.09    1.08
+Window of 32 drifting       0.81    1.99    0.00    1.12       1.03    1.50
+Window of 128 drifting      1.22    3.51    0.02    2.15       1.55    1.50
+==========================  ======  ======  ======  =========  ======  ======
+
+The choice column holds the restore wait and the path search, 17 slots a
+rebuild, and the two decision cycles, and is the largest difference from the
+specified timing. The census
+reads a whole side in about 270 slots, so a window of 254 holds about 576 slots
+a move. The bench allows 3,400 cycles between two results, twice the bound
+of about 1,700, and a drain of 3,400 cycles for each operation outstanding
+and one more.
+
+Trial synthesis and placement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make synth FLOW_THREADS=4`` gives the following, with the area of the nine
+macros included as in every row.
+
+=========================================  =======  ==========
+Design                                     Cells    Area (um2)
+=========================================  =======  ==========
+Rotation engine (frozen RTL)               52,109   9,560
+Level-stage parts of the rebuild           46,371   8,807
+Whole rebuild, first RTL (place-rb1)       60,874   10,553
+Whole rebuild, cut (place-rb3)             63,009   10,821
+=========================================  =======  ==========
+
+The rebuild therefore takes about 16,600 cells over the parts in the level
+stages, against the estimate of 5,500 in section Cells and the 3,000 asked.
+The RTL has 12,451 flops. The cuts of section RTL added about 2,100 cells,
+most of them in the tokens' parent fields, the free maps' pending releases
+and prepared ready slots, and the layout stages' extra register. Synthesized
+alone to generic gates, the layout stages take about 3,600 cells and the
+writer about 1,700. The rest is the choice with its demand count, the census
+count, the path record and the engine's write port at each level.
+
+``make place FLOW_THREADS=4`` with the flow of the frozen design gives the
+following at the slow corner, after the placement stage's repair. The frozen
+RTL placed at +11.0 ps.
+
+=============================  ===========  ===========  ===========
+Placed, slow corner            place-rb1    place-rb2    place-rb3
+=============================  ===========  ===========  ===========
+Setup WNS                      -303.3 ps    -123.6 ps    -2.0 ps
+Setup TNS                      -674 ns      -217 ns      -0.027 ns
+Failing endpoints              3,970        3,231        24
+Hold WNS                       +11.3 ps     +11.5 ps     +11.6 ps
+Area with macros               13,461 um2   13,642 um2   13,882 um2
+Utilization over the L         53%          53%          53%
+SLVT share                     4.0%         4.8%         4.4%
+=============================  ===========  ===========  ===========
+
+Place-rb3 is this RTL. Its 24 failing endpoints, none worse than -2.0 ps, are
+the read of the level-2 flop level into the level-3 token and the level-3 free
+map's ready registers, the level-2 node writes, two level-8 write data pins
+and a level-3 clock gate enable. Every class of place-rb1 (the choice, the
+free maps' claim registers, the layout stages, the level stages, the issue
+stage, resolve and the counters) meets or is within those 2 ps. The run record
+of the rebuild's timing gives the paths by class.
+
 Open items
 ^^^^^^^^^^
 
@@ -913,9 +1136,28 @@ Open items
   For ascending, descending and random ticks, section Slots per update shows
   that no choice of subtree reaches 250 with the trigger found in the tree
   and one take a cycle.
-* The estimate is about 5,500 cells against 3,000 (row E7).
-* An operation accepted while the engine works can wait up to 766 slots,
-  and the Interface note does not give that bound yet (row C3).
+* The trial synthesis gives about 14,500 cells for the rebuild, against the
+  estimate of 5,500 and the 3,000 asked (row E7).
+* The RTL's census reads every key, and its engine searches the path after
+  the restore (section Timing simplifications). Ascending ticks give 56
+  million updates a second on the bench, random fills 28 and the drifting
+  window 101. The bench's workload run gives 254.5, 4.5 above the 250 asked,
+  and every further cycle of the engine's decision costs about 2.9 of it.
+* A refused add that waits for the engine answers later than the 19 cycles
+  of the Interface note. Offered alone with the engine idle, its ``done``
+  beat after a check that passes leaves 64 cycles after acceptance and its
+  ``full`` beat 40 (bench run ``refused_latency`` in ``make bench-targets``,
+  which fails on it).
+* Place-rb3 misses setup by 2.0 ps on 24 endpoints of the level-2 and
+  level-3 flop levels, the level-3 free map and the level-8 write data
+  (section Trial synthesis and placement).
+* An operation waits for every update ahead of it in the queue, and each can
+  hold up to 766 slots, or about 1,700 with the RTL's timing. A count by
+  hand, not run, gives about 1,950 with the RTL's timing when the last
+  candidate passes its census only in the second direction. On the drifting
+  window of 254 the longest wait from acceptance was 6,923 cycles, behind
+  twelve whole-side rebuilds of 576 cycles each, as the model's serial
+  timing gives. The Interface note does not give that bound yet (row C3).
 * The rebuild's pipeline model is scaled to three and four levels. It reaches
   no census that gives a subtree up, and has no core reset, register port or
   book clear (row E9). It does not have the path release in the check from
@@ -1162,7 +1404,11 @@ Ordering           Ingress register, queue, issue, hazard check, speculative    
                    best, rank-0 passes, flush and replay, resolve, best bid
                    and ask, result formatting and result register
 Tree               Levels 0 to 8 of both sides, free maps, bypass, undo logs     ``obe_tree``
-Rotation engine    Step decision, validator and writer micro-operations          ``obe_rotate``
+Rebuild            Unlink, side counts, subtree sizes and fit flags in the       ``obe_tree``,
+                   level stages, triggers and the refused add's beat at          ``obe_resolve``,
+                   resolve, path record, choice, census, traversal, layout,      ``obe_rebuild``,
+                   takes and held words                                          ``obe_rebuild_layout``,
+                                                                                 ``obe_rebuild_writer``
 Register port      reg_clk interface, request and acknowledge crossing,          ``obe_registers``
                    control, status and counters
 Wrappers           SRAM, clock gate, synchronizer                                ``obe_sram``,

@@ -25,21 +25,30 @@ module obe_macro_level
   input  logic [SLOT_BITS-1:0]      bypass_below_slot,
   input  logic [1:0]                free_valid,          // next free slot of the level below, per side
   input  logic [1:0][SLOT_BITS-1:0] free_slot,
-  input  logic                      step_read_here,
-  input  logic [SLOT_BITS-1:0]      step_read_slot_below,
-  input  step_write_t [1:0]         step_write_here,
-  input  logic [1:0][SLOT_BITS-1:0] step_slot_below,
-  input  logic [1:0]                step_into_attached_below,
   input  logic                      undo_freeze,
   input  logic                      undo_pop,
   output logic                      undo_valid,
   output log_entry_t                undo_entry,
   output logic                      take_below,
   output logic                      free_own,
+  output logic                      free_below,
+  output logic [SLOT_BITS-1:0]      free_below_slot,
   output logic                      stage_side,
   output logic [SLOT_BITS-1:0]      stage_slot,
-  output logic                      validate_en,
-  output node_t                     validate_node
+  output logic                      count_write,         // level 0 only
+  output logic [8:0]                count_next,
+  input  logic [1:0][8:0]           side_count,
+  input  logic                      entry_clear,         // rebuild: bypass entry emptied
+  input  logic                      engine_write_en,     // rebuild: new node written
+  input  logic                      engine_side,
+  input  logic [SLOT_BITS-1:0]      engine_slot,
+  input  node_t                     engine_node,
+  output logic                      visit_first,
+  output logic                      release_old,
+  output logic                      path_valid,
+  output logic                      path_left,
+  output logic [8:0]                path_size,
+  output logic [8:0]                path_count
 );
 
   // MACRO ORGANIZATION
@@ -127,34 +136,50 @@ module obe_macro_level
 
   // BYPASS
   // The word written at an edge is not seen by the read addressed at that same edge, so the last
-  // write is kept and replaces the macro's word when the addresses match.
+  // write is kept and replaces the macro's word when the addresses match. During a rebuild the
+  // entry is the old node that the traversal read last, rebuild writes leave it alone, and it is
+  // emptied before ordinary operations read the level again.
   logic                 bypass_valid;
   logic                 bypass_side;
   logic [SLOT_BITS-1:0] bypass_slot;
   node_t                bypass_node;
   logic                 bypass_clk;
   logic                 bypass_hit;
+  logic                 bypass_load;
+  logic                 engine_read;
+  logic                 stage_or_undo_write;
+  logic                 local_side;         // restore or stage write
+  logic [SLOT_BITS-1:0] local_slot;
+  node_t                local_node;
   node_t                node;
 
+  assign bypass_load = stage_or_undo_write || engine_read;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || entry_clear) begin
       bypass_valid <= 1'b0;
-    end else if (write_en) begin
+    end else if (bypass_load) begin
       bypass_valid <= 1'b1;
     end
   end
 
   obe_clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (write_en),
+    .enable      (bypass_load),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_side <= write_side;
-    bypass_slot <= write_slot;
-    bypass_node <= write_node;
+    if (stage_or_undo_write) begin
+      bypass_side <= local_side;
+      bypass_slot <= local_slot;
+      bypass_node <= local_node;
+    end else begin
+      bypass_side <= token.uop.side;
+      bypass_slot <= token.slot;
+      bypass_node <= node;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -165,9 +190,9 @@ module obe_macro_level
     end
   end
 
-  assign bypass_next_valid = write_en || bypass_valid;
-  assign bypass_next_side = write_en ? write_side : bypass_side;
-  assign bypass_next_slot = write_en ? write_slot : bypass_slot;
+  assign bypass_next_valid = !entry_clear && (bypass_load || bypass_valid);
+  assign bypass_next_side = stage_or_undo_write ? local_side : (engine_read ? token.uop.side : bypass_side);
+  assign bypass_next_slot = stage_or_undo_write ? local_slot : (engine_read ? token.slot : bypass_slot);
   assign node = bypass_hit ? bypass_node : mask_node(unpack_node(bank_data), LEVEL);
 
   // STAGE
@@ -183,15 +208,12 @@ module obe_macro_level
     .token                    (token),
     .node                     (node),
     .root_present             (1'b1),
+    .side_count               (side_count[token.uop.side]),
     .flush                    (flush),
+    .entry_hit                (bypass_hit),
     .freeze                   (undo_freeze),
     .free_valid               (free_valid[token.uop.side]),
     .free_slot                (free_slot[token.uop.side]),
-    .step_read_here           (step_read_here),
-    .step_read_slot_below     (step_read_slot_below),
-    .step_write_here          (step_write_here),
-    .step_slot_below          (step_slot_below),
-    .step_into_attached_below (step_into_attached_below),
     .token_next               (token_out),
     .read_en_below            (read_en_below),
     .read_slot_below          (read_slot_below),
@@ -206,12 +228,21 @@ module obe_macro_level
     .take_below               (take_below),
     .take_own                 (unused_take_own),
     .free_own                 (free_own),
-    .validate_en              (validate_en)
+    .free_below               (free_below),
+    .free_below_slot          (free_below_slot),
+    .count_write              (count_write),
+    .count_next               (count_next),
+    .engine_read              (engine_read),
+    .visit_first              (visit_first),
+    .release_old              (release_old),
+    .path_valid               (path_valid),
+    .path_left                (path_left),
+    .path_size                (path_size),
+    .path_count               (path_count)
   );
 
   assign stage_side = token.uop.side;
   assign stage_slot = token.slot;
-  assign validate_node = node;
 
   // UNDO LOG
   obe_undo_log #(
@@ -230,18 +261,26 @@ module obe_macro_level
   );
 
   // WRITE PORT
-  // A restore takes the write port in the cycles of a flush, when no stage writes.
+  // A restore takes the write port in the cycles of a flush, when no stage writes. Rebuild writes
+  // come while only rebuild micro-operations are in the tree, and those write nothing. The bypass
+  // entry takes its word from the restore or the stage alone, so that no path runs from the
+  // engine's write port into the bypass match of the level above.
+  assign stage_or_undo_write = undo_pop ? (undo_valid && undo_entry.restore) : (stage_write_en && !engine_write_en);
+  assign local_side = undo_pop ? undo_entry.side : token.uop.side;
+  assign local_slot = undo_pop ? undo_entry.slot : token.slot;
+  assign local_node = undo_pop ? undo_entry.old_node : stage_write_node;
+
   always_comb begin
-    if (undo_pop) begin
-      write_en = undo_valid && undo_entry.restore;
-      write_side = undo_entry.side;
-      write_slot = undo_entry.slot;
-      write_node = undo_entry.old_node;
+    if (engine_write_en && !undo_pop) begin
+      write_en = 1'b1;
+      write_side = engine_side;
+      write_slot = engine_slot;
+      write_node = mask_node(engine_node, LEVEL);
     end else begin
-      write_en = stage_write_en;
-      write_side = token.uop.side;
-      write_slot = token.slot;
-      write_node = stage_write_node;
+      write_en = stage_or_undo_write;
+      write_side = local_side;
+      write_slot = local_slot;
+      write_node = local_node;
     end
   end
 

@@ -19,20 +19,20 @@ module obe_order
   // TREE
   output uop_t         issue_uop,
   output logic         flush,
+  output logic         flush_cancel,
+  output logic         rebuild_start,
+  output logic [1:0]   rebuild_cause,
+  output logic         rebuild_side,
+  output logic [15:0]  rebuild_tick,
+  output logic [1:0]   give_up_clear,
+  input  logic         rebuild_decided,
+  input  logic         rebuild_passed,
   output logic         book_clear,
   input  logic         tree_busy,
   input  logic         tree_idle,
   input  uop_t         resolve_uop,
   input  outcome_t     resolve_outcome,
 
-  // ROTATION ENGINE
-  input  logic         rot_request,
-  input  uop_t         rot_uop,
-  output logic         rot_grant,
-  input  logic         hold_valid,
-  input  logic         hold_side,
-  input  logic         rot_busy,
-  output logic         update_done,
 
   // REGISTERS
   input  logic         enable,
@@ -42,6 +42,7 @@ module obe_order
   output logic         count_query,
   output logic         count_refusal,
   output logic         count_error,
+  output logic         count_rebalance,
   output logic [8:0]   bid_levels,
   output logic [8:0]   ask_levels,
   output logic         queue_empty,
@@ -71,6 +72,10 @@ module obe_order
   level_t                      best_bid;
   level_t                      best_ask;
 
+  logic                        unused_update_done;
+  logic                        refusal_rewind;
+  logic [QUEUE_INDEX_BITS-1:0] refusal_index;
+
   // RESOLVE TO RESULT
   logic                        record_valid;
   record_t                     record;
@@ -94,9 +99,9 @@ module obe_order
     .issue_index     (issue_index),
     .issue_take      (issue_take),
     .issue_rank0     (issue_rank0),
-    .rewind          (flush),
-    .rewind_after    (flush_index),
-    .rewind_self     (flush_self),
+    .rewind          (flush || refusal_rewind),
+    .rewind_after    (refusal_rewind ? refusal_index : flush_index),
+    .rewind_self     (refusal_rewind || flush_self),
     .resolve_index   (resolve_uop.queue_index),
     .resolve_rank0   (rank0_follows),
     .mark_set        (mark_set),
@@ -130,12 +135,6 @@ module obe_order
     .pass_tick       (pass_tick),
     .beat_held       (beat_held),
     .replay_wait     (replay_wait),
-    .rot_request     (rot_request),
-    .rot_uop         (rot_uop),
-    .rot_grant       (rot_grant),
-    .hold_valid      (hold_valid),
-    .hold_side       (hold_side),
-    .rot_busy        (rot_busy),
     .clear_request   (clear_request),
     .book_clear      (book_clear),
     .clear_done      (clear_done)
@@ -149,6 +148,16 @@ module obe_order
     .resolve_outcome (resolve_outcome),
     .book_clear      (book_clear),
     .flush           (flush),
+    .flush_cancel    (flush_cancel),
+    .rebuild_start   (rebuild_start),
+    .rebuild_cause   (rebuild_cause),
+    .rebuild_side    (rebuild_side),
+    .rebuild_tick    (rebuild_tick),
+    .give_up_clear   (give_up_clear),
+    .rebuild_decided (rebuild_decided),
+    .rebuild_passed  (rebuild_passed),
+    .refusal_rewind  (refusal_rewind),
+    .refusal_index   (refusal_index),
     .squash          (replay_wait),
     .rank0_follows   (rank0_follows),
     .flush_index     (flush_index),
@@ -164,11 +173,12 @@ module obe_order
     .best_ask        (best_ask),
     .bid_levels      (bid_levels),
     .ask_levels      (ask_levels),
-    .update_done     (update_done),
+    .update_done     (unused_update_done),
     .count_update    (count_update),
     .count_query     (count_query),
     .count_refusal   (count_refusal),
     .count_error     (count_error),
+    .count_rebalance (count_rebalance),
     .record_valid    (record_valid),
     .record          (record)
   );
@@ -195,7 +205,7 @@ module obe_order
     if (!rst_n) begin
       engine_idle_q <= 1'b1;
     end else begin
-      engine_idle_q <= queue_empty && tree_idle && !tree_busy && !rot_busy;
+      engine_idle_q <= queue_empty && tree_idle && !tree_busy;
     end
   end
 

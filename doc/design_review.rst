@@ -406,8 +406,12 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - medium
      - Define an uncontended operation as one accepted while STATUS bit 1 is
        set, and give the longest wait behind a rebuild in the interface.
-     - Not run yet, since the change is not built. Planned: bench ``latency`` case that offers an operation in the cycle after a
-       trigger's beat and checks the stated bound.
+     - The Interface note defines the bound from STATUS bit 1 and gives the
+       wait behind rebuilds. Every bench run fails when two results are more
+       than 3,400 cycles apart, twice the bound of one update, and the drift
+       streams measure 6,923 cycles from acceptance behind twelve queued
+       rebuilds. No case offers an operation exactly in the cycle after a
+       trigger's beat.
    * - C4
      - The rebuild's restore, done "as for a flush", undoes the trigger's own
        update. When the cancel starts in the cycle after the trigger's resolve,

@@ -88,10 +88,11 @@ younger one. A remove of a tick that an older add in flight has just brought
 in is ``done``.
 
 ``full`` is given only for an add that would otherwise be ``done``, when the
-tree path of its tick ends at a live level-8 node, or in the short rotation
-window that the specification gives. It depends on the shape
-of the tree, not on a count of levels, and the occupancy that the trees
-guarantee is small (specification, section Occupancy). The feed decoder must
+tree path of its tick ends at a live level-8 node and no subtree on that path
+can be rebuilt one level lower. It depends on the shape of the tree, not on a
+count of levels. Ascending or descending ticks fill a side to 256 live levels
+and random ticks to about 267 before the first ``full``, and the occupancy
+that the trees guarantee is 30 levels (specification, section Occupancy). The feed decoder must
 load a snapshot as medians of halves (the median, then the medians of the two
 halves on each side of it, and so on), so that the tree fills evenly. Loaded
 median first and then alternately outward, a snapshot is refused at 29 levels. Note that ``full`` can come at different occupancies for the same
@@ -148,20 +149,25 @@ Timing
   stream of operations of any kind is accepted at one per cycle.
 * The latency of an operation is the number of ``core_clk`` edges from the edge
   that accepts it to the edge that raises its ``res_valid``. With no older
-  operation in flight it is at most 19 cycles. The design gives 15, or 16
-  for a remove that takes the best level of its side.
+  operation in flight and STATUS bit 1 set when it is accepted, it is at most
+  19 cycles. The design gives 15, or 16 for a remove that takes the best level
+  of its side.
+* An add that starts a rebuild, and every operation accepted after it, waits
+  for the rebuild, and ``op_ready`` is low while the rebuild needs the tree.
+  One update holds the tree for up to about 1,700 cycles (a whole side rebuilt
+  with its census), and an operation waits for every update ahead of it in
+  the queue, 6,923 cycles at most in the bench's drifting window of 254
+  levels. A refused add whose rebuild check passes answers ``done`` about 64
+  cycles after acceptance, and one that stays ``full`` about 40.
 * A mixed stream of adds and removes of new and held levels at one per cycle
-  is accepted at 250 million operations a second or more, rotation steps
-  included. The partial rebuild of the specification is not built. Once it
-  is, streams that add only at one end of a side or in random order will run
-  at about 100 and 50 million a second while rebuilds run (specification,
-  section Partial rebuild).
-* An add that ends ``duplicate`` or ``full``, or a remove that ends
-  ``missing``, costs about twenty cycles of throughput, and the ready signal
-  falls while the queue is full. A change that ends ``missing`` costs nothing.
-  Failures that follow one another closely share that cost, so a stream of
-  removes of ticks not held, or of adds of ticks held, offered one a cycle,
-  gives 333 million results a second.
+  is accepted at 250 million operations a second or more, rebuilds included
+  (254.5 in the bench's workload run). Streams that add only at one end of a
+  side run at about 56 million a second, random fills at about 28 and a
+  drifting window at about 100 while rebuilds run (specification, section
+  Partial rebuild).
+* A failed update does not flush younger operations one failure at a time,
+  so a stream of removes of ticks not held, or of adds of ticks held, offered
+  one a cycle, gives about 339 million results a second.
 
 Register port
 -------------
@@ -189,7 +195,7 @@ Address   Name            Access  Contents
 0x018     QUERIES         RO      Queries answered
 0x01C     REFUSALS        RO      Adds refused with ``full``
 0x020     ERRORS          RO      Results ``duplicate``, ``missing`` or ``bad``
-0x024     REBALANCES      RO      Rebalancing steps written
+0x024     REBALANCES      RO      Subtrees unlinked at remove and subtrees rebuilt
 ========  ==============  ======  ======================================================
 
 STATUS bit 1, engine idle, is set when the queue is empty, no micro-operation is

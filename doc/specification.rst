@@ -624,9 +624,9 @@ order, so at most one node of each level waits for its right child at a time.
 An operation accepted while the engine works waits for it. One update holds
 at most 766 slots (section Slots per update), so an operation accepted just
 after a trigger's beat can wait about that long. The 19 cycles of the
-Interface note then hold only for an operation accepted while STATUS bit 1 is
-set, and the Interface note must say so (row C3). With the RTL's timing
-(section RTL) the same count gives about 1,700 slots.
+Interface note hold only for an operation accepted while STATUS bit 1 is
+set, as the note says (row C3). With the RTL's timing (section RTL) the same
+count gives about 1,700 slots.
 
 Buffer bound
 ^^^^^^^^^^^^
@@ -1157,7 +1157,7 @@ Open items
   candidate passes its census only in the second direction. On the drifting
   window of 254 the longest wait from acceptance was 6,923 cycles, behind
   twelve whole-side rebuilds of 576 cycles each, as the model's serial
-  timing gives. The Interface note does not give that bound yet (row C3).
+  timing gives. The Interface note gives these figures (row C3).
 * The rebuild's pipeline model is scaled to three and four levels. It reaches
   no census that gives a subtree up, and has no core reset, register port or
   book clear (row E9). It does not have the path release in the check from

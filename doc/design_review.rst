@@ -7,14 +7,24 @@ failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Rows R1 to R9 come from the review of the plan, rows Q1 to Q5
 from a second review of the plan, and rows D1 onwards from our own work. Rows
 C1 to C11 come from a review of the next architecture change (the partial
-rebuild, failure marks for failed updates and a registered core reset), which
-is specified and not built yet. Its reviewer ran the reference model as a
-black box. Rows E1 to E10 come from a review of the guarded in-place rebuild
-that replaced the scheme of C1 to C5, which is also specified and not built.
+rebuild, failure marks for failed updates and a registered core reset), whose
+reviewer ran the reference model as a black box. Rows E1 to E10 come from a
+review of the guarded in-place rebuild that replaced the scheme of C1 to C5.
 Its reproducers ran against the reference model and are now model tests with
 the fixed outcome. Its searches are kept in ``model/review``.
 
-Testbench runs are named by their plusargs (``+test=NAME``).
+The guarded rebuild is now built in RTL. The testbench plays the reference
+model's streams on it and checks every status, first refusal and REBALANCES
+count against them, so most rows of the rebuild name a stream. Where a row
+asked for a case that no test runs yet, the row says so. The engine's timing
+is slower than the specified sequence (specification, section Timing
+simplifications), and the rows on rates and latency give the RTL's figures.
+
+Testbench runs are named by their plusargs (``+test=NAME``). The twelve listed
+runs are the sign-off bench, and ``make bench-targets`` also runs most of the
+model's streams and ``refused_latency`` on their own. A stream is named by its
+file in ``tb/targets``, its side and its number, as the bench prints it
+(stream ``shrink`` ask 0).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +44,7 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - The level stage takes the next free slot from a ready register and
        writes the pointer in its own node write. The next level's stage
        writes the new node. Nothing attaches at resolve.
-     - ``hazard`` run: add then remove, and add then neighbouring add, at
+     - ``attach`` run: add then remove, and add then neighbouring add, at
        gaps 1 to 10 and every level. Protocol model.
    * - R2
      - The best is known at issue only after resolve. A new best ask removed at
@@ -60,7 +70,7 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        below a level-7 leaf follows a stale pointer into another parent's node.
      - high
      - Child-present bits. Left counts of 9 - L bits.
-     - ``hazard`` run: add under a level-7 leaf while level-8 slot 0 of that
+     - ``attach`` run: add under a level-7 leaf while level-8 slot 0 of that
        side holds another parent's node.
    * - R5
      - A remove of an absent tick lowers counts on its way down. A younger
@@ -69,8 +79,8 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - Flush of every younger micro-operation on ``duplicate``, ``missing`` or
        ``full``, undo from the level logs youngest first, replay from the
        queue. Counts one bit wider.
-     - ``fail`` run: failing updates followed by queries, adds and removes at
-       every gap. Protocol model.
+     - ``failures`` run: failing updates followed by queries, adds and
+       removes at every gap. Protocol model.
    * - R6
      - After a balanced load of 511 and removal of the 255 levels nearest the
        median, the dead inner nodes cannot be reclaimed and a new price is
@@ -118,13 +128,20 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        stated: a drifting window of 32 or more levels is refused at 16 live
        levels even with steps at the flop levels, and an atomic key move
        through flop-level nodes lifts only windows of up to 8. The partial
-       rebuild of the specification, not built in RTL, moves windows of up to
-       254 levels without a refusal and a window of 32 at 260 million updates
-       a second, but a window of 128 only at 187 million and ascending ticks at
-       105, against the 250 of the four-slot budget (row C2). Its guaranteed
-       occupancy is 30 live levels by argument, and the lowest refusal found
-       is at 70. Open.
-     - Reference model occupancy search and drift runs. ``occupancy`` run.
+       rebuild, now built in RTL, moves windows of up to 254 levels without a
+       refusal. The reference model gives a window of 32 at 260 million
+       updates a second, but a window of 128 only at 187 million and ascending
+       ticks at 105, against the 250 of the four-slot budget, and the RTL is
+       slower (row C2). Its guaranteed occupancy is 30 live levels by
+       argument, and the lowest refusal found is at 70. Open.
+     - Reference model occupancy search. The ``occupancy`` run plays the
+       model's streams on the RTL: windows of 128 (10,000 moves, stream
+       ``drift`` ask 128) and 254 (100 moves, bid 254) with no refusal,
+       snapshots of 32, 64 and 128 loaded outward and moved 300 ticks, and a
+       balanced 255 moved to its refusal, each first refusal as the model's.
+       ``FIGURE drift_mops`` is 100.8 for the window of 128. The lowest
+       refusal on the bench is 94 (row E5), so the 70 found and the 30 argued
+       rest on the model.
    * - Q2
      - A run of removes of absent ticks flushes once for every remove, about
        twenty slots each, so the rate falls to about 50 million a second.
@@ -133,10 +150,12 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        search marks its queue entry, and a marked entry is replayed as a probe
        that changes no count and gives its result from its own search. One
        flush now passes about eleven failures, about 330 million a second.
-     - ``failures`` run (burst of 160 removes: 365 M/s, was 51 M/s); the
-       pipeline model with every guess of a cancelled search
-       (``pipeline_any_guess``) and the four must-fail variants of the probe
-       rules.
+     - ``failures`` run (burst of 160 removes: 365 M/s on the frozen RTL,
+       was 51 M/s), and the stream ``failing`` ask 0 of 1,000 removes of
+       absent ticks, held to 90% of the model's rate (``FIGURE failing_mops``
+       339 on the rebuild's RTL); the pipeline model with every guess of a
+       cancelled search (``pipeline_any_guess``) and the four must-fail
+       variants of the probe rules.
    * - Q3
      - A book clear during traffic has no defined order against queued and
        in-flight operations.
@@ -166,16 +185,23 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        slot below.
      - low
      - The tree refuses such an add with ``full``, so no state is lost. The
-       cleaner fix, releasing the slot with the unlinking write, changes the
-       step interface and is not built.
-     - Protocol model variant; bench case of a remove of a leaf followed by an
-       add below its parent at every gap.
+       cleaner fix, releasing the slot with the unlinking write, is built with
+       the partial rebuild, which has no steps. The parent of an unlinked
+       node releases its slot in its own write (row E1).
+     - Protocol model variant, and ``rebuild_free_at_own_stage`` of the
+       rebuild's model. The ``best`` run adds a new best below the same
+       parent two or three slots after the unlink of the one before (both
+       sides flickering, quote flicker), and the ``failures`` run unlinks a
+       level-7 leaf of a full level, follows it with a failing update at gaps
+       1 to 20 and adds it back. No bench case adds below the parent at every
+       gap after the remove.
    * - D2
      - An operation of the other side between the two writers of a rotate can
        flush and undo the second writer while the first stays.
      - high
      - Nothing issues between the two writers of one step.
-     - Protocol model variant; assertion in the rotation engine.
+     - Protocol model variant. The assertion went with the rotation engine,
+       and the partial rebuild has no rotate.
    * - D3
      - An undo write that does not refresh the macro bypass hands a replayed
        add the word that was undone.
@@ -272,10 +298,11 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - medium
      - The old-node entries are cleared at step 2 of the sequence, with the
        held-word flags, so only a traversal read loads them (specification,
-       section Partial rebuild). Not built.
+       section Partial rebuild). Built in RTL.
      - Variant ``rebuild_stale_entry`` of ``model/rebuild.m`` fails with "old
        node never read by the traversal"; the model's default clears the
-       entries and passes.
+       entries and passes. No bench case builds this book, and the model's
+       streams have no changes.
    * - D14
      - Ingress resumes one slot early after a rebuild whose top is at a macro
        level. In the book of D13, the refused add's rebuild writes the new
@@ -288,10 +315,14 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - The resume slot is at least the write cycle less the level, one slot
        later than the reference model counts, and flop levels are unchanged.
        The bound of 12 slots holds. The reference model now counts the later
-       slot, and its figures are given with it. Not built.
+       slot, and its figures are given with it. Built in RTL, which resumes
+       three slots later still (specification, section Timing
+       simplifications).
      - Variant ``rebuild_early_resume`` of ``model/rebuild.m`` fails with
        "search reads a free slot". The reference model's test of the resume
-       after writes fails with the earlier rule.
+       after writes fails with the earlier rule. The bench's streams issue
+       their queued operations at every resume, each status checked, but no
+       case builds the book of D13.
    * - D15
      - An attach's own level-8 write refills the level-8 entry after the
        cancel has cleared it. Below a dead root 3 with live 1 and 5 at level
@@ -304,9 +335,11 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - medium
      - The entry of a level with nothing to restore is cleared at the end of
        cycle 0, after the attach's own write (specification, section Partial
-       rebuild). Not built.
+       rebuild). Built in RTL.
      - Variant ``rebuild_entry_at_cancel`` of ``model/rebuild.m`` fails with
-       "old node never read by the traversal"; the default passes.
+       "old node never read by the traversal"; the default passes. No directed
+       bench case follows a remove of the best at once with an add that
+       attaches where no level has an entry to restore.
    * - D16
      - The restore that passes over entries without a write also passes over
        a change of the side count. In the side with root 2 and 3 at level 1,
@@ -318,9 +351,14 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        level 0.
      - medium
      - Level 0 passes over an entry only when the side count is also
-       unchanged (specification, section Partial rebuild, step 2). Not built.
+       unchanged (specification, section Partial rebuild, step 2). Built in
+       RTL.
      - Variant ``rebuild_count_passed_over`` fails with "idle trees hold
-       exactly the reference book"; the default passes.
+       exactly the reference book"; the default passes. In the ascending ask
+       stream and the descending bid stream of the ``occupancy`` run, the
+       adds cancelled behind every attach trigger turn right at the root,
+       and the sweep at the stream's end queries every rank and two past the
+       end.
    * - D17
      - The rule for an update older than an attach covers a failure only.
        Such a remove can also start a shrink at its resolve, one cycle after
@@ -332,10 +370,12 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - medium
      - The engine drops the rebuild at the older update's resolve, before its
        first issue, and a shrink's cancel restores as a flush does, its own
-       entry kept (specification, section Partial rebuild). Not built.
+       entry kept (specification, section Partial rebuild). Built in RTL.
      - Configuration ``rebuild_older_shrink`` passes and reaches the shrink
        after the attach's cancel. The model flushes a refused add one cycle
-       early, so the slot-2 case of a refusal is argued, not modelled.
+       early, so the slot-2 case of a refusal is argued, not modelled. No
+       directed bench case puts an attach right behind a remove that shrinks
+       or a refused add.
    * - C1
      - The 32-key pool fills and the engine stops. Ask side, adds of ticks 1
        to 256 in order, then removes of 1, 256, 2, 255, and so on to 64, 193,
@@ -356,10 +396,13 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        write order that can never wait on the traversal, or a proven bound
        with a pool of that size. Until then the specification must say that a
        shrink rebuild can stop the engine.
-     - Not run yet, since the change is not built. Planned: ``tree.Side`` reproducer of the sequence above, added to the model
-       tests as a shrink case that must hold at most the pool size. Bench
-       ``rebuild`` run with the same sequence, which must end with the engine
-       idle.
+     - Model test ``held bounds``: the sequence above, and 1,500 random adds
+       followed by removes from both ends, hold at most the bound of the
+       guarded rebuild, and no take finds no free slot. The ``occupancy`` run
+       plays the sequence above (stream ``shrink`` bid 1, from tick 20001)
+       with every status and REBALANCES checked and every rank swept after
+       it, and the RTL asserts that no take misses its ready slot. The random
+       sequence runs in the model only.
    * - C2
      - Insert and delete throughput falls below the required 250 million a
        second whenever rebuilds run. Adds of ask ticks 1 to 256 in order hold
@@ -388,11 +431,15 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        slots and choice cycles gives 242. The four streams are listed as
        misses against the requirement in the specification (section Partial
        rebuild, Slots per update), and the miss stays open (it replaces D5
-       and Q1). The interface Timing bullet must still be corrected.
+       and Q1). The interface Timing bullet now gives the RTL's rates.
      - Model ``occupancy.py`` slot table and ``model/review/rate_bound.py``.
-       The bench runs ``drift`` and ``ascending``, which report
-       ``FIGURE update_mops`` as a miss, are not run yet, since the change is
-       not built.
+       On the RTL the ``occupancy`` run gives ``FIGURE ascending_mops`` 56.2
+       and ``drift_mops`` 100.8 (window of 128), the ``random`` run
+       ``fill_mops`` 27.7, each beside the model's rate, and the ``workload``
+       run ``update_mops`` 254.5. The workload now adds in short runs, so
+       that it takes rebuilds (178 in the logged run of section Timing
+       simplifications of the specification). A rate below 250 is printed
+       and fails no run, and the window of 32 has no measured rate.
    * - C3
      - The interface promises at most 19 cycles with no older operation in
        flight, but an operation can wait for a whole rebuild after the
@@ -425,8 +472,13 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - State in Sequence step 1 that the restore stops above the trigger's own
        entry, so level ``L`` restores ``9 - L`` entries. The slot count of the
        restore falls by one.
-     - Not run yet, since the change is not built. Planned: pipeline model variant that also restores the trigger's entry. Bench
-       ``rebuild`` run that queries every rank and removes the trigger's tick
+     - Model test ``trigger kept``: a restore that also undoes the trigger's
+       attach fails on the subtree size. On the bench every model stream ends
+       with a sweep of every rank, and the ``steps`` case of the
+       ``occupancy`` run starts single rebuilds below perfect trees of
+       depths 6 and 7, with the engine idle, and sweeps after each shape.
+       Not done: the pipeline model variant that restores the trigger's
+       entry, and a query of every rank with a remove of the trigger's tick
        after each rebuild.
    * - C5
      - The key pool's valid flags are not reset, because section Clear, resets
@@ -440,9 +492,12 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - medium
      - Reset the 32 valid flags, or clear them when a rebuild starts. The tick
        and quantity fields can stay without reset.
-     - Not run yet, since the change is not built. Planned: bench ``resets`` run with a core reset in each cycle of a rebuild,
-       followed by a rebuild that needs the whole pool. Four-state simulation
-       through a first rebuild.
+     - The RTL resets the held-word and delay-line flags with the core reset
+       and also clears the held-word flags at each traversal start. Model
+       test ``flags cleared``: without the clear, the rebuild after a core
+       reset in mid-rebuild finds a stale word. Not done: no bench case puts
+       a core reset in a rebuild on purpose, and the four-state reset
+       simulation offers no operation, so it never reaches a rebuild.
    * - C6
      - An operation offered in the cycle in which ``core_rst_n`` falls is
        accepted at edge 0, because ``op_ready`` is gated only by the
@@ -532,8 +587,10 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        after ``reg_ack`` rose uses the new book. Any other operation accepted
        before ``reg_ack`` rose can use either, and all results must agree with
        one order.
-     - Not run yet, since the change is not built. Planned: bench ``registers`` run with a clear during a rebuild with a full
-       queue, and during a flush replay.
+     - The ``registers`` run clears the book in traffic of up to 100 levels
+       a side, with failing updates in every other round, and holds every
+       result to one of the orders above. Not done: a clear placed in a
+       rebuild with a full queue, or in a flush replay, on purpose.
    * - C10
      - The speculative best can be set from the stale best when a shrink is
        triggered by a remove of the best. Take ask adds of ticks 1 to 256,
@@ -547,8 +604,10 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - low
      - Set the speculative best when issue resumes after the rebuild, or after
        the trigger's pass has resolved.
-     - Not run yet, since the change is not built. Planned: bench ``best`` run with a shrink triggered by a remove of the best,
-       followed by a remove of the new best.
+     - The ``occupancy`` run, stream ``shrink`` ask 0: 256 ask adds, then
+       removes of the best from 20001 to 20140. The remove of 20129 shrinks
+       the side and each later remove is of the new best, with the best ask
+       of every beat checked.
    * - C11
      - The interface and parts of the specification still describe the steps
        that are not built, so a testbench written from the interface checks
@@ -568,8 +627,13 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        for a given order of operations, the guaranteed occupancy is 128 live
        levels (256 for adds alone), and REBALANCES counts rebuilds. Remove the
        step text from the four places in the specification.
-     - Not run yet, since the change is not built. Planned: bench ``occupancy`` run that compares every ``full`` with the model.
-       Re-read of the interface against the model figures.
+     - The ``occupancy``, ``attach``, ``failures`` and ``random`` runs
+       compare every status of the model's streams with the model, ``full``
+       included, and elsewhere the bench accepts ``full`` only at 30 live levels or more.
+       The interface now gives the refusal rule and REBALANCES as unlinks
+       and rebuilds. Not done: the interface still gives the refusal at 29
+       levels for a snapshot loaded outward, ``full`` that depends on gaps
+       through a dropped step, and a pending step in STATUS bit 1.
    * - E1
      - The text has the chain top of an unlinking remove found at its own
        level stage, "when the selected size is one". The pointer to it is in
@@ -586,9 +650,9 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        refused with 2 live levels, and the proposal has no rule for that
        refusal.
      - high
-     - Fixed in the specification (section Partial rebuild) and the
-       reference model, not built in RTL. The unlink is decided at the parent
-       of the chain's top, which clears its pointer and releases the top's
+     - Fixed in the specification (section Partial rebuild), the reference
+       model and the RTL. The unlink is decided at the parent of the chain's
+       top, which clears its pointer and releases the top's
        slot in its own write, logged at its own level as a slot freed below.
        Each lower chain node releases its own slot as the remove passes it.
        The model applies an unlinking remove's writes stage by stage and
@@ -602,8 +666,13 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        its variant ``rebuild_free_at_own_stage`` fails with the same
        assertion: below a dead root whose two level-1 slots are taken, a
        remove of an absent tick unlinks one child, and an add in the next
-       slot finds neither the child nor a free slot. Not run yet: the bench
-       ``hazard`` case at gaps 1 to 3.
+       slot finds neither the child nor a free slot. On the bench, the
+       ``best`` run adds below the same parent two and three slots after an
+       unlink (row D1), the ``failures`` run adds back a level-7 leaf
+       unlinked from a full level, and the ``steps`` case of the
+       ``occupancy`` run adds where a leaf was unlinked, with the engine
+       idle. Not done: the case above at gap 1, an add in the slot right
+       after the unlink.
    * - E2
      - The rank-0 pass of a remove that triggers a shrink is cancelled. Add
        ticks 1 to 256, then remove 1 to 129, each the best ask. The remove of
@@ -615,8 +684,8 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        from the pass, so it either never leaves, which stops the result port,
        or shows 129 instead of 130. Row C10 also stands.
      - high
-     - Fixed in the specification and the reference model, not built in RTL.
-       A shrink whose remove took a rank-0 pass cancels one slot later, at
+     - Fixed in the specification, the reference model and the RTL. A
+       shrink whose remove took a rank-0 pass cancels one slot later, at
        the resolve of that pass, so the pass gives the beat 130 and the
        cancel drops only younger micro-operations. The speculative best is
        set from the best at resolve when issue resumes (row C10). The model
@@ -628,8 +697,9 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        model, ``rebuild_one_side`` shrinks a side of peak 4 by a remove of
        the best and passes, and ``rebuild_pass_cancelled``, which cancels at
        the remove's resolve, fails with "remove result left waiting without
-       its pass". Not run yet: bench ``best`` run with a shrink triggered by
-       a remove of the best.
+       its pass". On the bench, the ``occupancy`` run plays the case above
+       (stream ``shrink`` ask 0, from tick 20001, row C10), with the best ask
+       of every beat checked.
    * - E3
      - A probe with a ``full`` mark gives ``full`` without the retry. Load
        ticks 1000 + 4i (i from 0 to 510) as medians of halves, remove 1052,
@@ -644,8 +714,8 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        since no subtree of the path of 2609 was tried. An add cancelled
        behind an attach trigger is marked in the same way.
      - medium
-     - Fixed in the specification and the reference model, not built in RTL.
-       A cancelled add whose search ends at a live level-8 node sets its
+     - Fixed in the specification, the reference model and the RTL. A
+       cancelled add whose search ends at a live level-8 node sets its
        mark only when no subtree of its path fits, and its probe is right
        only when its own search ends the same way. Otherwise it is replayed
        as an add and gets its own check and rebuild. Marks for
@@ -661,9 +731,10 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        that ends at a live node of the deepest level, fails with "result
        status differs from the reference": an add cancelled behind a
        duplicate is marked ``full`` and its probe gives ``full`` where the
-       sequence rebuilds a level-1 subtree and gives ``done``. Not run yet:
-       bench ``occupancy`` run with refused adds back to back in two
-       regions.
+       sequence rebuilds a level-1 subtree and gives ``done``. On the bench,
+       the ``attach`` run plays the case above (stream ``choice`` ask 3), with
+       1057 and 2609 offered back to back and both ``done`` as the model
+       gives.
    * - E4
      - The slot figures are optimistic. Adds cancelled behind an attach
        trigger search a tree that holds the trigger's new level-8 node. In an
@@ -693,8 +764,12 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        where a mark for every add that ends at a live level-8 node gives 247;
        1,100 removes of absent ticks hold 33 slots per 11 results, and a
        failing update alone holds 23. Slot table of ``make -C model
-       occupancy``. Not run yet: bench ``ascending`` and ``drift`` runs
-       printing ``FIGURE update_mops``.
+       occupancy``. On the RTL the ``occupancy`` run gives ``FIGURE
+       ascending_mops`` 56.2 and ``drift_mops`` 100.8, each beside the
+       model's rate, and the ``failures`` run ``failing_mops`` 339, held to
+       90% of the model's rate. The RTL's slots follow the engine timing of
+       the specification, section Timing simplifications, and the bench
+       does not count wrong marks.
    * - E5
      - A shrink that gives up is tried again at every later remove, and the
        census gives up every subtree of a refused path at 94 live levels. Load
@@ -711,8 +786,8 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        slots). That is below the 128 asked, and it contradicts the 256 found
        by the model's search.
      - medium
-     - Partly fixed in the specification and the reference model, not built
-       in RTL. A shrink that gives up sets the peak to the live count, so the
+     - Partly fixed in the specification, the reference model and the RTL.
+       A shrink that gives up sets the peak to the live count, so the
        case above tries one shrink, at 137. The guarantee is 30 live levels a
        side, argued in section Occupancy bound. With the refusal rule of E6
        an add is also refused where only a census finds room, and the lowest
@@ -722,8 +797,13 @@ Testbench runs are named by their plusargs (``+test=NAME``).
      - Model test ``refusal at 94``: one shrink per peak, and the add of
        20067 refused at 94, at or above the guarantee. It fails with a shrink
        tried at every remove, and the guarantee check fails on the frozen
-       steps. ``model/review/shrink_giveup.py`` for the searches. Not run yet:
-       bench ``occupancy`` run with the same sequence.
+       steps. ``model/review/shrink_giveup.py`` for the searches. The
+       ``occupancy`` run plays the same side (stream ``shrink`` ask 3). The
+       first of eight refused adds below live level-8 nodes comes at 94 live
+       levels, as in the model, and sets the give-up flag. An add that ends
+       ``done`` clears it and more refused adds follow, every status and
+       REBALANCES checked. Not done: REBALANCES does not count a shrink
+       that gives up, so no bench check shows one shrink per peak.
    * - E6
      - A refused add offered alone misses the 19-cycle latency. In the state
        of E3, add 1057 with nothing else in flight holds 27 issue slots
@@ -734,8 +814,8 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        cycles with no older operation in flight. Row C3, an operation
        accepted just after a trigger's beat, is not addressed either.
      - high
-     - Fixed in the specification and the reference model, not built in RTL.
-       The status is given without a retry. In the two cycles after resolve
+     - Fixed in the specification and the reference model. The status is
+       given without a retry. In the two cycles after resolve
        the refused add is checked against the free counts that the older
        operations leave. If a subtree of its path passes, it is ``done`` and
        the engine rebuilds that subtree and issues the add a second time.
@@ -743,13 +823,20 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        Its beat leaves at 17 cycles in both cases. First refusals and the
        window of 128 are unchanged, the largest window falls from 255 to 254
        and the lowest refusal found from 94 to 70. The specification gives
-       the wait behind engine work (up to 766 slots, row C3), which goes
-       into the Interface note when the rebuild is built.
+       the wait behind engine work (up to 766 slots, row C3), and the
+       Interface note gives it with the RTL's figure of about 1,700 cycles.
+       The RTL gives the same statuses, but a refused add's beat waits for
+       the engine's decision, and a ``done`` comes from its replay after the
+       rebuild (specification, section Timing simplifications), so the row
+       stays open on the RTL.
      - Model test ``refused latency``: 17 cycles for the refused add of E3,
        which is ``done``, and for that of E5, which is ``full``. A status that
-       waits for a census fails the check. Not run yet: bench ``latency`` run
-       with a refused add offered alone and an add offered just after a
-       trigger's beat.
+       waits for a census fails the check. On the RTL the
+       ``refused_latency`` run of ``make bench-targets``, which is not one of
+       the twelve listed runs, offers the refused adds of E3 and E5 alone
+       with STATUS bit 1 set and fails. The ``done`` beat leaves 64 cycles
+       after acceptance and the ``full`` beat 40, against 19. Not done: an
+       add offered just after a trigger's beat (row C3).
    * - E7
      - The area estimate is low, and the old-node register lengthens the loop
        that sets the clock. Seven held words at levels 0 to 6 need about 385
@@ -770,9 +857,15 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        counted, was about 4,800 cells with the refusal check of E6 and the
        give-up flag of E10 and about 5,200 with the later choice and timing
        rules. It is about 5,500 with the choice by fill on the edge path and
-       the path release, against 3,000, and stays open at that figure.
-     - Not run yet, since there is no RTL: trial synthesis of the rebuild
-       engine, and sign-off timing of the macro loop.
+       the path release, against 3,000. Trial synthesis of the RTL gives
+       about 16,600, and the row stays open.
+     - Trial synthesis (specification, section Trial synthesis and
+       placement): 63,009 cells with the rebuild against 52,109 for the
+       frozen RTL, about 16,600 of them for the rebuild over the parts in
+       the level stages. Place-rb3 misses setup by 2.0 ps on 24 endpoints,
+       and the level stages, macro levels included, by 1.8 ps (run record
+       of the rebuild's timing at placement). Not run: routing and sign-off
+       timing of this RTL, so the macro loop is judged at placement only.
    * - E8
      - The restore of a refusal trigger is given two ways. The triggers say
        that a refused add "flushes like any failing update", which restores
@@ -784,16 +877,18 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        253), so the root's count ends at 255 after the replay where 254 is
        right, and a query of rank 254 returns 2016 instead of the root 2020.
      - low
-     - Fixed in the specification and the reference model, not built in RTL.
-       A refusal restores its own entry too, ``10 - L`` entries at level
+     - Fixed in the specification, the reference model and the RTL. A
+       refusal restores its own entry too, ``10 - L`` entries at level
        ``L``, and an attach or a shrink stops above it. The model charges the
        refusal's flush its 12 cancelled slots and its restore, which a rebuild
        after a passed check overlaps once the levels of its subtree are
        restored.
      - Model test ``refusal counts``: rank 254 is the root 2020 after 1057
-       is taken, and keeping the refused pass's counts fails it. Not run
-       yet: bench ``occupancy`` run that queries every rank after each
-       refused add.
+       is taken, and keeping the refused pass's counts fails it. On the
+       bench, the ``attach`` run plays the state of E3 (stream ``choice`` ask
+       3) and queries every rank at the stream's end, and
+       ``refused_latency`` sweeps after its two refused adds of that state.
+       Not done: a query of every rank right after each refused add.
    * - E9
      - The change rewrites the pipeline protocol (releases by an unlinking
        remove, a cancel without a failure, marks taken before a shape change,
@@ -843,8 +938,8 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        burst. In the state of E5, a burst of adds below the live level-8
        nodes costs 176 slots each (11 + 9 + 156).
      - low
-     - Fixed in the specification and the reference model, not built in RTL.
-       Each side has a give-up flag, set when every subtree of a refused path
+     - Fixed in the specification, the reference model and the RTL. Each
+       side has a give-up flag, set when every subtree of a refused path
        fails and cleared by any add or remove of the side that ends
        ``done``. While it is set a refused add holds only its flush. In the
        state of E5 the first refused add holds 175 slots and each later one
@@ -852,8 +947,11 @@ Testbench runs are named by their plusargs (``+test=NAME``).
        333 million a second.
      - Model test ``refused burst``, which fails with the flag off. Slot
        table of ``make -C model occupancy``, row "Refused adds, full side".
-       Not run yet: bench ``failures`` run with a burst of refused adds,
-       ``FIGURE update_mops``.
+       The ``occupancy`` run plays the side of E5 with refused adds while
+       the flag is set (stream ``shrink`` ask 3, row E5), each ``full`` as
+       the model gives. Not done: the rate of a burst of refused adds, since
+       the ``failures`` run measures bursts of removes of absent ticks and
+       adds of held ticks only.
    * - L1
      - Gated subtrees spread their arrivals by over 100 ps, and the hold
        repair of the global-route stage put chains of buffers on scan inputs
@@ -944,6 +1042,6 @@ restore avoids the question. No census give-up was found below 94 live levels
 runs of 300 s, ``model/review/census_climb.py``, which found none below 128). Timing of the
 new logic was judged by counting gates only, the four-state reset simulation
 of the flags without reset was not run, and the clear during a refusal retry
-was not worked beyond row C9. There is no RTL, so every case rests on the
-reference model, the hand cases above, and one run of the existing pipeline
-model variant.
+was not worked beyond row C9. The review had no RTL, so every case rested on
+the reference model, the hand cases above, and one run of the existing
+pipeline model variant. The rows give what the built RTL has run since.

@@ -92,12 +92,11 @@ tree path of its tick ends at a live level-8 node and no subtree on that path
 can be rebuilt one level lower. It depends on the shape of the tree, not on a
 count of levels. Ascending or descending ticks fill a side to 256 live levels
 and random ticks to about 267 before the first ``full``, and the occupancy
-that the trees guarantee is 30 levels (specification, section Occupancy). The feed decoder must
-load a snapshot as medians of halves (the median, then the medians of the two
-halves on each side of it, and so on), so that the tree fills evenly. Loaded
-median first and then alternately outward, a snapshot is refused at 29 levels. Note that ``full`` can come at different occupancies for the same
-operations when they arrive with different gaps, because a rebalancing step may
-be dropped.
+that the trees guarantee is 30 levels (specification, section Occupancy). The
+feed decoder should load a snapshot as medians of halves (the median, then the
+medians of the two halves on each side of it, and so on), so that the tree
+fills evenly and no rebuild holds the load up. No rebuild is ever dropped, so
+the same operations give the same statuses whatever gaps they arrive with.
 
 Result word
 -----------
@@ -199,7 +198,7 @@ Address   Name            Access  Contents
 ========  ==============  ======  ======================================================
 
 STATUS bit 1, engine idle, is set when the queue is empty, no micro-operation is
-in the tree, no restore runs and no rebalancing step is pending.
+in the tree, no restore runs and no rebuild is pending or running.
 
 Counters are 32 bits, wrap at the top, and are cleared by ``core_rst_n``. A read
 returns all 32 bits of one value, sampled in one ``core_clk`` cycle during the

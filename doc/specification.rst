@@ -999,9 +999,10 @@ random or from the best end, and then add and remove at random, with 62
 shrinks, 20 refused adds that passed their check and 15 refusal rebuilds).
 These streams found that a probe's full mark must be judged with the fit flag
 of the probe's own path, as section Refused adds gives, and the RTL does so.
-The streams end at their first refusal, so a refused add while the give-up
-flag is set has not been run on the RTL. Its timing differs from the sequence
-above in the following ways, and the model's matching options are given.
+The bench's shrink streams also run refused adds while the give-up flag is
+set, past the first refusal, with every status as the model's. The RTL's
+timing differs from the sequence above in the following ways, and the model's
+matching options are given.
 
 =================================================  ===========================  =======================================
 Simplification                                     Model option                 Effect
@@ -1136,7 +1137,7 @@ Open items
   For ascending, descending and random ticks, section Slots per update shows
   that no choice of subtree reaches 250 with the trigger found in the tree
   and one take a cycle.
-* The trial synthesis gives about 14,500 cells for the rebuild, against the
+* The trial synthesis gives about 16,600 cells for the rebuild, against the
   estimate of 5,500 and the 3,000 asked (row E7).
 * The RTL's census reads every key, and its engine searches the path after
   the restore (section Timing simplifications). Ascending ticks give 56

@@ -1443,6 +1443,7 @@ module obe_tb;
       longint last_edge;
       int burst = 160;
       int flushing[4] = '{0, 1, 3, 4};  // kinds of failing_op that flush
+      int leaves[3] = '{10, 50, 200};  // level-8 keys of the perfect bid side
 
       section("the ask side holds a small book and the bid side is filled to capacity");
       tick_series(ticks, 3000, 5, 21);
@@ -1499,6 +1500,19 @@ module obe_tb;
       drain();
       $display("failing remove burst: %0d accepted in %0d cycles, %0.1f million per second",
                burst, last_edge - first_edge + 1, 1000.0 * burst / ((last_edge - first_edge + 1) * core_period));
+      sweep();
+
+      // With level 8 full, the first two unlinked slots become ready and the third goes to the map,
+      // so the third add must take it back from the map.
+      section("three level-8 bid leaves unlinked and added back");
+      foreach (leaves[i]) begin
+        remove(BID, tick_of_key(BID, (2 * leaves[i] + 1) * 100));
+        drain(10);
+      end
+      foreach (leaves[i]) begin
+        add(BID, tick_of_key(BID, (2 * leaves[i] + 1) * 100));
+        drain(10);
+      end
       sweep();
       check_counters("failures");
     endtask

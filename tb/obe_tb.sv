@@ -1444,6 +1444,9 @@ module obe_tb;
       int burst = 160;
       int flushing[4] = '{0, 1, 3, 4};  // kinds of failing_op that flush
       int leaves[3] = '{10, 50, 200};  // level-8 keys of the perfect bid side
+      int emptied[14] = '{327, 323, 331, 329, 333, 325, 320, 322, 324, 326, 328, 330, 332, 334};
+      int halved[8] = '{407, 411, 409, 413, 408, 410, 412, 414};
+      int rule = full_rule;
 
       section("the ask side holds a small book and the bid side is filled to capacity");
       tick_series(ticks, 3000, 5, 21);
@@ -1513,6 +1516,33 @@ module obe_tb;
         add(BID, tick_of_key(BID, (2 * leaves[i] + 1) * 100));
         drain(10);
       end
+      sweep();
+
+      // Bid keys by their index in the perfect load. Below the level-5 node of index 327 only the
+      // level-7 key 321 stays live, so a remove of an absent tick beside it unlinks that subtree
+      // and releases the dead level-6 node 323 in its chain, and its flush claims the slot back.
+      // Key 331 is added again to use the level-6 slot that its removal freed. Then the level-5
+      // node 407 loses its right half, which frees one level-6 slot. The refused add below 407
+      // needs two new level-6 nodes for its rebuild, so its check fails and it takes the full beat.
+      section("level-6 bid slots released and claimed back, then a refused add that needs two");
+      foreach (emptied[i]) begin
+        remove(BID, tick_of_key(BID, (emptied[i] + 1) * 100));
+        drain(10);
+      end
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        remove(BID, tick_of_key(BID, 322 * 100 + 50));
+        drain(10);
+      end
+      add(BID, tick_of_key(BID, 332 * 100));
+      drain(10);
+      foreach (halved[i]) begin
+        remove(BID, tick_of_key(BID, (halved[i] + 1) * 100));
+        drain(10);
+      end
+      full_rule = FULL_ALWAYS;
+      add(BID, tick_of_key(BID, 403 * 100 + 50));
+      full_rule = rule;
+      drain();
       sweep();
       check_counters("failures");
     endtask

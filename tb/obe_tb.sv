@@ -1443,7 +1443,7 @@ module obe_tb;
       longint last_edge;
       int burst = 160;
       int flushing[4] = '{0, 1, 3, 4};  // kinds of failing_op that flush
-      int leaves[3] = '{10, 50, 200};  // level-8 keys of the perfect bid side
+      int leaves[3] = '{10, 50, 76};  // level-8 leaves of the perfect bid side, by place and slot
       int emptied[14] = '{327, 323, 331, 329, 333, 325, 320, 322, 324, 326, 328, 330, 332, 334};
       int halved[8] = '{407, 411, 409, 413, 408, 410, 412, 414};
       int rule = full_rule;
@@ -1506,8 +1506,9 @@ module obe_tb;
       sweep();
 
       // With level 8 full, the first two unlinked slots become ready and the third goes to the map,
-      // so the third add must take it back from the map.
-      section("three level-8 bid leaves unlinked and added back");
+      // so the third add must take it back from the map. One more leaf is then unlinked and added
+      // back, to take whatever slot stays ready after that.
+      section("three level-8 bid leaves unlinked and added back, then a fourth");
       foreach (leaves[i]) begin
         remove(BID, tick_of_key(BID, (2 * leaves[i] + 1) * 100));
         drain(10);
@@ -1516,6 +1517,10 @@ module obe_tb;
         add(BID, tick_of_key(BID, (2 * leaves[i] + 1) * 100));
         drain(10);
       end
+      remove(BID, tick_of_key(BID, 401 * 100));
+      drain(10);
+      add(BID, tick_of_key(BID, 401 * 100));
+      drain(10);
       sweep();
 
       // Bid keys by their index in the perfect load. Below the level-5 node of index 327 only the

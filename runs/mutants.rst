@@ -112,7 +112,8 @@ Remaining survivors
   of ``PATH_WAIT``, which sets it, or from ``LAST_CHECK``, which keeps that
   value. This takes the states before ``DEMAND`` in the case to keep their own
   assignment in the mutant, as its place in the logic of ``chain_first``
-  suggests. We did not make this mutant by hand.
+  suggests. A copy made by hand on that reading passes the ``failures`` run
+  and the choice and shrink runs of the bench-targets list.
 * 102, ``cause_q`` follows ``cause`` in every idle cycle instead of only at
   the start. At the start both load the same value, and every state after
   ``IDLE`` sees the same ``cause_q``. In ``IDLE`` it feeds only the candidate
@@ -123,8 +124,8 @@ These arguments come from reading the RTL. They are not proofs. Beyond the
 listed runs, a copy with mutant 96 made by hand passes the ascending,
 descending, fill, drift, failing-burst, shrink and choice runs of the
 bench-targets list, and one with mutant 91 passes the drift, shrink and choice
-runs. Both give the RTL's own misses in the refused-latency run (64, 64 and 40
-cycles).
+runs. These copies and the one of 97 give the RTL's own misses in the
+refused-latency run (64, 64 and 40 cycles).
 
 Result
 ------

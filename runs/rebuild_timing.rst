@@ -147,3 +147,43 @@ Coverage reads 99.84% of lines and 99.07% of branches, and the mutants 27 of
 miss is ``refused_latency``: a refused add offered alone with the engine idle
 answers ``done`` 64 cycles after acceptance when its check passes, and
 ``full`` after 40, against 19.
+
+Clock tree (cts-rb3, stopped)
+-----------------------------
+
+The flow was taken on from place-rb3 through the tree and balance stages of
+main's flow (four threads). After the tree and its balancing, with the
+trunk's wire estimate, setup read -198.7 ps with a TNS of -90.9 ns on 2,970
+endpoints, against -112.5 ps on 2,271 for the RTL before the rebuild at the
+same point. The tree stage's timing repair ran 64 minutes without reaching its
+first progress report at 1,200 moves (the RTL before the rebuild reached
++18.3 ps there and ended at +26.8 ps) and was stopped, so no global route
+exists on this RTL.
+
+.. code-block:: text
+
+   u_tree.u_rebuild.side$_SDFFE_PN0P_/CLK        360.1  (register leaf)
+   ...                                           (21 cells, 11 of them buffers)
+   u_tree.g_level[3].g_flop.u_level.g_side[0].g_node[4].u_gate.u_cell/ENA  1318.0
+   clock gate CLK 1204.8, uncertainty -30.0, clock gating setup -55.4
+   slack -198.7
+
+The worst classes are clock-gate enables, whose gates are clocked about
+155 ps before the registers that launch their enables:
+
+==========================================  =========
+Endpoints                                   Worst
+==========================================  =========
+Flop-level node clock gates (level 3)       -198.7 ps
+Free-map clock gates (levels 7 and 8)       -156.2 ps
+Flop-level nodes and undo log (level 2)     -58.6 ps
+Level-0 token clock gate                    -56.3 ps
+Level-3 token                               -45.2 ps
+Rebuild demand registers                    -37.4 ps
+==========================================  =========
+
+Placement sees none of this, since its clocks are ideal. The enables of the
+flop-level nodes and of the free maps now run from the engine's side and
+state registers through its write decision, about 900 ps of logic, so they
+must come from registers one cycle earlier (or the gates move below the
+leaves, as the registers' own clock pins are) before the tree can close.

@@ -62,3 +62,8 @@ eco-10 first pass,d3c5d03 (flow of aa8ee40 on rel-1's routed database; extracted
 eco-10,d3c5d03 (flow of aa8ee40 on rel-1's routed database),final,63799,0.005027,0.0,0.00388,0,0,10562,0.652,route_closure.rst
 cltrial,d3c5d03 (eco-10's database; 184 trunk nets rerouted with the router's layers at M6 and M7),5_4_eco,,,,,,,,,route_closure.rst
 rel-2,d3c5d03 (flow of aa8ee40),final,63799,0.005027,0.0,0.00388,0,0,10562,0.652,route_closure.rst
+place-rb2,rebuild branch c9d25d6 (first cuts),3_place,61980,-0.1236,-217.0,0.0115,,,13642,0.53,rebuild_timing.rst
+place-rb3,rebuild branch 7ce92a3,3_place,63009,-0.00202,-0.02747,0.0116,,,13882,0.53,rebuild_timing.rst
+place-rb4,rebuild branch (side copy in the flop levels' read),3_place,63564,-0.0268,,,,,,0.53,rebuild_timing.rst
+place-rb5,rebuild branch (side copy alone; repair stopped by RSZ-0062),3_place,63549,-0.2877,,,,,,,rebuild_timing.rst
+cts-rb3,rebuild 7ce92a3 (main's flow; tree and balance; repair stopped after 64 min),4_2_balance,,-0.19865,-90.88,,,,,,rebuild_timing.rst

@@ -5,191 +5,177 @@ price-level book of one instrument, bid and ask, in two level-split
 order-statistics trees of 511 levels each. It accepts one 64-bit operation a
 cycle from the feed decoder (add, change or remove a level, or query a rank)
 and returns one 128-bit result beat for every operation to the trigger block:
-best bid and ask after every update, and the level found by every query. It is
-a flat ASAP7 block of about 54,000 cells before the clock tree and nine
-fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
+best bid and ask after every update, and the level found by every query. A
+partial rebuild keeps each side's tree balanced enough to hold a drifting
+book. It is a flat ASAP7 block of about 63,000 cells before the clock tree and
+nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 100 C).
 
-![Routed layout, run rel-1](runs/route.png)
+![Routed layout, run rel-2](runs/route.png)
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and flow are complete at
-full size. The release run rel-1, `make signoff` from a clean checkout with an
-empty build folder, routes the design to GDS and ends its sign-off run
-SIGNOFF OPEN with 27 checks passed, among them timing at every corner, clocks,
-routing, data slew, DRC, LVS, the bench, coverage, mutants, gate-level
-simulation, equivalence, the RTL comparison, crossings, port skew and the run
-record. Open in the command are only power and IR drop, which it cannot run on
-the locked macro power of 0.0 (tool rows). Two own checks fail, so
-`make signoff` ends with status 1: the clock slew check (117.8 ps at SS on the
-clock pins of two clock gates, 80 ps allowed) and the clock layer check (184
-trunk nets with wire below M6). The own IR check passes at the workload's
-activity with 1.90% on VDD and 1.92% on VSS. Every miss is listed under Open
-and in `signoff/pending`.
+Not signed off, and no release is tagged.
 
-The routed figures come from rel-1: RTL of commit d3c5d03, flow of commit
-a7022e2, which keeps the clock trunk at the minimum width with twice the
-minimum spacing. The checkout was moved forward to commit 7572a1b (the own IR
-check at the workload's activity) before the own checks ran, and to 86a41f2
-(the pending list) before the sign-off run. Neither changes the flow, RTL or
-constraints. The run record is `runs/route_closure.rst`, section rel-1.
+The RTL of main now holds the partial rebuild (merged at commit 9db3773). It
+replaces the rotation engine, holds 256 live levels a side for ascending and
+descending ticks and 256 least and 267 median for random fills, each result
+as the reference model's, and passes the bench, coverage and mutant checks.
+It has been placed (place-rb3, setup -2.0 ps on 24 endpoints), and after
+the clock tree setup reads -198.7 ps on the enables of clock gates (cts-rb3,
+whose repair was stopped). It has not been routed or signed off.
 
-No release is tagged. The partial rebuild of the tree (Occupancy below) is
-built in RTL on the branch `rebuild` and is not merged, and release 1.0 is to
-carry it.
+The routed and sign-off figures below come from the release run rel-2 on
+the RTL before the rebuild: `make signoff` from a clean checkout of commit
+aa8ee40 (RTL of commit d3c5d03) with an empty build folder. It routes the
+design to GDS and ends its sign-off run SIGNOFF OPEN with 27 checks passed,
+among them timing at every corner, clocks, routing, data slew, DRC, LVS, the
+bench, coverage, mutants, gate-level simulation, equivalence, the RTL
+comparison, crossings, port skew and the run record. Open in the command are
+only power and IR drop, which it cannot run on the locked macro power of 0.0
+(tool rows). Of the own checks, scan shift, clock slew, derates, floorplan and
+IR drop pass, and the clock layer check fails (184 trunk nets with short
+pieces of wire below M6), so `make signoff` ends with status 1. The run
+record is `runs/route_closure.rst`, section eco-10 and rel-2. Every miss is
+listed under Open and in `signoff/pending`.
 
 The floorplan stage gives an outline of 183.114 by 130.950 um (23,979 um2),
-inside the 25,000 um2 goal.
-Synthesis gives 52,100 cells, 9% over the specification's estimate of about
-48,000 and well inside the ceiling of 96,000 on synthesis spread.
+inside the 25,000 um2 goal. Synthesis gives 63,009 cells with the rebuild
+(52,100 before it), 31% over the specification's estimate of about 48,000 and
+inside the ceiling of 96,000 on synthesis spread.
 
 ## Targets and measured results
 
 Timing figures rest on the macros' typical-only views derated by
-10%, so they are estimates.
+10%, so they are estimates. Layout figures are of rel-2 (RTL before the
+rebuild); bench, coverage and mutant figures are of the RTL and testbench of main (run
+`ci_main`, `signoff run --only lock,design,bench,mutants,coverage` on commit
+5527f76).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.1 ps at SS, +187.6 ps at TT | `full` of rel-1 |
-| Hold, FF and SS | >= 0 | +3.9 ps at FF, +13.4 ps at SS | `full` of rel-1 |
-| Cells | about 48,000 | 52,100 synthesized (47,944 logic cells), 63,806 placed with tree, hold buffers and repair | `full` of rel-1 |
-| Starting utilization | 52% | 52% at floorplan, 65.2% of the L core routed | floorplan check on rel-1 |
-| SLVT share | <= 25% of cells | 4.8% of 63,806 | floorplan check on rel-1 |
-| Maximum transition, data | 150 ps | no pin over | `full` of rel-1, electrical |
-| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 44.9 ps at TT on 11,635 register clock pins; at SS 117.8 ps on the clock pins of two level-4 clock gates, every other clock pin within 80 ps | `full` of rel-1, clocks; `scripts/check_clock_slew.tcl` on rel-1 |
-| Port skew | 50 ps | 35.0 ps at SS over 184 port registers | `full` of rel-1, clocks |
-| Clock nets above the leaf buffers | M6 and M7 only | 184 nets fail with 265 um below M6 away from their pins, two of them without the trunk rule | `scripts/clock_layers.py` on rel-1 |
-| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.90% VDD and 1.92% VSS at 86.8 mW (3.26% and 3.40% at an assumed activity of 0.1, eco-6) | `make ir-drop` in `make signoff` of rel-1 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.0 ps at SS, +187.4 ps at TT; rebuild RTL -2.0 ps at placement | `full` of rel-2; place-rb3 |
+| Hold, FF and SS | >= 0 | +3.9 ps at FF, +13.3 ps at SS | `full` of rel-2 |
+| Cells | about 48,000 | 52,100 synthesized before the rebuild, 63,799 placed with tree, hold buffers and repair; 63,009 synthesized with the rebuild | `full` of rel-2; place-rb3 |
+| Starting utilization | 52% | 52% at floorplan, 65.2% of the L core routed | floorplan check on rel-2 |
+| SLVT share | <= 25% of cells | 4.8% of 63,799 | floorplan check on rel-2 |
+| Maximum transition, data | 150 ps | no pin over | `full` of rel-2, electrical |
+| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 71.4 ps at SS on 15,047 clock pins; 44.9 ps at TT on 11,635 register clock pins | `scripts/check_clock_slew.tcl` on rel-2; `full` of rel-2, clocks |
+| Port skew | 50 ps | 35.3 ps at SS over 184 port registers | `full` of rel-2, clocks |
+| Clock nets above the leaf buffers | M6 and M7 only | 184 nets fail with 269 um below M6 away from their pins (median 1.2 um a net), every one with the trunk rule | `scripts/clock_layers.py` on rel-2 |
+| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.90% VDD and 1.92% VSS at 86.8 mW | `make ir-drop` in `make signoff` of rel-2 |
 | Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, and 76.4 mW in all | `full_12` power instance list (eco-6) |
-| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-1, drc, lvs, routing |
-| Latency, uncontended | <= 19 cycles | 16 (15, 16 with a rank-0 pass) | bench, `latency` run |
-| Sustained add and remove rate | >= 250 M/s | 661.7 M/s, both sides mixed; all-failing burst 365 M/s | bench, `workload` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.53% of branches | `full` of rel-1, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `full` of rel-1, mutants |
-| Guaranteed occupancy | 511 levels a side (plan) | 1 level with the built steps; the rebuild argues 30, lowest refusal found 70 in the model | reference model (`make -C model test`, occupancy search), specification, Partial rebuild |
-| First refusal, ascending ticks one a cycle | 256 live levels | 9 on the built RTL, against the model's 256; 256 on the branch `rebuild` | `make bench-targets` (`ascending`, `descending`) |
-| First refusal, random ticks, 25 seeds | median 256 | least 13, median 38 on the built RTL, against the model's 256 and 267; 256 and 267 on the branch `rebuild` | `make bench-targets` (`fill`) |
-| Window of 128 moving 10,000 ticks | no refusal | refused at 9 while filling on the built RTL; no refusal on the branch `rebuild`, whose window of 254 misses the bench's drain limit | `make bench-targets` (`drift`) |
+| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-2, drc, lvs, routing |
+| Latency, uncontended | <= 19 cycles | 16 | bench, `latency` run |
+| Sustained add and remove rate | >= 250 M/s | 254.5 M/s on the mixed workload; ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8, failing and duplicate bursts 339 | bench, `workload`, `occupancy`, `random` and `failures` runs |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.07% of branches | `ci_main`, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | `ci_main`, mutants |
+| First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
+| First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
+| Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
+| Guaranteed occupancy | 128 live levels asked | 30 by argument, lowest refusal found 70 | reference model occupancy search, specification, section Occupancy bound |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, integration notes and review table (`doc/`).
-- Reference model of the book and tree, occupancy search (`model/`), and the
-  Murphi models of the pipeline, the register handshake and the rebuild
-  (`make model`).
-- RTL of every unit at full size, lint clean (see RTL freeze below).
-- Testbench: all twelve runs pass, coverage and mutants above their bars. The
-  five surviving mutants are argued equivalent at the ports
-  (`runs/mutants.rst`).
+- Reference model of the book and tree with the partial rebuild, occupancy
+  search (`model/`), and the Murphi models of the pipeline, the register
+  handshake and the rebuild (`make model`, 14 configurations, passed on
+  commit 9033f1f of the rebuild, whose Murphi files are unchanged since).
+- RTL of every unit at full size with the partial rebuild, lint clean.
+- Testbench: all twelve listed runs pass on the rebuild, with every status,
+  first refusal and REBALANCES count checked against the reference model's
+  streams (ascending, descending, 25 random fills, drifting windows of 32,
+  128 and 254, shrinking sides, the side that gives up, failing bursts).
+  Coverage and mutants are above their bars.
 - Constraints by mode, the long-life setup generator, synthesis, floorplan,
   pins, macros, grid, scan swap and stitching by clock-gate group, placement,
   clock trees with the trunk rule on every net above the leaf buffers, global
   routing, detailed routing, the two-pass ECO stage, fill, final database,
-  DEF and GDS (rel-1).
-- Timing: setup +5.1 ps at SS and hold +3.9 ps at FF in sign-off's timing on
-  rel-1, with no data slew over 150 ps and port skew within 50 ps.
-- Routing: the trunk at the minimum width leaves no open net, short or spacing
-  marker in sign-off's readback. The 160 nm trunk wires of eco-6 to eco-9 met
-  a wide-wire spacing that the router neither keeps nor checks, and left 24 to
-  81 markers and up to two open trunk nets (`runs/trunk_spacing.rst`).
-- Clock slew at TT: 44.9 ps at most on the register clock pins of rel-1. The
-  ECO moves leaf buffers that stand far from their registers and splits slow
-  leaves.
-- Sign-off of rel-1 (SIGNOFF OPEN): lock, design, bench, coverage, mutants,
+  DEF and GDS (rel-2).
+- Timing of rel-2: setup +5.0 ps at SS and hold +3.9 ps at FF in sign-off's
+  timing, no data slew over 150 ps, port skew within 50 ps.
+- Clock slew: 71.4 ps at SS on every clock pin of rel-2 (own check) and 44.9
+  ps at TT on the register clock pins (sign-off). The ECO now splits slow
+  leaves of clock gates too, and a split leaf left driving only buffers takes
+  the trunk rule.
+- Routing: no open net, short or spacing marker in sign-off's readback.
+- Sign-off of rel-2 (SIGNOFF OPEN): lock, design, bench, coverage, mutants,
   gate-level simulation, size, equivalence, RTL comparison, structure,
   crossings, placement, macros, grid, parasitics, corners, slack, clocks,
   electrical, routing, DRC, LVS, constraints, exceptions, goals and the run
   record pass.
-- Own checks on rel-1: the scan shift simulation through all nine chains, the
-  derate check, the floorplan check and the IR drop check at the workload's
-  activity pass. The four-state reset check passes on the RTL
-  (`runs/reset_xcheck.rst`).
-- The hand-off views (`make views`) are written by `make signoff` of rel-1.
-  Their trial in a fresh OpenROAD session in an L-shaped parent
-  (`make views-trial`, `runs/views_trial.rst`) was last run on eco-6, with the
-  single failure below.
-- Review rows C6 to C8 (engine reset and register handshake) are answered:
-  the RTL already behaves as the rows ask, and the specification, interface,
-  message model and bench now say and test so.
+- Own checks on rel-2: the scan shift simulation through all nine chains,
+  the clock slew check, the derate check, the floorplan check and the IR drop
+  check at the workload's activity pass. The four-state reset check passes on
+  the RTL (`runs/reset_xcheck.rst`).
+- REBALANCES counts every remove that unlinks a subtree and every rebuild
+  that writes its subtree, as the frozen design counted its dead-leaf
+  reclaims, and the bench checks it against the model.
 
 Open:
 
-- Own clock slew at SS: 117.8 ps on the clock pins of two level-4 clock gates
-  (`g_entry[1]` and `g_entry[5]` of the undo log) in rel-1, against 80 ps.
-  Their leaf has one BUFx8 for four clock gates spread over 65 um, and the
-  ECO's leaf split treats a net that drives clock gates as a trunk net, so it
-  never splits it. Fix: split such leaves too.
+- The rebuild RTL is not routed. Place-rb3 misses setup by 2.0 ps on 24
+  endpoints (level-2 and level-3 flop levels, the level-3 free map, two
+  level-8 write data pins). After the clock tree the enables of the
+  flop-level nodes' and free maps' clock gates miss by up to 198.7 ps, since
+  they run through the engine's write decision from registers clocked about
+  155 ps after the gates; they must come from registers a cycle earlier.
+  Routing, the own checks, views and sign-off have not run on it
+  (`runs/rebuild_timing.rst`).
 - Clock layers: 184 of the nets above the leaf buffers carry wire below M6
-  away from their pins in rel-1 (265 um in all, against 992 um on eco-6),
-  which the detailed router places outside the guides. Two of the failures
-  are leaves that the ECO split, which then drive a buffer without the trunk
-  rule. Fix: give a split leaf the rule before the first pass routes it
-  (`runs/route_closure.rst`, section rel-1).
+  away from their pins in rel-2 (269 um in all, median 1.2 um a net, 158 nets
+  within 2 um). They are short M5 jogs between V5 vias inside M6 runs and
+  detours beside pins, which the detailed router places outside the guides.
+  Four attempts missed: the rule for nets with inverter loads, rerouting the
+  failing nets with the rule, the minimum-width rule with double spacing
+  (992 um to 265 um), and rerouting only these nets with the router's layers
+  at M6 and M7, which finds no path to the pins (`runs/route_closure.rst`).
 - Power and IR drop in the command: `signoff` stops with "power.macro_mw:
   fakeregfile_64x64 must be a macro of the layout, with a power above zero",
   because the locked limits set the macros' added power to 0.0. This is a
-  tool row, tried again in `full_11`, in `pwr16` with signoff 1.6d, and in
-  rel-1, with the same result. The own IR check stands in for IR drop and
-  passes with a small margin (1.90% and 1.92%). It takes the activity of the
-  testbench's add and remove stream on the RTL, carried onto every flop, clock
-  gate, macro read port and input of the netlist by name, and lets OpenSTA
-  propagate it through the logic (`runs/ir_workload.rst`). The power check's
-  instance list, which it writes before it stops, gives each macro 5.51 to
-  5.53 mW at the workload on eco-6, above the specification's 2 mW.
+  tool row, tried again in rel-2 with signoff 1.6d. The own IR check stands
+  in and passes with a small margin (1.90% and 1.92%). It takes the activity
+  of the testbench's add and remove stream on the RTL, carried onto every
+  flop, clock gate, macro read port and input of the netlist by name
+  (`runs/ir_workload.rst`). The power check's instance list gives each macro
+  5.51 to 5.53 mW at the workload on eco-6, above the specification's 2 mW.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
-  cannot be placed in the notch from it (`runs/views_trial.rst`).
-- Occupancy: the built steps guarantee one level a side. The rebuild of the
-  reference model reaches 256 live levels for ascending orders, 256 least
-  and 267 median for random orders, and moves windows of up to 254 levels
-  without a refusal. It misses four targets: the argued guarantee is 30
-  levels and the lowest refusal found is 70 (128 asked); the update rates
-  while rebuilding stay under 250 million a second for ascending, random and
-  drifting ticks; and its size is well above the 3,000 cells asked.
-  `model/review/rate_bound.py` shows that no choice of subtree reaches 250 for
-  ascending (at most 168) or random ticks (at most 160) with the specified
-  trigger.
-- The rebuild in RTL is on the branch `rebuild` (commit 9033f1f) and not
-  merged. It removes the rotation engine and builds the unlink at remove, the
-  choice, the check from the free counts, the census, the traversal, the
-  layout stages, the refused adds' second pass, the give-up flag and the
-  shrink. On it, `make
-  bench-targets` passes 14 of 17 runs: ascending and descending ticks hold
-  256 live levels, random fills 256 least and 267 median, every status and
-  every rebuilt layout as the model's, and the workload runs at 257.4 million
-  updates a second. Drift fails at the window of 254 (the census reads every
-  key, about 572 slots a move, and the stream's drain exceeds the bench's
-  limit), and the attach and occupancy runs differ from the bench by one
-  REBALANCES on each remove that unlinks, where the specification and the
-  bench's expectations disagree. Trial synthesis gives 60,874 cells
-  (10,553 um2), and placement misses setup by 303 ps on 3,970 endpoints, in
-  the rebuild's choice, the free maps and the level stages
-  (`runs/rebuild_place.rst`). Static timing of the new logic, coverage,
-  mutants and the Murphi models were not run on it.
-- The testbench's rebuild targets (`make bench-targets`, `+rebuild`) fail on
-  the RTL of main as expected: ascending and descending ticks are refused at
-  9 live levels, random fills at 13 least and 38 median, and the drifting
-  window while it fills (`runs/bench_targets.rst`). The twelve listed runs
-  keep the built RTL's expectations.
-- A rotate holds five issue slots beside its update, and a reclaim or refill
-  four, against the four that the rate target allows in all.
+  cannot be placed in the notch from it (`make views-trial` on rel-2's views,
+  `runs/views_trial.rst`).
+- Occupancy: the guaranteed occupancy is 30 live levels by argument and the
+  lowest refusal found is 70, against the 128 asked.
+- Update rates while rebuilding stay under 250 million a second: ascending
+  and descending ticks 56.2, random fills 27.7, a drifting window 100.8 on
+  the bench. The RTL's census reads every key and its engine searches the path
+  after the restore, and `model/review/rate_bound.py` shows that no choice of
+  subtree reaches 250 for ascending or random ticks with the specified
+  trigger. The mixed workload keeps 254.5.
+- A refused add that waits for the engine answers 64 cycles after acceptance
+  when its check passes and 40 when full, against the 19 of the Interface
+  note (`make bench-targets`, run `refused_latency`, which fails). An
+  operation waits for every update ahead of it in the queue, 6,923 cycles at
+  most on the drifting window of 254, and the Interface note does not give
+  that bound yet (review row C3).
+- The rebuild adds about 11,000 cells to synthesis, against the 3,000 asked.
+- Survivors among the mutants: 1 of 30 and 5 of 20 in control. Five are
+  argued to change nothing at the ports, and mutant 96 (a level-6 write-back
+  into a released slot) has no case that reaches it (`runs/mutants.rst`).
 
 ## RTL freeze
 
 The RTL was frozen at commit e7af702. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit message. Since
-then `obe_issue` and `obe_undo_log` changed for the RTL comparison, the engine
-reset is registered at the boundary, and failed updates are replayed with
-failure marks instead of flushing once each (review row Q2). The RTL has not
-changed since commit d3c5d03. The freeze will be declared again at one commit
-once the rebuild lands.
+from a report, a review or a failing test, named in its commit message. The
+partial rebuild (issue of occupancy and failed updates, review rows Q1, Q2
+and C1 to C11) replaced the rotation engine at commit 9db3773, and the freeze is
+declared again at that commit.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its pipeline, tree, ordering, clocks,
-  test and floorplan.
+- `doc/specification.rst`: the design, its pipeline, tree, rebuild, ordering,
+  clocks, test and floorplan.
 - `doc/interface.rst`: ports, operation and result words, register map, resets.
 - `doc/integration.rst`: the hand-off views and what the top level must apply.
 - `doc/design_review.rst`: the review findings and what covers each.
@@ -213,11 +199,11 @@ of this repository. `make model` also needs Rumur (Debian package `rumur`).
 - `make views-trial`: the views read into a fresh OpenROAD session in an
   L-shaped parent; `make views-trial-fail-demo` runs it on an abstract
   without a pin.
-- `make bench-targets`: the testbench's rebuild target streams with
-  `+rebuild`, outside the sign-off command, which allows twelve listed runs.
+- `make bench-targets`: the testbench's rebuild streams and the refused-add
+  latency run, outside the sign-off command, which allows twelve listed runs.
 - `make own-checks`: the scan shift simulation, the clock transition check,
-  the derate check and the static IR drop check on a database (`ODB=...`); `make own-checks-fail-demo` runs
-  each on its bad input.
+  the derate check and the static IR drop check on a database (`ODB=...`);
+  `make own-checks-fail-demo` runs each on its bad input.
 
 ## Test command
 

@@ -160,9 +160,10 @@ Open:
   most on the drifting window of 254, and the Interface note does not give
   that bound yet (review row C3).
 - The rebuild adds about 11,000 cells to synthesis, against the 3,000 asked.
-- CI (`make ci` from a clean clone with an empty HOME) took 34.5 minutes on
-  commit 9db3773, against the 20 aimed at. Global placement of the larger
-  netlist takes about 16 of them.
+- CI (`make ci` from a clean clone with an empty HOME) took 27.4 minutes on
+  commit 121bfef and 34.5 on commit 9db3773 with other runs beside it,
+  against the 20 aimed at. Global placement of the larger netlist takes most
+  of the rise.
 - Survivors among the mutants: 1 of 30 and 5 of 20 in control. Five are
   argued to change nothing at the ports, and mutant 96 (a level-6 write-back
   into a released slot) has no case that reaches it (`runs/mutants.rst`).

@@ -172,7 +172,7 @@ Open:
 
 The RTL was frozen at commit e7af702. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit message. The
-partial rebuild (issue of occupancy and failed updates, review rows Q1, Q2
+partial rebuild (the occupancy and failed-update findings, review rows Q1, Q2
 and C1 to C11) replaced the rotation engine at commit 9db3773, and the freeze is
 declared again at that commit.
 

@@ -32,9 +32,20 @@ early: $(BUILD)/flow/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/3_place.odb
 
 # CONTINUOUS INTEGRATION
+# The functional checks run beside synthesis and placement, which take most of the time, and
+# placement takes CI_FLOW_THREADS threads. Both sides always finish, and the target fails if
+# either did.
+CI_FLOW_THREADS ?= 8
+
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
-	$(MAKE) place
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci \
+	  > $(BUILD)/signoff/ci.log 2>&1 & function_pid=$$!; \
+	$(MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS) || status=1; \
+	wait $$function_pid || status=1; \
+	cat $(BUILD)/signoff/ci.log; \
+	test $$status = 0
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow
 

@@ -97,7 +97,8 @@ file in ``tb/targets``, its side and its number, as the bench prints it
      - First fixed by gating ``op_ready`` with ``core_rst_n``. That made a path
        from an input port to an output port and put every register on the reset
        among the port registers (port skew, run ``full_r``), so the engine reset
-       is now registered once at the boundary. ``op_ready`` is low from the
+       is now registered at the boundary, in eleven copies loaded at the same
+       edge. ``op_ready`` is low from the
        cycle after edge 0 and the logic behind it is in reset from edge 1. An
        operation accepted at edge 0 is taken by logic that is not in reset, is
        in flight when the reset acts and is dropped with the rest, as the
@@ -969,7 +970,8 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        ``res_valid``, so the top level sees a path from an input to outputs
        and every register on the reset is a port register.
      - medium
-     - The engine reset passes one register beside its pin.
+     - The engine reset passes one register from the pin: eleven copies,
+       loaded at the same edge, one for each region of its loads.
      - ``runs/reset_retiming.rst``: a walk back from every output bit of the
        RTL reaches no input (the frozen RTL reached two). Port skew passes
        in run rel-1 (184 port registers on ``core_clk``).

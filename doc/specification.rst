@@ -969,6 +969,16 @@ follows.
   ahead.
 * Resolve loads the fields of a flush (entry, cause, side and tick) in every
   cycle, because they are read only in the cycle of the flush.
+* Each level's writes and takes use that level's own slot, the old top's slot
+  at the top and the level's ready slot below it, in place of the slot chosen
+  by the key's level, so no write waits for that choice. An assertion checks
+  that the two agree for every key.
+* The engine's side register has a copy for each level, loaded with it, which
+  selects the level's ready slot and steers its writes and takes. Synthesis
+  keeps the copies apart. One register drove all of them through a buffer tree
+  of about 290 ps into the clock-gate enables of the flop levels' nodes, which
+  are clocked about 155 ps before the registers that launch them (run
+  cts-rb3, -198.7 ps). An assertion checks that the copies equal the side.
 * The event counters' carries are written as wide ANDs. Synthesis still
   chains them, and the placement's repair closes them (+0.7 ps in
   place-rb3).
@@ -983,8 +993,9 @@ remove, or of its rank-0 pass when it has one. REBALANCES counts the unlinks
 from resolve and, from the engine, every rebuild whose traversal starts.
 
 Assertions check that no take finds its level without a ready slot, that each
-key reaches the writer with its place and that no word is left held at the end
-of a traversal.
+key reaches the writer with its place, that no word is left held at the end
+of a traversal, that each level's slot is the key's slot and that the side's
+copies equal the side.
 
 Timing simplifications
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1208,10 +1219,16 @@ before its synchronizer has seen the level fall. The Interface note therefore
 asks the requester to keep the fields until edge 1 of a register reset that
 cuts an access, 10 ns after edge 0.
 
-``core_rst_n`` is registered once at the boundary (``obe_reset_retime``), and
-that register is the engine's reset. The port therefore reaches one register
-and no output, and only that register is held to the port skew limit on its
-account. The engine takes the reset one cycle after the port. It resets every
+``core_rst_n`` is registered at the boundary (``obe_reset_retime``), and those
+registers are the engine's reset. There are eleven of them, each loaded from
+the port at the same edge, so that every copy carries the same reset in the
+same cycle: one for ordering and the top, one for the tree, one for the
+register port, and one for the free map of each tree level from 1 to 8, whose
+clock gates take the reset into their enables. One register for the whole
+engine drove its reset through a long buffer tree into those enables, which
+are clocked before the registers (run cts-rb3). The port therefore reaches
+eleven registers and no output, and only those registers are held to the port
+skew limit on its account. The engine takes the reset one cycle after the port. It resets every
 engine register except data registers that are used only under a valid flag or
 a presence bit, and the register port's held fields and read data. The held
 fields and read data are loaded only when the engine serves an access and are

@@ -62,15 +62,30 @@ module obe
   logic       engine_idle;
 
   // ENGINE RESET
-  // The engine takes core_rst_n one cycle late through this flop, so that the port reaches no
-  // output and no other register.
-  logic engine_rst_n;
+  // The engine takes core_rst_n one cycle late through these flops, so that the port reaches no
+  // output and no other register. Every copy samples the port at the same edge: copy 0 serves
+  // ordering and the top, copy 1 the tree, copy 2 the register port, and copies 3 to 10 the free
+  // maps of tree levels 1 to 8, whose clock gates take the reset into their enables.
+  localparam int RESET_COPIES = 3 + (LEVELS - 1);
 
-  obe_reset_retime u_core_reset (
+  logic [RESET_COPIES-1:0] reset_copy;
+  logic                    engine_rst_n;
+  logic                    tree_rst_n;
+  logic                    register_rst_n;
+  logic [LEVELS-1:1]       map_rst_n;
+
+  obe_reset_retime #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset (
     .clk        (core_clk),
     .port_rst_n (core_rst_n),
-    .rst_n      (engine_rst_n)
+    .rst_n      (reset_copy)
   );
+
+  assign engine_rst_n = reset_copy[0];
+  assign tree_rst_n = reset_copy[1];
+  assign register_rst_n = reset_copy[2];
+  assign map_rst_n = reset_copy[RESET_COPIES-1:3];
 
   // TREE ACTIVITY
   // The tree stages never stall, so a micro-operation leaves resolve ten cycles after it is taken.
@@ -128,7 +143,8 @@ module obe
   // TREE
   obe_tree u_tree (
     .clk             (core_clk),
-    .rst_n           (engine_rst_n),
+    .rst_n           (tree_rst_n),
+    .map_rst_n       (map_rst_n),
     .scan_en         (scan_en),
     .issue_uop       (issue_uop),
     .flush           (flush),
@@ -157,7 +173,7 @@ module obe
   // REGISTERS
   obe_registers u_registers (
     .core_clk        (core_clk),
-    .core_rst_n      (engine_rst_n),
+    .core_rst_n      (register_rst_n),
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_rst_n),
     .scan_en         (scan_en),

@@ -36,6 +36,7 @@ module obe_rebuild
   input  logic [LEVELS-1:1][1:0]                ready_valid,
   input  logic [LEVELS-1:1][1:0][SLOT_BITS-1:0] ready_slot,
   output logic                                  side,
+  output logic [LEVELS-1:0]                     level_side,     // copies of side, one a level
   output logic [LEVELS-1:1]                     take,
 
   // WRITES
@@ -487,9 +488,29 @@ module obe_rebuild
   logic [LEVELS-1:1]                  side_ready_valid;
   logic [LEVELS-1:1][SLOT_BITS-1:0]   side_ready_slot;
 
+  // SIDE COPIES
+  // The side selects every level's ready slot and steers every level's writes and takes, across
+  // the whole tree. One register would drive all of them through a long buffer tree into the
+  // clock-gate enables of the new nodes, so each level has its own copy, loaded with side. The
+  // keep attribute stops synthesis from merging the copies back into one register.
+  for (genvar level = 0; level < LEVELS; level++) begin : g_side_copy
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else if ((state == IDLE) && start) begin
+        copy <= start_side;
+      end
+    end
+
+    assign level_side[level] = copy;
+  end
+
   for (genvar level = 1; level < LEVELS; level++) begin : g_ready
-    assign side_ready_valid[level] = ready_valid[level][side];
-    assign side_ready_slot[level] = ready_slot[level][side];
+    assign side_ready_valid[level] = ready_valid[level][level_side[level]];
+    assign side_ready_slot[level] = ready_slot[level][level_side[level]];
   end
 
   obe_rebuild_writer u_writer (
@@ -777,6 +798,7 @@ module obe_rebuild
   end
 
   // CHECKS
+  side_copies: assert property (@(posedge clk) disable iff (!rst_n) level_side == {LEVELS{side}});
   no_missed_take: assert property (@(posedge clk) disable iff (!rst_n) !take_missed);
   key_with_place: assert property (@(posedge clk) disable iff (!rst_n)
     !(take_event && !census) || key_line_valid[KEY_DELAY]);

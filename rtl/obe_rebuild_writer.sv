@@ -42,12 +42,20 @@ module obe_rebuild_writer
   assign at_top = key_level == top;
 
   // NEW NODE
+  // A key's slot is the layout's top slot at the top and otherwise the ready slot of its own
+  // level. Each level's writes and registers use only their own level's slot, level_slot, which
+  // equals slot whenever the key is at that level, so no write waits for the select by key_level.
   logic [SLOT_BITS-1:0]               slot;
+  logic [LEVELS-1:0][SLOT_BITS-1:0]   level_slot;
   logic [LEVELS-1:0][SLOT_BITS-1:0]   last_slot;     // slot taken last at each level
   logic [SLOT_BITS-1:0]               first_slot;
   node_t                              node;
 
   assign slot = at_top ? top_slot : ready_slot[key_level];
+  assign level_slot[0] = top_slot;                   // a key at level 0 is always the layout's top
+  for (genvar level = 1; level < LEVELS; level++) begin : g_level_slot
+    assign level_slot[level] = (top == 4'(level)) ? top_slot : ready_slot[level];
+  end
   assign first_slot = (key_level < 4'(LEVELS - 1)) ? last_slot[key_level + 4'd1] : '0;
 
   always_comb begin
@@ -108,7 +116,7 @@ module obe_rebuild_writer
       node_t                held_node_q;
 
       always_ff @(posedge held_clk) begin
-        held_slot_q <= slot;
+        held_slot_q <= level_slot[level];
         held_node_q <= node;
       end
 
@@ -117,7 +125,7 @@ module obe_rebuild_writer
     end else begin : g_leaf
       assign held_valid[level] = 1'b0;
       assign completes[level] = 1'b0;
-      assign held_slot[level] = slot;
+      assign held_slot[level] = level_slot[level];
       assign held_node[level] = node;
     end
 
@@ -135,7 +143,7 @@ module obe_rebuild_writer
       );
 
       always_ff @(posedge last_clk) begin
-        last_slot_q <= slot;
+        last_slot_q <= level_slot[level];
       end
 
       assign last_slot[level] = last_slot_q;
@@ -144,18 +152,19 @@ module obe_rebuild_writer
     end
 
     // WRITES
+    // A completed word's second child is the key one level down, so its slot is that level's.
     always_comb begin
       write_en[level] = 1'b0;
-      write_slot[level] = slot;
+      write_slot[level] = level_slot[level];
       write_node[level] = node;
       if (completes[level]) begin
         write_en[level] = 1'b1;
         write_slot[level] = held_slot[level];
         write_node[level] = held_node[level];
         if (descending) begin
-          write_node[level].left_slot = slot;
+          write_node[level].left_slot = level_slot[(level < LEVELS - 1) ? level + 1 : level];
         end else begin
-          write_node[level].right_slot = slot;
+          write_node[level].right_slot = level_slot[(level < LEVELS - 1) ? level + 1 : level];
         end
       end else if (key_valid && !has_second && (key_level == 4'(level))) begin
         write_en[level] = 1'b1;
@@ -164,5 +173,10 @@ module obe_rebuild_writer
   end
 
   assign held_any = |held_valid;
+
+  // CHECKS
+  // The writes use the key's own level's slot in place of the select by key_level.
+  level_slot_is_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    !key_valid || (level_slot[key_level] == slot));
 
 endmodule

@@ -5,6 +5,7 @@ module obe_tree
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic [LEVELS-1:1]             map_rst_n,     // the same reset, a copy for each free map
   input  logic                          scan_en,
 
   input  uop_t                          issue_uop,        // taken at the edge when busy is low
@@ -116,6 +117,7 @@ module obe_tree
   // REBUILD SIGNALS
   logic                              entry_clear;
   logic                              engine_side;
+  logic [LEVELS-1:0]                 engine_level_side;   // copies of engine_side, one a level
   logic [LEVELS-1:0]                 engine_write_en;
   logic [LEVELS-1:0][SLOT_BITS-1:0]  engine_write_slot;
   node_t [LEVELS-1:0]                engine_write_node;
@@ -167,7 +169,7 @@ module obe_tree
         .side_count               (side_count),
         .entry_clear              (entry_clear),
         .engine_write_en          (engine_write_en[level]),
-        .engine_side              (engine_side),
+        .engine_side              (engine_level_side[level]),
         .engine_slot              (engine_write_slot[level]),
         .engine_node              (engine_write_node[level]),
         .visit_first              (visit_first[level]),
@@ -220,7 +222,7 @@ module obe_tree
         .side_count               (side_count),
         .entry_clear              (entry_clear),
         .engine_write_en          (engine_write_en[level]),
-        .engine_side              (engine_side),
+        .engine_side              (engine_level_side[level]),
         .engine_slot              (engine_write_slot[level]),
         .engine_node              (engine_write_node[level]),
         .visit_first              (visit_first[level]),
@@ -326,11 +328,11 @@ module obe_tree
       .INDEX_BITS (level)
     ) u_map (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (map_rst_n[level]),
       .scan_en      (scan_en),
       .clear        (clear),
       .take         (take_below[level - 1] || engine_take[level]),
-      .take_side    (engine_take[level] ? engine_side : stage_side[level - 1]),
+      .take_side    (engine_take[level] ? engine_level_side[level] : stage_side[level - 1]),
       .release_en   (release_en),
       .release_side (release_side),
       .release_slot (release_slot),
@@ -399,6 +401,7 @@ module obe_tree
     .ready_valid   (ready_valid),
     .ready_slot    (ready_slot),
     .side          (engine_side),
+    .level_side    (engine_level_side),
     .take          (engine_take),
     .entry_clear   (entry_clear),
     .write_en      (engine_write_en),

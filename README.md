@@ -174,7 +174,10 @@ The RTL was frozen at commit e7af702. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, named in its commit message. The
 partial rebuild (the occupancy and failed-update findings, review rows Q1, Q2
 and C1 to C11) replaced the rotation engine at commit 9db3773, and the freeze is
-declared again at that commit.
+declared again at that commit. One later change, for timing after the clock
+tree (run cts-rb3, -198.7 ps on clock-gate enables), copies the engine's side
+register and the engine reset register by region and takes each level's writes
+from that level's own slot; it changes no cycle at the ports.
 
 ## Documents
 

@@ -972,9 +972,15 @@ file in ``tb/targets``, its side and its number, as the bench prints it
      - medium
      - The engine reset passes one register from the pin: eleven copies,
        loaded at the same edge, one for each region of its loads.
-     - ``runs/reset_retiming.rst``: a walk back from every output bit of the
-       RTL reaches no input (the frozen RTL reached two). Port skew passes
-       in run rel-1 (184 port registers on ``core_clk``).
+     - ``scripts/check_feedthrough.tcl`` (``make feedthrough``, part of
+       ``make own-checks``): OpenSTA finds no path, unconstrained ones
+       included, from any of the 123 non-clock input ports to any of the 172
+       outputs, with ``scan_en`` held at 0 and free, and the fanin of every
+       output starts only at registers or tie cells. It passes on rel-2's
+       routed database and on the placed database of commit cef8e3a, and
+       misses on the bad case ``tests/cases/feedthrough_port.tcl``
+       (``runs/reset_retiming.rst``). Port skew passes in rel-2 (35.3 ps over
+       184 port registers).
    * - L3
      - The final netlist differed from the RTL on 31 outputs and 338
        register next states.

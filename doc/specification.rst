@@ -979,6 +979,13 @@ follows.
   of about 290 ps into the clock-gate enables of the flop levels' nodes, which
   are clocked about 155 ps before the registers that launch them (run
   cts-rb3, -198.7 ps). An assertion checks that the copies equal the side.
+* A free map's clock gate opens in every cycle with a token at its level,
+  during a flush or an undo, with a pending release on its side, or with a
+  refill due on its side, all from registers. This covers every change of the
+  map, and a map bit that no release or claim touches keeps its value. The
+  exact enable ran through the stages' releases and the undo's claim compares
+  into gates clocked about 170 ps before the launching registers. An assertion
+  checks that the gate is open whenever the map changes.
 * The event counters' carries are written as wide ANDs. Synthesis still
   chains them, and the placement's repair closes them (+0.7 ps in
   place-rb3).
@@ -994,8 +1001,9 @@ from resolve and, from the engine, every rebuild whose traversal starts.
 
 Assertions check that no take finds its level without a ready slot, that each
 key reaches the writer with its place, that no word is left held at the end
-of a traversal, that each level's slot is the key's slot and that the side's
-copies equal the side.
+of a traversal, that each level's slot is the key's slot, that the side's
+copies equal the side and that a free map's clock gate is open whenever the
+map changes.
 
 Timing simplifications
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -24,6 +24,23 @@ proc read_constraints {} {
   set_dont_use $::env(FLOW_DONT_USE)
 }
 
+# SETUP REPAIR ROUNDS
+# repair_timing ends its run when its worst endpoint stops improving, though others still can. On
+# the placement of commit cef8e3a the first call stopped at -218.4 ps and a second call on its
+# result reached -137.4 ps, so the repair is called again while a round gains at least 2 ps.
+proc repair_setup_rounds {rounds args} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_timing -setup {*}$args
+    set previous $worst
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "SETUP ROUND %d: worst slack %.1f ps, from %.1f ps" $round $worst $previous]
+    if {$worst >= 0 || $worst < $previous + 2.0} {
+      break
+    }
+  }
+}
+
 proc open_stage {name} {
   read_libraries
   read_db $::flow_build/$name.odb

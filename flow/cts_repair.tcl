@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_setup_rounds 4 -setup_margin 30 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
 # HOLD

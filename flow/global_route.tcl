@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $flow_build/5_1_congestion
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_setup_rounds 3 -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -7,6 +7,7 @@ module obe_free_map #(
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic                       clear,          // every slot free
+  input  logic                       active,         // a stage or an undo can release or claim
   input  logic                       take,           // the first ready slot of take_side is used
   input  logic                       take_side,
   input  logic [1:0]                 release_en,     // used slots become free, two ports
@@ -159,7 +160,14 @@ module obe_free_map #(
       assign clear_here[port] = clear_en[port] && (clear_side[port] == 1'(side));
     end
 
-    assign map_enable = !rst_n || clear || (|set_here) || (|clear_here);
+    // The map's clock gate opens on a superset of its changes, taken from registers, because the
+    // gate is clocked before the registers that launch the releases and claims. The map's next
+    // state keeps every bit that no release or claim changes.
+    logic map_change;
+
+    assign map_change = !rst_n || clear || (|set_here) || (|clear_here);
+    assign map_enable = !rst_n || clear || active || pending_here[side]
+                     || (!second_valid[side] && (|free[side]));
 
     obe_clock_gate u_gate (
       .clk         (clk),
@@ -183,6 +191,8 @@ module obe_free_map #(
     end
 
     assign free[side] = map;
+
+    enable_covers_change: assert property (@(posedge clk) disable iff (!rst_n) !map_change || map_enable);
 
     // READY SLOTS
     // The slots that stay ready fill the two registers in this order: the first, the second, the

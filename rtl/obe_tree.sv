@@ -292,6 +292,21 @@ module obe_tree
     end
   end
 
+  // MAP ACTIVITY
+  // A map changes only with a token at its own level, during an undo, or through its own pending
+  // release and refill, so its clock gate takes these registered conditions.
+  logic [LEVELS-1:0] stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      for (int level = 0; level < LEVELS; level++) begin
+        stage_valid[level] <= level_token[level].valid;
+      end
+    end
+  end
+
   // FREE MAPS OF LEVELS 1 TO 8
   // A level's map is taken from by the stage above and released by its own stage and by the
   // unlink of the stage above. A restore gives back the slots taken by the level above and takes
@@ -331,6 +346,7 @@ module obe_tree
       .rst_n        (map_rst_n[level]),
       .scan_en      (scan_en),
       .clear        (clear),
+      .active       (stage_valid[level] || undo_freeze),
       .take         (take_below[level - 1] || engine_take[level]),
       .take_side    (engine_take[level] ? engine_level_side[level] : stage_side[level - 1]),
       .release_en   (release_en),

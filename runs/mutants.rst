@@ -143,3 +143,46 @@ control logic  15 of 20  15 of 20  70%
 The bench passes 16 of 16. Mutant 10 survives in the whole design, and 91, 93,
 96, 97 and 102 in the control logic. We did not run coverage or make
 bench-targets with the new cases.
+
+After the side and reset copies
+-------------------------------
+
+The copies of the engine's side and reset registers and the writes from each
+level's own slot (commit cef8e3a) moved the RTL's lines, so the check drew a
+different set. Run with ``--only coverage,mutants`` on that commit, it caught
+28 of 30 over the whole design and 15 of 20 in the control logic. Survivors 10,
+91, 93, 96, 97 and 102 are the ones above. One is new:
+
+====  =======  ===========================  ==============================================
+No.   Group    Line                         Change
+====  =======  ===========================  ==============================================
+24    all      ``obe_rebuild.sv:87``        ``record_count`` of level 7, bit 2 inverted
+====  =======  ===========================  ==============================================
+
+* 24, the path record's left count of level 7 reads 4 more or 4 less. Only the
+  traversal rule of a candidate reads it, and a level-7 candidate fits only
+  with a size of one key at most, so the mutant makes such a rebuild descend
+  instead of ascend. A layout of one key issues rank 0 either way and writes
+  one node without children, whose slot fields are zero in both directions,
+  so nothing at the ports can change. A copy with the mutant made by hand (the
+  rule reads the level-7 count with bit 2 inverted) passes the bench, 16 of
+  16 with the same figures, and the bench-targets list with the RTL's own miss
+  in the refused-latency run.
+
+This argument comes from reading the RTL and is not a proof.
+
+=============  ==============  ==============  ====
+Draw           Commit 5527f76  Commit cef8e3a  Bar
+=============  ==============  ==============  ====
+whole design   29 of 30        28 of 30        85%
+control logic  15 of 20        15 of 20        70%
+=============  ==============  ==============  ====
+
+The check also proved two others of its draw equivalent. Coverage on commit
+cef8e3a passed with 99.84% of lines and 99.08% of branches.
+
+The free maps' clock gates then took an enable from registers (the commit
+after cef8e3a), which moved the lines again. On that RTL the check's draw set
+its mutant 24 aside by its own rule and drew again, and caught 29 of 30 and
+15 of 20. The survivors are 10, 91, 93, 96, 97 and 102, as above. Coverage
+passed with 99.84% of lines and 99.08% of branches.

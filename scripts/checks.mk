@@ -4,7 +4,7 @@ ODB ?= build/flow/final.odb
 SPEF ?=
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: own-checks scan-shift clock-slew derates ir-drop ir-drop-assumed own-checks-fail-demo
+.PHONY: own-checks scan-shift clock-slew derates feedthrough ir-drop ir-drop-assumed own-checks-fail-demo
 
 # OWN CHECKS
 # The database is not a prerequisite, so that a check never starts the flow. A missing one fails.
@@ -13,7 +13,7 @@ define run_check
 	@status=0; $(1) > $(CHECKS_OUT)/$(2).log 2>&1 || status=$$?; cat $(CHECKS_OUT)/$(2).log; exit $$status
 endef
 
-own-checks: scan-shift clock-slew derates ir-drop
+own-checks: scan-shift clock-slew derates feedthrough ir-drop
 
 scan-shift:
 	$(call run_check,$(PYTHON) scripts/scan_shift.py $(ODB) --out $(CHECKS_OUT)/scan_shift,scan_shift)
@@ -23,6 +23,9 @@ clock-slew:
 
 derates:
 	$(call run_check,$(PYTHON) scripts/check_derates.py $(ODB) --out $(CHECKS_OUT)/derates,derates)
+
+feedthrough:
+	$(call run_check,tclsh scripts/check_feedthrough.tcl $(ODB),feedthrough)
 
 # The activity is written for the netlist of ODB on every run, so that it never belongs to another.
 IR_ACTIVITY := $(CHECKS_OUT)/workload_activity/activity.tcl
@@ -75,6 +78,8 @@ own-checks-fail-demo:
 	$(call bad_database,clock_slew_weak_buffer)
 	$(call expect_miss,tclsh scripts/check_clock_slew.tcl $(DEMO_OUT)/clock_slew_weak_buffer.odb,$(DEMO_OUT)/clock_slew_weak_buffer.log)
 	$(call expect_miss,$(PYTHON) scripts/check_derates.py $(DEMO_ODB) --config tests/cases/derates_weak.toml --out $(DEMO_OUT)/derates_weak,$(DEMO_OUT)/derates_weak.log)
+	$(call bad_database,feedthrough_port)
+	$(call expect_miss,tclsh scripts/check_feedthrough.tcl $(DEMO_OUT)/feedthrough_port.odb,$(DEMO_OUT)/feedthrough_port.log)
 	$(call bad_database,ir_vdd_m9_vias)
 	$(call demo_activity)
 	$(call expect_miss,tclsh scripts/check_ir.tcl $(DEMO_OUT)/ir_vdd_m9_vias.odb $(DEMO_SPEF) -out $(DEMO_OUT)/ir_vdd_m9_vias -activity $(DEMO_ACTIVITY),$(DEMO_OUT)/ir_vdd_m9_vias.log)

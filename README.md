@@ -176,8 +176,9 @@ partial rebuild (the occupancy and failed-update findings, review rows Q1, Q2
 and C1 to C11) replaced the rotation engine at commit 9db3773, and the freeze is
 declared again at that commit. One later change, for timing after the clock
 tree (run cts-rb3, -198.7 ps on clock-gate enables), copies the engine's side
-register and the engine reset register by region and takes each level's writes
-from that level's own slot; it changes no cycle at the ports.
+register and the engine reset register by region, takes each level's writes
+from that level's own slot, and opens the free maps' clock gates on a
+registered superset of their changes. It changes no cycle at the ports.
 
 ## Documents
 

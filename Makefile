@@ -34,7 +34,8 @@ early: $(BUILD)/flow/3_place.odb
 # CONTINUOUS INTEGRATION
 # The functional checks run beside synthesis and placement, which take most of the time, and
 # placement takes CI_FLOW_THREADS threads. Both sides always finish, and the target fails if
-# either did.
+# either did. The early run judges constraints and placement, not slack, so CI's placement
+# leaves the setup repair out.
 CI_FLOW_THREADS ?= 8
 
 ci:
@@ -42,7 +43,7 @@ ci:
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci \
 	  > $(BUILD)/signoff/ci.log 2>&1 & function_pid=$$!; \
-	$(MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS) || status=1; \
+	$(MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS) FLOW_PLACE_ROUNDS=0 || status=1; \
 	wait $$function_pid || status=1; \
 	cat $(BUILD)/signoff/ci.log; \
 	test $$status = 0

@@ -89,10 +89,15 @@ $(FLOW_BUILD)/3_2_stitch.inputs: $(FLOW_BUILD)/3_1_global.odb flow/scan_stitch.t
 $(FLOW_BUILD)/3_2_stitch.odb: $(FLOW_BUILD)/3_2_stitch.inputs
 	$(call flow_stage,4,scan_stitch)
 
+# The setup repair at placement runs in up to FLOW_PLACE_ROUNDS rounds; 0 leaves it out.
+FLOW_PLACE_ROUNDS ?= 4
+
 $(FLOW_BUILD)/3_place.inputs: $(FLOW_BUILD)/3_2_stitch.odb flow/repair.tcl $(FLOW_COMMON) FORCE
-	$(flow_inputs)
+	@mkdir -p $(FLOW_BUILD)
+	@{ sha256sum $(filter-out FORCE,$^); echo "setup rounds $(FLOW_PLACE_ROUNDS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.inputs
-	$(call flow_stage,$(FLOW_THREADS),repair)
+	FLOW_PLACE_ROUNDS=$(FLOW_PLACE_ROUNDS) $(call flow_stage,$(FLOW_THREADS),repair)
 
 # PICTURE
 runs/place.png: $(FLOW_BUILD)/3_place.odb flow/picture.py

@@ -109,7 +109,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Setup is repaired to 20 ps of slack. On the estimate, the macro loops met at the tree (cts-7,
 # -9.9 ps) and lost over 100 ps at the first global route, with hold buffers and longer wires.
-repair_setup_rounds 4 -setup_margin 20 -repair_tns 100
+repair_setup_rounds $::env(FLOW_PLACE_ROUNDS) -setup_margin 20 -repair_tns 100
 
 # LEGALIZATION
 # The buffers of the repair join the supply nets here, so that the placed database has no cell off

@@ -187,3 +187,130 @@ flop-level nodes and of the free maps now run from the engine's side and
 state registers through its write decision, about 900 ps of logic, so they
 must come from registers one cycle earlier (or the gates move below the
 leaves, as the registers' own clock pins are) before the tree can close.
+
+Clock-gate enables after the tree (place-rb6 to place-rb9)
+------------------------------------------------------------
+
+The worst paths of cts-rb3 were read again on its balanced database. The
+flop-level node gates' enables start at the engine's side register, whose
+fanout tree of about 290 ps sits in front of the writer's choice by key level
+and the slot compare. The free-map gates' enables do not come from the
+engine's write decision, as read before, but from the engine reset register,
+through about 700 ps of the reset's buffer tree, because every map loads its
+reset value through its gate:
+
+.. code-block:: text
+
+   u_core_reset.rst_n$_DFF_P_/CLK                         372.9
+   ...                                                    (18 buffers)
+   _109657_/Y (OR5x1)                                    1240.5  map_enable
+   u_tree.g_map[8].u_map.g_map[0].u_gate.u_cell/ENA      1243.6
+   gate CLK 1166.6, uncertainty -30.0, setup -49.2       slack -156.2
+
+Two RTL changes followed, each with no cycle changed at the ports (bench 16
+of 16 with the same figures, and an assertion for each, seen to fail on a copy
+with the fault):
+
+* Commit cef8e3a gives the engine's side register a copy for each level and
+  the engine reset register eleven copies by region, all kept apart in
+  synthesis, and takes each level's writes from its own level's slot.
+* Commit 5b2ea92 opens each free map's clock gate on a registered superset of
+  its changes, since the exact enable then ran from ``undo_running`` through
+  the claim compares into the level-5 gate (-230.6 ps after the tree on
+  cef8e3a).
+
+Placement then read far worse than place-rb3, and not for these paths. The
+placement repair of place-rb6 stopped after 1,200 moves at -208.6 ps with
+``RSZ-0062``, as place-rb5 had, and SLVT stayed at 1.8% of cells. Its worst
+class was the resolve unit's best-level registers, from the tree's resolve
+register through about ten gates and 450 ps of long-wire buffers:
+
+.. code-block:: text
+
+   u_tree.resolve_uop[35]$_DFF_P_/CLK         0.0
+   _083060_/Y (AND3x4)                      404.9
+   wire21336 ... wire21319 (6 wire buffers)  837.7
+   u_order.u_resolve.best_ask[2]$_SDFFE_PP0P_/D  1129.1   slack -192.9
+
+Place-rb3 had the same path at +5.7 ps, with its repair run to the end
+(3,100 moves, SLVT 4.4%). A second call of ``repair_timing`` on place-rb6's
+result took it to -137.4 ps, so the flow now calls the setup repair again
+while a round gains at least 2 ps, at placement, after the tree and at
+global route (commit 5b2ea92).
+
+============  =====================================  ==============  =========  ======
+Run           RTL and flow                           Rounds (ps)     Placed     SLVT
+============  =====================================  ==============  =========  ======
+place-rb3     7ce92a3, one call                      +3.9            -2.0 ps    4.4%
+place-rb6     cef8e3a, one call                      -208.6          -218.4 ps  1.8%
+place-rb7     cef8e3a, idle-following side copies    -158.7          -173.6 ps  2.1%
+place-rb8     cef8e3a, rounds                        -208.6, -107.1  -93.7 ps   7.9%
+                                                     -100.1, -98.4
+place-rb9     5b2ea92, rounds                        -129.7, -124.8  -121.6 ps  6.7%
+                                                     -124.8
+============  =====================================  ==============  =========  ======
+
+Place-rb7 tried side copies that follow the start side while idle, so that
+synthesis cannot merge the side register into one of them. It was not kept.
+
+By class, at placement with the flow's estimate (worst slack, failing
+endpoints):
+
+====================================  =====================  =====================
+Class                                 place-rb8              place-rb9
+====================================  =====================  =====================
+Resolve best-level registers          -93.7 ps (82)          -121.6 ps (82)
+Flop-level nodes (level 3)            -24.4 ps (115)         -77.7 ps (839)
+Flop-level undo logs                  -8.8 ps (18)           -70.1 ps (59)
+Free-map bits (level 8)               -47.4 ps (558)         -44.6 ps (495)
+Other free-map registers              -24.6 ps (18)          -64.2 ps (49)
+Macro pins                            -39.9 ps (89)          -38.3 ps (89)
+Macro-level tokens and bypass         -12.1 ps (1)           -43.6 ps (33)
+Event counters                        met                    -33.6 ps (2)
+====================================  =====================  =====================
+
+After the tree and the balance stage, place-rb8 read -171.6 ps with a TNS of
+-105.2 ns (cts-rb8). Its classes were the resolve best-level registers
+(-171.6 ps), the level-5 free-map gates (-118.6 ps), the level-3 node gates
+(-95.9 ps, now from the writer's ``take_event`` register) and the level-0
+token gate (-85.4 ps). The best-level path loses about 70 ps more after the
+tree: it runs from the resolve gate's branch to the ungated register tree,
+whose only common clock path is the port, so the long-life clock derates
+(1.092 late against 0.95 early) get no reconvergence credit. The tree
+stage's repair gained 1.3 ps in its first round and stopped, and hold took
+2,413 buffers. The run was stopped there.
+
+Place-rb9's own tree and balance (cts-rb9, the same stages as the release
+run on commit 5b2ea92) read -192.1 ps with a TNS of -164.8 ns. The clock-gate
+enables no longer lead: the worst node gate reads -23.2 ps, the level-0 token
+gate -25.0 ps, and no free-map gate is among the failing endpoints. What
+remains is spread over every class, led by the resolve best-level registers:
+
+====================================  =====================
+Class                                 cts-rb9
+====================================  =====================
+Resolve best-level registers          -192.1 ps (82)
+Flop-level undo logs                  -127.5 ps (78)
+Other free-map registers              -123.4 ps (128)
+Flop-level nodes                      -118.8 ps (998)
+Free-map bits                         -116.0 ps (1,013)
+Macro pins                            -107.7 ps (194)
+Ordering unit                         -90.5 ps (28)
+Clock-gate enables                    -25.0 ps (3)
+====================================  =====================
+
+The placement repair of place-rb9 was run once more with ``-verbose`` on the
+same input, to see why it ends. Its worst slack fell steadily to -129.8 ps by
+move 2,000, always on a best-level register or a level-8 free-map bit, and
+then stayed at exactly -129.836 ps on ``best_bid[3]`` until move 2,400, where
+the phase for the worst slack ended and only the total was repaired further
+(``RSZ-0062``). The same endpoint class led when place-rb5 and place-rb6
+stopped. So the best-level path is what stops the repair, and every other
+class is left where the repair stood then.
+
+The release run rel-3 was started on commit 5b2ea92 with these findings
+open. The best-level path needs its own cut before the rebuild RTL can close:
+the tree's resolve register and the best-level logic must sit together, or
+the best level must be chosen a cycle later with a bypass for the next
+operation, and the paths between gated branches and the ungated tree need a
+deeper common clock path.

@@ -67,3 +67,9 @@ place-rb3,rebuild branch 7ce92a3,3_place,63009,-0.00202,-0.02747,0.0116,,,13882,
 place-rb4,rebuild branch (side copy in the flop levels' read),3_place,63564,-0.0268,,,,,,0.53,rebuild_timing.rst
 place-rb5,rebuild branch (side copy alone; repair stopped by RSZ-0062),3_place,63549,-0.2877,,,,,,,rebuild_timing.rst
 cts-rb3,rebuild 7ce92a3 (main's flow; tree and balance; repair stopped after 64 min),4_2_balance,,-0.19865,-90.88,,,,,,rebuild_timing.rst
+place-rb6,cef8e3a (one setup repair call; stopped after 1200 moves with RSZ-0062),3_place,63024,-0.21839,-400.03,0.01153,,,13758,0.52,rebuild_timing.rst
+place-rb7,cef8e3a with side copies that follow the start side while idle (not kept),3_place,62659,-0.17362,-225.17,0.01129,,,13781,0.53,rebuild_timing.rst
+place-rb8,cef8e3a (flow of 5b2ea92: setup repair in rounds),3_place,63024,-0.09375,-19.16,0.01153,,,13896,0.53,rebuild_timing.rst
+cts-rb8,cef8e3a (flow of 5b2ea92; tree and balance; tree repair stopped after its first round),4_2_balance,,-0.17157,-105.18,,,,,,rebuild_timing.rst
+place-rb9,5b2ea92,3_place,63144,-0.1216,-44.71,0.01135,,,13972,0.53,rebuild_timing.rst
+cts-rb9,5b2ea92 (tree and balance),4_2_balance,,-0.19207,-164.76,,,,,,rebuild_timing.rst

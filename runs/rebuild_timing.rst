@@ -308,6 +308,21 @@ the phase for the worst slack ended and only the total was repaired further
 stopped. So the best-level path is what stops the repair, and every other
 class is left where the repair stood then.
 
+Tracing the best-level path's nets on cts-rb8 showed where its long wires go.
+The tree's resolve register and the best-level registers sit within 10 um of
+each other (centres at about 22 and 15 um from the west edge), and so does the
+logic between them. Each net of that logic also feeds the side level counts
+(``bid_levels`` and ``ask_levels`` of resolve), which the placer put beside the
+register port's read multiplexer, 140 um east. The repair's buffers run each
+net out to those counts and back, so the near load waits for two detours of
+about 115 um. A trial RTL (place-rb10, not kept) read the counts into the
+register port through a copy one cycle late, so that nothing pulls them east.
+The bench passed 16 of 16, but the placement read -125.4 ps with the
+best-level class at -104.9 ps and every other class near -100 ps, and the
+tree and balance read -179.5 ps with a TNS of -325.4 ns. The repair still
+stops early, so the whole placement is left where it stood, and a placement
+that closes needs the repair to run to its end, as in place-rb3.
+
 The release run rel-3 was started on commit 5b2ea92 with these findings
 open. The best-level path needs its own cut before the rebuild RTL can close:
 the tree's resolve register and the best-level logic must sit together, or

@@ -73,3 +73,4 @@ place-rb8,cef8e3a (flow of 5b2ea92: setup repair in rounds),3_place,63024,-0.093
 cts-rb8,cef8e3a (flow of 5b2ea92; tree and balance; tree repair stopped after its first round),4_2_balance,,-0.17157,-105.18,,,,,,rebuild_timing.rst
 place-rb9,5b2ea92,3_place,63144,-0.1216,-44.71,0.01135,,,13972,0.53,rebuild_timing.rst
 cts-rb9,5b2ea92 (tree and balance),4_2_balance,,-0.19207,-164.76,,,,,,rebuild_timing.rst
+place-rb10,trial on 25aed27 (level counts read through a copy one cycle late; not kept),3_place,,-0.12537,-163.86,0.01152,,,,0.53,rebuild_timing.rst

@@ -323,8 +323,24 @@ tree and balance read -179.5 ps with a TNS of -325.4 ns. The repair still
 stops early, so the whole placement is left where it stood, and a placement
 that closes needs the repair to run to its end, as in place-rb3.
 
-The release run rel-3 was started on commit 5b2ea92 with these findings
-open. The best-level path needs its own cut before the rebuild RTL can close:
+Release run rel-3 (stopped)
+---------------------------
+
+``make signoff`` was started from a clean clone of commit 5b2ea92 with an
+empty build folder and an empty HOME. Every stage up to the balance stage gave
+the same database as the trial runs (place-rb9, cts-rb9), with the same
+figures: -121.6 ps placed, -192.1 ps and a TNS of -164.8 ns after the tree.
+The tree stage's repair then ran 49 minutes from -192.1 ps without reaching
+its first progress report, as in cts-rb3, and the run was stopped there, since
+it was not converging and detailed routing starts only with setup nearly met.
+No routed database, view or sign-off verdict exists for this RTL, and no
+release is tagged.
+
+Two other uses of the placement repair were tried on place-rb9's input, one
+call each. The old repair sequence alone (``-phases LEGACY``) ended at
+-128.3 ps, as the default does. Adding the endpoint-fanin and
+startpoint-fanout phases to the default ones is recorded below with its
+result. The best-level path needs its own cut before the rebuild RTL can close:
 the tree's resolve register and the best-level logic must sit together, or
 the best level must be chosen a cycle later with a bypass for the next
 operation, and the paths between gated branches and the ungated tree need a

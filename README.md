@@ -17,59 +17,72 @@ nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 
 Not signed off, and no release is tagged.
 
-The RTL of main now holds the partial rebuild (merged at commit 9db3773). It
-replaces the rotation engine, holds 256 live levels a side for ascending and
-descending ticks and 256 least and 267 median for random fills, each result
-as the reference model's, and passes the bench, coverage and mutant checks.
-It has been placed (place-rb3, setup -2.0 ps on 24 endpoints), and after
-the clock tree setup reads -198.7 ps on the enables of clock gates (cts-rb3,
-whose repair was stopped). It has not been routed or signed off.
+The RTL of main holds the partial rebuild (merged at commit 9db3773), with two
+later timing changes that change no cycle at the ports (commits cef8e3a and
+5b2ea92, section RTL freeze). It holds 256 live levels a side for ascending
+and descending ticks and 256 least and 267 median for random fills, each
+result as the reference model's, and passes the bench, coverage and mutant
+checks. It has not been routed or signed off.
 
-The routed and sign-off figures below come from the release run rel-2 on
-the RTL before the rebuild: `make signoff` from a clean checkout of commit
-aa8ee40 (RTL of commit d3c5d03) with an empty build folder. It routes the
-design to GDS and ends its sign-off run SIGNOFF OPEN with 27 checks passed,
-among them timing at every corner, clocks, routing, data slew, DRC, LVS, the
-bench, coverage, mutants, gate-level simulation, equivalence, the RTL
-comparison, crossings, port skew and the run record. Open in the command are
-only power and IR drop, which it cannot run on the locked macro power of 0.0
-(tool rows). Of the own checks, scan shift, clock slew, derates, floorplan and
-IR drop pass, and the clock layer check fails (184 trunk nets with short
-pieces of wire below M6), so `make signoff` ends with status 1. The run
-record is `runs/route_closure.rst`, section eco-10 and rel-2. Every miss is
-listed under Open and in `signoff/pending`.
+The release run rel-3, `make signoff` from a clean checkout of commit 5b2ea92
+with an empty build folder, was stopped in the clock tree stage. Its
+placement read -121.6 ps and its tree -192.1 ps (TNS -164.8 ns), the same
+figures as the trial runs place-rb9 and cts-rb9, and the tree stage's repair
+ran 49 minutes without its first progress report. The clock-gate enables
+that failed after the tree before (-198.7 ps in cts-rb3) now read -25 ps at
+worst. What remains is spread over every class, because the placement's
+repair stops early: its worst slack sticks on the resolve unit's best-level
+registers, whose nets detour to the side level counts, and the repair then
+ends with every other class unrepaired (`runs/rebuild_timing.rst`). The
+rebuild RTL also misses the outline goal: its floorplan is 194.400 by 139.050
+um (27,031 um2) against the 25,000 um2 of the limits.
 
-The floorplan stage gives an outline of 183.114 by 130.950 um (23,979 um2),
-inside the 25,000 um2 goal. Synthesis gives 63,009 cells with the rebuild
-(52,100 before it), 31% over the specification's estimate of about 48,000 and
-inside the ceiling of 96,000 on synthesis spread.
+The routed and sign-off figures below come from the release run rel-2 on the
+RTL before the rebuild: `make signoff` from a clean checkout of commit aa8ee40
+(RTL of commit d3c5d03) with an empty build folder. It routes the design to
+GDS and ends its sign-off run SIGNOFF OPEN with 27 checks passed, among them
+timing at every corner, clocks, routing, data slew, DRC, LVS, the bench,
+coverage, mutants, gate-level simulation, equivalence, the RTL comparison,
+crossings, port skew and the run record. Open in the command are only power
+and IR drop, which it cannot run on the locked macro power of 0.0 (tool
+rows). Of the own checks, scan shift, clock slew, derates, floorplan and IR
+drop pass, and the clock layer check fails (184 trunk nets with short pieces
+of wire below M6), so `make signoff` ends with status 1. The run record is
+`runs/route_closure.rst`, section eco-10 and rel-2. Every miss is listed
+under Open and in `signoff/pending`.
+
+Synthesis gives 63,144 cells on commit 5b2ea92 (52,100 before the rebuild),
+32% over the specification's estimate of about 48,000 and inside the ceiling
+of 96,000 on synthesis spread.
 
 ## Targets and measured results
 
-Timing figures rest on the macros' typical-only views derated by
-10%, so they are estimates. Layout figures are of rel-2 (RTL before the
-rebuild); bench, coverage and mutant figures are of the RTL and testbench of main (run
-`ci_main`, `signoff run --only lock,design,bench,mutants,coverage` on commit
-5527f76).
+Timing figures rest on the macros' typical-only views derated by 10%, so they
+are estimates. Layout figures marked rel-2 are of the RTL before the rebuild.
+Bench, coverage and mutant figures are of commit 25aed27 (CI, `make ci` from a
+clean clone with an empty HOME), whose RTL and testbench are those of commit
+5b2ea92.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.0 ps at SS, +187.4 ps at TT; rebuild RTL -2.0 ps at placement | `full` of rel-2; place-rb3 |
-| Hold, FF and SS | >= 0 | +3.9 ps at FF, +13.3 ps at SS | `full` of rel-2 |
-| Cells | about 48,000 | 52,100 synthesized before the rebuild, 63,799 placed with tree, hold buffers and repair; 63,009 synthesized with the rebuild | `full` of rel-2; place-rb3 |
-| Starting utilization | 52% | 52% at floorplan, 65.2% of the L core routed | floorplan check on rel-2 |
-| SLVT share | <= 25% of cells | 4.8% of 63,799 | floorplan check on rel-2 |
-| Maximum transition, data | 150 ps | no pin over | `full` of rel-2, electrical |
-| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 71.4 ps at SS on 15,047 clock pins; 44.9 ps at TT on 11,635 register clock pins | `scripts/check_clock_slew.tcl` on rel-2; `full` of rel-2, clocks |
-| Port skew | 50 ps | 35.3 ps at SS over 184 port registers | `full` of rel-2, clocks |
-| Clock nets above the leaf buffers | M6 and M7 only | 184 nets fail with 269 um below M6 away from their pins (median 1.2 um a net), every one with the trunk rule | `scripts/clock_layers.py` on rel-2 |
-| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.90% VDD and 1.92% VSS at 86.8 mW | `make ir-drop` in `make signoff` of rel-2 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rebuild RTL: -121.6 ps at placement, -192.1 ps after the tree; rel-2: +5.0 ps at SS, +187.4 ps at TT | rel-3 (place-rb9, cts-rb9); `full` of rel-2 |
+| Hold, FF and SS | >= 0 | rel-2: +3.9 ps at FF, +13.3 ps at SS | `full` of rel-2 |
+| Cells | about 48,000 | 63,144 synthesized with the rebuild, 68,771 placed; rel-2: 52,100 synthesized, 63,799 placed with tree, hold buffers and repair | rel-3; `full` of rel-2 |
+| Outline | 25,000 um2, the L's bounding box at 52% | 27,031 um2 (194.400 by 139.050 um) with the rebuild; rel-2: 23,979 um2 | floorplan of rel-3; `full` of rel-2 |
+| Starting utilization | 52% | 51.9% at floorplan with the rebuild; rel-2: 52%, 65.2% of the L core routed | rel-3; floorplan check on rel-2 |
+| SLVT share | <= 25% of cells | 6.7% placed with the rebuild; rel-2: 4.8% of 63,799 | rel-3; floorplan check on rel-2 |
+| Maximum transition, data | 150 ps | rel-2: no pin over | `full` of rel-2, electrical |
+| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | rel-2: 71.4 ps at SS on 15,047 clock pins; 44.9 ps at TT on 11,635 register clock pins | `scripts/check_clock_slew.tcl` on rel-2; `full` of rel-2, clocks |
+| Port skew | 50 ps | rel-2: 35.3 ps at SS over 184 port registers | `full` of rel-2, clocks |
+| Clock nets above the leaf buffers | M6 and M7 only | rel-2: 184 nets fail with 269 um below M6 away from their pins (median 1.2 um a net), every one with the trunk rule | `scripts/clock_layers.py` on rel-2 |
+| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check on rel-2 at the workload's activity 1.90% VDD and 1.92% VSS at 86.8 mW | `make ir-drop` in `make signoff` of rel-2 |
 | Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, and 76.4 mW in all | `full_12` power instance list (eco-6) |
-| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-2, drc, lvs, routing |
+| DRC and LVS | clean | rel-2: DRC and LVS clean, no routing marker | `full` of rel-2, drc, lvs, routing |
+| No input port reaches an output without a register | none | none on rel-2's routed database and on the placed database of commit cef8e3a | `make feedthrough` |
 | Latency, uncontended | <= 19 cycles | 16 | bench, `latency` run |
 | Sustained add and remove rate | >= 250 M/s | 254.5 M/s on the mixed workload; ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8, failing and duplicate bursts 339 | bench, `workload`, `occupancy`, `random` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.07% of branches | `ci_main`, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | `ci_main`, mutants |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.08% of branches | CI on 25aed27, coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | CI on 25aed27, mutants |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
 | First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
 | Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
@@ -82,8 +95,8 @@ Closed:
 - Specification, interface, integration notes and review table (`doc/`).
 - Reference model of the book and tree with the partial rebuild, occupancy
   search (`model/`), and the Murphi models of the pipeline, the register
-  handshake and the rebuild (`make model`, 14 configurations, passed on
-  commit 9033f1f of the rebuild, whose Murphi files are unchanged since).
+  handshake and the rebuild (`make model`, 14 configurations, and
+  `make -C model test` pass on commit 5b2ea92).
 - RTL of every unit at full size with the partial rebuild, lint clean.
 - Testbench: all twelve listed runs pass on the rebuild, with every status,
   first refusal and REBALANCES count checked against the reference model's
@@ -110,21 +123,38 @@ Closed:
 - Own checks on rel-2: the scan shift simulation through all nine chains,
   the clock slew check, the derate check, the floorplan check and the IR drop
   check at the workload's activity pass. The four-state reset check passes on
-  the RTL (`runs/reset_xcheck.rst`).
+  the RTL of commit 5b2ea92 (`runs/reset_xcheck.rst`).
+- No input port reaches an output port without a register: the feed-through
+  check (`make feedthrough`, part of `make own-checks`) passes on rel-2's
+  routed database and on the placed database of commit cef8e3a, and misses on
+  its bad case (review row L2, `runs/reset_retiming.rst`).
+- Clock-gate enables after the tree: the engine's side and reset registers
+  have copies by region, each level's writes take its own slot, and the free
+  maps' gates open on a registered superset of their changes. The worst gate
+  enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
+- CI (`make ci` from a clean clone with an empty HOME) took 19.2 minutes on
+  commit 25aed27, with the functional checks beside placement and CI's
+  placement without the setup repair.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
 
 Open:
 
-- The rebuild RTL is not routed. Place-rb3 misses setup by 2.0 ps on 24
-  endpoints (level-2 and level-3 flop levels, the level-3 free map, two
-  level-8 write data pins). After the clock tree the enables of the
-  flop-level nodes' and free maps' clock gates miss by up to 198.7 ps, since
-  they run through the engine's write decision from registers clocked about
-  155 ps after the gates; they must come from registers a cycle earlier.
-  Routing, the own checks, views and sign-off have not run on it
-  (`runs/rebuild_timing.rst`).
+- The rebuild RTL is not routed or signed off. The release run rel-3 on
+  commit 5b2ea92 placed at -121.6 ps and read -192.1 ps after the tree (TNS
+  -164.8 ns), and its tree repair made no progress in 49 minutes, so it was
+  stopped before routing. The placement's repair stops when its worst slack
+  sticks on the resolve unit's best-level registers, whose nets run out to
+  the side level counts beside the register port and back, and every other
+  class then stays where it was. Only place-rb3, whose repair ran to its end,
+  placed within 2.0 ps. Repair rounds (commit 5b2ea92), other repair phases
+  and a copy of the level counts for the register port did not get past it
+  (`runs/rebuild_timing.rst`). Routing, the own checks, views and sign-off
+  have not run on this RTL.
+- Outline: the rebuild RTL's floorplan at 52% is 194.400 by 139.050 um
+  (27,031 um2), over the 25,000 um2 goal, because the rebuild takes about
+  11,000 cells against the 3,000 asked.
 - Clock layers: 184 of the nets above the leaf buffers carry wire below M6
   away from their pins in rel-2 (269 um in all, median 1.2 um a net, 158 nets
   within 2 um). They are short M5 jogs between V5 vias inside M6 runs and
@@ -159,11 +189,6 @@ Open:
   operation waits for every update ahead of it in the queue, 6,923 cycles at
   most on the drifting window of 254, and the Interface note does not give
   that bound yet (review row C3).
-- The rebuild adds about 11,000 cells to synthesis, against the 3,000 asked.
-- CI (`make ci` from a clean clone with an empty HOME) took 27.4 minutes on
-  commit 121bfef and 34.5 on commit 9db3773 with other runs beside it,
-  against the 20 aimed at. Global placement of the larger netlist takes most
-  of the rise.
 - Survivors among the mutants: 1 of 30 and 5 of 20 in control. Five are
   argued to change nothing at the ports, and mutant 96 (a level-6 write-back
   into a released slot) has no case that reaches it (`runs/mutants.rst`).
@@ -177,8 +202,9 @@ and C1 to C11) replaced the rotation engine at commit 9db3773, and the freeze is
 declared again at that commit. One later change, for timing after the clock
 tree (run cts-rb3, -198.7 ps on clock-gate enables), copies the engine's side
 register and the engine reset register by region, takes each level's writes
-from that level's own slot, and opens the free maps' clock gates on a
-registered superset of their changes. It changes no cycle at the ports.
+from that level's own slot (commit cef8e3a), and opens the free maps' clock
+gates on a registered superset of their changes (commit 5b2ea92). Neither
+changes a cycle at the ports.
 
 ## Documents
 
@@ -210,13 +236,15 @@ of this repository. `make model` also needs Rumur (Debian package `rumur`).
 - `make bench-targets`: the testbench's rebuild streams and the refused-add
   latency run, outside the sign-off command, which allows twelve listed runs.
 - `make own-checks`: the scan shift simulation, the clock transition check,
-  the derate check and the static IR drop check on a database (`ODB=...`);
-  `make own-checks-fail-demo` runs each on its bad input.
+  the derate check, the feed-through check and the static IR drop check on a
+  database (`ODB=...`); `make own-checks-fail-demo` runs each on its bad input.
 
 ## Test command
 
     make ci
 
-It runs `signoff run signoff/obe.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, `signoff run --early` on the placed database
-and the floorplan check.
+It runs `signoff run signoff/obe.toml --only lock,design,bench,mutants,coverage`
+beside the flow through placement (eight threads, without the setup repair,
+`FLOW_PLACE_ROUNDS=0`), then `signoff run --early` on the placed database and
+the floorplan check. The full flow repairs setup at placement in up to four
+rounds (`FLOW_PLACE_ROUNDS`, default 4).

@@ -339,8 +339,29 @@ release is tagged.
 Two other uses of the placement repair were tried on place-rb9's input, one
 call each. The old repair sequence alone (``-phases LEGACY``) ended at
 -128.3 ps, as the default does. Adding the endpoint-fanin and
-startpoint-fanout phases to the default ones is recorded below with its
-result. The best-level path needs its own cut before the rebuild RTL can close:
+startpoint-fanout phases to the default ones read -162.1 ps with a total of
+-68.1 ns after 6,290 moves and was stopped.
+
+A third trial held the stuck endpoints aside: after each round of the repair
+a false path, set only inside that session, took the family of the worst
+endpoint out of the repair, and the next round went on with the rest. The
+worst slack of what was left went from -129.7 ps (``best_bid``) to -114.4 ps
+(``best_ask``), -78.3 ps, -41.4 ps, -34.1 ps and -33.8 ps. The first script
+took families by name too broadly (every flop-level register in the third
+round, every map register in the fourth), and it ended on a command that
+OpenSTA does not have before the held endpoints were put back, so it gives no
+placement. It shows that the rest of the design can be repaired further once the
+best-level registers no longer stop the repair.
+
+A fourth trial held aside only the endpoints within 5 ps of the worst after
+each of six rounds, which were best-level registers every time (9, 4, 33, 22,
+4 and 6 of them). What was left went from -129.7 ps to -94.7 ps, but with the
+held endpoints put back the worst read -213.3 ps, since the rounds had made
+the held paths slower, and a last full round ended at -159.9 ps. After
+legalization the placement read -158.3 ps with a TNS of -36.0 ns, against
+-121.6 ps and -44.7 ns for place-rb9. Holding endpoints aside is therefore no
+fix. The best-level path must be mended at its cause, in the RTL or the
+placement of resolve, before the rest of the repair can run. The best-level path needs its own cut before the rebuild RTL can close:
 the tree's resolve register and the best-level logic must sit together, or
 the best level must be chosen a cycle later with a bypass for the next
 operation, and the paths between gated branches and the ungated tree need a

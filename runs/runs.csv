@@ -75,3 +75,5 @@ place-rb9,5b2ea92,3_place,63144,-0.1216,-44.71,0.01135,,,13972,0.53,rebuild_timi
 cts-rb9,5b2ea92 (tree and balance),4_2_balance,,-0.19207,-164.76,,,,,,rebuild_timing.rst
 place-rb10,trial on 25aed27 (level counts read through a copy one cycle late; not kept),3_place,,-0.12537,-163.86,0.01152,,,,0.53,rebuild_timing.rst
 rel-3,5b2ea92 (make signoff from a clean clone; stopped in the tree stage's repair after 49 min),4_2_balance,63144,-0.19207,-164.76,,,,,,rebuild_timing.rst
+place-rb9-phases,5b2ea92 (one repair call with the endpoint-fanin and startpoint-fanout phases; stopped after 6290 moves),3_place,63144,-0.16212,-68.09,,,,,,rebuild_timing.rst
+place-rb9-held,5b2ea92 (six repair rounds with the worst endpoints held aside inside the session; then a full round),3_place,63144,-0.15833,-35.97,0.01135,,,,,rebuild_timing.rst

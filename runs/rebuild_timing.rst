@@ -361,7 +361,19 @@ the held paths slower, and a last full round ended at -159.9 ps. After
 legalization the placement read -158.3 ps with a TNS of -36.0 ns, against
 -121.6 ps and -44.7 ns for place-rb9. Holding endpoints aside is therefore no
 fix. The best-level path must be mended at its cause, in the RTL or the
-placement of resolve, before the rest of the repair can run. The best-level path needs its own cut before the rebuild RTL can close:
+placement of resolve, before the rest of the repair can run.
+
+The level counts and peaks of resolve (``levels_q`` and ``peak_q``, with their
+adders and the shrink compare) sit in the south-east corner beside the
+register port in every placement read, place-rb3 and place-rb9 (centres at
+x = 183 to 187 um, y = 15 to 25 um) and the trial place-rb10 (x = 174 to
+184 um), while the best-level registers and the tree's resolve register sit
+near x = 15 to 27 um, y = 60 um. The cluster connects to the register port by
+18 nets and to resolve's decision by a few, so the placer keeps it by the
+port even when the port reads a copy. The next step is to keep the counts
+beside resolve, by a placement region for them or by an RTL cut that hands
+the port only registered copies and events, and then to judge the repair at
+placement again. The best-level path needs its own cut before the rebuild RTL can close:
 the tree's resolve register and the best-level logic must sit together, or
 the best level must be chosen a cycle later with a bypass for the next
 operation, and the paths between gated branches and the ungated tree need a

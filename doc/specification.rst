@@ -1138,13 +1138,16 @@ Utilization over the L         53%          53%          53%
 SLVT share                     4.0%         4.8%         4.4%
 =============================  ===========  ===========  ===========
 
-Place-rb3 is this RTL. Its 24 failing endpoints, none worse than -2.0 ps, are
+Place-rb3 is the RTL before the copies of the side and reset registers and the
+free maps' registered gate enables. Its 24 failing endpoints, none worse than -2.0 ps, are
 the read of the level-2 flop level into the level-3 token and the level-3 free
 map's ready registers, the level-2 node writes, two level-8 write data pins
 and a level-3 clock gate enable. Every class of place-rb1 (the choice, the
 free maps' claim registers, the layout stages, the level stages, the issue
-stage, resolve and the counters) meets or is within those 2 ps. The run record
-of the rebuild's timing gives the paths by class.
+stage, resolve and the counters) meets or is within those 2 ps. The current
+RTL (commit 5b2ea92) placed at -121.6 ps (place-rb9) and reads -192.1 ps after
+the tree, because the placement's repair stops on resolve's best-level
+registers. The run record of the rebuild's timing gives the paths by class.
 
 Open items
 ^^^^^^^^^^

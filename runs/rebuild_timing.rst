@@ -370,9 +370,16 @@ x = 183 to 187 um, y = 15 to 25 um) and the trial place-rb10 (x = 174 to
 184 um), while the best-level registers and the tree's resolve register sit
 near x = 15 to 27 um, y = 60 um. The cluster connects to the register port by
 18 nets and to resolve's decision by a few, so the placer keeps it by the
-port even when the port reads a copy. The next step is to keep the counts
-beside resolve, by a placement region for them or by an RTL cut that hands
-the port only registered copies and events, and then to judge the repair at
+port even when the port reads a copy. A placement region was tried for the cluster's 36 registers (an inclusive
+region over the west part of the core, set before global placement on
+place-rb9's input). Global placement diverged with a region of 50 by 45 um
+(``GPL-0304``), also with a smaller initial density penalty. With a region of
+108 by 90 um it converged, but it moved the whole resolve area (the counts to
+x = 108 um, the best-level registers to x = 77 um, y = 107 um), the repair
+rounds ended at -306.1 ps, and legalization with the region did not finish.
+A region is therefore no fix either. The next step is an RTL cut that hands
+the register port only registered copies and events of the counts, with the
+counts and peaks kept in resolve's own logic, and then to judge the repair at
 placement again. The best-level path needs its own cut before the rebuild RTL can close:
 the tree's resolve register and the best-level logic must sit together, or
 the best level must be chosen a cycle later with a bypass for the next

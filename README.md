@@ -148,9 +148,13 @@ Open:
   sticks on the resolve unit's best-level registers, whose nets run out to
   the side level counts beside the register port and back, and every other
   class then stays where it was. Only place-rb3, whose repair ran to its end,
-  placed within 2.0 ps. Repair rounds (commit 5b2ea92), other repair phases
-  and a copy of the level counts for the register port did not get past it
-  (`runs/rebuild_timing.rst`). Routing, the own checks, views and sign-off
+  placed within 2.0 ps. Repair rounds (commit 5b2ea92), other repair phases,
+  holding the stuck endpoints aside, a copy of the level counts for the
+  register port and a placement region for the counts did not get past it
+  (`runs/rebuild_timing.rst`). The counts and peaks of resolve sit beside the
+  register port, 165 um from the best-level registers, in every placement
+  read; the next step is an RTL cut that hands the port only registered
+  copies and events of them. Routing, the own checks, views and sign-off
   have not run on this RTL.
 - Outline: the rebuild RTL's floorplan at 52% is 194.400 by 139.050 um
   (27,031 um2), over the 25,000 um2 goal, because the rebuild takes about

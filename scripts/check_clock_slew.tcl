@@ -40,15 +40,8 @@ foreach path [list $odb {*}$spef] {
 
 # SLOW CORNER
 if {[catch {
-  source flow/kit.tcl
-  source flow/settings.tcl
-  source flow/longlife.tcl
-  suppress_message STA 1212
-  foreach lib $kit_libs(slow) {
-    read_liberty $lib
-  }
-  read_db $odb
-  set ::env(FLOW_CORNER_ROLE) slow
+  source scripts/own_session.tcl
+  read_slow_corner $odb
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]

@@ -10,33 +10,8 @@ if {[info commands read_db] eq ""} {
   set ::env(FEEDTHROUGH_DATABASE) [file normalize [lindex $argv 0]]
   cd [file dirname [file dirname $script]]
 
-  # A Tcl error also ends OpenROAD with status 1, so a status counts only with its verdict line.
-  set verdict ""
-  set session [open |[list timeout 1800 openroad -no_init -exit -threads 4 $script 2>@1]]
-  while {[gets $session line] >= 0} {
-    puts $line
-    regexp {^FEEDTHROUGH (PASSED|FAILED)} $line -> verdict
-  }
-  set status 0
-  if {[catch {close $session} message outcome]} {
-    set code [dict get $outcome -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS"} {
-      puts "ERROR $message"
-      exit 2
-    }
-    set status [lindex $code 2]
-  }
-  if {$status == 124} {
-    puts "ERROR OpenROAD timed out"
-    exit 2
-  }
-  if {($status == 0 && $verdict eq "PASSED") || ($status == 1 && $verdict eq "FAILED")} {
-    exit $status
-  }
-  if {$status != 2} {
-    puts "ERROR OpenROAD ended with status $status and no verdict"
-  }
-  exit 2
+  source scripts/own_session.tcl
+  run_check_session $script {FEEDTHROUGH} 1800
 }
 
 # Every error below ends the session with status 2.
@@ -52,15 +27,8 @@ if {![file isfile $odb]} {
 
 # SLOW CORNER
 if {[catch {
-  source flow/kit.tcl
-  source flow/settings.tcl
-  source flow/longlife.tcl
-  suppress_message STA 1212
-  foreach lib $kit_libs(slow) {
-    read_liberty $lib
-  }
-  read_db $odb
-  set ::env(FLOW_CORNER_ROLE) slow
+  source scripts/own_session.tcl
+  read_slow_corner $odb
   read_sdc constraints/func.sdc
 } message]} {
   cannot_run "session: $message"

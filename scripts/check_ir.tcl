@@ -36,33 +36,8 @@ if {[info commands read_db] eq ""} {
   cd [file dirname [file dirname $script]]
   set ::env(IR_DROP_ARGS) [list [lindex $paths 0] [lindex $paths 1] {*}$options]
 
-  # A Tcl error also ends OpenROAD with status 1, so a status counts only with its verdict line.
-  set verdict ""
-  set session [open |[list timeout 3600 openroad -no_init -exit -threads 4 $script 2>@1]]
-  while {[gets $session line] >= 0} {
-    puts $line
-    regexp {^IR DROP (PASSED|FAILED)} $line -> verdict
-  }
-  set status 0
-  if {[catch {close $session} message outcome]} {
-    set code [dict get $outcome -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS"} {
-      puts "ERROR $message"
-      exit 2
-    }
-    set status [lindex $code 2]
-  }
-  if {$status == 124} {
-    puts "ERROR OpenROAD timed out"
-    exit 2
-  }
-  if {($status == 0 && $verdict eq "PASSED") || ($status == 1 && $verdict eq "FAILED")} {
-    exit $status
-  }
-  if {$status != 2} {
-    puts "ERROR OpenROAD ended with status $status and no verdict"
-  }
-  exit 2
+  source scripts/own_session.tcl
+  run_check_session $script {IR DROP} 3600
 }
 
 # Every error below ends the session with status 2.

@@ -133,8 +133,8 @@ Closed:
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
 - CI (`make ci` from a clean clone with an empty HOME) took 19.2 minutes on
-  commit 25aed27, with the functional checks beside placement and CI's
-  placement without the setup repair.
+  commit 25aed27 and 20.2 on commit 1cc6000, with the functional checks
+  beside placement and CI's placement without the setup repair. Both passed.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.

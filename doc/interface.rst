@@ -203,7 +203,9 @@ in the tree, no restore runs and no rebuild is pending or running.
 Counters are 32 bits, wrap at the top, and are cleared by ``core_rst_n``. A read
 returns all 32 bits of one value, sampled in one ``core_clk`` cycle during the
 access. A counter read while the engine counts returns the value at some
-cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
+cycle between the rise of ``reg_req`` and the rise of ``reg_ack``. BID_LEVELS
+and ASK_LEVELS follow the book one ``core_clk`` cycle after each update and are
+read in the same way.
 
 Writing 1 to CONTROL bit 1 clears the book. The clear is ordered among the
 operations: operations accepted before the write's ``reg_ack`` rises and already

@@ -1216,6 +1216,16 @@ engine takes them only while the level is high, so they cross as qualified
 data. The engine loads its read data register only when it serves an access,
 and the register domain reads it only as it takes that access's acknowledge.
 
+The live-level counts that BID_LEVELS and ASK_LEVELS read are copies kept in
+the register port, from registered add, remove and clear events of resolve, so
+they follow resolve's own counts one ``core_clk`` cycle later. Resolve's counts,
+their peaks and the shrink compare then have no wire to the register port, and
+the placer keeps them beside the best-level logic that shares their decision
+nets (run place-rb11). Resolve's counts and the copies reset together, since
+their resets are loaded at one edge. The one-cycle lag is inside the window in
+which a read samples its value (Interface, Register port), because the request
+synchronizer alone takes two cycles.
+
 Each reset is synchronous to its own clock and clears its own domain alone.
 Neither reset crosses to the other domain. Each domain sees the other's reset
 only as a handshake level that falls, through the synchronizer that already

@@ -6,7 +6,7 @@ OPENROAD := openroad -no_init -exit
 
 # THREADS
 # Results repeat only at a fixed thread count, so the counts are set here for every run.
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_ROUTE_THREADS ?= 10
 
 # DON'T USE

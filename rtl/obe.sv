@@ -56,8 +56,9 @@ module obe
   logic       count_refusal;
   logic       count_error;
   logic       count_rebalance;
-  logic [8:0] bid_levels;
-  logic [8:0] ask_levels;
+  logic [1:0] level_added;
+  logic [1:0] level_removed;
+  logic       levels_cleared;
   logic       queue_empty;
   logic       engine_idle;
 
@@ -134,8 +135,9 @@ module obe
     .count_refusal   (count_refusal),
     .count_error     (count_error),
     .count_rebalance (count_rebalance),
-    .bid_levels      (bid_levels),
-    .ask_levels      (ask_levels),
+    .level_added     (level_added),
+    .level_removed   (level_removed),
+    .levels_cleared  (levels_cleared),
     .queue_empty     (queue_empty),
     .engine_idle     (engine_idle)
   );
@@ -191,8 +193,9 @@ module obe
     .count_refusal   (count_refusal),
     .count_error     (count_error),
     .count_rebalance (rebalance_event),
-    .bid_levels      (bid_levels),
-    .ask_levels      (ask_levels),
+    .level_added     (level_added),
+    .level_removed   (level_removed),
+    .levels_cleared  (levels_cleared),
     .queue_empty     (queue_empty),
     .engine_idle     (engine_idle)
   );

@@ -43,8 +43,9 @@ module obe_order
   output logic         count_refusal,
   output logic         count_error,
   output logic         count_rebalance,
-  output logic [8:0]   bid_levels,
-  output logic [8:0]   ask_levels,
+  output logic [1:0]   level_added,
+  output logic [1:0]   level_removed,
+  output logic         levels_cleared,
   output logic         queue_empty,
   output logic         engine_idle
 );
@@ -171,8 +172,9 @@ module obe_order
     .beat_held       (beat_held),
     .best_bid        (best_bid),
     .best_ask        (best_ask),
-    .bid_levels      (bid_levels),
-    .ask_levels      (ask_levels),
+    .level_added     (level_added),
+    .level_removed   (level_removed),
+    .levels_cleared  (levels_cleared),
     .update_done     (unused_update_done),
     .count_update    (count_update),
     .count_query     (count_query),

@@ -17,8 +17,9 @@ module obe_reg_core (
   input  logic        count_refusal,
   input  logic        count_error,
   input  logic        count_rebalance,
-  input  logic [8:0]  bid_levels,
-  input  logic [8:0]  ask_levels,
+  input  logic [1:0]  level_added,     // events from resolve, one cycle after its counts change
+  input  logic [1:0]  level_removed,
+  input  logic        levels_cleared,
   input  logic        queue_empty,
   input  logic        engine_idle
 );
@@ -193,14 +194,31 @@ module obe_reg_core (
     assign counter[i] = value;
   end
 
+  // LEVEL COUNTS
+  // Copies of resolve's live-level counts, kept from its events and so one cycle behind them.
+  // The request synchronizer alone takes two cycles, so a read never sees the difference.
+  logic [1:0][8:0] level_count;
+
+  for (genvar side = 0; side < 2; side++) begin : g_level_count
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || levels_cleared) begin
+        level_count[side] <= '0;
+      end else if (level_added[side]) begin
+        level_count[side] <= level_count[side] + 9'd1;
+      end else if (level_removed[side]) begin
+        level_count[side] <= level_count[side] - 9'd1;
+      end
+    end
+  end
+
   // READ DATA
   always_comb begin
     case (held_word)
       WORD_ID:         register_value = ID_VALUE;
       WORD_CONTROL:    register_value = {31'd0, enable};
       WORD_STATUS:     register_value = {30'd0, engine_idle, queue_empty};
-      WORD_BID_LEVELS: register_value = {23'd0, bid_levels};
-      WORD_ASK_LEVELS: register_value = {23'd0, ask_levels};
+      WORD_BID_LEVELS: register_value = {23'd0, level_count[0]};
+      WORD_ASK_LEVELS: register_value = {23'd0, level_count[1]};
       WORD_UPDATES:    register_value = counter[0];
       WORD_QUERIES:    register_value = counter[1];
       WORD_REFUSALS:   register_value = counter[2];

@@ -21,8 +21,9 @@ module obe_registers (
   input  logic        count_refusal,
   input  logic        count_error,
   input  logic        count_rebalance,
-  input  logic [8:0]  bid_levels,
-  input  logic [8:0]  ask_levels,
+  input  logic [1:0]  level_added,
+  input  logic [1:0]  level_removed,
+  input  logic        levels_cleared,
   input  logic        queue_empty,
   input  logic        engine_idle
 );
@@ -62,8 +63,9 @@ module obe_registers (
     .count_refusal   (count_refusal),
     .count_error     (count_error),
     .count_rebalance (count_rebalance),
-    .bid_levels      (bid_levels),
-    .ask_levels      (ask_levels),
+    .level_added     (level_added),
+    .level_removed   (level_removed),
+    .levels_cleared  (levels_cleared),
     .queue_empty     (queue_empty),
     .engine_idle     (engine_idle)
   );

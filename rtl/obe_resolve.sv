@@ -39,8 +39,9 @@ module obe_resolve
   // BEST AND LEVELS
   output level_t                      best_bid,
   output level_t                      best_ask,
-  output logic [8:0]                  bid_levels,
-  output logic [8:0]                  ask_levels,
+  output logic [1:0]                  level_added,     // registered: a live level was added on side [i]
+  output logic [1:0]                  level_removed,   // registered: a live level was removed on side [i]
+  output logic                        levels_cleared,  // registered: both counts went to zero
 
   // EVENTS
   output logic                        update_done,
@@ -255,6 +256,11 @@ module obe_resolve
   logic [1:0][8:0]  levels_q;
   logic [1:0][8:0]  peak_q;
   logic [1:0]       shrink_side;
+  logic [8:0]       bid_levels;
+  logic [8:0]       ask_levels;
+  logic [1:0]       level_added_q;
+  logic [1:0]       level_removed_q;
+  logic             levels_cleared_q;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic here;
@@ -318,6 +324,29 @@ module obe_resolve
   assign best_ask = best_q[1];
   assign bid_levels = levels_q[0];
   assign ask_levels = levels_q[1];
+
+  // LEVEL EVENTS
+  // The register port keeps its own copies of the counts from these registered events, one
+  // cycle behind the counts, so that the counts, their peaks and the shrink compare have no
+  // wires to the port and sit with the rest of resolve. The events take the counts' own
+  // conditions, with a clear before an update, and reset with them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_added_q <= '0;
+      level_removed_q <= '0;
+      levels_cleared_q <= 1'b0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        level_added_q[side] <= !book_clear && resolve_uop.side == 1'(side) && update_done && is_add;
+        level_removed_q[side] <= !book_clear && resolve_uop.side == 1'(side) && update_done && is_remove;
+      end
+      levels_cleared_q <= book_clear;
+    end
+  end
+
+  assign level_added = level_added_q;
+  assign level_removed = level_removed_q;
+  assign levels_cleared = levels_cleared_q;
 
   // EVENTS
   logic count_update_q;

@@ -385,3 +385,39 @@ the tree's resolve register and the best-level logic must sit together, or
 the best level must be chosen a cycle later with a bypass for the next
 operation, and the paths between gated branches and the ungated tree need a
 deeper common clock path.
+
+Level counts kept in the register port from events (place-rb11)
+----------------------------------------------------------------
+
+The register port no longer reads resolve's live-level counts. Resolve sends
+it registered add, remove and clear events per side, and the port keeps its
+own copies of the two counts from them, one cycle behind resolve's. Resolve's
+counts, peaks and shrink compare then have no wire to the port, only five
+event nets leave that logic, and the placer has no reason to pull it east.
+The bench passed 16 of 16 with the same figures (workload 254.5 M/s, latency
+16 cycles), and a copy of the RTL whose port ignores the remove events failed
+six bench tests on the BID_LEVELS read, so the bench sees a copy that drifts.
+Coverage (99.84% of lines, 99.09% of branches) and the mutants (29 of 30 and
+15 of 20, survivors 10, 91, 93, 96, 97 and 102) are as on 5b2ea92.
+
+``make place FLOW_THREADS=8`` on this RTL (63,689 cells after synthesis
+against 63,144, a die of 194.724 by 139.320 um) gave:
+
+=============================  ==============  ==============
+Placed, slow corner            place-rb9       place-rb11
+=============================  ==============  ==============
+Setup repair, round 1          -129.7 ps       -1.8 ps
+Setup repair, round 2          -124.8 ps       +7.4 ps
+Worst setup after legalizing   -121.6 ps       +7.0 ps
+Total negative setup           -44.7 ns        0.0 ns
+Worst hold                     +11.4 ps        +11.3 ps
+Cells, area                    68,771          68,867, 13,942 um2
+SLVT share                     6.7%            5.9%
+=============================  ==============  ==============
+
+The repair's first round ran to its end (3,700 moves, its worst endpoint a
+level-4 macro's write data and then a level-3 node), which no placement of
+the rebuild RTL had done since place-rb3. That confirms the cause read from
+place-rb9: the counts' wires to the port stopped the repair on the
+best-level registers. The flow's thread count is now 8 by default, so that
+``make`` repeats this run.

@@ -78,3 +78,4 @@ rel-3,5b2ea92 (make signoff from a clean clone; stopped in the tree stage's repa
 place-rb9-phases,5b2ea92 (one repair call with the endpoint-fanin and startpoint-fanout phases; stopped after 6290 moves),3_place,63144,-0.16212,-68.09,,,,,,rebuild_timing.rst
 place-rb9-held,5b2ea92 (six repair rounds with the worst endpoints held aside inside the session; then a full round),3_place,63144,-0.15833,-35.97,0.01135,,,,,rebuild_timing.rst
 place-rb9-region,5b2ea92 (inclusive region for resolve's level counts before global placement; legalization did not finish),3_place,63144,-0.3061,,,,,,,rebuild_timing.rst
+place-rb11,level counts kept in the register port from events (FLOW_THREADS=8),3_place,63689,0.00698,0.0,0.0113,,,13942,0.53,rebuild_timing.rst

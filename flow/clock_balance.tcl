@@ -221,6 +221,67 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "BALANCE $inserted delay buffers in all"
 
+# LEAF SIZES
+# Delay buffers come in steps of about 24 ps, so groups stood up to 12 ps either side of the
+# target, and a path from a late group into an early one lost both with the derates (run cts-rb13).
+# A buffer that drives only sinks takes the size and flavor that bring its sinks' mean arrival
+# nearest the target, twice over, since a new size changes the load on the buffer above.
+proc mean_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![is_sink $iterm]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set leaf_cells {}
+foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+  foreach flavor {L SL} {
+    lappend leaf_cells ${size}_ASAP7_75t_$flavor
+  }
+}
+set leaf_tolerance 2.0                   ;# ps
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set resized 0
+  foreach group [sink_groups] {
+    lassign $group loads latency
+    set group_target [target_of $group $target]
+    if {abs($latency - $group_target) <= $leaf_tolerance || [llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    set original [[$inst getMaster] getName]
+    if {![string match BUF* $original]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set best $original
+    set best_error [expr {abs($latency - $group_target)}]
+    foreach cell $leaf_cells {
+      if {$cell eq $original} {
+        continue
+      }
+      replace_cell [$inst getName] $cell
+      set error [expr {abs([mean_arrival $net] - $group_target)}]
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    replace_cell [$inst getName] $best
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  puts "BALANCE leaf sizes, pass $pass: $resized buffers resized"
+}
+
 # REPORTS
 detailed_placement
 check_placement -verbose

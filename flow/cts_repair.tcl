@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 # CORNERS
-# Setup is repaired at SS and hold at FF in one session. The SDC is read with the slow role, whose
+# Hold is repaired at FF in one session with setup at SS. The SDC is read with the slow role, whose
 # late cell derate of 1.092 also covers the clock path, so FF hold sees exactly the derates of the
 # fast role. Only FF setup is judged pessimistically, and it never binds.
 define_corners slow fast
@@ -11,22 +11,12 @@ foreach role {slow fast} {
   }
 }
 suppress_message STA 1212
-read_db $flow_build/4_2_balance.odb
+read_db $flow_build/4_3_setup.odb
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layers $longlife_clock_trunk_layers
 set block [ord::get_db_block]
-
-# LEGALIZATION
-global_connect
-detailed_placement
 estimate_parasitics -placement
-
-# TIMING REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_setup_rounds 4 -setup_margin 30 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
 
 # HOLD
 # Hold is repaired with a margin for the routed parasitics and may not take setup below its own

@@ -120,7 +120,12 @@ $(FLOW_BUILD)/4_2_balance.inputs: $(FLOW_BUILD)/4_1_tree.odb flow/clock_balance.
 $(FLOW_BUILD)/4_2_balance.odb: $(FLOW_BUILD)/4_2_balance.inputs
 	$(call flow_stage,$(FLOW_THREADS),clock_balance)
 
-$(FLOW_BUILD)/4_cts.inputs: $(FLOW_BUILD)/4_2_balance.odb flow/cts_repair.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/4_3_setup.inputs: $(FLOW_BUILD)/4_2_balance.odb flow/cts_setup.tcl $(FLOW_COMMON) FORCE
+	$(flow_inputs)
+$(FLOW_BUILD)/4_3_setup.odb: $(FLOW_BUILD)/4_3_setup.inputs
+	$(call flow_stage,$(FLOW_THREADS),cts_setup)
+
+$(FLOW_BUILD)/4_cts.inputs: $(FLOW_BUILD)/4_3_setup.odb flow/cts_repair.tcl $(FLOW_COMMON) FORCE
 	$(flow_inputs)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.inputs
 	$(call flow_stage,$(FLOW_THREADS),cts_repair)

@@ -107,9 +107,11 @@ repair_design -buffer_gain 4 -slew_margin 10 -cap_margin 10
 # and reported with it free, so that the shift paths into the scan inputs are seen as well.
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup is repaired to 20 ps of slack. On the estimate, the macro loops met at the tree (cts-7,
-# -9.9 ps) and lost over 100 ps at the first global route, with hold buffers and longer wires.
-repair_setup_rounds $::env(FLOW_PLACE_ROUNDS) -setup_margin 20 -repair_tns 100
+# Setup is repaired to 70 ps of slack. The clocks are ideal here, and the tree later takes about
+# 75 ps from paths between gated and ungated branches, which share only the port (derates and
+# skew, run cts-rb11). With 20 ps the tree read -94.7 ps and a TNS of -76.1 ns, with 70 ps
+# -71.2 ps and -71.6 ns (place-rb13).
+repair_setup_rounds $::env(FLOW_PLACE_ROUNDS) -setup_margin 70 -repair_tns 100
 
 # LEGALIZATION
 # The buffers of the repair join the supply nets here, so that the placed database has no cell off

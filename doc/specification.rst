@@ -1144,10 +1144,16 @@ the read of the level-2 flop level into the level-3 token and the level-3 free
 map's ready registers, the level-2 node writes, two level-8 write data pins
 and a level-3 clock gate enable. Every class of place-rb1 (the choice, the
 free maps' claim registers, the layout stages, the level stages, the issue
-stage, resolve and the counters) meets or is within those 2 ps. The current
-RTL (commit 5b2ea92) placed at -121.6 ps (place-rb9) and reads -192.1 ps after
-the tree, because the placement's repair stops on resolve's best-level
-registers. The run record of the rebuild's timing gives the paths by class.
+stage, resolve and the counters) meets or is within those 2 ps. Commit 5b2ea92
+placed at -121.6 ps (place-rb9), because the placement's repair stopped on
+resolve's best-level registers, whose nets ran out to the live-level counts
+beside the register port. With the counts kept in resolve and the port's
+copies kept from events (commit bba408e), the repair runs to its end and the
+RTL places at +7.0 ps with no failing endpoint (place-rb11, eight threads).
+The tree then takes 50 to 80 ps from every class, and the design reads
+-69.9 ps and a TNS of -61.3 ns after the tree and balance with the flow of
+commit 888ba8d (cts-rb13). The run record of the rebuild's timing gives the
+paths by class.
 
 Open items
 ^^^^^^^^^^
@@ -1348,7 +1354,12 @@ Clocks, test and power
   the register tree, each on a copy of the nearest flop leaf's buffer.
 * ``reg_clk`` has its own small tree by the same rule.
 * Clock gates are ICG cells behind the clock-gate wrapper, with ``scan_en`` as
-  test enable.
+  test enable. Before the tree is built, each gate is copied so that every
+  copy clocks at most 16 sinks, and the copies hang from the leaves of the one
+  tree like flops. A gate with a gated tree of its own below it shared only
+  the port with the ungated flops, and the long-life derates on about 370 ps
+  of clock path then took about 75 ps from every path between them (runs
+  cts-rb11 and cts-rb15).
 * ``scan_en`` is static in both modes. The functional mode holds it low and
   the shift mode holds it high, so no mode times it. The flow repairs setup
   with it low and hold with it free, so that the shift paths into the scan

@@ -12,9 +12,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The tree builder hangs the clock gates on a tree of their own and balances the gated branches
-# only coarsely, so flops under small gates ran 100 ps ahead of the rest and the macros 60 ps
-# behind. Each leaf is brought to a common target here. An early leaf gets delay buffers in front
+# The tree builder balances the clock gates' pins like the flops', so the flops behind a gate run
+# one gate's delay behind the ungated ones, and the macros' leaves were added after it. Each
+# leaf is brought to a common target here. An early leaf gets delay buffers in front
 # of it, and a late one is moved one buffer up the tree first.
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 12.0               ;# ps, half a delay buffer's step

@@ -41,6 +41,26 @@ proc repair_setup_rounds {rounds args} {
   }
 }
 
+# PLACEMENT GROUPS
+# Groups of at most $size items {object x y}, split by halves across the longer extent.
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+    set items [lsort -integer -index 1 $items]
+  } else {
+    set items [lsort -integer -index 2 $items]
+  }
+  set half [expr {[llength $items] / 2}]
+  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size] \
+                 [split_groups [lrange $items $half end] $size]]
+}
+
 proc open_stage {name} {
   read_libraries
   read_db $::flow_build/$name.odb

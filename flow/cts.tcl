@@ -53,15 +53,78 @@ foreach inst [$block getInsts] {
 }
 puts "CLOCK GATES $gates taken to [$gate_master getName]"
 
+# CLOCK GATE CLONES
+# A gate that clocked hundreds of flops sat high in the tree with a gated tree of its own below it,
+# so a path between its flops and ungated ones shared only the port and lost about 75 ps to the
+# derates (run cts-rb11). Each gate is copied so that every copy clocks at most 16 sinks, placed
+# at their centre, and the copies are sinks of the one register tree. The copies share the gate's
+# enable and test enable.
+set clone_size 16
+set gate_list {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_list $inst
+  }
+}
+set clones 0
+foreach gate $gate_list {
+  set items {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  if {[llength $items] <= $clone_size} {
+    continue
+  }
+  set first 1
+  foreach group [split_groups $items $clone_size] {
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {$first} {
+      $gate setLocation $x $y
+      set first 0
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] clkgate_clone_$clones]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clkgate_clone_net_$clones]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "CLOCK GATE CLONES $clones copies of [llength $gate_list] gates, at most $clone_size sinks each"
+global_connect
+detailed_placement
+
 # CLOCK TREES
 # The tree builder's own rule is left off, since timing repair after the tree can stop on it with
-# ODB-0445. The trunk gets its rule at the end of this stage.
+# ODB-0445. The trunk gets its rule at the end of this stage. The gates are sinks like the flops
+# (-no_insertion_delay), and only the clock ports' nets get a tree, so each gate drives its 16 sinks
+# directly instead of through a tree of its own that nobody shares.
 set clock_buffer BUFx12_ASAP7_75t_L
 # Leaf clusters are kept to 16 sinks within 30 um. The default clusters drove their flops with up to
 # 190 ps of slew against the 80 ps limit.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L $clock_buffer] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -balance_levels -repair_clock_nets -apply_ndr none -no_insertion_delay \
+  -clk_nets {core_clk reg_clk}
 
 # MACROS ON THE REGISTER TREE
 # The clock port that a leaf net comes from through buffers alone, or "" behind a clock gate.
@@ -90,8 +153,7 @@ proc driver_of {net} {
   error "net [$net getName] has no driver"
 }
 
-# Candidates are leaves that clock flops without a gate. The tree builder also gives the clock gates
-# leaves of their own, which run early to make up for the gated branches below them.
+# Candidates are leaves that clock flops without a gate.
 proc clocks_flops {net} {
   foreach iterm [$net getITerms] {
     if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {

@@ -22,25 +22,6 @@ set tree_leaf_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set tree_upper_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set tree_buffers 0
 
-# Groups of at most $size items {object x y}, split by halves across the longer extent.
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
-    set items [lsort -integer -index 1 $items]
-  } else {
-    set items [lsort -integer -index 2 $items]
-  }
-  set half [expr {[llength $items] / 2}]
-  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size] \
-                 [split_groups [lrange $items $half end] $size]]
-}
-
 proc region_tree {net} {
   set block [ord::get_db_block]
   set items {}

@@ -421,3 +421,167 @@ the rebuild RTL had done since place-rb3. That confirms the cause read from
 place-rb9: the counts' wires to the port stopped the repair on the
 best-level registers. The flow's thread count is now 8 by default, so that
 ``make`` repeats this run.
+
+After the tree on place-rb11 (cts-rb11 and rel-4)
+--------------------------------------------------
+
+Release run rel-4 was ``make signoff`` from a clean clone of commit bba408e
+with an empty build folder and an empty HOME. Its placement equalled
+place-rb11 (+7.0 ps, TNS 0), and after the tree and balance it read -94.7 ps
+with a TNS of -76.1 ns over 2,925 endpoints. The tree stage's repair then ran
+81 minutes without its first progress report, and the run was stopped there.
+The trial cts-rb11 gave the same figures.
+
+=============================  ==================
+Class after the tree           cts-rb11
+=============================  ==================
+Level-0 token gate enable      -94.7 ps (1)
+Resolve best-level registers   -70.0 ps (82)
+Free-map bits                  -69.9 ps (971)
+Other free-map registers       -58.6 ps (76)
+Flop-level nodes               -47.7 ps (937)
+Flop-level undo logs           -44.5 ps (92)
+Flop-level token registers     -40.5 ps (58)
+Flop-level node gate enables   -36.1 ps (13)
+Rebuild engine                 -25.8 ps (16)
+Macro pins                     -19.2 ps (95)
+=============================  ==================
+
+A verbose run of the same repair on cts-rb11's database, with both corners
+loaded, showed what it does. The token gate's enable came to -68.5 ps within
+ten moves. The worst slack then moved between level-8 free-map bits, between
+-61.8 and -73.7 ps, and the run made about 20 moves a minute. A second verbose
+run with the slow corner alone loaded made the same moves, with the same
+figures at move 200, 1.6 times faster. It reached -72.2 ps and a total of
+-61.7 ns at move 550, and -59.3 ps (the token gate's enable again) and
+-53.5 ns at move 1,472, when it was stopped.
+
+The free-map bits show where the tree's loss comes from. On the path from
+resolve's flush register into bit 16 of the level-8 map, the launch clock
+arrives at 379.5 ps with the late derates and the capture clock at 300.6 ps
+with the early ones, so the clock takes 79 ps. Without derates the two
+arrivals are 348.8 and 316.4 ps. About 32 ps is therefore skew between the
+leaf groups, which the balance left up to 12 ps either side of its target,
+and about 47 ps is the derates on two clock paths that share only the port,
+so that no reconvergence credit comes back. The placement repair had brought
+these paths to their margin with ideal clocks and could not shorten them
+further.
+
+Placement margin of 70 ps (place-rb13)
+--------------------------------------
+
+The placement repair was run with a setup margin of 70 ps instead of 20, so
+that it aims at the slack that the tree takes away. It ended at -1.5 ps (TNS
+-1.8 ps) with 69,043 cells, 13,971 um2 and 7.7% SLVT. After the tree and
+balance it read -71.2 ps and a TNS of -71.6 ns, against -94.7 ps and -76.1 ns.
+The worst classes moved little (free-map bits -71.2 ps, flop-level nodes
+-68.1 ps, macro pins -61.9 ps), because most of these paths were already at
+what the repair can reach.
+
+Leaf sizes in the balance (cts-rb13)
+------------------------------------
+
+The balance now sizes each leaf buffer that drives only sinks, among BUFx4 to
+BUFx16f in both flavors, to bring its sinks' mean arrival nearest the target,
+in two passes (896 and 225 buffers resized). On place-rb13's tree:
+
+=============================  ==============  ==============
+Flop groups, late arrival      Delay buffers   With sizes
+=============================  ==============  ==============
+Least                          356.6 ps        359.3 ps
+5%                             358.1 ps        365.2 ps
+Median                         366.7 ps        369.6 ps
+95%                            380.8 ps        378.1 ps
+Most                           384.8 ps        392.2 ps
+Worst setup                    -71.2 ps        -69.9 ps
+Total negative setup           -71.6 ns        -61.3 ns
+=============================  ==============  ==============
+
+Resolve's best-level registers went from -45.4 to -22.2 ps, the flop-level
+nodes from -68.1 to -46.5 ps and the macro pins from -61.9 to -36.0 ps. The
+free-map bits stay at -69.9 ps (954 endpoints). Their late arrivals are now
+368 to 371 ps, and what is left on them is the derates on two clock paths
+that share only the port. The flop-level node gate enables went from -36.2 to
+-50.5 ps. The groups that stay above 380 ps were not traced.
+
+The release flow keeps both changes, and the tree stage's setup repair now
+runs in a session of its own with the slow corner alone. The hold repair
+keeps both corners.
+
+Token gate enable from a register (place-rb12, not kept)
+---------------------------------------------------------
+
+The rebuild engine's issue flag compared the issue count with the chosen
+subtree's size, read through a multiplexer by candidate, and drove the
+level-0 token gate's enable, which is clocked about 170 ps early. A trial
+RTL kept the comparison in a register (``issue_open``), with an assertion
+that it always equals the comparison, which failed in nine bench tests on a
+copy that updated it wrongly. The bench passed 16 of 16 with the same
+figures, and the mutants caught 28 of 30 (survivor 24 of the earlier draw
+came back) and 15 of 20. The placement read -25.1 ps after four repair rounds,
+and the tree at four threads read -102.3 ps, against +7.0 and -94.7 ps for
+place-rb11. The placement was worse and the tree no better, so the change
+is not kept. The enable is still the worst endpoint late in the tree repair
+above, so it stays a candidate for the next RTL change.
+
+Clock gates copied to the leaves (cts-rb15)
+-------------------------------------------
+
+The design has 169 clock gates, which clock 10,504 of its flops: 16 gates
+clock 16 sinks or fewer, 91 clock 17 to 64 and 62 clock 65 to 256. The tree
+builder hung every gate on a tree of its own, with a tree below each gate, and
+the ungated flops on a register tree behind four delay buffers, so that the
+two shared only the port. Before the tree is built, each gate is now copied so
+that every copy clocks at most 16 sinks, placed at their centre with the
+gate's enable and test enable (740 copies). The tree is built for the clock
+ports' nets alone and with the gates' insertion delay left out, so the copies
+are sinks of the one tree like the flops and each drives its sinks directly.
+
+Each figure is on place-rb13's placement. The last two columns are after
+``repair_design``, which buffers the copies' enable nets, as the next stage
+does first.
+
+=============================  ==============  ==============  ==============
+After the tree and balance     cts-rb13        cts-rb13        cts-rb15
+=============================  ==============  ==============  ==============
+Clock gates                    169             169             909
+Median flop group arrival      369.6 ps        369.6 ps        318.9 ps
+Worst setup                    -69.9 ps        -69.9 ps        -47.5 ps
+Total negative setup           -61.3 ns        -61.3 ns        -27.6 ns
+``repair_design`` first        no              yes             yes
+=============================  ==============  ==============  ==============
+
+=============================  ==============  ==============
+Class, with repair_design      cts-rb13        cts-rb15
+=============================  ==============  ==============
+Free-map bits                  -69.9 ps (954)  -47.4 ps (602)
+Flop-level nodes               -46.5 ps (813)  -36.7 ps (696)
+Other free-map registers       -52.7 ps (70)   -31.5 ps (53)
+Flop-level undo logs           -39.9 ps (75)   -34.3 ps (59)
+Macro pins                     -36.0 ps (78)   -24.1 ps (98)
+Resolve best-level registers   -22.2 ps (41)   none
+Flop-level node gate enables   -50.5 ps (23)   -5.1 ps (10)
+Copies' enables                none            -45.7 ps (10)
+Ordering unit                  -17.6 ps (16)   -37.4 ps (22)
+Rebuild engine                 -16.8 ps (4)    -37.6 ps (11)
+=============================  ==============  ==============
+
+The path from resolve's flush register into bit 122 of the level-8 map now
+gets 14.0 ps of reconvergence credit, and the gates' enables are checked
+against a clock at the leaves instead of about 170 ps ahead of them. The
+ungated flops, which now lead the gated ones by one gate's delay, get up to
+three delay buffers in front of their leaves, which is the uncommon part that
+is left. The ordering unit and the rebuild engine lost about 20 ps, and their
+paths were not traced.
+
+A first trial that kept the tree below each copy (a 16-sink tree of two
+levels) read -87.4 ps and -53.9 ns, because the ungated leaves then needed
+five delay buffers.
+
+What remains after the tree
+---------------------------
+
+With the copies the tree stage starts at -47.5 ps and -27.6 ns. The repair
+after the tree makes about 30 moves a minute, and whether it closes the
+rest was not known when this record was written. The flow of commit
+888ba8d was run no further than the tree stage's repair.

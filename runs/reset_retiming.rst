@@ -98,6 +98,7 @@ Database                                    RTL                           Status
 ==========================================  ============================  ======  ==========
 rel-2 ``final.odb``, routed                 one retiming flop (d3c5d03)   0       0
 ``3_place.odb``, placed                     eleven copies (cef8e3a)       0       0
+rel-4 ``3_place.odb``, placed               level-count events (bba408e)  0       0
 rel-2 with the AND gate                     one retiming flop             1       1
 ``3_place.odb`` with the AND gate           eleven copies                 1       1
 ==========================================  ============================  ======  ==========

@@ -79,3 +79,12 @@ place-rb9-phases,5b2ea92 (one repair call with the endpoint-fanin and startpoint
 place-rb9-held,5b2ea92 (six repair rounds with the worst endpoints held aside inside the session; then a full round),3_place,63144,-0.15833,-35.97,0.01135,,,,,rebuild_timing.rst
 place-rb9-region,5b2ea92 (inclusive region for resolve's level counts before global placement; legalization did not finish),3_place,63144,-0.3061,,,,,,,rebuild_timing.rst
 place-rb11,level counts kept in the register port from events (FLOW_THREADS=8),3_place,63689,0.00698,0.0,0.0113,,,13942,0.53,rebuild_timing.rst
+rel-4,bba408e (make signoff from a clean clone; stopped in the tree stage's repair after 81 min),4_2_balance,63689,-0.09474,-76.12,,,,,,rebuild_timing.rst
+cts-rb11,bba408e (tree and balance of place-rb11),4_2_balance,,-0.09474,-76.12,-0.05899,,,,,rebuild_timing.rst
+place-rb12,trial on bba408e (registered issue flag for the level-0 token gate; not kept),3_place,,-0.0251,,0.01152,,,,0.53,rebuild_timing.rst
+cts-rb12,trial on bba408e (tree and balance of place-rb12 at four threads; not kept),4_2_balance,,-0.10229,,-0.05902,,,,,rebuild_timing.rst
+place-rb13,bba408e with a placement setup margin of 70 ps,3_place,63689,-0.00148,-0.0018,0.0113,,,13971,0.53,rebuild_timing.rst
+cts-rb13,bba408e (tree and balance of place-rb13 without leaf sizes),4_2_balance,,-0.07121,-71.58,-0.05864,,,,,rebuild_timing.rst
+cts-rb13-sizes,888ba8d flow on place-rb13 (balance with leaf sizes),4_2_balance,,-0.06993,-61.30,-0.04834,,,,,rebuild_timing.rst
+cts-rb15-tree,gate copies with their own trees (probe on place-rb13; not kept),4_2_balance,,-0.0874,-53.95,-0.05255,,,,,rebuild_timing.rst
+cts-rb15,gate copies of at most 16 sinks on the one tree (probe on place-rb13; after repair_design),4_2_balance,,-0.04745,-27.61,,,,,,rebuild_timing.rst

@@ -17,25 +17,27 @@ nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 
 Not signed off, and no release is tagged.
 
-The RTL of main holds the partial rebuild (merged at commit 9db3773), with two
-later timing changes that change no cycle at the ports (commits cef8e3a and
-5b2ea92, section RTL freeze). It holds 256 live levels a side for ascending
-and descending ticks and 256 least and 267 median for random fills, each
-result as the reference model's, and passes the bench, coverage and mutant
-checks. It has not been routed or signed off.
+The RTL of main holds the partial rebuild (merged at commit 9db3773), with
+three later timing changes that change no cycle at the ports (commits cef8e3a,
+5b2ea92 and bba408e, section RTL freeze). It holds 256 live levels a side for
+ascending and descending ticks and 256 least and 267 median for random fills,
+each result as the reference model's, and passes the bench, coverage and
+mutant checks. It has not been routed or signed off.
 
-The release run rel-3, `make signoff` from a clean checkout of commit 5b2ea92
-with an empty build folder, was stopped in the clock tree stage. Its
-placement read -121.6 ps and its tree -192.1 ps (TNS -164.8 ns), the same
-figures as the trial runs place-rb9 and cts-rb9, and the tree stage's repair
-ran 49 minutes without its first progress report. The clock-gate enables
-that failed after the tree before (-198.7 ps in cts-rb3) now read -25 ps at
-worst. What remains is spread over every class, because the placement's
-repair stops early: its worst slack sticks on the resolve unit's best-level
-registers, whose nets detour to the side level counts, and the repair then
-ends with every other class unrepaired (`runs/rebuild_timing.rst`). The
-rebuild RTL also misses the outline goal: its floorplan is 194.400 by 139.050
-um (27,031 um2) against the 25,000 um2 of the limits.
+The release run rel-4, `make signoff` from a clean checkout of commit bba408e
+with an empty build folder and an empty HOME, placed at +7.0 ps with no
+failing endpoint, now that resolve's live-level counts no longer run out to
+the register port (place-rb11). After the tree it read -94.7 ps (TNS
+-76.1 ns), and the tree stage's repair made no progress report in 81 minutes,
+so the run was stopped before routing. Every class loses 50 to 80 ps at the
+tree, because the clock gates' branches and the register tree share only the
+port, so the long-life derates on about 370 ps of clock path come back as
+skew with no reconvergence credit (`runs/rebuild_timing.rst`). The flow of
+commit 888ba8d sizes the leaf buffers in the balance, repairs setup after the
+tree with the slow corner alone, and places with a 70 ps margin. It reads
+-69.9 ps and TNS -61.3 ns after the tree (cts-rb13). The rebuild RTL also
+misses the outline goal: its floorplan is 194.724 by 139.320 um (27,129 um2)
+against the 25,000 um2 of the limits.
 
 The routed and sign-off figures below come from the release run rel-2 on the
 RTL before the rebuild: `make signoff` from a clean checkout of commit aa8ee40
@@ -51,7 +53,7 @@ of wire below M6), so `make signoff` ends with status 1. The run record is
 `runs/route_closure.rst`, section eco-10 and rel-2. Every miss is listed
 under Open and in `signoff/pending`.
 
-Synthesis gives 63,144 cells on commit 5b2ea92 (52,100 before the rebuild),
+Synthesis gives 63,689 cells on commit bba408e (52,100 before the rebuild),
 32% over the specification's estimate of about 48,000 and inside the ceiling
 of 96,000 on synthesis spread.
 
@@ -59,18 +61,18 @@ of 96,000 on synthesis spread.
 
 Timing figures rest on the macros' typical-only views derated by 10%, so they
 are estimates. Layout figures marked rel-2 are of the RTL before the rebuild.
-Bench, coverage and mutant figures are of commit 25aed27 (CI, `make ci` from a
-clean clone with an empty HOME), whose RTL and testbench are those of commit
-5b2ea92.
+Bench, coverage and mutant figures are of commit bba408e, run with
+`signoff run --only` in the trial folder of place-rb11, and CI (`make ci` from
+a clean clone with an empty HOME) on commit 888ba8d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rebuild RTL: -121.6 ps at placement, -192.1 ps after the tree; rel-2: +5.0 ps at SS, +187.4 ps at TT | rel-3 (place-rb9, cts-rb9); `full` of rel-2 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rebuild RTL: +7.0 ps at placement, -94.7 ps after the tree (-69.9 ps with the flow of 888ba8d); rel-2: +5.0 ps at SS, +187.4 ps at TT | rel-4 (place-rb11), cts-rb13; `full` of rel-2 |
 | Hold, FF and SS | >= 0 | rel-2: +3.9 ps at FF, +13.3 ps at SS | `full` of rel-2 |
-| Cells | about 48,000 | 63,144 synthesized with the rebuild, 68,771 placed; rel-2: 52,100 synthesized, 63,799 placed with tree, hold buffers and repair | rel-3; `full` of rel-2 |
-| Outline | 25,000 um2, the L's bounding box at 52% | 27,031 um2 (194.400 by 139.050 um) with the rebuild; rel-2: 23,979 um2 | floorplan of rel-3; `full` of rel-2 |
-| Starting utilization | 52% | 51.9% at floorplan with the rebuild; rel-2: 52%, 65.2% of the L core routed | rel-3; floorplan check on rel-2 |
-| SLVT share | <= 25% of cells | 6.7% placed with the rebuild; rel-2: 4.8% of 63,799 | rel-3; floorplan check on rel-2 |
+| Cells | about 48,000 | 63,689 synthesized with the rebuild, 68,867 placed; rel-2: 52,100 synthesized, 63,799 placed with tree, hold buffers and repair | rel-4; `full` of rel-2 |
+| Outline | 25,000 um2, the L's bounding box at 52% | 27,129 um2 (194.724 by 139.320 um) with the rebuild; rel-2: 23,979 um2 | floorplan of rel-4; `full` of rel-2 |
+| Starting utilization | 52% | 52.0% at floorplan with the rebuild; rel-2: 52%, 65.2% of the L core routed | floorplan of rel-4; floorplan check on rel-2 |
+| SLVT share | <= 25% of cells | 5.9% placed with the rebuild; rel-2: 4.8% of 63,799 | rel-4; floorplan check on rel-2 |
 | Maximum transition, data | 150 ps | rel-2: no pin over | `full` of rel-2, electrical |
 | Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | rel-2: 71.4 ps at SS on 15,047 clock pins; 44.9 ps at TT on 11,635 register clock pins | `scripts/check_clock_slew.tcl` on rel-2; `full` of rel-2, clocks |
 | Port skew | 50 ps | rel-2: 35.3 ps at SS over 184 port registers | `full` of rel-2, clocks |
@@ -81,8 +83,8 @@ clean clone with an empty HOME), whose RTL and testbench are those of commit
 | No input port reaches an output without a register | none | none on rel-2's routed database and on the placed database of commit cef8e3a | `make feedthrough` |
 | Latency, uncontended | <= 19 cycles | 16 | bench, `latency` run |
 | Sustained add and remove rate | >= 250 M/s | 254.5 M/s on the mixed workload; ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8, failing and duplicate bursts 339 | bench, `workload`, `occupancy`, `random` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.08% of branches | CI on 25aed27, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | CI on 25aed27, mutants |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.09% of branches | coverage on bba408e |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | mutants on bba408e |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
 | First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
 | Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
@@ -123,41 +125,43 @@ Closed:
 - Own checks on rel-2: the scan shift simulation through all nine chains,
   the clock slew check, the derate check, the floorplan check and the IR drop
   check at the workload's activity pass. The four-state reset check passes on
-  the RTL of commit 5b2ea92 (`runs/reset_xcheck.rst`).
+  the RTL of commit bba408e (`runs/reset_xcheck.rst`).
 - No input port reaches an output port without a register: the feed-through
   check (`make feedthrough`, part of `make own-checks`) passes on rel-2's
-  routed database and on the placed database of commit cef8e3a, and misses on
+  routed database and on the placed databases of commits cef8e3a and bba408e
+  (rel-4), and misses on
   its bad case (review row L2, `runs/reset_retiming.rst`).
 - Clock-gate enables after the tree: the engine's side and reset registers
   have copies by region, each level's writes take its own slot, and the free
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
-- CI (`make ci` from a clean clone with an empty HOME) took 19.2 minutes on
-  commit 25aed27 and 20.2 on commit 1cc6000, with the functional checks
-  beside placement and CI's placement without the setup repair. Both passed.
+- CI (`make ci` from a clean clone with an empty HOME) passed on commit
+  888ba8d in 18.6 minutes, with the functional checks beside placement and
+  CI's placement without the setup repair (19.2 minutes on commit 25aed27 and
+  20.2 on commit 1cc6000 before).
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
 
 Open:
 
-- The rebuild RTL is not routed or signed off. The release run rel-3 on
-  commit 5b2ea92 placed at -121.6 ps and read -192.1 ps after the tree (TNS
-  -164.8 ns), and its tree repair made no progress in 49 minutes, so it was
-  stopped before routing. The placement's repair stops when its worst slack
-  sticks on the resolve unit's best-level registers, whose nets run out to
-  the side level counts beside the register port and back, and every other
-  class then stays where it was. Only place-rb3, whose repair ran to its end,
-  placed within 2.0 ps. Repair rounds (commit 5b2ea92), other repair phases,
-  holding the stuck endpoints aside, a copy of the level counts for the
-  register port and a placement region for the counts did not get past it
-  (`runs/rebuild_timing.rst`). The counts and peaks of resolve sit beside the
-  register port, 165 um from the best-level registers, in every placement
-  read; the next step is an RTL cut that hands the port only registered
-  copies and events of them. Routing, the own checks, views and sign-off
-  have not run on this RTL.
-- Outline: the rebuild RTL's floorplan at 52% is 194.400 by 139.050 um
-  (27,031 um2), over the 25,000 um2 goal, because the rebuild takes about
+- The rebuild RTL is not routed or signed off. The release run rel-4 on
+  commit bba408e placed at +7.0 ps and read -94.7 ps after the tree (TNS
+  -76.1 ns), and its tree repair made no progress report in 81 minutes, so
+  it was stopped before routing. Every class loses 50 to 80 ps at the tree.
+  The paths from the register tree into the clock gates' branches have no
+  common clock path but the port, so the long-life derates on about 370 ps
+  of clock path get no reconvergence credit, and the balance left up to
+  12 ps of skew either side of its target. Sizing the leaf buffers, a 70 ps
+  placement margin and a setup repair with the slow corner alone (commit
+  888ba8d) bring the tree to -69.9 ps and TNS -61.3 ns (cts-rb13), where the
+  level-8 free-map bits lead at -69.9 ps. The next step is a tree whose
+  clock gates and register leaves hang from common taps of one trunk, so
+  that the reconvergence credit returns most of the loss, with a shorter
+  insertion delay (`runs/rebuild_timing.rst`). Routing, the own checks,
+  views and sign-off have not run on this RTL.
+- Outline: the rebuild RTL's floorplan at 52% is 194.724 by 139.320 um
+  (27,129 um2), over the 25,000 um2 goal, because the rebuild takes about
   11,000 cells against the 3,000 asked.
 - Clock layers: 184 of the nets above the leaf buffers carry wire below M6
   away from their pins in rel-2 (269 um in all, median 1.2 um a net, 158 nets
@@ -207,8 +211,12 @@ declared again at that commit. One later change, for timing after the clock
 tree (run cts-rb3, -198.7 ps on clock-gate enables), copies the engine's side
 register and the engine reset register by region, takes each level's writes
 from that level's own slot (commit cef8e3a), and opens the free maps' clock
-gates on a registered superset of their changes (commit 5b2ea92). Neither
-changes a cycle at the ports.
+gates on a registered superset of their changes (commit 5b2ea92). For the
+placement repair, which stopped on resolve's best-level registers
+(place-rb9), the register port keeps its own copies of the live-level counts
+from resolve's events, one cycle behind them (commit bba408e). None of these
+changes a cycle at the ports, and the count registers read the same values
+within a read's sampling window.
 
 ## Documents
 

@@ -576,7 +576,30 @@ paths were not traced.
 
 A first trial that kept the tree below each copy (a 16-sink tree of two
 levels) read -87.4 ps and -53.9 ns, because the ungated leaves then needed
-five delay buffers.
+five delay buffers. The size of a copy was tried at 8, 16 and 32 sinks on the
+same placement, each after ``repair_design``:
+
+=============================  ==============  ==============  ==============
+Sinks a copy, at most          8               16              32
+=============================  ==============  ==============  ==============
+Copies                         1,523           740             300
+Median flop group arrival      321.3 ps        318.9 ps        335.3 ps
+Worst setup                    -58.2 ps        -47.5 ps        -61.0 ps
+Total negative setup           -40.3 ns        -27.6 ns        -44.1 ns
+=============================  ==============  ==============  ==============
+
+The flow keeps 16, the size of the tree builder's own leaf clusters. On the
+copies of 16, 44 register clock pins read over 80 ps of slew at SS, the worst
+151.6 ps on the ingress queue's gate, whose sinks are spread out. Splitting
+each copy further until its sinks lie within 20 um (888 copies) read
+-52.3 ps and -40.8 ns and still left 8 pins over 80 ps (86.0 ps at worst),
+so it is not kept. The ECO's split of slow leaves takes only nets that a
+buffer drives, so the copies' slow nets are open. A split of the slow copies
+alone after the tree (each copy over 66 ps at a sink gives the sinks within
+30 um of the slowest to a new copy, 54 splits) left 6 pins over 80 ps, the
+worst 85.3 ps on a macro's write clock, but read -57.8 ps and -41.6 ns, so it
+is not kept either. Why both splits cost about 13 ns of total slack was not
+traced.
 
 What remains after the tree
 ---------------------------

@@ -88,3 +88,7 @@ cts-rb13,bba408e (tree and balance of place-rb13 without leaf sizes),4_2_balance
 cts-rb13-sizes,888ba8d flow on place-rb13 (balance with leaf sizes),4_2_balance,,-0.06993,-61.30,-0.04834,,,,,rebuild_timing.rst
 cts-rb15-tree,gate copies with their own trees (probe on place-rb13; not kept),4_2_balance,,-0.0874,-53.95,-0.05255,,,,,rebuild_timing.rst
 cts-rb15,gate copies of at most 16 sinks on the one tree (probe on place-rb13; after repair_design),4_2_balance,,-0.04745,-27.61,,,,,,rebuild_timing.rst
+cts-rb15-8,gate copies of at most 8 sinks (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.05818,-40.30,,,,,,rebuild_timing.rst
+cts-rb15-32,gate copies of at most 32 sinks (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.06101,-44.07,,,,,,rebuild_timing.rst
+cts-rb15-20um,gate copies of at most 16 sinks within 20 um (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.05227,-40.80,,,,,,rebuild_timing.rst
+cts-rb15-split,gate copies of 16 with the 54 slow copies split after the tree (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.05775,-41.58,,,,,,rebuild_timing.rst

@@ -1150,10 +1150,12 @@ resolve's best-level registers, whose nets ran out to the live-level counts
 beside the register port. With the counts kept in resolve and the port's
 copies kept from events (commit bba408e), the repair runs to its end and the
 RTL places at +7.0 ps with no failing endpoint (place-rb11, eight threads).
-The tree then takes 50 to 80 ps from every class, and the design reads
--69.9 ps and a TNS of -61.3 ns after the tree and balance with the flow of
-commit 888ba8d (cts-rb13). The run record of the rebuild's timing gives the
-paths by class.
+The tree then took 50 to 80 ps from every class. With the clock gates copied
+to the leaves of one tree (section Clocks, test and power), the design reads
+-47.5 ps and a TNS of -27.6 ns after the tree and balance (cts-rb15), and
+-32.3 ps and -9.5 ns after the tree stage's repair (run rb15). The level-8 free-map bits, whose path from resolve's flush runs
+through about twenty levels of logic, lead. The run record of the rebuild's
+timing gives the paths by class.
 
 Open items
 ^^^^^^^^^^

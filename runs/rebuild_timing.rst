@@ -598,13 +598,37 @@ buffer drives, so the copies' slow nets are open. A split of the slow copies
 alone after the tree (each copy over 66 ps at a sink gives the sinks within
 30 um of the slowest to a new copy, 54 splits) left 6 pins over 80 ps, the
 worst 85.3 ps on a macro's write clock, but read -57.8 ps and -41.6 ns, so it
-is not kept either. Why both splits cost about 13 ns of total slack was not
-traced.
+is not kept either. Gates and copies of ICGx5 in the SLVT flavor instead of
+ICGx4 took the median group arrival to 306.1 ps and the delay buffers from
+1,346 to 1,038, but read -60.5 ps and -38.9 ns with 42 pins over 80 ps. The
+total slack of these variants spreads over about 15 ns for small changes of
+the tree, and why was not traced, so only the step from no copies (-61.3 ns)
+to copies of 16 is taken as a result.
 
-What remains after the tree
----------------------------
+Tree stage on commit 81d6ad1 (rb15)
+-----------------------------------
 
-With the copies the tree stage starts at -47.5 ps and -27.6 ns. The repair
-after the tree makes about 30 moves a minute, and whether it closes the
-rest was not known when this record was written. The flow of commit
-888ba8d was run no further than the tree stage's repair.
+``make signoff`` was started on commit 81d6ad1 in the trial folder of
+place-rb11, where synthesis was kept and every later stage was redone. The
+placement equalled place-rb13 (-1.5 ps), and the tree and balance equalled
+the trial above (-47.5 ps). ``runs/place.png`` is its placement, drawn by
+``flow/picture.py`` from the placed DEF. The setup repair of the tree stage, with the slow
+corner alone, then gave:
+
+=============================  ==============  ==============  ==============
+Setup repair after the tree    Worst           Total           Minutes
+=============================  ==============  ==============  ==============
+Start                          -47.4 ps        -27.6 ns
+Round 1                        -36.9 ps        -16.1 ns        32
+Round 2                        -33.0 ps        -12.3 ns        20
+Round 3                        -32.3 ps        -9.5 ns         30
+=============================  ==============  ==============  ==============
+
+The worst endpoint stayed on bit 122 of the level-8 free map in every round,
+and the rounds stopped after the third, which gained less than 2 ps. The
+repair resized 2,064 cells and added 207 buffers and 107 clones in the three
+rounds, and 2,180 endpoints still fail. A tree stage that starts 47 ps short
+therefore does not close in the repair, and the free-map bits, whose path
+from resolve's flush runs through about twenty levels of logic, need an RTL
+cut. The hold repair and the later stages were still running when this
+record was written.

@@ -92,3 +92,5 @@ cts-rb15-8,gate copies of at most 8 sinks (probe on place-rb13; after repair_des
 cts-rb15-32,gate copies of at most 32 sinks (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.06101,-44.07,,,,,,rebuild_timing.rst
 cts-rb15-20um,gate copies of at most 16 sinks within 20 um (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.05227,-40.80,,,,,,rebuild_timing.rst
 cts-rb15-split,gate copies of 16 with the 54 slow copies split after the tree (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.05775,-41.58,,,,,,rebuild_timing.rst
+cts-rb15-icgx5,gate copies of 16 with ICGx5 SLVT gates (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.06052,-38.87,,,,,,rebuild_timing.rst
+rb15,81d6ad1 (make signoff in the trial folder of place-rb11; tree stage setup repair with the slow corner alone; three rounds),4_3_setup,63689,-0.03231,-9.53,,,,,,rebuild_timing.rst

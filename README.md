@@ -35,8 +35,15 @@ port, so the long-life derates on about 370 ps of clock path come back as
 skew with no reconvergence credit (`runs/rebuild_timing.rst`). The flow of
 commit 888ba8d sizes the leaf buffers in the balance, repairs setup after the
 tree with the slow corner alone, and places with a 70 ps margin. It reads
--69.9 ps and TNS -61.3 ns after the tree (cts-rb13). The rebuild RTL also
-misses the outline goal: its floorplan is 194.724 by 139.320 um (27,129 um2)
+-69.9 ps and TNS -61.3 ns after the tree (cts-rb13). Commit 81d6ad1 copies
+each clock gate so that every copy clocks at most 16 sinks and hangs the
+copies from the leaves of the one tree, which reads -47.5 ps and TNS
+-27.6 ns after the tree (cts-rb15). `make signoff` on that commit (run rb15,
+in a trial folder that kept only synthesis) took the tree stage's setup
+repair in three rounds to -32.3 ps and TNS -9.5 ns, with 2,180 endpoints
+still failing, most of them level-8 free-map bits whose path runs through
+about twenty levels of logic. It had not reached routing when these figures
+were written. The rebuild RTL also misses the outline goal: its floorplan is 194.724 by 139.320 um (27,129 um2)
 against the 25,000 um2 of the limits.
 
 The routed and sign-off figures below come from the release run rel-2 on the
@@ -54,7 +61,7 @@ of wire below M6), so `make signoff` ends with status 1. The run record is
 under Open and in `signoff/pending`.
 
 Synthesis gives 63,689 cells on commit bba408e (52,100 before the rebuild),
-32% over the specification's estimate of about 48,000 and inside the ceiling
+33% over the specification's estimate of about 48,000 and inside the ceiling
 of 96,000 on synthesis spread.
 
 ## Targets and measured results
@@ -67,7 +74,7 @@ a clean clone with an empty HOME) on commit 888ba8d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rebuild RTL: +7.0 ps at placement, -94.7 ps after the tree (-69.9 ps with the flow of 888ba8d); rel-2: +5.0 ps at SS, +187.4 ps at TT | rel-4 (place-rb11), cts-rb13; `full` of rel-2 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rebuild RTL: +7.0 ps at placement, -94.7 ps after the tree; with the flow of 81d6ad1 -47.5 ps after the tree and -32.3 ps after its repair; rel-2: +5.0 ps at SS, +187.4 ps at TT | rel-4 (place-rb11), cts-rb15, rb15; `full` of rel-2 |
 | Hold, FF and SS | >= 0 | rel-2: +3.9 ps at FF, +13.3 ps at SS | `full` of rel-2 |
 | Cells | about 48,000 | 63,689 synthesized with the rebuild, 68,867 placed; rel-2: 52,100 synthesized, 63,799 placed with tree, hold buffers and repair | rel-4; `full` of rel-2 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,129 um2 (194.724 by 139.320 um) with the rebuild; rel-2: 23,979 um2 | floorplan of rel-4; `full` of rel-2 |
@@ -136,9 +143,8 @@ Closed:
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
 - CI (`make ci` from a clean clone with an empty HOME) passed on commit
-  888ba8d in 18.6 minutes, with the functional checks beside placement and
-  CI's placement without the setup repair (19.2 minutes on commit 25aed27 and
-  20.2 on commit 1cc6000 before).
+  888ba8d in 18.6 minutes and on commit 055ef55 in 18.5, with the functional
+  checks beside placement and CI's placement without the setup repair.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
@@ -154,12 +160,17 @@ Open:
   of clock path get no reconvergence credit, and the balance left up to
   12 ps of skew either side of its target. Sizing the leaf buffers, a 70 ps
   placement margin and a setup repair with the slow corner alone (commit
-  888ba8d) bring the tree to -69.9 ps and TNS -61.3 ns (cts-rb13), where the
-  level-8 free-map bits lead at -69.9 ps. The next step is a tree whose
-  clock gates and register leaves hang from common taps of one trunk, so
-  that the reconvergence credit returns most of the loss, with a shorter
-  insertion delay (`runs/rebuild_timing.rst`). Routing, the own checks,
-  views and sign-off have not run on this RTL.
+  888ba8d) bring the tree to -69.9 ps and TNS -61.3 ns (cts-rb13). Copies
+  of the clock gates at the leaves of one tree (commit 81d6ad1) bring it to
+  -47.5 ps and TNS -27.6 ns (cts-rb15), and the tree stage's setup repair
+  to -32.3 ps and TNS -9.5 ns (run rb15), where the level-8 free-map bits
+  lead. Those paths need an RTL cut (`runs/rebuild_timing.rst`). Routing,
+  the own checks, views and sign-off have not run on this RTL.
+- Clock slew on the gate copies: 44 register clock pins read over 80 ps at SS
+  after the tree (151.6 ps at worst on the ingress queue's gate), because a
+  copy's 16 sinks can be spread out. The ECO splits only buffer-driven
+  leaves, and two splits of the copies tried at the tree cost about 13 ns of
+  total slack, so this is open.
 - Outline: the rebuild RTL's floorplan at 52% is 194.724 by 139.320 um
   (27,129 um2), over the 25,000 um2 goal, because the rebuild takes about
   11,000 cells against the 3,000 asked.

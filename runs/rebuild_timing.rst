@@ -630,5 +630,7 @@ repair resized 2,064 cells and added 207 buffers and 107 clones in the three
 rounds, and 2,180 endpoints still fail. A tree stage that starts 47 ps short
 therefore does not close in the repair, and the free-map bits, whose path
 from resolve's flush runs through about twenty levels of logic, need an RTL
-cut. The hold repair and the later stages were still running when this
-record was written.
+cut. The hold repair then added 4,771 buffers (2.4% of the area) and left
+setup at -32.3 ps and -9.5 ns. The setup repair after it and the later stages
+were still running when this record was written, so rb15 has no routed
+database.

@@ -42,8 +42,8 @@ copies from the leaves of the one tree, which reads -47.5 ps and TNS
 in a trial folder that kept only synthesis) took the tree stage's setup
 repair in three rounds to -32.3 ps and TNS -9.5 ns, with 2,180 endpoints
 still failing, most of them level-8 free-map bits whose path runs through
-about twenty levels of logic. It had not reached routing when these figures
-were written. The rebuild RTL also misses the outline goal: its floorplan is 194.724 by 139.320 um (27,129 um2)
+about twenty levels of logic. Its hold repair added 4,771 buffers and left
+setup there. It had not reached routing when these figures were written. The rebuild RTL also misses the outline goal: its floorplan is 194.724 by 139.320 um (27,129 um2)
 against the 25,000 um2 of the limits.
 
 The routed and sign-off figures below come from the release run rel-2 on the

@@ -958,6 +958,13 @@ follows.
   pending release, a direct release on the first port and the refill, and no
   refill is made for a side with a pending release. Both outcomes, with a take
   and without, are prepared from registers, and the take only selects one.
+* The refill's side and its find-first search are chosen from registers
+  alone. A restore's claim cancels the refill only at the map's clear port,
+  because the claim comes from the flush register, and through the side choice
+  it led about twenty levels of logic into the level-8 map bits (run rb15,
+  -32.3 ps after the tree stage's repair). The outputs and registers of the
+  map are unchanged, which a sequential equivalence run of the old and new
+  level-8 map showed.
 * The free count follows every change one cycle late. Only the engine reads
   it, after the restore and the path search.
 * A layout stage holds its range relative to the range's lowest key, with the

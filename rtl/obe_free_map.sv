@@ -64,18 +64,19 @@ module obe_free_map #(
   end
 
   // REFILL CHOICE
-  // The choice uses only registers, so it does not wait for the take. A claim takes the clear
-  // ports, so it stops the refill for that cycle, and a pending release fills its side instead.
+  // The side and the search use only registers, so they wait for neither the take nor a claim.
+  // A claim takes the clear ports, so it stops the refill for that cycle, and a pending release
+  // fills its side instead.
   logic [1:0] candidate;
   logic       refill;
   logic       refill_side;
 
   for (genvar side = 0; side < 2; side++) begin : g_candidate
-    assign candidate[side] = !second_valid[side] && (|free[side]) && !claiming && !pending_here[side];
+    assign candidate[side] = !second_valid[side] && (|free[side]) && !pending_here[side];
   end
 
   assign refill_side = candidate[1] && (!candidate[0] || (first_valid[0] && !first_valid[1]));
-  assign refill = |candidate;
+  assign refill = (|candidate) && !claiming;
 
   logic                  found;
   logic [INDEX_BITS-1:0] found_slot;

@@ -231,6 +231,100 @@ foreach line $split_leaves {
   puts "  $line"
 }
 
+# CLOCK GATE LEAVES
+# A gate's leaf over 66 ps at SS is split in two halves by position, and a half whose loads span
+# over 20 um is halved again. The gate moves to the centre of the first group, and a copy on the
+# same clock, enable and test enable takes each other group, because a buffer behind a gate would
+# delay its loads against the ungated flops. The ingress queue's gate drove 15 registers over
+# 57 by 30 um along the notch with up to 151.6 ps at SS (run rb15), and its halves still read
+# 104.6 ps. The gate is marked as moved, so its nets lose the old branches and are routed again.
+set gate_span_um 20.0
+
+proc spread_groups {items span} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  if {[llength $items] < 2 || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span} {
+    return [list $items]
+  }
+  set groups {}
+  foreach half [split_groups $items [expr {([llength $items] + 1) / 2}]] {
+    set groups [concat $groups [spread_groups $half $span]]
+  }
+  return $groups
+}
+
+set split_gates {}
+if {$eco_leaves} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set items {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+    if {$worst <= $leaf_limit || [llength $items] < 2} {
+      continue
+    }
+    set groups {}
+    foreach half [split_groups $items [expr {([llength $items] + 1) / 2}]] {
+      set groups [concat $groups [spread_groups $half [expr {$gate_span_um * $dbu}]]]
+    }
+    set drivers [list $gate]
+    foreach group [lrange $groups 1 end] {
+      set index [llength $split_gates]
+      set copy [odb::dbInst_create $block [$gate getMaster] eco_gate_$index]
+      foreach pin_name {CLK ENA SE} {
+        [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+      }
+      set copy_net [odb::dbNet_create $block eco_gate_net_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $copy_net
+      }
+      lappend drivers $copy
+      lappend split_gates [format "%s %.1f ps, %d of %d loads to eco_gate_%d" [$net getName] $worst \
+        [llength $group] [llength $items] $index]
+    }
+    foreach inst $drivers group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set box [$inst getBBox]
+      $inst setLocation [expr {int($sum_x / [llength $group] - [$box getDX] / 2.0)}] \
+        [expr {int($sum_y / [llength $group] - [$box getDY] / 2.0)}]
+      $inst setPlacementStatus PLACED
+    }
+    dict set moved [$gate getName] $gate
+  }
+}
+puts "ECO [llength $split_gates] copies of clock gates"
+foreach line $split_gates {
+  puts "  $line"
+}
+
 # DESIGN RULES
 # Buffers stay, since a removed buffer would leave the merged net's old wires on unchanged cells.
 # repair_design reads unchanged nets from the SPEF and new ones from no wire at all (EST-0027),

@@ -28,9 +28,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/5_1_congestion_design.rpt
 
+# The repair is one round of at most 1,000 moves. With routed parasitics a move took over a second
+# (610 in rel-2's 18 minutes), and with 1,321 failing endpoints the first round made no progress
+# report in 72 minutes (rb15), while the tree stage's rounds on the same design had stopped
+# gaining (-33.0 to -32.3 ps).
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_setup_rounds 3 -setup_margin 10 -repair_tns 100
+repair_setup_rounds 1 -setup_margin 10 -repair_tns 100 -max_iterations 1000
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

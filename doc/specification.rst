@@ -1160,8 +1160,11 @@ RTL places at +7.0 ps with no failing endpoint (place-rb11, eight threads).
 The tree then took 50 to 80 ps from every class. With the clock gates copied
 to the leaves of one tree (section Clocks, test and power), the design reads
 -47.5 ps and a TNS of -27.6 ns after the tree and balance (cts-rb15), and
--32.3 ps and -9.5 ns after the tree stage's repair (run rb15). The level-8 free-map bits, whose path from resolve's flush runs
-through about twenty levels of logic, lead. The run record of the rebuild's
+-32.3 ps and -9.5 ns after the tree stage's repair (run rb15), where the
+level-8 free-map bits led. With their refill chosen from registers (section
+RTL), release run rel-7 reads -37.9 ps after the tree
+stage, -15.9 ps after the global route's repair and -1.7 ps after routing
+and the ECO, on 5 level-3 node registers. The run record of the rebuild's
 timing gives the paths by class.
 
 Open items
@@ -1368,7 +1371,10 @@ Clocks, test and power
   tree like flops. A gate with a gated tree of its own below it shared only
   the port with the ungated flops, and the long-life derates on about 370 ps
   of clock path then took about 75 ps from every path between them (runs
-  cts-rb11 and cts-rb15).
+  cts-rb11 and cts-rb15). After routing, the ECO splits a gate's leaf that
+  reads over 66 ps at SS by position, in halves and then until the loads of a
+  group span at most 20 um, and gives each further group a copy of the gate,
+  since a copy's 16 sinks can lie spread along the notch.
 * ``scan_en`` is static in both modes. The functional mode holds it low and
   the shift mode holds it high, so no mode times it. The flow repairs setup
   with it low and hold with it free, so that the shift paths into the scan

@@ -634,3 +634,174 @@ cut. The hold repair then added 4,771 buffers (2.4% of the area) and left
 setup at -32.3 ps and -9.5 ns. The setup repair after it and the later stages
 were still running when this record was written, so rb15 has no routed
 database.
+
+The tree stage's setup repair after the hold repair then ended at -33.3 ps and
+-9.4 ns with hold at +10.0 ps (4_cts of rb15, 584 trunk nets with the trunk
+rule). The setup repair at global route started from -34.5 ps with 1,321
+failing endpoints and made no progress report in 72 minutes, so rb15 was
+stopped there.
+
+Free-map refill off the restore's claim (commit 8e1e9f4)
+--------------------------------------------------------
+
+The level-8 map path of rb15 starts at resolve's flush register. The flush
+pops the undo logs, the pop makes a claim, and the claim entered the refill's
+side choice, which selects one side's 256 map bits for the find-first search.
+The found slot is then decoded into the map's clear port::
+
+  u_order.u_resolve.flush$_SDFF_PN0_/QN      376.3 ^
+  ...                                        (about twenty levels)
+  u_tree.g_map[8].u_map.g_map[0].map[122]/D 1265.5 v
+  slack (VIOLATED)                           -32.3
+
+A claim stops the refill anyway, so the side choice and the search now take
+registers alone, and the claim cancels the refill only at the clear port. The
+map's registers and outputs are unchanged. A sequential equivalence run of
+the old and new level-8 map (yosys ``equiv_make``, ``equiv_simple`` and
+``equiv_induct``) proved every register and output equal. Only the internal
+``candidate`` wires, which the change redefines, stay unmatched.
+
+Release run rel-7 was started as ``make signoff`` from a clean clone of commit
+8e1e9f4 with an empty build folder and an empty HOME. Commits c31a0ae (the
+ECO's gate split) and 401aa42 (the bound on the global route's repair) were
+pulled into it before it reached those stages, so each stage ran on the inputs
+of commit 401aa42. Against rb15, on the same flow before global route:
+
+=============================  ==============  ==============
+Stage                          rb15            rel-7
+=============================  ==============  ==============
+Cells at synthesis             63,689          63,364
+Placement                      -1.5 ps         +9.3 ps, TNS 0
+Tree and balance               -47.4 ps        -92.6 ps
+                               -27.6 ns        -12.2 ns
+Tree stage setup repair        -32.3 ps        -37.2 ps
+                               -9.5 ns         -7.5 ns
+After hold and setup           -33.3 ps        -37.9 ps
+                               -9.4 ns         -8.8 ns
+Hold buffers                   4,771           5,285
+Global route, before repair    -34.5 ps        -33.4 ps
+                               -7.3 ns         -6.2 ns
+=============================  ==============  ==============
+
+After the tree and ``repair_design`` (class probe on rel-7's balanced tree),
+the map bits read -22.8 ps against -47.4 ps, and the worst class is now the
+level-3 nodes (-45.9 ps on 715 endpoints) with their clock-gate enables
+(-52.0 ps). Their path runs from the level's token slot through the old-node
+entry's compare, the node read, the stage's decision and the write-back into
+the node registers within one cycle, the flop level's one-cycle decision that
+the specification names as a risk. The -92.6 ps endpoint is one copy's enable
+from the rebuild engine, driven by an OAI21x1 with 140 ps of slew, which the
+tree stage's first repair round cleared. The worst slack did not gain from the
+cut, since the level-3 nodes took the lead, and the total after the tree
+stage's repair is -7.5 ns against -9.5 ns.
+
+Every path between distant flops loses about 45 ps to the derates, because
+their clock paths part at the first or second level of the tree (14 to 27 ps
+of reconvergence credit) and the late and early derates differ by 0.142 on
+about 315 ps of insertion delay. On the level-3 node path the capture clock
+reads 260.8 ps early and the launch 320.1 ps late. A shorter insertion delay
+is the flow's remaining lever there, and the RTL's is a cut of the level-3
+decision. Neither was tried in this run.
+
+Global route's repair bound (commit 401aa42)
+--------------------------------------------
+
+With global-route parasitics a repair move takes over a second (610 moves in
+the 18 minutes of rel-2's global route), so a round over 1,321 failing
+endpoints had no end in sight, while the tree stage's last round had gained
+under 1 ps. The repair at global route is now one round of at most 1,000
+moves. Rel-7's global route was stopped 12 minutes in, its repair still
+without a progress report, and started again from its tree stage on this
+commit. The bounded round ended after 1,200 moves in about six minutes:
+
+=============================  ==============  ==============
+Global route of rel-7          Worst           Total
+=============================  ==============  ==============
+Before the repair              -33.4 ps        -6.2 ns
+After 1,200 moves              -19.1 ps        -0.87 ns
+After the incremental route    -15.9 ps        -0.61 ns
+=============================  ==============  ==============
+
+Hold read -6.9 ps (-22.8 ps in all) at global route before and after, left to
+the ECO. Why rb15's unbounded round and rel-7's first one made no progress
+report was not traced.
+
+Detailed route of rel-7
+-----------------------
+
+The global route had no overflow (26.8% of the resources used, M2 and M3 at
+49%). The detailed route took 30 minutes on ten threads and ended with no
+violation and no antenna violation, with 535,738 um of wire and 895,916 vias.
+Extracted, at the start of the ECO::
+
+  worst slack max -1.94
+  tns max -9.61
+  worst slack min -4.37
+  tns min -6.23
+
+Four data pins read 151.8 to 153.1 ps of slew against 150 ps. Setup is
+14 ps better than at global route. Why was not traced.
+
+ECO and sign-off of rel-7
+-------------------------
+
+The ECO's first pass split 9 buffer-driven leaves over 66 ps at SS and gave
+49 gate copies to the leaves of 22 clock gates (the ingress queue's gate,
+which read 93.8 ps routed, got four). It then repaired 225 cells and rerouted
+447 nets. Its route stopped once with DRT-1231 on a scan input next to a
+moved cell, and after that net lost its wires it ran 64 iterations and ended
+at 123 markers, most of them M2 shorts between a clock net and a signal
+beside a moved gate or leaf buffer. The second pass, on the first one's
+extracted wires, repaired 80 cells and rerouted 158 nets, and its route
+ended with no marker. A stage that routes the nets of each marker again was
+written and tried on the first pass's database, and taken out again once the
+second pass was seen to end clean.
+
+=============================  ==============  ==============  ==============
+                               Setup, SS       Hold, FF        Markers
+=============================  ==============  ==============  ==============
+Routed, before the ECO         -1.94 ps        -4.37 ps        0
+                               -9.6 ps         -6.2 ps
+After the first pass           -1.94 ps        -6.04 ps        123
+                               -4.5 ps         -13.8 ps
+Final (second pass)            -1.71 ps        +3.59 ps        0
+                               -3.4 ps
+=============================  ==============  ==============  ==============
+
+Sign-off (``signoff run`` in ``make signoff``) ended::
+
+  SIGNOFF FAIL obe (not signed off): 24 passed; failed: record; open: power,
+  ir, slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  slack setup/func/SS fail -0.001715 ns (at least 0),
+    u_tree.g_level[3].g_flop.u_level.stage_side$_DFF_P_/QN to
+    u_tree.g_level[3].g_flop.u_level.g_side[0].g_node[7].stored[20]$_DFF_P_/D;
+    5 of 26511 endpoints miss, by 0.003388 ns in all
+  clocks slew/func/TT pass 48.719 ps (at most 60)
+  clocks port_skew/func/SS/core_clk pass 0.02146 ns (at most 0.05)
+  goals die_area_um2 fail 27144 (at most 25000)
+
+The record check failed only because ``runs/signoff.csv`` held rel-2's
+figures. ``signoff run --record`` on rel-7's database in its own folder wrote
+rel-7's. Power and IR drop stopped on the locked macro power of 0.0, as in
+every run since full_11. The own checks gave::
+
+  SCAN SHIFT PASSED
+  CLOCK SLEW FAILED: 33 of 15288 clock pins above 80 ps, worst 107.8 ps
+  DERATE CHECK PASSED: 90 derates in 8 sessions
+  FEEDTHROUGH PASSED: no path without a register from 123 input ports to 172 output ports
+  IR DROP PASSED: VDD 1.46% and VSS 1.46%, at most 2.0% of the supply
+  FLOORPLAN CHECK PASSED
+  CLOCK LAYERS FAILED: 63 failures
+
+The ten worst clock pins are the CLK inputs of gates that the ECO split and
+of their copies. The copies stand at the centres of their groups, which
+lengthens the leaf that clocks them, and the buffer split had judged that
+leaf before the copies were added, while the second pass splits nothing.
+The next step is to split the gates first and then judge the leaves, or to
+split leaves in the second pass as well. Register clock pins read at most
+48.7 ps at TT in sign-off, inside its 60 ps. The clock layer check failed on
+63 of 645 trunk nets with 148.7 um below M6 (184 nets and 269 um on rel-2),
+the same kind of short jogs and pin detours as before. The 5 setup misses
+are level-3 nodes, for which the RTL's one-cycle decision at the flop level
+is the cause, and they are open.

@@ -94,3 +94,13 @@ cts-rb15-20um,gate copies of at most 16 sinks within 20 um (probe on place-rb13;
 cts-rb15-split,gate copies of 16 with the 54 slow copies split after the tree (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.05775,-41.58,,,,,,rebuild_timing.rst
 cts-rb15-icgx5,gate copies of 16 with ICGx5 SLVT gates (probe on place-rb13; after repair_design; not kept),4_2_balance,,-0.06052,-38.87,,,,,,rebuild_timing.rst
 rb15,81d6ad1 (make signoff in the trial folder of place-rb11; tree stage setup repair with the slow corner alone; three rounds),4_3_setup,63689,-0.03231,-9.53,,,,,,rebuild_timing.rst
+rb15-cts,81d6ad1 (rb15 after the tree stage's hold repair and setup after hold),4_cts,63689,-0.03331,-9.42,0.0100,,,14903,0.56,rebuild_timing.rst
+rb15-gr,81d6ad1 (rb15 at global route before repair; the repair made no progress report in 72 min and was stopped),5_1_global_route,63689,-0.03452,-7.26,-0.00097,,,,,rebuild_timing.rst
+rel-7-place,8e1e9f4 (make signoff from a clean clone),3_place,63364,0.00925,0.0,0.01166,,,13975,0.53,rebuild_timing.rst
+rel-7-tree,8e1e9f4 (tree and balance; after repair_design),4_2_balance,63364,-0.09261,-12.15,,,,,,rebuild_timing.rst
+rel-7-cts,8e1e9f4 (tree stage setup repair in two rounds; hold; setup after hold),4_cts,63364,-0.03791,-8.82,0.0100,,,14923,0.56,rebuild_timing.rst
+rel-7-gr0,401aa42 (global route before repair),5_1_global_route,63364,-0.03338,-6.21,-0.00692,,,,,rebuild_timing.rst
+rel-7-gr,401aa42 (global route after one bounded repair round and the incremental route),5_1_global_route,63364,-0.01593,-0.607,-0.00692,,,14927,0.56,rebuild_timing.rst
+rel-7-route,401aa42 (detailed route; extracted at the ECO's start),5_route,63364,-0.00194,-0.00961,-0.00437,0,0,,,rebuild_timing.rst
+rel-7-eco1,401aa42 (ECO first pass: 9 leaves split; 49 gate copies; 123 markers left),5_3_eco,63364,-0.00194,-0.00451,-0.00604,,123,,,rebuild_timing.rst
+rel-7,401aa42 (RTL of 8e1e9f4; make signoff from a clean clone; SIGNOFF FAIL on the record only; open slack and goals),final,63355,-0.001715,-0.003388,0.003589,0,0,12395,0.566,rebuild_timing.rst

@@ -783,7 +783,10 @@ Sign-off (``signoff run`` in ``make signoff``) ended::
 
 The record check failed only because ``runs/signoff.csv`` held rel-2's
 figures. ``signoff run --record`` on rel-7's database in its own folder wrote
-rel-7's. Power and IR drop stopped on the locked macro power of 0.0, as in
+rel-7's and ended::
+
+  SIGNOFF OPEN obe (not signed off): 24 passed; open: power, ir, slack, goals;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record Power and IR drop stopped on the locked macro power of 0.0, as in
 every run since full_11. The own checks gave::
 
   SCAN SHIFT PASSED

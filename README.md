@@ -30,8 +30,9 @@ endpoints (total -3.4 ps), all level-3 node registers, and hold reads
 +3.6 ps. Open in the command are also the outline goal (27,144 um2 against
 25,000), and power and IR drop, which it cannot run on the locked macro power
 of 0.0 (tool rows). The record check failed in that run only because
-`runs/signoff.csv` still held rel-2's figures, and `signoff run --record` on
-rel-7's database wrote them again. Of the own checks, scan shift, derates,
+`runs/signoff.csv` still held rel-2's figures. `signoff run --record` on
+rel-7's database then wrote rel-7's figures and ended SIGNOFF OPEN with the
+same 24 checks passed and slack, goals, power and IR drop open. Of the own checks, scan shift, derates,
 feed-through, IR drop (1.46% on each rail at the workload) and the floorplan
 check pass. The clock slew check fails with 33 clock pins over 80 ps at SS
 (107.8 ps, clock gates' inputs after the ECO's gate split), and the clock
@@ -111,7 +112,8 @@ Closed:
   structure, crossings, placement, macros, grid, parasitics, corners,
   electrical, clocks, routing, DRC, LVS, constraints, SDC and exceptions
   pass. The record check failed because `runs/signoff.csv` held rel-2's
-  figures, and `signoff run --record` on rel-7 wrote them again.
+  figures, and `signoff run --record` on rel-7 wrote rel-7's and read
+  SIGNOFF OPEN.
 - Own checks on rel-7: the scan shift simulation through all nine chains,
   the derate check, the feed-through check, the floorplan check and the IR
   drop check at the workload's activity pass. The four-state reset check

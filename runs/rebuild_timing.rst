@@ -801,8 +801,15 @@ The ten worst clock pins are the CLK inputs of gates that the ECO split and
 of their copies. The copies stand at the centres of their groups, which
 lengthens the leaf that clocks them, and the buffer split had judged that
 leaf before the copies were added, while the second pass splits nothing.
-The next step is to split the gates first and then judge the leaves, or to
-split leaves in the second pass as well. Register clock pins read at most
+A third pass with the leaf splits on (trial eco3, on rel-7's second-pass
+database and its extraction) split 6 leaves, changed 37 cells and routed with
+no marker, but left 34 pins over 80 ps, with setup at -1.70 ps and hold at
+-0.08 ps. Every one of the worst pins is on one leaf,
+``clknet_leaf_53_core_clk``, whose BUFx8 drives 25 loads, clock gates and
+their copies among them, and 107.8 ps in the ECO's own timing too. The leaf
+also drives a buffer, so the split takes it for a trunk net and leaves it.
+The next step is to split such a leaf's slow sinks and gates away from its
+buffer loads. Register clock pins read at most
 48.7 ps at TT in sign-off, inside its 60 ps. The clock layer check failed on
 63 of 645 trunk nets with 148.7 um below M6 (184 nets and 269 um on rel-2),
 the same kind of short jogs and pin detours as before. The 5 setup misses

@@ -148,9 +148,11 @@ Open:
 - Clock slew at SS (own check): 33 of 15,288 clock pins read over 80 ps on
   rel-7, 107.8 ps at worst. The ten worst are clock gates' inputs on leaves
   whose gates the ECO split, since the copies stand at their groups' centres
-  and lengthen the leaf after the buffer split has judged it. Before the
-  split, 44 register clock pins read over 80 ps after the tree (151.6 ps on
-  the ingress queue's gate, rb15).
+  and lengthen the leaf after the buffer split has judged it. They are all
+  on one leaf that also drives a buffer, which a third ECO pass tried on
+  rel-7's database (eco3) left alone as a trunk net. Before the split, 44
+  register clock pins read over 80 ps after the tree (151.6 ps on the ingress
+  queue's gate, rb15).
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked.

@@ -804,10 +804,12 @@ leaf before the copies were added, while the second pass splits nothing.
 A third pass with the leaf splits on (trial eco3, on rel-7's second-pass
 database and its extraction) split 6 leaves, changed 37 cells and routed with
 no marker, but left 34 pins over 80 ps, with setup at -1.70 ps and hold at
--0.08 ps. Every one of the worst pins is on one leaf,
-``clknet_leaf_53_core_clk``, whose BUFx8 drives 25 loads, clock gates and
-their copies among them, and 107.8 ps in the ECO's own timing too. The leaf
-also drives a buffer, so the split takes it for a trunk net and leaves it.
+-0.08 ps. Of the 34, 25 are the loads of one leaf,
+``clknet_leaf_53_core_clk``, whose BUFx8 drives clock gates and their copies
+with up to 107.8 ps in the ECO's own timing too, 8 are the clock pins of four
+macros (up to 85 ps), whose leaves the split leaves alone, and 1 is on a
+delay buffer's net. The leaf also drives a buffer, so the split takes it for
+a trunk net and leaves it.
 The next step is to split such a leaf's slow sinks and gates away from its
 buffer loads. Register clock pins read at most
 48.7 ps at TT in sign-off, inside its 60 ps. The clock layer check failed on

@@ -807,7 +807,7 @@ no marker, but left 34 pins over 80 ps, with setup at -1.70 ps and hold at
 -0.08 ps. Of the 34, 25 are the loads of one leaf,
 ``clknet_leaf_53_core_clk``, whose BUFx8 drives clock gates and their copies
 with up to 107.8 ps in the ECO's own timing too, 8 are the clock pins of four
-macros (up to 85 ps), whose leaves the split leaves alone, and 1 is on a
+macros (up to 87.0 ps), whose leaves the split leaves alone, and 1 is on a
 delay buffer's net. The leaf also drives a buffer, so the split takes it for
 a trunk net and leaves it.
 The next step is to split such a leaf's slow sinks and gates away from its

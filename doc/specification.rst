@@ -1374,7 +1374,12 @@ Clocks, test and power
   cts-rb11 and cts-rb15). After routing, the ECO splits a gate's leaf that
   reads over 66 ps at SS by position, in halves and then until the loads of a
   group span at most 20 um, and gives each further group a copy of the gate,
-  since a copy's 16 sinks can lie spread along the notch.
+  since a copy's 16 sinks can lie spread along the notch. A second ECO pass
+  splits the leaves that the copies slowed, with a leaf's buffers and macros
+  left on it, and a third repairs on the extracted wires of the second.
+* A leaf buffer's size is chosen for its sinks' latency among those that keep
+  its sinks' clock slew at most 66 ps at SS. A macro's two clock pins load
+  50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7).
 * ``scan_en`` is static in both modes. The functional mode holds it low and
   the shift mode holds it high, so no mode times it. The flow repairs setup
   with it low and hold with it free, so that the shift paths into the scan
@@ -1386,7 +1391,9 @@ Clocks, test and power
   Subtrees of different gates differ by over 100 ps, and chains by location
   alone took 11,749 hold buffers.
 * LVT is the main flavour. SLVT is used only where a path needs it, at most 25%
-  of cells.
+  of cells. On the routed database, the ECO gives every cell on a path within
+  3 ps of a setup miss at SS its SLVT twin, registers included, since the
+  flavours share footprint and pin shapes.
 
 Floorplan
 ---------

@@ -226,6 +226,22 @@ puts "BALANCE $inserted delay buffers in all"
 # target, and a path from a late group into an early one lost both with the derates (run cts-rb13).
 # A buffer that drives only sinks takes the size and flavor that bring its sinks' mean arrival
 # nearest the target, twice over, since a new size changes the load on the buffer above.
+# A size that takes a sink's clock slew over 66 ps at SS is not taken, the limit of the ECO's leaf
+# split. The macros' clock pins load 25 fF each, so the sizing for latency alone gave four macro
+# leaves a BUFx5 and their clock pins 85 to 87 ps against the specification's 80 (rel-7).
+set leaf_slew_limit 66.0                 ;# ps
+proc max_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![is_sink $iterm]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc mean_arrival {net} {
   set total 0.0
   set count 0
@@ -263,13 +279,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set net [[$inst findITerm Y] getNet]
     set best $original
     set best_error [expr {abs($latency - $group_target)}]
+    if {[max_sink_slew $net] > $leaf_slew_limit} {
+      set best_error Inf
+    }
     foreach cell $leaf_cells {
       if {$cell eq $original} {
         continue
       }
       replace_cell [$inst getName] $cell
       set error [expr {abs([mean_arrival $net] - $group_target)}]
-      if {$error < $best_error} {
+      if {$error < $best_error && [max_sink_slew $net] <= $leaf_slew_limit} {
         set best $cell
         set best_error $error
       }

@@ -10,8 +10,12 @@ foreach role {slow fast} {
 suppress_message STA 1212
 
 # PASSES
-# The first pass reads the routed database. The second reads the first's, extracted again, and
-# repairs what the first pass could judge only from new nets without wires.
+# The first pass reads the routed database, moves far leaf drivers, splits slow leaves and clock
+# gates' leaves, and repairs. The second reads the first's, extracted again, splits the leaves that
+# the first pass's gate copies slowed, and repairs what the first pass could judge only from new
+# nets without wires. The third repairs what the second left. FLOW_ECO_LEAVES is 1, 2 and 0 for them.
+# The gate copies of the first pass load the leaves that drive the gates, and one leaf with 25
+# gate loads then read up to 107.8 ps at SS (rel-7), judged before the copies existed.
 set eco_from $::env(FLOW_ECO_FROM)
 set eco_to $::env(FLOW_ECO_TO)
 set eco_leaves $::env(FLOW_ECO_LEAVES)
@@ -86,7 +90,7 @@ proc drives_loads {inst} {
 # and its input wire grows instead, which carries one buffer input.
 set leaf_move_um 20.0
 set moved [dict create]
-if {$eco_leaves} {
+if {$eco_leaves == 1} {
   set dbu [$block getDbUnitsPerMicron]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -145,7 +149,10 @@ if {$eco_leaves} {
 # TT limit is for register clock pins. Leaves of clock gates are split too. One BUFx8 drove four
 # gates over 65 um and gave 117.8 ps at two of them (rel-1).
 # The new buffer takes the slow loads within 30 um of the slowest, since slow loads on both sides
-# of the driver have their centre next to it.
+# of the driver have their centre next to it. A buffer or macro on the leaf stays on it and is not
+# counted, so that no branch is delayed; the slow registers and gates beside it move. Skipped as a
+# trunk net, one leaf that drove a buffer and 24 gates kept 25 pins over 80 ps (trial eco3); split
+# so, it had none (trial eco4).
 set leaf_limit 66.0
 set leaf_far 55.0
 set leaf_cluster_um 30.0
@@ -160,7 +167,6 @@ if {$eco_leaves} {
     set slow {}
     set worst 0.0
     set worst_xy {}
-    set trunk 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
@@ -169,7 +175,7 @@ if {$eco_leaves} {
       }
       if {([regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [drives_loads $inst])
           || [[$inst getMaster] isBlock]} {
-        set trunk 1
+        continue
       }
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {[llength $pin] != 1} {
@@ -185,7 +191,7 @@ if {$eco_leaves} {
         lappend slow [list $pin $x $y]
       }
     }
-    if {$trunk || $worst <= $leaf_limit || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+    if {$worst <= $leaf_limit || [llength $slow] == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
         || [dict exists $moved [$driver getName]]} {
       continue
     }
@@ -254,7 +260,7 @@ proc spread_groups {items span} {
 }
 
 set split_gates {}
-if {$eco_leaves} {
+if {$eco_leaves == 1} {
   set dbu [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {
@@ -420,6 +426,51 @@ foreach round {1 2 3} {
   }
   puts "ECO round $round: $repeaters repeaters for slew misses in all"
 }
+
+# SETUP PATHS
+# repair_timing here has no estimated parasitics (EST-0027), so it cannot buffer (RSZ-0075), and
+# its threshold swap leaves registers alone. The last misses of rel-7 were five level-3 node
+# registers at -1.7 ps whose paths were SLVT up to the capture register, an LVT SDFHx4, whose
+# setup time at SS is about 5 ps longer than its SLVT twin's. So each cell on a path within 3 ps of
+# a miss at SS, the registers at both ends too, takes its SLVT twin first. The flavors have one
+# footprint and one set of pin shapes in the kit, so a swapped cell keeps its place and its wires.
+set vt_margin 3.0                        ;# ps
+set vt_swapped [dict create]
+set_case_analysis 0 [get_ports scan_en]
+foreach round {1 2} {
+  set swaps 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $vt_margin] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $vt_swapped [$inst getName]] || [string match ICG* $master]
+          || ![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} {
+        continue
+      }
+      replace_cell [$inst getName] ${stem}SL
+      dict set vt_swapped [$inst getName] ${stem}SL
+      dict set before [$inst getName] ${stem}SL
+      incr swaps
+    }
+  }
+  puts "ECO setup round $round: $swaps cells on paths within $vt_margin ps of a miss take their SLVT twin"
+  report_worst_slack -max
+}
+unset_case_analysis [get_ports scan_en]
 
 # TIMING
 # New nets have no wire until they are routed (EST-0027), so setup is repaired with a margin of

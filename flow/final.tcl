@@ -8,7 +8,7 @@ foreach role {slow fast} {
   }
 }
 suppress_message STA 1212
-read_db $flow_build/5_4_eco.odb
+read_db $flow_build/5_5_eco.odb
 set ::clock_tree_built 1
 
 # DATABASE AND VIEWS

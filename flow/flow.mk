@@ -146,10 +146,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.inputs
 # ECO
 # The last repair runs on the routed database with its extracted parasitics.
 .PHONY: eco
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 
 # The second pass repairs on the first one's extracted wires, since the first one's new nets had
-# none when it judged them (eco-3 read -32 ps of hold after routing where it had read none).
+# none when it judged them (eco-3 read -32 ps of hold after routing where it had read none). It
+# also splits the leaves that the first one's gate copies slowed, so a third pass repairs on its
+# wires (trial eco4 read -4.6 ps of hold after such a split).
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORNER_ROLE=slow FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_STAGE=$* \
 	  $(OPENROAD) -threads 8 flow/extract.tcl > $(FLOW_BUILD)/$*_extract.log 2>&1 \
@@ -163,12 +165,17 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.inputs
 $(FLOW_BUILD)/5_4_eco.inputs: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.spef flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(flow_inputs)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.inputs
-	FLOW_ECO_FROM=5_3_eco FLOW_ECO_TO=5_4_eco FLOW_ECO_LEAVES=0 $(call flow_stage,$(FLOW_ROUTE_THREADS),eco)
+	FLOW_ECO_FROM=5_3_eco FLOW_ECO_TO=5_4_eco FLOW_ECO_LEAVES=2 $(call flow_stage,$(FLOW_ROUTE_THREADS),eco)
+
+$(FLOW_BUILD)/5_5_eco.inputs: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.spef flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(flow_inputs)
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_5_eco.inputs
+	FLOW_ECO_FROM=5_4_eco FLOW_ECO_TO=5_5_eco FLOW_ECO_LEAVES=0 $(call flow_stage,$(FLOW_ROUTE_THREADS),eco)
 
 # FINAL DATABASE, DEF AND GDS
 final: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/5_5_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(flow_inputs)
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds &: $(FLOW_BUILD)/final.inputs
 	PYTHON_EXE=$(PYTHON_EXE) $(call flow_stage,4,final)

@@ -153,11 +153,34 @@ if {$eco_leaves == 1} {
 # counted, so that no branch is delayed; the slow registers and gates beside it move. Skipped as a
 # trunk net, one leaf that drove a buffer and 24 gates kept 25 pins over 80 ps (trial eco3); split
 # so, it had none (trial eco4).
+# The slow loads are cut by position into groups of at most 12 loads that span at most 20 um, and
+# each group gets a buffer at its centre. One BUFx12 for 24 clock gates within 30 um still gave
+# them up to 80.9 ps (trial s20). A driver smaller than a BUFx8, such as a delay buffer, is sized up
+# to the BUFx8 of its flavor instead: a BUFx12 put beside the far gate of a BUFx4's net read
+# 80.5 ps at its own input, since the weak driver kept the long wire (trial s20).
 set leaf_limit 66.0
 set leaf_far 55.0
 set leaf_cluster_um 30.0
+set leaf_group_loads 12
+set leaf_group_um 20.0
+
+# Groups of the items {object x y} by position, with at most size items that span at most span dbu.
+proc spread_groups {items span} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  if {[llength $items] < 2 || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span} {
+    return [list $items]
+  }
+  set groups {}
+  foreach half [split_groups $items [expr {([llength $items] + 1) / 2}]] {
+    set groups [concat $groups [spread_groups $half $span]]
+  }
+  return $groups
+}
+
 set split_leaves {}
 set split_trunks {}
+set leaf_buffers 0
 if {$eco_leaves} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -196,27 +219,45 @@ if {$eco_leaves} {
       continue
     }
     set dbu [$block getDbUnitsPerMicron]
+    set driver_master [[$driver getMaster] getName]
+    if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $driver_master -> drive flavor] && $drive < 8} {
+      replace_cell [$driver getName] BUFx8_ASAP7_75t_$flavor
+      lappend split_leaves [format "%s %.1f ps, driver %s to BUFx8_ASAP7_75t_%s" [$net getName] $worst \
+        $driver_master $flavor]
+      continue
+    }
     lassign $worst_xy worst_x worst_y
     set far {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach load $slow {
       lassign $load pin x y
       if {max(abs($x - $worst_x), abs($y - $worst_y)) <= $leaf_cluster_um * $dbu} {
-        lappend far $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend far [list $pin [expr {int($x)}] [expr {int($y)}]]
       }
     }
-    set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-    set index [llength $split_leaves]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $far \
-      -location $location -buffer_name eco_leaf_buf_$index -net_name eco_leaf_net_$index
-    set new_net [$block findNet eco_leaf_net_$index]
-    if {$new_net ne "NULL"} {
+    set groups {}
+    foreach group [split_groups $far $leaf_group_loads] {
+      set groups [concat $groups [spread_groups $group [expr {$leaf_group_um * $dbu}]]]
+    }
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach item $group {
+        lappend pins [lindex $item 0]
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      set index $leaf_buffers
+      incr leaf_buffers
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name eco_leaf_buf_$index -net_name eco_leaf_net_$index
+      # insert_buffer may add a number to the names, so the new net is found from a moved load.
+      set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
       $new_net setSigType CLOCK
     }
-    lappend split_leaves [format "%s %.1f ps, %d loads moved" [$net getName] $worst [llength $far]]
+    lappend split_leaves [format "%s %.1f ps, %d loads moved to %d buffers" [$net getName] $worst \
+      [llength $far] [llength $groups]]
 
     # A leaf that gave every load to the new buffer is now a trunk net, and takes the trunk rule
     # before the first route (two such nets went without it in run rel-1).
@@ -245,19 +286,6 @@ foreach line $split_leaves {
 # 57 by 30 um along the notch with up to 151.6 ps at SS (run rb15), and its halves still read
 # 104.6 ps. The gate is marked as moved, so its nets lose the old branches and are routed again.
 set gate_span_um 20.0
-
-proc spread_groups {items span} {
-  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
-  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
-  if {[llength $items] < 2 || max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) <= $span} {
-    return [list $items]
-  }
-  set groups {}
-  foreach half [split_groups $items [expr {([llength $items] + 1) / 2}]] {
-    set groups [concat $groups [spread_groups $half $span]]
-  }
-  return $groups
-}
 
 set split_gates {}
 if {$eco_leaves == 1} {
@@ -477,7 +505,11 @@ unset_case_analysis [get_ports scan_en]
 # 5 ps. Hold is repaired with a margin of 4 ps, since sign-off's hold read up to 2 ps apart from
 # this stage's on internal paths (run full_10).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+# The repair only sizes and swaps thresholds here: its buffering found no estimated parasitics and
+# failed on every driver (RSZ-0075, rel-7), and on a third pass it stopped the stage with RSZ-0074,
+# a net whose global route reached 2 of its 3 pins (trial s20).
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 4
 

@@ -105,3 +105,6 @@ rel-7-route,401aa42 (detailed route; extracted at the ECO's start),5_route,63364
 rel-7-eco1,401aa42 (ECO first pass: 9 leaves split; 49 gate copies; 123 markers left),5_3_eco,63364,-0.00194,-0.00451,-0.00604,,123,,,rebuild_timing.rst
 rel-7,401aa42 (RTL of 8e1e9f4; make signoff from a clean clone; SIGNOFF FAIL on the record only; open slack and goals),final,63355,-0.001715,-0.003388,0.003589,0,0,12395,0.566,rebuild_timing.rst
 eco3,401aa42 (trial: a third ECO pass with leaf splits on rel-7's second-pass database; not in the flow),5_5_eco,63364,-0.00170,-0.00324,-0.00008,,0,,,rebuild_timing.rst
+s20-eco2,4323134 (trial on rel-7's first-pass ECO database: leaf split keeping buffer loads; 97 cells to SLVT; not in the flow),5_4_eco,63364,0.00086,0,-0.00564,,0,,,rebuild_timing.rst
+s20-eco2g,57b3c8c's leaf split with 4323134's setup repair (trial on rel-7's first-pass ECO database; 8 macro clock pins over 80 ps; not in the flow),5_4_eco,63364,0.00109,0,0.00126,,0,,,rebuild_timing.rst
+s20-eco3g,57b3c8c (trial: third pass on s20-eco2g; not in the flow),5_5_eco,63364,0.00107,0,0.00407,,0,,,rebuild_timing.rst

@@ -1374,9 +1374,12 @@ Clocks, test and power
   cts-rb11 and cts-rb15). After routing, the ECO splits a gate's leaf that
   reads over 66 ps at SS by position, in halves and then until the loads of a
   group span at most 20 um, and gives each further group a copy of the gate,
-  since a copy's 16 sinks can lie spread along the notch. A second ECO pass
-  splits the leaves that the copies slowed, with a leaf's buffers and macros
-  left on it, and a third repairs on the extracted wires of the second.
+  since a copy's 16 sinks can lie spread along the notch. A leaf over 66 ps
+  gives its slow registers and gates to new buffers, in groups of at most 12
+  loads within 20 um, and keeps its buffers and macros; a leaf driver smaller
+  than a BUFx8 is sized up to one instead. A second ECO pass splits the leaves
+  that the first pass's gate copies slowed, and a third repairs on the
+  extracted wires of the second.
 * A leaf buffer's size is chosen for its sinks' latency among those that keep
   its sinks' clock slew at most 66 ps at SS. A macro's two clock pins load
   50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7).

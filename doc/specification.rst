@@ -1396,7 +1396,12 @@ Clocks, test and power
 * LVT is the main flavour. SLVT is used only where a path needs it, at most 25%
   of cells. On the routed database, the ECO gives every cell on a path within
   3 ps of a setup miss at SS its SLVT twin, registers included, since the
-  flavours share footprint and pin shapes.
+  flavours share footprint and pin shapes. Before that, in the second and
+  third passes, a delay buffer on the launch clock of a setup miss is taken
+  out when every register and gate below it keeps 45 ps of setup and no
+  register of a miss captures below it: the tree stage's balance puts delay
+  buffers in front of some gates, and the level-3 stage's decision register
+  launched its worst paths through two of them (rel-8).
 
 Floorplan
 ---------

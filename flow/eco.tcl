@@ -455,6 +455,163 @@ foreach round {1 2 3} {
   puts "ECO round $round: $repeaters repeaters for slew misses in all"
 }
 
+# LAUNCH CLOCK
+# The worst paths of rel-8 after routing start at the level-3 stage's decision register, whose
+# clock gate sits behind two delay buffers that the tree stage added for balance, while the node
+# registers that capture them sit on a gate without any: launch at 312.0 ps and capture at 240.7 ps
+# at SS with the derates, -11.1 ps. Where the launch clock of a miss at SS runs through a delay
+# buffer, the buffer is taken out when every register and clock gate below it keeps at least 45 ps
+# of setup at its data or enable pin, no macro is below it and no register of a miss captures
+# below it. The step is one buffer, about 30 ps. Hold below it is repaired after, with the rest.
+# Not in the first pass, whose new nets have no wires yet.
+set skew_room 45.0                       ;# ps
+set skew_nets [dict create]
+set skew_removed {}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# The clock loads below a clock net: registers, gates and macros, through buffers and gates.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend sinks $inst
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        set sinks [concat $sinks [clock_sinks $out]]
+      }
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+
+proc setup_room {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return -1e9
+  }
+  set room 1e9
+  foreach name {D ENA} {
+    set pin [get_pins -quiet "[$inst getName]/$name"]
+    if {[llength $pin] == 1} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack ne ""} {
+        set room [expr {min($room, $slack)}]
+      }
+    }
+  }
+  return $room
+}
+
+if {$eco_leaves != 1} {
+  set_case_analysis 0 [get_ports scan_en]
+  foreach round {1 2} {
+    # Database objects only: an edit below invalidates the timing engine's path objects.
+    set captures [dict create]
+    set launches [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                        -slack_max 0] {
+      set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+      if {[llength $cell] == 1} {
+        dict set captures [[sta::sta_to_db_inst $cell] getName] 1
+      }
+      set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+      if {[llength $cell] == 1} {
+        set inst [sta::sta_to_db_inst $cell]
+        dict set launches [$inst getName] $inst
+      }
+    }
+    puts "ECO launch clock round $round: [dict size $captures] registers capture a miss from [dict size $launches] launch points"
+    set removed 0
+    set judged [dict create]
+    dict for {launch_name launch} $launches {
+      set clock_pin [$launch findITerm CLK]
+      if {$clock_pin eq "NULL"} {
+        continue
+      }
+      # Up the launch clock to the first delay buffer, through clock gates.
+      set buffer ""
+      set driver [clock_driver $clock_pin]
+      while {$driver ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          set driver [clock_driver [$driver findITerm CLK]]
+        } elseif {[string match clkdelay* [$driver getName]] && [string match BUF* $master]} {
+          set buffer $driver
+          break
+        } else {
+          break
+        }
+      }
+      if {$buffer eq "" || [dict exists $judged [$buffer getName]]} {
+        continue
+      }
+      dict set judged [$buffer getName] 1
+      set sinks [clock_sinks [[$buffer findITerm Y] getNet]]
+      set room 1e9
+      foreach sink $sinks {
+        if {[dict exists $captures [$sink getName]]} {
+          set room -1e9
+          break
+        }
+        set room [expr {min($room, [setup_room $sink])}]
+      }
+      if {$room < $skew_room} {
+        puts [format "ECO launch clock: %s kept, %.1f ps of room below it" [$buffer getName] $room]
+        continue
+      }
+      set in_net [[$buffer findITerm A] getNet]
+      set out_net [[$buffer findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      set name [$buffer getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+      dict set skew_nets [$in_net getName] $in_net
+      lappend skew_removed [format "%s for %s, %d sinks below with %.1f ps of room" $name \
+        [$launch getName] [llength $sinks] $room]
+      incr removed
+    }
+    puts "ECO launch clock round $round: $removed delay buffers taken out"
+    report_worst_slack -max
+    if {$removed == 0} {
+      break
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+foreach line $skew_removed {
+  puts "  $line"
+}
+
 # SETUP PATHS
 # repair_timing here has no estimated parasitics (EST-0027), so it cannot buffer (RSZ-0075), and
 # its threshold swap leaves registers alone. The last misses of rel-7 were five level-3 node
@@ -542,6 +699,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $skew_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

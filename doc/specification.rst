@@ -1164,8 +1164,12 @@ to the leaves of one tree (section Clocks, test and power), the design reads
 level-8 free-map bits led. With their refill chosen from registers (section
 RTL), release run rel-7 reads -37.9 ps after the tree
 stage, -15.9 ps after the global route's repair and -1.7 ps after routing
-and the ECO, on 5 level-3 node registers. The run record of the rebuild's
-timing gives the paths by class.
+and the ECO, on 5 level-3 node registers. Release run rel-8, with the leaf
+sizing bounded by the clock slew, reads -37.9 ps after the tree stage,
+-18.2 ps after the global route's repair and -7.4 ps after routing and the
+ECO, on level-3 node registers fed from the level's decision register and
+on a level-8 macro-to-macro path. The run record of the rebuild's timing
+gives the paths by class.
 
 Open items
 ^^^^^^^^^^

@@ -108,3 +108,8 @@ eco3,401aa42 (trial: a third ECO pass with leaf splits on rel-7's second-pass da
 s20-eco2,4323134 (trial on rel-7's first-pass ECO database: leaf split keeping buffer loads; 97 cells to SLVT; not in the flow),5_4_eco,63364,0.00086,0,-0.00564,,0,,,rebuild_timing.rst
 s20-eco2g,57b3c8c's leaf split with 4323134's setup repair (trial on rel-7's first-pass ECO database; 8 macro clock pins over 80 ps; not in the flow),5_4_eco,63364,0.00109,0,0.00126,,0,,,rebuild_timing.rst
 s20-eco3g,57b3c8c (trial: third pass on s20-eco2g; not in the flow),5_5_eco,63364,0.00107,0,0.00407,,0,,,rebuild_timing.rst
+rel-8-gr,57b3c8c's flow (global route after one bounded repair round; no overflow),5_1_global_route,63355,-0.01820,-0.597,-0.01002,0,,,,rebuild_timing.rst
+rel-8-route,57b3c8c's flow (detailed route; extracted at the ECO's start),5_route,63355,-0.01111,-0.16851,-0.00604,0,0,,,rebuild_timing.rst
+rel-8-eco1,57b3c8c's flow (ECO first pass: 9 leaves over 19 buffers; 47 gate copies; 119 cells to SLVT; 1929 markers left),5_3_eco,63355,-0.00720,-0.03115,0.00069,,1929,,,rebuild_timing.rst
+rel-8,4323134 with 57b3c8c pulled in before the ECO (RTL of 8e1e9f4; make signoff from a clean clone; SIGNOFF OPEN: slack and goals open; own clock slew passes),final,63355,-0.007374,-0.03058,0.004007,0,0,12387,0.57,rebuild_timing.rst
+pwr18,401aa42 (signoff run --only power;ir on rel-7's database; stops on macro_mw 0.0 as before),final,63355,,,,,,,,rebuild_timing.rst

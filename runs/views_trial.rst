@@ -200,3 +200,23 @@ one failure:
    SLACK result max 133.5 ps
    SLACK result min 329.0 ps
    VIEWS TRIAL FAILED: 1 failures
+
+On the final views of rel-8
+---------------------------
+
+``make views-trial`` on the views that ``make signoff`` of rel-8 wrote from
+its final database gave the same items, with the notch placement the one
+failure:
+
+.. code-block:: text
+
+   PINS notch_west 33
+   PINS notch_south 33
+   PINS west 129
+   PINS south 102
+   FAIL check_placement rejects the parent flop in the notch (DPL-0033)
+   SLACK ingress max 805.4 ps
+   SLACK ingress min 182.6 ps
+   SLACK result max 218.6 ps
+   SLACK result min 248.9 ps
+   VIEWS TRIAL FAILED: 1 failures

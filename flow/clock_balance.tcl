@@ -263,6 +263,31 @@ foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
   }
 }
 set leaf_tolerance 2.0                   ;# ps
+
+# With the slew bound a macro leaf cannot be slowed to its target: rel-8's macros stood up to 16 ps
+# early, and a level-8 macro-to-macro path missed setup by 4.6 ps between two of them. Where a
+# leaf stays early by more than the leaf tolerance and a delay buffer drives it alone, that delay
+# buffer takes the size and flavor that bring the leaf nearest its target.
+set delay_cells {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5} {
+  foreach flavor {L SL} {
+    lappend delay_cells ${size}_ASAP7_75t_$flavor
+  }
+}
+proc sole_delay_driver {inst} {
+  set net [[clock_input $inst] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkdelay* [[$driver getInst] getName]]} {
+    return ""
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 ? [$driver getInst] : ""}]
+}
 for {set pass 1} {$pass <= 2} {incr pass} {
   set resized 0
   foreach group [sink_groups] {
@@ -296,6 +321,26 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     replace_cell [$inst getName] $best
     if {$best ne $original} {
       incr resized
+    }
+    set delay [sole_delay_driver $inst]
+    if {$best_error > $leaf_tolerance && $delay ne ""} {
+      set delay_original [[$delay getMaster] getName]
+      set delay_best $delay_original
+      foreach cell $delay_cells {
+        if {$cell eq $delay_original} {
+          continue
+        }
+        replace_cell [$delay getName] $cell
+        set error [expr {abs([mean_arrival $net] - $group_target)}]
+        if {$error < $best_error && [max_sink_slew $net] <= $leaf_slew_limit} {
+          set delay_best $cell
+          set best_error $error
+        }
+      }
+      replace_cell [$delay getName] $delay_best
+      if {$delay_best ne $delay_original} {
+        incr resized
+      }
     }
   }
   puts "BALANCE leaf sizes, pass $pass: $resized buffers resized"

@@ -39,7 +39,9 @@ Every miss is listed under Open and in `signoff/pending`.
 Commit b614594, after the run, adds the ECO's launch clock step, which took
 the setup miss of rel-8's level-3 paths away on a copy of rel-8's database
 (trial sk2, -7.4 to -4.6 ps, the miss left being a macro-to-macro path); it
-has not been through a release run.
+has not been through a release run. Commit 06de112 then sizes the delay
+buffer in front of a leaf that the clock slew bound leaves early, for the
+macro-to-macro path; it has been run through the tree stage's balance only.
 
 Synthesis gives 63,355 cells (52,100 before the rebuild), 32% over the
 specification's estimate of about 48,000 and inside the ceiling of 96,000 on
@@ -133,8 +135,8 @@ Closed:
 - CI (`make ci` from a clean clone with an empty HOME) passed on commit
   57b3c8c in 17.5 minutes, with the functional checks beside placement and
   CI's placement without the setup repair, and `make model` passed on the
-  same commit. The later commits change the ECO's launch clock step and
-  documents, neither of which CI runs.
+  same commit. The later commits change the ECO, the tree stage's balance and
+  documents, none of which CI runs.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
@@ -151,9 +153,10 @@ Open:
   8 ps before the launch macro, since the macro leaves' sizes are now bounded
   by the clock slew limit and four macros stand up to 16 ps before their
   target. The ECO's launch clock step (commit b614594, after the run) takes
-  the first class away on rel-8's database (trial sk2, -7.4 to -4.6 ps); the
-  macro path needs the balance to add delay in front of a macro leaf that
-  the slew bound leaves early. Rel-7 missed by 1.7 ps on 5 level-3 node
+  the first class away on rel-8's database (trial sk2, -7.4 to -4.6 ps). For
+  the macro path, commit 06de112 sizes the delay buffer in front of a leaf
+  that the slew bound leaves early, which moved the macro groups' median
+  from 290.9 to 295.7 ps at the balance stage; it has not been routed. Rel-7 missed by 1.7 ps on 5 level-3 node
   registers. Distant flops lose about 45 ps to the derates on about 315 ps
   of insertion delay (`runs/rebuild_timing.rst`).
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um

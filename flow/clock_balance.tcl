@@ -274,6 +274,26 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5} {
     lappend delay_cells ${size}_ASAP7_75t_$flavor
   }
 }
+# The cell of the list that brings the mean arrival of the sinks of net nearest target, with their
+# clock slew within the limit, if it beats error; inst keeps it. Returns the cell and its error.
+proc size_for_target {inst cells net target error} {
+  set original [[$inst getMaster] getName]
+  set best $original
+  foreach cell $cells {
+    if {$cell eq $original} {
+      continue
+    }
+    replace_cell [$inst getName] $cell
+    set cell_error [expr {abs([mean_arrival $net] - $target)}]
+    if {$cell_error < $error && [max_sink_slew $net] <= $::leaf_slew_limit} {
+      set best $cell
+      set error $cell_error
+    }
+  }
+  replace_cell [$inst getName] $best
+  return [list $best $error]
+}
+
 proc sole_delay_driver {inst} {
   set net [[clock_input $inst] getNet]
   set driver [driver_of $net]
@@ -307,37 +327,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {[max_sink_slew $net] > $leaf_slew_limit} {
       set best_error Inf
     }
-    foreach cell $leaf_cells {
-      if {$cell eq $original} {
-        continue
-      }
-      replace_cell [$inst getName] $cell
-      set error [expr {abs([mean_arrival $net] - $group_target)}]
-      if {$error < $best_error && [max_sink_slew $net] <= $leaf_slew_limit} {
-        set best $cell
-        set best_error $error
-      }
-    }
-    replace_cell [$inst getName] $best
+    lassign [size_for_target $inst $leaf_cells $net $group_target $best_error] best best_error
     if {$best ne $original} {
       incr resized
     }
     set delay [sole_delay_driver $inst]
     if {$best_error > $leaf_tolerance && $delay ne ""} {
       set delay_original [[$delay getMaster] getName]
-      set delay_best $delay_original
-      foreach cell $delay_cells {
-        if {$cell eq $delay_original} {
-          continue
-        }
-        replace_cell [$delay getName] $cell
-        set error [expr {abs([mean_arrival $net] - $group_target)}]
-        if {$error < $best_error && [max_sink_slew $net] <= $leaf_slew_limit} {
-          set delay_best $cell
-          set best_error $error
-        }
-      }
-      replace_cell [$delay getName] $delay_best
+      lassign [size_for_target $delay $delay_cells $net $group_target $best_error] delay_best best_error
       if {$delay_best ne $delay_original} {
         incr resized
       }

@@ -18,7 +18,7 @@ nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 Not signed off, and no release is tagged.
 
 The release run rel-8 is `make signoff` from a clean clone of commit 4323134
-with an empty build folder and an empty HOME. Commit 57b3c8c, which changes
+with an empty build folder. Commit 57b3c8c, which changes
 only the ECO script, was pulled into the clone before the ECO stage started,
 so every stage ran on the inputs of commit 57b3c8c; the run is therefore not
 a single clean checkout of one commit. It routes to GDS with no router

@@ -54,7 +54,7 @@ are estimates. Layout and sign-off figures are of release run rel-8 (the
 flow of commit 57b3c8c, RTL of commit 8e1e9f4) unless marked rel-7 or rel-2,
 the latter being of the RTL before the rebuild. Bench, coverage and mutant
 figures are of rel-8's sign-off run, and CI (`make ci` from a clean clone with
-an empty HOME) passed on commit 57b3c8c.
+an empty HOME) passed on commit fa7624f.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -133,10 +133,10 @@ Closed:
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
 - CI (`make ci` from a clean clone with an empty HOME) passed on commit
-  57b3c8c in 17.5 minutes, with the functional checks beside placement and
-  CI's placement without the setup repair, and `make model` passed on the
-  same commit. The later commits change the ECO, the tree stage's balance and
-  documents, none of which CI runs.
+  fa7624f in 16.5 minutes and on commit 57b3c8c in 17.5 minutes, with the
+  functional checks beside placement and CI's placement without the setup
+  repair. `make model` passed on commit 57b3c8c; no model file has changed
+  since.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.

@@ -156,7 +156,10 @@ Open:
   the first class away on rel-8's database (trial sk2, -7.4 to -4.6 ps). For
   the macro path, commit 06de112 sizes the delay buffer in front of a leaf
   that the slew bound leaves early, which moved the macro groups' median
-  from 290.9 to 295.7 ps at the balance stage; it has not been routed. Rel-7 missed by 1.7 ps on 5 level-3 node
+  from 290.9 to 295.7 ps at the balance stage; it has not been routed, and it
+  leaves the three earliest macros (284.4 to 287.0 ps against about
+  300.8 ps), whose BUFx4 delay buffer is already the slowest size: they need
+  a second delay buffer with a faster leaf, which is not written. Rel-7 missed by 1.7 ps on 5 level-3 node
   registers. Distant flops lose about 45 ps to the derates on about 315 ps
   of insertion delay (`runs/rebuild_timing.rst`).
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um

@@ -114,3 +114,4 @@ rel-8-eco1,57b3c8c's flow (ECO first pass: 9 leaves over 19 buffers; 47 gate cop
 rel-8,4323134 with 57b3c8c pulled in before the ECO (RTL of 8e1e9f4; make signoff from a clean clone; SIGNOFF OPEN: slack and goals open; own clock slew passes),final,63355,-0.007374,-0.03058,0.004007,0,0,12387,0.57,rebuild_timing.rst
 pwr18,401aa42 (signoff run --only power;ir on rel-7's database; stops on macro_mw 0.0 as before),final,63355,,,,,,,,rebuild_timing.rst
 sk2,b614594 (trial: second and third ECO passes on rel-8's first-pass database; launch clock step; not a release run),5_5_eco,63355,-0.00464,-0.00771,0.00401,,0,,,rebuild_timing.rst
+gr8,06de112 (trial: rel-8's stages to the tree; balance with the delay sizing to global route; not routed),5_1_global_route,63355,-0.01698,-0.18965,-0.01569,0,,,,rebuild_timing.rst

@@ -185,6 +185,21 @@ puts "BALANCE $moved late leaves moved one buffer up"
 update_clock_changes
 
 # DELAY BUFFERS
+proc add_delay_buffer {loads} {
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {double($x) / [llength $loads] / $::dbu}]
+  set y [expr {double($y) / [llength $loads] / $::dbu}]
+  set buffer [insert_buffer -buffer_cell $::delay_buffer -load_pins [pin_names $loads] \
+    -location [list $x $y] -buffer_name clkdelay -net_name clkdelay_net]
+  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+}
+
 # Each round puts one delay buffer in front of every group still early by more than the tolerance.
 # The tolerance is half a delay buffer's step, so that a group is never pushed past the target by
 # more than that. Buffers are never taken out again: removing one with odb left the estimated
@@ -198,18 +213,7 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$latency >= $group_target - $balance_tolerance} {
       continue
     }
-    set x 0
-    set y 0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set x [expr {double($x) / [llength $loads] / $dbu}]
-    set y [expr {double($y) / [llength $loads] / $dbu}]
-    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [pin_names $loads] \
-      -location [list $x $y] -buffer_name clkdelay -net_name clkdelay_net]
-    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    add_delay_buffer $loads
     incr round_inserted
   }
   puts "BALANCE round $round: $round_inserted delay buffers"
@@ -308,7 +312,8 @@ proc sole_delay_driver {inst} {
   }
   return [expr {$loads == 1 ? [$driver getInst] : ""}]
 }
-for {set pass 1} {$pass <= 2} {incr pass} {
+proc size_leaves {pass} {
+  global target leaf_tolerance leaf_cells delay_cells leaf_slew_limit
   set resized 0
   foreach group [sink_groups] {
     lassign $group loads latency
@@ -341,6 +346,32 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   puts "BALANCE leaf sizes, pass $pass: $resized buffers resized"
+}
+size_leaves 1
+size_leaves 2
+
+# EARLY MACROS
+# A macro's leaf that the slew bound keeps early, and whose delay buffer is already the slowest
+# size, takes one more delay buffer and is sized again among faster leaves. Three macros stood
+# 13.8 to 16.4 ps before the macro target on rel-8's tree database, and their BUFx4 delay buffer
+# gave a later arrival than BUFx2, BUFx3 or BUFx5 would (trial s20).
+set macro_early 8.0                      ;# ps, a third of a delay buffer's step
+# The estimate is made again first: an insert_buffer straight after the sizing's cell swaps
+# stopped with EST-0104.
+update_clock_changes
+set extra 0
+foreach group [sink_groups] {
+  lassign $group loads latency count macro
+  if {!$macro || [llength $loads] != 1 || $latency >= [target_of $group $target] - $macro_early} {
+    continue
+  }
+  add_delay_buffer $loads
+  incr extra
+}
+puts "BALANCE $extra delay buffers for early macros"
+if {$extra} {
+  update_clock_changes
+  size_leaves 3
 }
 
 # REPORTS

@@ -1386,7 +1386,10 @@ Clocks, test and power
   extracted wires of the second.
 * A leaf buffer's size is chosen for its sinks' latency among those that keep
   its sinks' clock slew at most 66 ps at SS. A macro's two clock pins load
-  50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7).
+  50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7). A
+  leaf left early has the delay buffer that drives it alone sized for its
+  target, and a macro leaf still more than 8 ps early takes a second delay
+  buffer and a faster leaf.
 * ``scan_en`` is static in both modes. The functional mode holds it low and
   the shift mode holds it high, so no mode times it. The flow repairs setup
   with it low and hold with it free, so that the shift paths into the scan

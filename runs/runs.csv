@@ -115,3 +115,4 @@ rel-8,4323134 with 57b3c8c pulled in before the ECO (RTL of 8e1e9f4; make signof
 pwr18,401aa42 (signoff run --only power;ir on rel-7's database; stops on macro_mw 0.0 as before),final,63355,,,,,,,,rebuild_timing.rst
 sk2,b614594 (trial: second and third ECO passes on rel-8's first-pass database; launch clock step; not a release run),5_5_eco,63355,-0.00464,-0.00771,0.00401,,0,,,rebuild_timing.rst
 gr8,06de112 (trial: rel-8's stages to the tree; balance with the delay sizing to global route; not routed),5_1_global_route,63355,-0.01698,-0.18965,-0.01569,0,,,,rebuild_timing.rst
+bal-6056721,6056721 (trial: the balance on rel-8's tree database with the early-macro delay buffers; macro groups 295.7 to 302.4 ps),4_2_balance,63355,-0.06999,,-0.06486,,,,,rebuild_timing.rst

@@ -41,7 +41,11 @@ the setup miss of rel-8's level-3 paths away on a copy of rel-8's database
 (trial sk2, -7.4 to -4.6 ps, the miss left being a macro-to-macro path); it
 has not been through a release run. Commit 06de112 then sizes the delay
 buffer in front of a leaf that the clock slew bound leaves early, for the
-macro-to-macro path; it has been run through the tree stage's balance only.
+macro-to-macro path, and commit 6056721 gives a macro leaf that stays early a
+second delay buffer and a faster leaf, which puts the nine macros at 295.7 to
+302.4 ps against a target near 300.8 ps; both have been run through the tree
+stage's balance, the first also to the global route (trial gr8), and neither
+through a release run.
 
 Synthesis gives 63,355 cells (52,100 before the rebuild), 32% over the
 specification's estimate of about 48,000 and inside the ceiling of 96,000 on
@@ -158,8 +162,9 @@ Open:
   that the slew bound leaves early, which moved the macro groups' median
   from 290.9 to 295.7 ps at the balance stage; it has not been routed, and it
   leaves the three earliest macros (284.4 to 287.0 ps against about
-  300.8 ps), whose BUFx4 delay buffer is already the slowest size: they need
-  a second delay buffer with a faster leaf, which is not written. Run from
+  300.8 ps), whose BUFx4 delay buffer is already the slowest size. Commit
+  6056721 gives them a second delay buffer and a faster leaf (macro groups at
+  295.7 to 302.4 ps at the balance stage, not routed). Run from
   rel-8's tree to the global route (trial gr8), it gave -17.0 ps and a TNS
   of -0.19 ns after the global route's repair (rel-8: -18.2 ps, -0.60 ns),
   with no overflow, and hold before the ECO at -15.7 ps (rel-8: -10.0 ps). Rel-7 missed by 1.7 ps on 5 level-3 node

@@ -164,11 +164,11 @@ Open:
   leaves the three earliest macros (284.4 to 287.0 ps against about
   300.8 ps), whose BUFx4 delay buffer is already the slowest size. Commit
   6056721 gives them a second delay buffer and a faster leaf (macro groups at
-  295.7 to 302.4 ps at the balance stage, not routed). Run from
-  rel-8's tree to the global route (trial gr8), it gave -17.0 ps and a TNS
+  295.7 to 302.4 ps at the balance stage, not routed). Commit 06de112, run
+  from rel-8's tree to the global route (trial gr8), gave -17.0 ps and a TNS
   of -0.19 ns after the global route's repair (rel-8: -18.2 ps, -0.60 ns),
-  with no overflow, and hold before the ECO at -15.7 ps (rel-8: -10.0 ps). Rel-7 missed by 1.7 ps on 5 level-3 node
-  registers. Distant flops lose about 45 ps to the derates on about 315 ps
+  with no overflow, and hold before the ECO at -15.7 ps (rel-8: -10.0 ps).
+  Rel-7 missed by 1.7 ps on 5 level-3 node registers. Distant flops lose about 45 ps to the derates on about 315 ps
   of insertion delay (`runs/rebuild_timing.rst`).
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild

@@ -140,7 +140,8 @@ Closed:
   fa7624f in 16.5 minutes and on commit 57b3c8c in 17.5 minutes, with the
   functional checks beside placement and CI's placement without the setup
   repair. `make model` passed on commit 57b3c8c; no model file has changed
-  since.
+  since. The commits after fa7624f change the tree stage's balance, which CI
+  does not run, and documents.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.

@@ -116,3 +116,4 @@ pwr18,401aa42 (signoff run --only power;ir on rel-7's database; stops on macro_m
 sk2,b614594 (trial: second and third ECO passes on rel-8's first-pass database; launch clock step; not a release run),5_5_eco,63355,-0.00464,-0.00771,0.00401,,0,,,rebuild_timing.rst
 gr8,06de112 (trial: rel-8's stages to the tree; balance with the delay sizing to global route; not routed),5_1_global_route,63355,-0.01698,-0.18965,-0.01569,0,,,,rebuild_timing.rst
 bal-6056721,6056721 (trial: the balance on rel-8's tree database with the early-macro delay buffers; macro groups 295.7 to 302.4 ps),4_2_balance,63355,-0.06999,,-0.06486,,,,,rebuild_timing.rst
+area-1,62d5937 on branch area (trial: area cuts that keep the behavior; make place at four threads; cells 8922.1 um2 at the floorplan and outline 26013 um2),3_place,,-0.0672,-17.7,,,,,,area_study.rst

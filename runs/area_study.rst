@@ -122,9 +122,9 @@ Conclusions
 * Any area change needs its own timing closure, because the flat mapping
   moves the level loops.
 * A mutant that stops a remove from lowering its side's live count passes
-  the ``operations`` and ``best`` runs of the bench. The other runs were not
-  tried on it. The count feeds the subtree sizes, the fit flags and the
-  unlinks, so a test that checks the live count after removes is wanted.
+  the ``operations`` and ``best`` runs of the bench. On main the whole bench
+  (``make bench``) kills it: the ``failures``, ``occupancy``, ``workload``,
+  ``random``, ``resets`` and ``registers`` runs fail on result mismatches.
 
 Not run
 -------

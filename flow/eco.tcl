@@ -359,6 +359,108 @@ foreach line $split_gates {
   puts "  $line"
 }
 
+# TRUNK DRIVERS
+# A net above the leaves whose slowest load is over 75 ps at SS gets a copy of its driver on the
+# same input, at the centre of its loads over 70 ps within 30 um of the slowest, and the copy takes
+# them. A buffer in front of them would delay their branches by a stage. A BUFx12 with 19 leaf
+# and delay buffers on 172 um gave eight leaf buffers up to 83.2 ps at their inputs (rel-9), where
+# the same loads on another route of 177 um had read 73.8 ps (rel-8).
+set trunk_limit 75.0
+set trunk_far 70.0
+set trunk_nets [dict create]
+set trunk_copies {}
+if {$eco_leaves >= 1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set trunks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[drives_loads $inst]} {
+          lappend loads $iterm
+        }
+      } else {
+        set buffers_only 0
+      }
+    }
+    if {$buffers_only && $driver ne "" && [llength $loads] > 1 && [string match BUF* [[$driver getMaster] getName]]
+        && ![dict exists $moved [$driver getName]]} {
+      lappend trunks [list $net $driver $loads]
+    }
+  }
+  foreach trunk $trunks {
+    lassign $trunk net driver loads
+    set worst 0.0
+    set worst_xy {}
+    set slow {}
+    foreach iterm $loads {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      lassign [$iterm getAvgXY] found x y
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_xy [list $x $y]
+      }
+      if {$slew > $trunk_far} {
+        lappend slow [list $iterm $x $y]
+      }
+    }
+    if {$worst <= $trunk_limit} {
+      continue
+    }
+    lassign $worst_xy worst_x worst_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $slow {
+      lassign $item iterm x y
+      if {max(abs($x - $worst_x), abs($y - $worst_y)) <= $leaf_cluster_um * $dbu} {
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $far] == [llength $loads]} {
+      continue
+    }
+    set index [llength $trunk_copies]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_trunk_buf_$index]
+    set input_net [[$driver findITerm A] getNet]
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block eco_trunk_net_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    assign_ndr -ndr clock_trunk -net [$copy_net getName]
+    set box [$copy getBBox]
+    $copy setLocation [expr {int($sum_x / [llength $far] - [$box getDX] / 2.0)}] \
+      [expr {int($sum_y / [llength $far] - [$box getDY] / 2.0)}]
+    $copy setPlacementStatus PLACED
+    dict set trunk_nets [$net getName] $net
+    dict set trunk_nets [$input_net getName] $input_net
+    lappend trunk_copies [format "%s %.1f ps, %d of %d loads to eco_trunk_buf_%d" [$net getName] $worst \
+      [llength $far] [llength $loads] $index]
+  }
+}
+puts "ECO [llength $trunk_copies] copies of trunk drivers"
+foreach line $trunk_copies {
+  puts "  $line"
+}
+
 # DESIGN RULES
 # Buffers stay, since a removed buffer would leave the merged net's old wires on unchanged cells.
 # repair_design reads unchanged nets from the SPEF and new ones from no wire at all (EST-0027),
@@ -700,7 +802,7 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $skew_nets {
+dict for {name net} [dict merge $skew_nets $trunk_nets] {
   dict set touched $name $net
 }
 dict for {name net} $touched {

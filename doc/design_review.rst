@@ -964,8 +964,9 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        and on the extracted wires in the ECO, never at global route.
      - ``runs/cts_balance.rst``: flop groups from 269 to 394 ps (cts-4)
        against 364 to 399 ps (cts-5). Run rel-1 meets hold at FF by +3.9 ps
-       in sign-off's timing, and release run rel-8 by +4.0 ps, with 5,260
-       hold buffers after the tree (``runs/rebuild_timing.rst``).
+       in sign-off's timing, release run rel-8 by +4.0 ps, with 5,260
+       hold buffers after the tree, and release run rel-9 by +4.1 ps, with
+       5,290 (``runs/rebuild_timing.rst``).
    * - L2
      - ``core_rst_n`` runs without a register to ``op_ready`` and
        ``res_valid``, so the top level sees a path from an input to outputs
@@ -980,17 +981,17 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        output starts only at registers or tie cells. It passes on rel-2's
        routed database and on the placed database of commit cef8e3a, and
        misses on the bad case ``tests/cases/feedthrough_port.tcl``
-       (``runs/reset_retiming.rst``). It passes on rel-8's routed database
-       too. Port skew passes in rel-2 (35.3 ps over 184 port registers) and
-       in rel-8 (21.5 ps).
+       (``runs/reset_retiming.rst``). It passes on rel-8's and rel-9's routed
+       databases too. Port skew passes in rel-2 (35.3 ps over 184 port
+       registers), in rel-8 (21.5 ps) and in rel-9 (21.5 ps).
    * - L3
      - The final netlist differed from the RTL on 31 outputs and 338
        register next states.
      - high
      - Fixed at the cause in ``obe_issue`` and ``obe_undo_log`` (section RTL
        freeze of the README).
-     - Sign-off's RTL comparison passes in run rel-1 and in release run
-       rel-8.
+     - Sign-off's RTL comparison passes in run rel-1 and in release runs
+       rel-8 and rel-9.
    * - L4
      - Trunk nets leave M6 and M7 after the incremental routes of the repair
        and ECO stages.
@@ -1000,8 +1001,9 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        detailed router still places short wires below M6 near pins.
      - ``scripts/clock_layers.py`` on rel-1's final database: 184 of the
        trunk nets fail with 265 um below M6 away from their pins, two of them
-       split leaves without the rule. On rel-8's: 57 of 644 nets, 133.1 um
-       (``runs/rebuild_timing.rst``, section Release run rel-8). Open.
+       split leaves without the rule. On rel-8's: 57 of 644 nets, 133.1 um,
+       and on rel-9's: 66 of 647 nets, 127.7 um (``runs/rebuild_timing.rst``,
+       section Release run rel-9). Open.
 
 Review of the guarded rebuild
 -----------------------------

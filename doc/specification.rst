@@ -1168,7 +1168,10 @@ and the ECO, on 5 level-3 node registers. Release run rel-8, with the leaf
 sizing bounded by the clock slew, reads -37.9 ps after the tree stage,
 -18.2 ps after the global route's repair and -7.4 ps after routing and the
 ECO, on level-3 node registers fed from the level's decision register and
-on a level-8 macro-to-macro path. The run record of the rebuild's timing
+on a level-8 macro-to-macro path. Release run rel-9, with the delay sizing
+of early leaves and macros and the ECO's launch clock step, reads -38.7 ps
+after the tree stage, -13.0 ps after the global route's repair and +5.4 ps
+at SS after routing and the ECO. The run record of the rebuild's timing
 gives the paths by class.
 
 Open items
@@ -1383,7 +1386,11 @@ Clocks, test and power
   loads within 20 um, and keeps its buffers and macros; a leaf driver smaller
   than a BUFx8 is sized up to one instead. A second ECO pass splits the leaves
   that the first pass's gate copies slowed, and a third repairs on the
-  extracted wires of the second.
+  extracted wires of the second. In the first and second passes, a net above
+  the leaves whose slowest load reads over 75 ps at SS gets a copy of its
+  driver on the same input for its loads over 70 ps within 30 um of the
+  slowest, since a buffer in front of them would delay their branches by a
+  stage. One BUFx12 with 19 loads on 172 um gave 83.2 ps (rel-9).
 * A leaf buffer's size is chosen for its sinks' latency among those that keep
   its sinks' clock slew at most 66 ps at SS. A macro's two clock pins load
   50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7). A

@@ -117,3 +117,8 @@ sk2,b614594 (trial: second and third ECO passes on rel-8's first-pass database; 
 gr8,06de112 (trial: rel-8's stages to the tree; balance with the delay sizing to global route; not routed),5_1_global_route,63355,-0.01698,-0.18965,-0.01569,0,,,,rebuild_timing.rst
 bal-6056721,6056721 (trial: the balance on rel-8's tree database with the early-macro delay buffers; macro groups 295.7 to 302.4 ps),4_2_balance,63355,-0.06999,,-0.06486,,,,,rebuild_timing.rst
 area-1,62d5937 on branch area (trial: area cuts that keep the behavior; make place at four threads; cells 8922.1 um2 at the floorplan and outline 26013 um2),3_place,,-0.0672,-17.7,,,,,,area_study.rst
+rel-9-gr,4d87ec1 (global route after one bounded repair round; no overflow),5_1_global_route,63355,-0.01301,-0.7438,-0.01661,0,,,,rebuild_timing.rst
+rel-9-route,4d87ec1 (detailed route; extracted at the ECO's start),5_route,63355,-0.01213,-0.22459,-0.01352,0,0,,,rebuild_timing.rst
+rel-9-eco2,4d87ec1 (ECO second pass opening on the first pass's extraction; launch clock step takes one delay buffer out),5_4_eco,63355,-0.00387,-0.00921,-0.00068,,0,,,rebuild_timing.rst
+rel-9,4d87ec1 (make signoff from a clean clone; SIGNOFF FAIL on the stale slack pending row only: setup met; goals open; own clock slew fails on 7 pins at 83.2 ps),final,63355,0.005404,0,0.004088,0,0,12385,0.566,rebuild_timing.rst
+tr9,5c644b3 (trial: trunk driver copy as a fourth ECO pass on rel-9's last ECO database at 8 threads; own clock slew passes at 65.9 ps; flow extraction),5_6_eco,63355,0.00075,0,0.00275,,0,,,rebuild_timing.rst

@@ -1002,8 +1002,9 @@ file in ``tb/targets``, its side and its number, as the bench prints it
      - ``scripts/clock_layers.py`` on rel-1's final database: 184 of the
        trunk nets fail with 265 um below M6 away from their pins, two of them
        split leaves without the rule. On rel-8's: 57 of 644 nets, 133.1 um,
-       and on rel-9's: 66 of 647 nets, 127.7 um (``runs/rebuild_timing.rst``,
-       section Release run rel-9). Open.
+       on rel-9's: 66 of 647 nets, 127.7 um, and on rel-10's: 66 of 648
+       nets, 140.1 um (``runs/rebuild_timing.rst``, sections Release run
+       rel-9 and Run rel-10). Open.
 
 Review of the guarded rebuild
 -----------------------------

@@ -11,38 +11,39 @@ book. It is a flat ASAP7 block of about 63,000 cells before the clock tree and
 nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 100 C).
 
-![Routed layout, run rel-9](runs/route.png)
+![Routed layout, run rel-10](runs/route.png)
 
 ## Status
 
 Not signed off, and no release is tagged.
 
-The release run rel-9 is `make signoff` from a clean clone of commit 4d87ec1
-with an empty build folder, nothing pulled in during the run. It routes to
-GDS with no router marker and meets setup at every corner: +5.4 ps at SS,
-+214.2 ps at TT and +301.1 ps at FF, with hold +4.1 ps at FF and +12.0 ps at
-SS. Its sign-off run ended SIGNOFF FAIL with 25 checks passed, among them
-hold and clocks, port skew, data slew, routing, DRC, LVS, the bench,
-coverage, mutants, gate-level simulation, equivalence, the RTL comparison,
-crossings and record. The slack check failed only because its pending row
-still described rel-8's setup miss, and the row is now gone (commit
-5459db3). `signoff run --record` on rel-9's database, with the row removed,
-wrote rel-9's figures to `runs/signoff.csv` and ended SIGNOFF OPEN with 25
-checks passed, slack among them. Open in the command are the
-outline goal (27,144 um2 against 25,000) and power and IR drop, which it
-cannot run on the locked macro power of 0.0 (tool rows).
+Run rel-10 is `make signoff` of commit 5459db3 in a copy of the build folder
+of release run rel-9. Its stages up to the detailed route kept their inputs
+and were taken from rel-9, so only the ECO and what follows ran again. It
+routes to GDS with no router marker and meets setup at every corner: +5.2 ps
+at SS, +211.2 ps at TT and +298.9 ps at FF, with hold +4.2 ps at FF and
++12.0 ps at SS. Its sign-off run ended SIGNOFF OPEN with 26 checks passed,
+among them slack, hold and clocks, port skew, data slew, routing, DRC, LVS,
+the bench, coverage, mutants, gate-level simulation, equivalence, the RTL
+comparison, crossings and record. Open in the command are the outline goal
+(27,144 um2 against 25,000) and power and IR drop, which it cannot run on the
+locked macro power of 0.0 (tool rows). Of the own checks, scan shift, clock
+slew (every one of 15,296 clock pins at most 65.9 ps at SS against 80 ps),
+derates, feed-through, IR drop (1.42% on VDD and 1.49% on VSS at the
+workload) and the floorplan check pass, and the clock layer check fails on
+66 trunk nets with short pieces of wire below M6.
 
-Of the own checks, scan shift, derates, feed-through, IR drop (1.42% on VDD
-and 1.49% on VSS at the workload) and the floorplan check pass on rel-9. The
-clock slew check fails on 7 of 15,295 clock pins (83.2 ps at SS against
-80 ps), the inputs of eight leaf buffers on one trunk net that the router
-laid out on a longer branch than in rel-8, and the clock layer check fails on
-66 trunk nets with short pieces of wire below M6. Commit 5c644b3 gives such a
-trunk net a copy of its driver in the ECO; as one more ECO pass on rel-9's
-database (trial tr9) every clock pin then read at most 65.9 ps, with setup
-+0.75 ps and hold +2.75 ps on that pass's own extraction. It has not been
-through a release run. The run record is `runs/rebuild_timing.rst`, section
-Release run rel-9. Every miss is listed under Open and in `signoff/pending`.
+Release run rel-9 is `make signoff` from a clean clone of commit 4d87ec1
+with an empty build folder, nothing pulled in during the run. It met setup
+too (+5.4 ps at SS, hold +4.1 ps at FF), and its sign-off run failed only on
+the slack check's pending row, which still described rel-8's miss and is now
+gone. `signoff run --record` on rel-9's database with the row removed ended
+SIGNOFF OPEN with 25 checks passed and wrote `runs/signoff.csv`. In rel-9 the
+own clock slew check failed on 7 pins (83.2 ps), the inputs of eight leaf
+buffers on one trunk net, which the ECO now relieves with a copy of the
+net's driver (commit 5c644b3, run in rel-10). The run record is
+`runs/rebuild_timing.rst`, sections Release run rel-9 and Run rel-10. Every
+miss is listed under Open and in `signoff/pending`.
 
 Synthesis gives 63,355 cells (52,100 before the rebuild), 32% over the
 specification's estimate of about 48,000 and inside the ceiling of 96,000 on
@@ -53,33 +54,35 @@ placement, so they are kept off main (trial area-1, `runs/area_study.rst`).
 ## Targets and measured results
 
 Timing figures rest on the macros' typical-only views derated by 10%, so they
-are estimates. Layout and sign-off figures are of release run rel-9 (commit
-4d87ec1, RTL of commit 8e1e9f4) unless marked rel-8 or rel-2, the latter
+are estimates. Layout and sign-off figures are of run rel-10 (commit
+5459db3, RTL of commit 8e1e9f4, stages to the detailed route from release
+run rel-9 of commit 4d87ec1) unless marked rel-9, rel-8 or rel-2, the latter
 being of the RTL before the rebuild. Bench, coverage and mutant figures are
-of rel-9's sign-off run. CI (`make ci` from a clean clone with an empty HOME)
-passed on commit 4d87ec1 in 17.8 minutes, and `make model` passed on it in
-23 minutes.
+of rel-10's sign-off run and equal rel-9's. CI (`make ci` from a clean clone
+with an empty HOME) passed on commit 4d87ec1 in 17.8 minutes and on commit
+8741346 in 24.3 minutes beside the ECO of rel-10, and `make model` passed
+on commit 4d87ec1 in 23 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.4 ps at SS, +214.2 ps at TT, +301.1 ps at FF; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | `full` of rel-9 |
-| Hold, FF and SS | >= 0 | +4.1 ps at FF, +12.0 ps at SS | `full` of rel-9 |
-| Cells | about 48,000 | 63,355 synthesized, 77,369 placed with tree, hold buffers and repair; rel-2: 52,100 synthesized | `full` of rel-9 |
-| Outline | 25,000 um2, the L's bounding box at 52% | 27,144 um2 (194.832 by 139.320 um); rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-9, goals |
-| Starting utilization | 52% | 52% at floorplan, 65.6% of the L core routed | floorplan check on rel-9 |
-| SLVT share | <= 25% of cells | 7.8% of 77,369 | floorplan check on rel-9 |
-| Maximum transition, data | 150 ps | no pin over (140.2 ps at worst at SS, 140.8 ps at FF) | `full` of rel-9, electrical |
-| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | 7 of 15,295 clock pins over 80 ps at SS (83.2 ps, leaf buffer inputs on one trunk net); 47.8 ps at TT on the register clock pins; rel-8: every pin at most 73.8 ps; trial tr9: every pin at most 65.9 ps | `scripts/check_clock_slew.tcl` on rel-9; `full` of rel-9, clocks |
-| Port skew | 50 ps | 21.5 ps at SS | `full` of rel-9, clocks |
-| Clock nets above the leaf buffers | M6 and M7 only | 66 of 647 nets fail with 127.7 um below M6 away from their pins (median 1.3 um a net, 6.7 um at most), every one with the trunk rule; rel-8: 57 nets, 133.1 um; rel-2: 184 nets, 269 um | `scripts/clock_layers.py` on rel-9 |
-| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.42% VDD and 1.49% VSS at 79.9 mW | `make ir-drop` in `make signoff` of rel-9 |
-| Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, 49.6 mW for the nine and 75.1 mW in all | `full` of rel-9, power instance list |
-| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-9, drc, lvs, routing |
-| No input port reaches an output without a register | none | none on rel-9's routed database | `make feedthrough` of rel-9 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.2 ps at SS, +211.2 ps at TT, +298.9 ps at FF; rel-9: +5.4 ps at SS; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | `full` of rel-10 |
+| Hold, FF and SS | >= 0 | +4.2 ps at FF, +12.0 ps at SS; rel-9: +4.1 ps at FF | `full` of rel-10 |
+| Cells | about 48,000 | 63,355 synthesized, 77,341 placed with tree, hold buffers and repair; rel-2: 52,100 synthesized | `full` of rel-10 |
+| Outline | 25,000 um2, the L's bounding box at 52% | 27,144 um2 (194.832 by 139.320 um); rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-10, goals |
+| Starting utilization | 52% | 52% at floorplan, 65.6% of the L core routed | floorplan check on rel-10 |
+| SLVT share | <= 25% of cells | 8.3% of 77,341; rel-9: 7.8% | floorplan check on rel-10 |
+| Maximum transition, data | 150 ps | no pin over (140.1 ps at worst at SS, 140.7 ps at FF) | `full` of rel-10, electrical |
+| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | every one of 15,296 clock pins at most 65.9 ps at SS; 47.7 ps at TT on the register clock pins; rel-9: 7 of 15,295 pins over 80 ps (83.2 ps, leaf buffer inputs on one trunk net); rel-8: at most 73.8 ps | `scripts/check_clock_slew.tcl` on rel-10; `full` of rel-10, clocks |
+| Port skew | 50 ps | 24.0 ps at SS; rel-9: 21.5 ps | `full` of rel-10, clocks |
+| Clock nets above the leaf buffers | M6 and M7 only | 66 of 648 nets fail with 140.1 um below M6 away from their pins (median 1.3 um a net, 16.9 um at most), every one with the trunk rule; rel-9: 66 nets, 127.7 um; rel-8: 57 nets, 133.1 um; rel-2: 184 nets, 269 um | `scripts/clock_layers.py` on rel-10 |
+| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.42% VDD and 1.49% VSS at 79.9 mW | `make ir-drop` in `make signoff` of rel-10 |
+| Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, 49.6 mW for the nine and 75.2 mW in all | `full` of rel-10, power instance list |
+| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-10, drc, lvs, routing |
+| No input port reaches an output without a register | none | none on rel-10's routed database | `make feedthrough` of rel-10 |
 | Latency, uncontended | <= 19 cycles | 16 | bench, `latency` run |
 | Sustained add and remove rate | >= 250 M/s | 254.5 M/s on the mixed workload; ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8, failing and duplicate bursts 339 | bench, `workload`, `occupancy`, `random` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.09% of branches | `full` of rel-9 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | `full` of rel-9 |
+| Coverage | 90% of lines and branches | 99.84% of lines, 99.09% of branches | `full` of rel-10 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | `full` of rel-10 |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
 | First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
 | Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
@@ -105,58 +108,57 @@ Closed:
   clock trees with clock-gate copies at the leaves and the trunk rule on every
   net above the leaf buffers, global routing, detailed routing, the
   three-pass ECO stage, fill, final database, DEF and GDS, all on the rebuild
-  RTL (rel-9).
-- Timing of rel-9 at every corner: setup +5.4 ps at SS, +214.2 ps at TT and
-  +301.1 ps at FF, hold +4.1 ps at FF, no data slew over 150 ps, port skew
-  21.5 ps against 50 ps. The tree stage's delay sizing (commits 06de112 and
+  RTL (rel-9, and rel-10 from the ECO on).
+- Timing at every corner: setup +5.2 ps at SS, +211.2 ps at TT and
+  +298.9 ps at FF, hold +4.2 ps at FF, no data slew over 150 ps, port skew
+  24.0 ps against 50 ps (rel-10); the clean release run rel-9 read +5.4 ps
+  at SS and +4.1 ps of hold. The tree stage's delay sizing (commits 06de112 and
   6056721) put the nine macros at 295.7 to 302.4 ps against a target near
   300.8 ps, and the ECO's launch clock step (commit b614594) took out the
   delay buffer in front of the level-3 decision register's gate, the two
   classes of rel-8's miss.
-- Clock slew at TT: the register clock pins at most 47.8 ps against 60 ps
-  (sign-off, rel-9). The tree stage sizes a leaf buffer only among sizes that
-  keep its sinks within 66 ps, and the ECO splits a slow leaf's registers and
-  gates into groups of at most 12 and sizes weak leaf drivers up.
+- Clock slew: every clock pin at most 65.9 ps at SS against the
+  specification's 80 ps (own check on rel-10), and the register clock pins at
+  most 47.7 ps at TT against 60 ps (sign-off). The tree stage sizes a leaf
+  buffer only among sizes that keep its sinks within 66 ps, and the ECO
+  splits a slow leaf's registers and gates into groups of at most 12, sizes
+  weak leaf drivers up, and gives a trunk net with a load over 75 ps a copy
+  of its driver for its slow loads (commit 5c644b3; rel-9 had 7 pins at up
+  to 83.2 ps on one trunk net).
 - Routing: no open net, short or spacing marker in sign-off's readback
-  (rel-9). The ECO's first pass ended with 146 markers after a restart on
-  DRT-1231, and the second pass's route cleared them.
-- Sign-off of rel-9 (25 passed): lock, design, bench, coverage, mutants,
+  (rel-9, rel-10). The ECO's first pass ended with 146 and 261 markers after
+  a restart on DRT-1231, and the second pass's route cleared them.
+- Sign-off of rel-10 (26 passed): lock, design, bench, coverage, mutants,
   gate-level simulation, size, equivalence, RTL comparison, structure,
-  crossings, placement, macros, grid, parasitics, corners, electrical, clocks,
-  routing, DRC, LVS, constraints, SDC, exceptions and record pass, and the
-  slack figures pass at every corner and mode.
-- Own checks on rel-9: the scan shift simulation through all nine chains,
-  the derate check, the feed-through check, the floorplan check and the IR
-  drop check at the workload's activity pass. The four-state reset check
+  crossings, placement, macros, grid, parasitics, corners, slack,
+  electrical, clocks, routing, DRC, LVS, constraints, SDC, exceptions and
+  record pass.
+- Own checks on rel-10: the scan shift simulation through all nine chains,
+  the clock slew check, the derate check, the feed-through check, the
+  floorplan check and the IR drop check at the workload's activity pass. The four-state reset check
   passes on the RTL of commit 8e1e9f4 (`runs/reset_xcheck.rst`).
 - No input port reaches an output port without a register: the feed-through
-  check (`make feedthrough`, part of `make own-checks`) passes on rel-9's,
-  rel-8's and rel-2's routed databases, and misses on its bad case (review
+  check (`make feedthrough`, part of `make own-checks`) passes on rel-10's,
+  rel-9's and rel-2's routed databases, and misses on its bad case (review
   row L2, `runs/reset_retiming.rst`).
 - Clock-gate enables after the tree: the engine's side and reset registers
   have copies by region, each level's writes take its own slot, and the free
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
 - CI (`make ci` from a clean clone with an empty HOME) passed on commit
-  4d87ec1 in 17.8 minutes, with the functional checks beside placement and
-  CI's placement without the setup repair, and `make model` passed on the
-  same commit. The commits after it change the ECO stage, which CI does not
-  run, the pending rows and documents.
+  4d87ec1 in 17.8 minutes and on commit 8741346 in 24.3 minutes, with the
+  functional checks beside placement and CI's placement without the setup
+  repair, and `make model` passed on commit 4d87ec1. The commits after
+  8741346 change run records and documents only.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
 
 Open:
 
-- Clock slew at SS (own check): rel-9 has 7 of 15,295 clock pins over 80 ps
-  (83.2 ps), the inputs of eight leaf buffers on the trunk net
-  `clknet_4_0__leaf_core_clk`, a BUFx12 with 19 loads on 172 um, which the
-  router laid out with the far leaves on a longer branch than in rel-8
-  (73.8 ps there). Commit 5c644b3 gives a trunk net whose slowest load is over
-  75 ps a copy of its driver for its slow loads, in the ECO's first and second
-  passes; as a fourth pass on rel-9's database (trial tr9) every clock pin
-  read at most 65.9 ps, with setup +0.75 ps and hold +2.75 ps on the pass's
-  extraction. It has not been through a release run.
+- Release: rel-10 took rel-9's stages up to the detailed route, so the
+  current flow has not yet run as `make signoff` from a clean checkout with
+  an empty build folder, and no tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the
@@ -166,9 +168,11 @@ Open:
   without the census, which lowers the occupancy figures. The trial's netlist
   missed setup after placement by 67.2 ps, since the flat mapping moves the
   level loops after any edit (`runs/area_study.rst`).
-- Clock layers: 66 of the 647 nets above the leaf buffers carry wire below
-  M6 away from their pins in rel-9 (127.7 um in all, median 1.3 um a net,
-  6.7 um at most), against 57 nets and 133.1 um in rel-8 and 184 nets and
+- Clock layers: 66 of the 648 nets above the leaf buffers carry wire below
+  M6 away from their pins in rel-10 (140.1 um in all, median 1.3 um a net,
+  16.9 um at most, the last on the trunk net that the ECO's driver copy
+  rerouted), against 66 nets and 127.7 um in rel-9, 57 nets and 133.1 um in
+  rel-8 and 184 nets and
   269 um in rel-2. They are short M5 jogs between V5 vias inside M6 runs,
   links of 1 to 2 um between neighbouring delay buffers and detours beside
   pins, which the detailed router places outside the guides. Four attempts
@@ -180,16 +184,16 @@ Open:
   fakeregfile_64x64 must be a macro of the layout, with a power above zero",
   because the locked limits set the macros' added power to 0.0. This is a
   tool row, tried again on rel-7's database (run pwr18) and in rel-8 and
-  rel-9 with signoff 1.6d. The own IR check stands in and passes (1.42% on
-  VDD and 1.49% on VSS at 79.9 mW on rel-9). It takes the activity
+  rel-9 and rel-10 with signoff 1.6d. The own IR check stands in and passes
+  (1.42% on VDD and 1.49% on VSS at 79.9 mW on rel-10). It takes the activity
   of the testbench's add and remove stream on the RTL, carried onto every
   flop, clock gate, macro read port and input of the netlist by name
   (`runs/ir_workload.rst`). The power check's instance list gives each macro
-  5.51 to 5.53 mW at the workload on rel-9, above the specification's 2 mW.
+  5.51 to 5.53 mW at the workload on rel-10, above the specification's 2 mW.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`make views-trial` on rel-2's views,
   `runs/views_trial.rst`; on rel-8's views the trial gives the same items,
-  with this one failure; not run on rel-9's views).
+  with this one failure; not run on rel-9's or rel-10's views).
 - Occupancy: the guaranteed occupancy is 30 live levels by argument and the
   lowest refusal found is 70, against the 128 asked.
 - Update rates while rebuilding stay under 250 million a second: ascending

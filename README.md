@@ -38,7 +38,8 @@ with an empty build folder, nothing pulled in during the run. It met setup
 too (+5.4 ps at SS, hold +4.1 ps at FF), and its sign-off run failed only on
 the slack check's pending row, which still described rel-8's miss and is now
 gone. `signoff run --record` on rel-9's database with the row removed ended
-SIGNOFF OPEN with 25 checks passed and wrote `runs/signoff.csv`. In rel-9 the
+SIGNOFF OPEN with 25 checks passed, and on rel-10's database it did the same
+and wrote rel-10's figures to `runs/signoff.csv`. In rel-9 the
 own clock slew check failed on 7 pins (83.2 ps), the inputs of eight leaf
 buffers on one trunk net, which the ECO now relieves with a copy of the
 net's driver (commit 5c644b3, run in rel-10). The run record is

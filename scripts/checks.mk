@@ -4,7 +4,7 @@ ODB ?= build/flow/final.odb
 SPEF ?=
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: own-checks scan-shift clock-slew derates feedthrough ir-drop ir-drop-assumed own-checks-fail-demo
+.PHONY: own-checks reset-xcheck scan-shift clock-slew derates feedthrough ir-drop ir-drop-assumed own-checks-fail-demo
 
 # OWN CHECKS
 # The database is not a prerequisite, so that a check never starts the flow. A missing one fails.
@@ -13,7 +13,11 @@ define run_check
 	@status=0; $(1) > $(CHECKS_OUT)/$(2).log 2>&1 || status=$$?; cat $(CHECKS_OUT)/$(2).log; exit $$status
 endef
 
-own-checks: scan-shift clock-slew derates feedthrough ir-drop
+own-checks: reset-xcheck scan-shift clock-slew derates feedthrough ir-drop
+
+# Four-state reset of the RTL, so it needs no database.
+reset-xcheck:
+	$(call run_check,scripts/reset_xcheck.sh . $(CHECKS_OUT)/reset_xcheck,reset_xcheck)
 
 scan-shift:
 	$(call run_check,$(PYTHON) scripts/scan_shift.py $(ODB) --out $(CHECKS_OUT)/scan_shift,scan_shift)

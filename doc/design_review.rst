@@ -280,14 +280,19 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        the handshake of C8 was written into the message model, which had
        assumed a latched copy of the fields.
      - medium
-     - The interface now asks the requester to keep the three fields until
-       edge 1 of a register reset that cuts an access. Latching the fields in
-       the register domain would remove the rule, at the cost of 45 flops and
-       new crossing entries, and is not done.
+     - Done. The register domain loads the write flag, the word address and
+       the two data bits that CONTROL uses into 13 registers of its own at
+       the edge that raises the request level, and the engine takes the
+       fields from them. The copy has no reset and loads nothing during a
+       register reset, so a cut write lands with its own fields or not at
+       all. The interface's rule for the requester is removed, and the
+       qualified crossing starts at the copy.
      - Message model variant with the fields dropped at the cut fails (the
-       engine serves a request whose address is no longer held). The bench
-       keeps the rule but does not break it on purpose, so no bench run shows
-       the fault.
+       engine serves a request whose address is no longer held). The model
+       was not rerun, since it already held the fields as the copy now does.
+       ``registers`` run with seed 2: no write cut by a register reset lands
+       wrong. The crossing check passes on a synthesized netlist with the
+       copy as the qualified source.
    * - D13
      - A bypass entry left by a restore skips a release. Root 5 has dead
        level-1 nodes 2 above 3 and 7 above 8. An add of 4 is refused at node 3
@@ -377,6 +382,32 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        early, so the slot-2 case of a refusal is argued, not modelled. No
        directed bench case puts an attach right behind a remove that shrinks
        or a refused add.
+   * - D18
+     - STATUS can read 0x2, engine idle with the queue not empty. The idle
+       bit was registered again from the queue's registered empty bit, so it
+       fell one cycle after the edge that accepted an operation into an empty
+       queue, and a read sampled in that cycle returned 0x2.
+     - medium
+     - Bit 1 is the queue's empty bit ANDed with a register of the tree's
+       idle and not-busy terms, so it falls with bit 0.
+     - ``registers`` run with seed 2: none of 540 STATUS reads is wrong,
+       where the RTL before read 0x2 nine times.
+   * - D19
+     - Counts wrap in flight. Level 0 raises the side count of a full side to
+       512, which 9 bits held as 0, and the adds behind a refused add then
+       found a subtree that fits, went unmarked and flushed one by one on
+       replay: 43.5 million results a second for adds to a full side. Left
+       counts of levels 7 and 8 wrapped the same way under adds that go
+       left, and removes took any count below zero, where it read as large.
+     - medium
+     - Each count holds the 10 - L changes that can wait for one flush at
+       level L, both ways, and is read as negative when its two top bits are
+       set. The side counts and sizes take 10 bits and the left counts of
+       levels 5 to 8 take 5, 4, 4 and 3 (specification, section Counts in
+       flight).
+     - ``failures`` run: adds to a full side, and adds beyond the edge of
+       each side at its first refusal, give 333.3 million results a second,
+       where the RTL before gave 43.5, 240.1 and 240.1.
    * - C1
      - The 32-key pool fills and the engine stops. Ask side, adds of ticks 1
        to 256 in order, then removes of 1, 256, 2, 255, and so on to 64, 193,

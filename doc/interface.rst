@@ -41,6 +41,8 @@ Operation word
 
 An operation is accepted at a rising edge of ``core_clk`` where ``op_valid`` and
 ``op_ready`` are both high. ``op_ready`` does not depend on ``op_valid``.
+``op_valid`` may fall, and ``op_data`` may change, before the operation is
+accepted.
 
 =========  ======  ================================================================
 Field      Bits    Meaning
@@ -89,8 +91,9 @@ in is ``done``.
 
 ``full`` is given only for an add that would otherwise be ``done``, when the
 tree path of its tick ends at a live level-8 node and no subtree on that path
-can be rebuilt one level lower. It depends on the shape of the tree, not on a
-count of levels. Ascending or descending ticks fill a side to 256 live levels
+can be rebuilt one level lower, counting the subtree's live levels without
+the add. It depends on the shape of the tree, not on a count of levels.
+Ascending or descending ticks fill a side to 256 live levels
 and random ticks to about 267 before the first ``full``, and the occupancy
 that the trees guarantee is 30 levels (specification, section Occupancy). The
 feed decoder should load a snapshot as medians of halves (the median, then the
@@ -156,17 +159,41 @@ Timing
   One update holds the tree for up to about 1,700 cycles (a whole side rebuilt
   with its census), and an operation waits for every update ahead of it in
   the queue, 6,923 cycles at most in the bench's drifting window of 254
-  levels. A refused add whose rebuild check passes answers ``done`` about 64
-  cycles after acceptance, and one that stays ``full`` about 40.
-* A mixed stream of adds and removes of new and held levels at one per cycle
-  is accepted at 250 million operations a second or more, rebuilds included
-  (254.5 in the bench's workload run). Streams that add only at one end of a
-  side run at about 56 million a second, random fills at about 28 and a
-  drifting window at about 100 while rebuilds run (specification, section
-  Partial rebuild).
+  levels.
+* An add refused at a live level-8 node misses the 19 cycles above when a
+  subtree of its path fits, because its beat waits for the rebuild engine.
+  Accepted with no older operation in flight and STATUS reading 0x3, it
+  gives ``full`` at most 72 cycles after acceptance, or ``done`` at most 244
+  cycles after it when the engine rebuilds a subtree first (specification,
+  section Timing simplifications). When no subtree of its path fits, its
+  ``full`` beat comes after 15 cycles.
+* The rate of a stream of adds and removes offered one a cycle depends on
+  where its adds land, because an add that attaches at level 8 holds ingress
+  for a rebuild. The table below gives the rates that the testbench measures,
+  rebuilds included. None of them is guaranteed. Only the grid stream, whose
+  adds return to ticks that the side held at the start, reaches the 250
+  million a second asked, and on three of four seeds.
 * A failed update does not flush younger operations one failure at a time,
   so a stream of removes of ticks not held, or of adds of ticks held, offered
   one a cycle, gives about 339 million results a second.
+
+=========================  ===========  ===============================================  ==============
+Stream                     Live levels  Adds                                             Million a
+                           a side                                                        second
+=========================  ===========  ===============================================  ==============
+Workload run               96 to 160    ticks not held, uniform over a band of 512       71.5 to 93.8
+                                        ticks a side, half the operations
+Grid                       100 to 200   absent ticks of the 255 a side loaded at the     194.6 to 295.8
+                                        start, a quarter in runs of 3 to 6
+Ascending or descending    0 to 256     a new best or worst tick, every operation        56
+Random fill                0 to 267     ticks not held, uniform, every operation         28
+Drifting window            128          one above the window, every other operation      101
+=========================  ===========  ===============================================  ==============
+
+The first two rows are the two streams of the testbench's workload run on
+both sides, over four seeds, and the rate of the first is the one judged
+against the 250 million asked. The other streams run on one side from empty
+(specification, section Partial rebuild).
 
 Register port
 -------------
@@ -191,11 +218,14 @@ Address   Name            Access  Contents
 0x00C     BID_LEVELS      RO      Live bid levels, 0 to 511
 0x010     ASK_LEVELS      RO      Live ask levels, 0 to 511
 0x014     UPDATES         RO      Adds, changes and removes that ended ``done``
-0x018     QUERIES         RO      Queries answered
+0x018     QUERIES         RO      Query beats, ``level`` or ``empty``
 0x01C     REFUSALS        RO      Adds refused with ``full``
 0x020     ERRORS          RO      Results ``duplicate``, ``missing`` or ``bad``
 0x024     REBALANCES      RO      Subtrees unlinked at remove and subtrees rebuilt
 ========  ==============  ======  ======================================================
+
+Bits not listed read zero. Clearing CONTROL bit 0 stops acceptance only, and
+accepted operations complete.
 
 STATUS bit 1, engine idle, is set when the queue is empty, no micro-operation is
 in the tree, no restore runs and no rebuild is pending or running.
@@ -253,7 +283,8 @@ The register domain keeps running. A request made during the core reset, or
 still waiting when it starts, is held without ``reg_ack``. The engine takes a
 request that is waiting at edge R at edge R + 3 and raises its acknowledge at
 edge R + 4, and ``reg_ack`` rises at the third or fourth ``reg_clk`` edge after
-that.
+that. A clear is acknowledged as section Register port gives, which can be
+later than edge R + 4.
 
 A register access that the core reset cuts ends in one of two ways. If the
 register domain saw the engine's acknowledge before it fell at edge 1, the
@@ -271,15 +302,14 @@ Register port reset
 domain, and from edge 0 to edge R ``reg_ack`` is low, ``reg_rdata`` is zero and
 no request is taken. ``reg_ack`` can still be high in the cycle in which
 ``reg_rst_n`` falls. The requester must hold ``reg_req`` low at every edge at
-which ``reg_rst_n`` is low. When the reset cuts an access before ``reg_ack``
-rises, ``reg_addr``, ``reg_write`` and ``reg_wdata`` must keep their values
-until edge 1, because the engine can still take the access in the first
-cycles of ``core_clk`` after edge 0. A request that is high at edge R is taken
-there, so ``reg_req`` can rise in the same cycle as ``reg_rst_n``.
+which ``reg_rst_n`` is low. The fields can change from edge 0. A request that
+is high at edge R is taken there, so ``reg_req`` can rise in the same cycle as
+``reg_rst_n``.
 
 The engine keeps running and keeps its book, counters and CONTROL. A write
-whose handshake the reset cuts may or may not take effect, and a read cut by it
-is dropped.
+whose handshake the reset cuts may or may not take effect, and when it does,
+it writes its own data to its own address. A read cut by the reset is
+dropped.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -22,16 +22,16 @@ Node field     Bits        Meaning
 =============  ==========  ========================================================
 tick           16          Price
 qty            24          Quantity, zero marks a dead node
-left_count     9 - L       Live nodes in the left subtree
+left_count     3 to 9      Live nodes in the left subtree
 left present   1           Left child exists
 right present  1           Right child exists
 left slot      L + 1       Slot of the left child at level L + 1
 right slot     L + 1       Slot of the right child at level L + 1
 =============  ==========  ========================================================
 
-A level-``L`` left subtree holds at most ``2**(8-L) - 1`` nodes. The count gets
-one bit more than that needs, so a count that another operation has changed
-in flight never wraps. In a macro word the fields sit at fixed places: tick
+A level-``L`` left subtree holds at most ``2**(8-L) - 1`` nodes. Each count is
+wide enough for the changes that can be in flight on it, as section Counts in
+flight derives. In a macro word the fields sit at fixed places: tick
 15:0, qty 39:16, left count 44:40, present bits 46:45, left slot 54:47, right
 slot 62:55 and bit 63 zero.
 
@@ -249,6 +249,69 @@ queue. A wrong probe can be the oldest of 24 outstanding operations, and its
 replay then spans the whole queue. Read as a zero span, it leaves 24 operations
 that never issue.
 
+Counts in flight
+^^^^^^^^^^^^^^^^
+
+Level 0 raises or lowers the side's live count, and every level the left count
+of the node that an update passes, before the update's outcome is known. Until
+a flush has restored them, younger micro-operations read the changes of the
+failing update and of the updates behind it. Those readers are all cancelled,
+so these counts decide no result. They do decide the failure marks of
+cancelled adds, through the fit flags, and a count that wraps there loses the
+marks. On a side of 511 levels with 9-bit side counts, the adds behind the
+first refused add read a side count of 0, find a subtree that fits, and each
+flushes alone when it is replayed.
+
+Each count is therefore sized for the most changes that can be on it at once:
+
+* An update issued in slot ``t`` writes level ``L`` in cycle ``t + 2 + L`` and
+  resolves in cycle ``t + 11``, and its flush blocks every write from cycle
+  ``t + 12`` on. The level-``L`` writes that wait for one flush are the failing
+  update's own and those of the ``9 - L`` updates behind it, ``10 - L`` in all,
+  which is the depth of the level's undo log. A reader that meets the restore
+  part way sees some of them.
+* Each change moves a count by one, up for an add and down for a remove. A
+  level-``L`` count can therefore read up to ``10 - L`` above its largest
+  settled value, and up to ``10 - L`` below zero: a remove lowers the count
+  before it ends ``missing``, so removes of a tick not held, or two removes of
+  one tick, take a count of 0 below zero.
+* The side count changes at level 0, so it can be off by 10. A subtree size
+  that a level finds from the counts above it is off by one at most for each
+  unresolved update of level 0, so also by 10 at most.
+
+A count of ``w`` bits is read as negative when its two top bits are set, so it
+holds ``-2**(w-2)`` to ``3 * 2**(w-2) - 1``. The widths are the least that hold
+each range:
+
+=====================  =============  ==============  ====
+Count                  Settled        In flight       Bits
+=====================  =============  ==============  ====
+Side count             0 to 511       -10 to 521      10
+Subtree size           0 to 511       -10 to 521      10
+Left count, level 0    0 to 255       -10 to 265      9
+Level 1                0 to 127       -9 to 136       8
+Level 2                0 to 63        -8 to 71        7
+Level 3                0 to 31        -7 to 38        6
+Level 4                0 to 15        -6 to 21        5
+Level 5                0 to 7         -5 to 12        5
+Level 6                0 to 3         -4 to 7         4
+Level 7                0 to 1         -3 to 4         4
+Level 8                0              -2 to 2         3
+=====================  =============  ==============  ====
+
+Levels 0 to 4 keep the widths that they had, one bit over the settled range.
+Levels 5 to 8 gain one or two bits, and the side counts, their log entries and
+the tokens' sizes gain one. Every macro level fits the five bits of the macro
+word. Level 8 has no children, so no size is found from its count, and it
+follows the rule all the same.
+
+The fit flags read the sizes by this rule, and a negative size fits. Ranks and
+unlinks read the count's low ``9 - L`` bits and the size's low nine bits, as
+before, because a micro-operation that reads a failing update's change is
+cancelled before its rank or unlink can take effect. So the rank loop and the
+unlink's write data are unchanged, and only the fit compare, which runs from
+the token's registers, widens.
+
 Queue and issue
 ~~~~~~~~~~~~~~~
 
@@ -400,9 +463,10 @@ Triggers
   again at every later remove.
 
 A subtree topped at level ``L`` fits when it holds at most ``2**(8-L) - 1``
-live levels, so that its balanced layout ends at level 7 or above. Each level
-stage of an add passes on, with the subtree sizes, whether a subtree of its
-path fits so far, so the level-7 stage that takes a level-8 slot knows it. A
+live levels, so that its balanced layout ends at level 7 or above. At an
+attach the add counts among the live levels. At a refused add it does not.
+Each level stage of an add passes on, with the subtree sizes, whether a
+subtree of its path fits so far, so the level-7 stage that takes a level-8 slot knows it. A
 trigger with no subtree that fits starts nothing and cancels nothing.
 
 When the path turns one way only below a top, the layout is packed away from
@@ -433,7 +497,7 @@ subtrees that differ up to twofold in fill tie, and the lower one wins even
 where it is the fuller and makes room for fewer adds. Each candidate's
 level is fixed by its place on the path, so the product is wiring and only
 the compare widens, to 15 bits. Off the edge path the same key lowers random
-ticks to 37 million updates a second and the mixed workload to 70 in the
+ticks to 37 million updates a second and the grid workload to 70 in the
 reference model, so it is kept to the edge.
 
 The check from the free counts compares, at each level below the top, the new
@@ -496,9 +560,11 @@ attach. Then:
   set a refused add skips the census and holds only its flush, and any add or
   remove of the side that ends ``done`` clears it.
 
-The beat of a refused add therefore leaves two cycles after an ordinary one,
-17 cycles after acceptance when it is offered alone, and never waits for a
-census or a traversal. The cost is that an add is ``full`` where only a census
+In this scheme the beat of a refused add leaves two cycles after an ordinary
+one, 17 cycles after acceptance when it is offered alone, and never waits for
+a census or a traversal. The RTL waits for the engine's choice, and for the
+rebuild when a subtree passes, so its beat comes later and misses the 19
+cycles of the Interface note (section Timing simplifications). The cost is that an add is ``full`` where only a census
 could have made room. A retry after the census, which the first version of
 this scheme had, keeps such an add but gives its beat after about 41 cycles,
 and after about 190 when every subtree needs a census.
@@ -709,7 +775,7 @@ Window of 128 levels moving 10,000 ticks       no refusal  16         no refusal
 Largest window that moves 10,000 ticks                     2          254
 Worst case over sequences with removes         128         1          70 found,
                                                                       30 argued
-Mixed workload (M updates a second)            250         not run    672
+Grid workload (M updates a second)             250         not run    672
 =============================================  ==========  =========  ==========
 
 The worst case found by the model's own search (90 seconds) is 128 or 131,
@@ -737,10 +803,18 @@ charges 22 slots for a flush without engine work, and counts each restore
 from the writes that the cancelled updates' searches make on the side as the
 trigger left it.
 
+The grid workload is one side of the testbench's grid stream: 255 ticks one
+apart loaded as medians of halves, 100 removes, then 2,000 adds and removes
+that keep 100 to 200 live levels. Every add is of an absent tick of the
+loaded grid, so it revives a dead node or attaches where the load left room,
+and few adds reach level 8. The model does not run the testbench's other
+workload stream, whose adds are of ticks not held anywhere in a band of 512,
+and section Timing simplifications gives its rate on the RTL.
+
 ==========================  =======  =====  ======  =====
 Stream                      Mean     p99    Most    M/s
 ==========================  =======  =====  ======  =====
-Mixed workload              1.49     19     86      672
+Grid workload               1.49     19     86      672
 All failing                 3.00     23     23      333
 Refused adds, full side     3.00     23     23      333
 Ascending ticks             9.49     120    247     105
@@ -756,7 +830,7 @@ includes its rank-0 pass and probes.
 ==========================  ======  ======  ======  =========  ======  ======
 Stream                      Cancel  Choice  Census  Traversal  Writes  Update
 ==========================  ======  ======  ======  =========  ======  ======
-Mixed workload              0.17    0.04    0.04    0.09       0.09    1.06
+Grid workload               0.17    0.04    0.04    0.09       0.09    1.06
 Ascending ticks             2.10    0.47    1.21    3.50       1.12    1.09
 Random ticks                3.91    0.87    3.48    10.02      2.12    1.08
 Window of 32 drifting       0.66    0.15    0.00    1.12       0.41    1.50
@@ -815,12 +889,12 @@ as long as the side does not change.
 
 Without the path release and with the levels left free as the third key on
 every path, ascending and descending ticks give 95 and 94 million a second,
-the window of 128 161 and the mixed workload 664, and random ticks and the
+the window of 128 161 and the grid workload 664, and random ticks and the
 window of 32 are unchanged. With the choice by spare levels alone, the cancel
 at resolve, the restore of every entry before the engine starts and the delay
 line for every key, which the scheme had before that, ascending and
 descending ticks give 68 million a second, random ticks 44, the window of 32
-206, the window of 128 115 and the mixed workload 565.
+206, the window of 128 115 and the grid workload 565.
 
 No rebalancing work is dropped. The engine holds ingress for as long as it
 needs, and the queue fills and ``op_ready`` falls meanwhile. One update holds
@@ -1046,10 +1120,9 @@ for both directions
 Every key goes through the delay line              ``direct="never"``           2 slots a rebuild that passes the check
 Ingress resumes ``S + 14`` slots after the         ``engine="serial"``          3 slots a rebuild
 traversal's first issue, in place of ``S + 11``
-A refused add's beat waits for the engine's        none, latency only           the full beat leaves ``36 + C`` cycles
-decision                                                                        after acceptance in place of 17, for
-                                                                                ``C`` demand counts (1 to 36),
-                                                                                counted from the engine's states
+A refused add's beat waits for the engine's        none, latency only           a ``full`` beat at most 72 cycles after
+decision, and a ``done`` beat for the rebuild                                   acceptance and a ``done`` beat at most
+                                                                                244, in place of 17 (below)
 The engine waits for the level-7 record when no    none                         one slot for such a rebuild
 candidate above level 7 fits
 =================================================  ===========================  =======================================
@@ -1073,7 +1146,8 @@ cycle (``make -f scripts/bench_targets.mk bench-targets``).
 ==========================  =====  ====  ====  =====  ==========  ============
 Stream                      Mean   p99   Most  M/s    Specified   RTL, bench
 ==========================  =====  ====  ====  =====  ==========  ============
-Mixed workload              2.27   56    139   441    672         254 (workload run)
+Grid workload               2.27   56    139   441    672         195 to 296
+Adds of new ticks                                                 72 to 94
 All failing                 3.00   23    23    333    333         339
 Refused adds, full side     3.00   23    23    333    333
 Ascending ticks             21.26  199   535   47     105         56
@@ -1084,13 +1158,22 @@ Window of 128 drifting      9.95   107   463   101    187         not measured
 ==========================  =====  ====  ====  =====  ==========  ============
 
 The bench's ascending streams run from empty to the first refusal on both
-sides and its workload run is its own mixed stream, so those columns differ
-from the model's streams. The slots of an update split as follows.
+sides, and its workload run has two streams on both sides, so those columns
+differ from the model's streams. The grid stream is the grid workload on
+both sides. The stream of new ticks loads 128 levels a side, 4 ticks apart,
+as medians of halves, and then offers 8,000 operations, each on a random
+side: an add of a tick not held, uniform over 512 ticks from the touch on
+that side, or a remove of a random held level. A side below 96 levels gets
+an add and one above 160 a remove. Its adds land all over the band, and REBALANCES
+grows by 3,273 to 3,689 over its 8,000 operations, against 1,177 to 1,285
+over the 4,000 of the grid stream. Both figures are of four seeds. The listed workload run (seed 1) gives 71.5
+for new ticks, which is the figure judged against the 250 asked, and 256.5
+for the grid. The slots of an update split as follows.
 
 ==========================  ======  ======  ======  =========  ======  ======
 Stream                      Cancel  Choice  Census  Traversal  Writes  Update
 ==========================  ======  ======  ======  =========  ======  ======
-Mixed workload              0.21    0.51    0.09    0.09       0.26    1.11
+Grid workload               0.21    0.51    0.09    0.09       0.26    1.11
 Ascending ticks             2.57    7.37    3.47    3.50       3.27    1.09
 Random ticks                4.78    10.92   9.60    10.02      6.09    1.08
 Window of 32 drifting       0.81    1.99    0.00    1.12       1.03    1.50
@@ -1104,6 +1187,57 @@ reads a whole side in about 270 slots, so a window of 254 holds about 576 slots
 a move. The bench allows 3,400 cycles between two results, twice the bound
 of about 1,700, and a drain of 3,400 cycles for each operation outstanding
 and one more.
+
+A refused add offered alone, with STATUS reading 0x3, meets nothing in the
+queue or the tree, so its latency follows from the engine's states
+(``obe_rebuild``). When no subtree of its path fits, the engine does not
+start and the ``full`` beat leaves after 15 cycles like any failing update.
+Otherwise, counted from the accepting edge:
+
+=====================================================  ==============
+Step                                                   Cycles
+=====================================================  ==============
+Ingress to resolve, as for every operation             13
+Engine start, registered at resolve                    1
+Wait for the restore of the add's own flush            8
+Path search, issue and record down to level 7          9
+Wait for the level-7 record when only it fits          ``W``, 0 or 1
+Demand counts, one a cycle                             ``C``
+Last check and decision                                2
+Decision flag, result formatting and result register   3
+=====================================================  ==============
+
+The ``full`` beat therefore leaves ``36 + W + C`` cycles after acceptance.
+``C`` counts one cycle for each subtree of the path that fits and is not
+packed, and one for each level of the packed end of one that is, down to
+level 7, so a subtree topped at level ``L`` takes at most ``8 - L``. With all
+eight subtrees fitting and packed, ``C`` is at most 36, and ``W`` is 1 only
+when the level-7 subtree alone fits, with ``C`` of 1. The ``full`` beat
+therefore leaves at most 72 cycles after acceptance.
+
+When the chosen subtree passes the check from the free counts, the decision
+flag is also the first traversal issue, and the ``done`` beat comes from the
+add's replay after the rebuild. The traversal issues the ``S`` live levels of
+the subtree one a cycle and its last take follows its issue by 12 cycles,
+``S + 12`` cycles in all. One drain cycle follows, the add issues again in the
+next cycle, and its beat leaves 14 cycles after that issue, as for any
+operation. The ``done`` beat therefore leaves ``61 + W + C + S`` cycles after
+acceptance, which gives 64 for a refused add below a dead level-7 node and 66
+below a hollowed level-6 node (``W = 0``, ``C = 2`` and ``S = 3``).
+
+``S`` is bounded by the check. A subtree topped at level 1 or below fits with
+at most 127 live levels. At the root the layout's new slots at each level
+``d`` can be at most one more than the free slots there, so the side holds
+at most ``2**d + 1`` less that demand at level ``d``, at most twice the
+nodes of level ``d - 1``, and at level 8 at most twice those of level 7.
+Counting the demand as the engine does, for every ``S`` from 1 to 255, these
+nodes hold ``S`` live levels only up to 147, with a packed layout, and up to 2
+without. So ``S`` is at most 147, and the ``done`` beat leaves at most
+``61 + 36 + 147`` = 244 cycles after acceptance. The bound adds the largest
+``C`` and the largest ``S`` separately, and we have not found a tree that
+reaches either. The testbench's ``refused_latency`` run
+(``make bench-targets``) measured ``full`` beats at 40 to 53 cycles and
+``done`` beats at 64 to 84 over four seeds, and fails on the 19 cycles.
 
 Trial synthesis and placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1189,13 +1323,16 @@ Open items
 * The RTL's census reads every key, and its engine searches the path after
   the restore (section Timing simplifications). Ascending ticks give 56
   million updates a second on the bench, random fills 28 and the drifting
-  window 101. The bench's workload run gives 254.5, 4.5 above the 250 asked,
-  and every further cycle of the engine's decision costs about 2.9 of it.
-* A refused add that waits for the engine answers later than the 19 cycles
-  of the Interface note. Offered alone with the engine idle, its ``done``
-  beat after a check that passes leaves 64 cycles after acceptance and its
-  ``full`` beat 40 (bench run ``refused_latency`` in ``make bench-targets``,
-  which fails on it).
+  window 101. The bench's workload run gives 71.5 to 93.8 million
+  operations a second over four seeds for adds of ticks not held over a band
+  of 512 ticks at 96 to 160 live levels a side, against the 250 asked, and
+  194.6 to 295.8 for its grid stream.
+* A refused add with a subtree of its path that fits waits for the engine
+  and answers later than the 19 cycles of the Interface note. Offered alone
+  with the engine idle, its ``full`` beat leaves at most 72 cycles after
+  acceptance and its ``done`` beat at most 244 (section Timing
+  simplifications). The bench measured 40 to 53 and 64 to 84 (run
+  ``refused_latency`` in ``make bench-targets``, which fails on it).
 * Place-rb3 misses setup by 2.0 ps on 24 endpoints of the level-2 and
   level-3 flop levels, the level-3 free map and the level-8 write data
   (section Trial synthesis and placement).
@@ -1223,8 +1360,10 @@ Register port and resets
 The register domain runs on ``reg_clk`` and passes each access to the engine by
 a level handshake. It raises its request level when ``reg_req`` is high and
 ``reg_ack`` is low, and the level crosses to ``core_clk`` through a two-flop
-synchronizer. The engine takes the address, write flag and data from the ports
-at the edge after it sees the level, serves the access and raises its
+synchronizer. At the edge that raises the level, the register domain also loads
+the address, write flag and data from the ports into registers of its own. The
+engine takes them from there at the edge after it sees the level, serves the
+access and raises its
 acknowledge level, which crosses back through another synchronizer. The
 register domain takes the acknowledge at one edge, where it lowers its request
 level, raises ``reg_ack`` and loads ``reg_rdata`` from the engine's read data
@@ -1235,10 +1374,10 @@ The request level falls with the acknowledge and not with ``reg_req``, so the
 engine never sees an access that ``reg_ack`` has answered. A new level is raised
 only after ``reg_req`` has fallen, which clears ``reg_ack``, and has risen
 again. A requester can therefore keep ``reg_req`` high after ``reg_ack`` and
-change the fields, and the access is still served once. The requester holds
-the fields from the rise of ``reg_req`` to the rise of ``reg_ack`` and the
-engine takes them only while the level is high, so they cross as qualified
-data. The engine loads its read data register only when it serves an access,
+change the fields, and the access is still served once. The register domain's
+copy of the fields changes only when a level rises, and a level rises only
+after the engine has dropped the acknowledge of the last access. The engine
+takes the copy only while the level is high, so it crosses as qualified data. The engine loads its read data register only when it serves an access,
 and the register domain reads it only as it takes that access's acknowledge.
 
 The live-level counts that BID_LEVELS and ASK_LEVELS read are copies kept in
@@ -1260,10 +1399,14 @@ domain is in reset, it makes no request and ``reg_ack`` is low, and a handshake
 that the reset cut ends when the engine sees the request fall.
 
 A register reset lowers the request level at edge 0, but the engine can still
-take the fields from the ports at up to three ``core_clk`` edges after that,
-before its synchronizer has seen the level fall. The Interface note therefore
-asks the requester to keep the fields until edge 1 of a register reset that
-cuts an access, 10 ns after edge 0.
+take the access at up to three ``core_clk`` edges after that, before its
+synchronizer has seen the level fall. The copy of the fields has no reset and
+loads nothing while ``reg_rst_n`` is low, so the engine then takes the cut
+access's own fields, whatever the requester drives after edge 0. A requester
+that is reset with the port drives its reset values from edge 0, and a take
+from the ports could write CONTROL with them or land the write on another
+register. The next level rises at edge R at the earliest, four ``reg_clk``
+edges after edge 0, and the engine has seen the level fall long before.
 
 ``core_rst_n`` is registered at the boundary (``obe_reset_retime``), and those
 registers are the engine's reset. There are eleven of them, each loaded from
@@ -1341,8 +1484,9 @@ and with the shortest one below.
 
 The model has no time between edges. A core reset is given as the number of
 ``reg_clk`` edges that it spans after the acknowledge falls, three for the 40
-edges specified, and a requester cut by a register reset holds its fields until
-the engine's synchronizer has seen the level fall. The clear's wait and the
+edges specified, and the fields of an access cut by a register reset stay as
+they were until the engine's synchronizer has seen the level fall, as the
+register domain's copy keeps them. The clear's wait and the
 register values are left out.
 
 Each choice of the design and each rule for the requester was flipped once,
@@ -1351,8 +1495,10 @@ and each flip gives a counterexample:
 * A request level that falls with ``reg_req``. The requester keeps ``reg_req``
   high after ``reg_ack``, a core reset comes, and the engine serves the access
   again from fields that are no longer held.
-* A requester that lets its fields go as a register reset starts. The engine
-  takes the access from the ports after that.
+* Fields that change as a register reset starts, as a requester reset with
+  the port lets them go when the engine takes them from the ports. The engine
+  takes the access from the changed fields after that, which is why the
+  register domain keeps its own copy.
 * Read data cleared by the core reset. The register domain takes an
   acknowledge seen before edge 1 and loads the cleared data.
 * A requester that keeps ``reg_req`` high through a register reset. The access

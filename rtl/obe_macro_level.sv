@@ -36,8 +36,8 @@ module obe_macro_level
   output logic                      stage_side,
   output logic [SLOT_BITS-1:0]      stage_slot,
   output logic                      count_write,         // level 0 only
-  output logic [8:0]                count_next,
-  input  logic [1:0][8:0]           side_count,
+  output logic [SIZE_BITS-1:0]      count_next,
+  input  logic [1:0][SIZE_BITS-1:0] side_count,
   input  logic                      entry_clear,         // rebuild: bypass entry emptied
   input  logic                      engine_write_en,     // rebuild: new node written
   input  logic                      engine_side,

@@ -201,16 +201,18 @@ module obe_order
   );
 
   // ENGINE IDLE
-  logic engine_idle_q;
+  // The queue term is not registered again here, so that bit 1 of STATUS falls at the edge that
+  // accepts an operation, together with bit 0.
+  logic tree_quiet_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_idle_q <= 1'b1;
+      tree_quiet_q <= 1'b1;
     end else begin
-      engine_idle_q <= queue_empty && tree_idle && !tree_busy;
+      tree_quiet_q <= tree_idle && !tree_busy;
     end
   end
 
-  assign engine_idle = engine_idle_q;
+  assign engine_idle = queue_empty && tree_quiet_q;
 
 endmodule

@@ -6,7 +6,7 @@ module obe_reg_core (
   input  logic        request,         // level from the register domain
   output logic        acknowledge,     // level to the register domain
   output logic [31:0] read_data,
-  input  logic        write,           // held by the requester for the whole handshake
+  input  logic        write,           // captured by the register domain with the request level
   input  logic [9:0]  word_address,
   input  logic [1:0]  write_data,
   output logic        enable,
@@ -125,7 +125,7 @@ module obe_reg_core (
   end
 
   // HELD ACCESS
-  // The requester holds address, write flag and data while the request is high, and they are taken here as qualified data.
+  // The register domain holds address, write flag and data while the request is high, and they are taken here as qualified data.
   obe_clock_gate u_held_gate (
     .clk         (core_clk),
     .enable      (take),

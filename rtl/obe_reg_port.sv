@@ -3,9 +3,15 @@ module obe_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_word,      // reg_addr[11:2]
+  input  logic [1:0]  reg_data,      // reg_wdata[1:0]
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        request,       // level to the core domain
+  output logic        request_write, // fields of the access, held while request is high
+  output logic [9:0]  request_word,
+  output logic [1:0]  request_data,
   input  logic        acknowledge,   // level from the core domain
   input  logic [31:0] read_data      // held by the core domain while acknowledge is high
 );
@@ -34,6 +40,18 @@ module obe_reg_port (
       request <= 1'b1;
     end else if (finish) begin
       request <= 1'b0;
+    end
+  end
+
+  // REQUEST FIELDS
+  // The fields are taken with the rise of the request level and have no reset. A register reset
+  // lowers the level at edge 0, but the core can still take the access in its next few cycles,
+  // and it then finds the fields of that access and not the requester's reset values.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst_n && start) begin
+      request_write <= reg_write;
+      request_word <= reg_word;
+      request_data <= reg_data;
     end
   end
 

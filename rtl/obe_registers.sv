@@ -29,19 +29,28 @@ module obe_registers (
 );
 
   logic        request;
+  logic        request_write;
+  logic [9:0]  request_word;
+  logic [1:0]  request_data;
   logic        acknowledge;
   logic [31:0] read_data;
 
   // REGISTER DOMAIN
   obe_reg_port u_port (
-    .reg_clk     (reg_clk),
-    .reg_rst_n   (reg_rst_n),
-    .reg_req     (reg_req),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .request     (request),
-    .acknowledge (acknowledge),
-    .read_data   (read_data)
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_word      (reg_addr[11:2]),
+    .reg_data      (reg_wdata[1:0]),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .request       (request),
+    .request_write (request_write),
+    .request_word  (request_word),
+    .request_data  (request_data),
+    .acknowledge   (acknowledge),
+    .read_data     (read_data)
   );
 
   // CORE DOMAIN
@@ -52,9 +61,9 @@ module obe_registers (
     .request         (request),
     .acknowledge     (acknowledge),
     .read_data       (read_data),
-    .write           (reg_write),
-    .word_address    (reg_addr[11:2]),
-    .write_data      (reg_wdata[1:0]),
+    .write           (request_write),
+    .word_address    (request_word),
+    .write_data      (request_data),
     .enable          (enable),
     .clear_request   (clear_request),
     .clear_done      (clear_done),

@@ -106,10 +106,10 @@ module obe_tree
   logic [LEVELS-1:0]                 free_below;
   logic [LEVELS-1:0][SLOT_BITS-1:0]  free_below_slot;
   logic [LEVELS-1:0]                 count_write;
-  logic [LEVELS-1:0][8:0]            count_next;
+  logic [LEVELS-1:0][SIZE_BITS-1:0]  count_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                              take_root;
-  logic [1:0][8:0]                   side_count;
+  logic [1:0][SIZE_BITS-1:0]         side_count;
   logic [LEVELS-1:1][1:0][8:0]       free_count;          // free slots of each level and side
   logic [LEVELS-1:0]                 stage_side;
   logic [1:0]                        root_present;

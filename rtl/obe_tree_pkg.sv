@@ -11,6 +11,38 @@ package obe_tree_pkg;
     MODE_PASS     = 3'd3    // rebuild micro-operation above its subtree's top, reads nothing
   } stage_mode_t;
 
+  // COUNTS IN FLIGHT
+  // Updates change counts before their outcome is known, and a count can be read with up to ten
+  // changes on it that a flush will undo. Each count therefore holds the whole range that it can
+  // pass through, and it is read as negative when its two top bits are set.
+  localparam int SIZE_BITS = 10;   // side counts and subtree sizes
+
+  function automatic int count_width(int level);
+    case (level)
+      0:       return 9;
+      1:       return 8;
+      2:       return 7;
+      3:       return 6;
+      4:       return 5;
+      5:       return 5;
+      6:       return 4;
+      7:       return 4;
+      default: return 3;
+    endcase
+  endfunction
+
+  // Sign extension of a stored left count to the width of a size.
+  function automatic logic [SIZE_BITS-1:0] count_extend(logic [8:0] count, int level);
+    logic [SIZE_BITS-1:0] wide;
+    logic                 negative;
+    wide = '0;
+    negative = count[count_width(level) - 1] && count[count_width(level) - 2];
+    for (int i = 0; i < SIZE_BITS; i++) begin
+      wide[i] = (i < count_width(level)) ? count[i] : negative;
+    end
+    return wide;
+  endfunction
+
   // PIPELINE TOKEN
   typedef struct packed {
     logic                 valid;
@@ -19,8 +51,8 @@ package obe_tree_pkg;
     logic [SLOT_BITS-1:0] slot;        // slot visited at this level
     logic                 went_left;   // this slot is the left child of the node above
     logic [8:0]           rank;        // remaining rank of a query or rank-0 pass
-    logic [8:0]           parent_size;  // live levels below the node above, as found
-    logic [8:0]           parent_count; // its left count
+    logic [SIZE_BITS-1:0] parent_size;  // live levels below the node above, as found
+    logic [8:0]           parent_count; // its left count, every stored bit
     logic                 parent_live;
     logic                 parent_left;  // the key is below its left child
     logic                 single_above; // the node above held one live level
@@ -40,13 +72,18 @@ package obe_tree_pkg;
     logic                 free_own;    // slot was released at this level
     logic                 take_own;    // slot was taken at this level (root)
     logic                 count_restore; // level 0: the side's live count was changed
-    logic [8:0]           old_count;
+    logic [SIZE_BITS-1:0] old_count;
   } log_entry_t;
 
   localparam int LOG_ENTRY_BITS = $bits(log_entry_t);
 
   // NODE FIELD WIDTHS PER LEVEL
   function automatic logic [COUNT_BITS-1:0] count_mask(int level);
+    return COUNT_BITS'((1 << count_width(level)) - 1);
+  endfunction
+
+  // Bits of a left count that a tree with no change in flight can need, with one to spare.
+  function automatic logic [COUNT_BITS-1:0] settled_mask(int level);
     return COUNT_BITS'((1 << (COUNT_BITS - level)) - 1);
   endfunction
 

@@ -8,7 +8,7 @@ module obe_tree_stage
   input  token_t                          token,
   input  node_t                           node,              // node at the token's slot, newest value
   input  logic                            root_present,      // level 0 only
-  input  logic [8:0]                      side_count,        // level 0 only, live levels of the token's side
+  input  logic [SIZE_BITS-1:0]            side_count,        // level 0 only, live levels of the token's side
   input  logic                            flush,
   input  logic                            freeze,            // flush or restore in progress, nothing is written
   input  logic                            free_valid,        // next free slot below, token's side
@@ -31,7 +31,7 @@ module obe_tree_stage
   output logic                            free_below,
   output logic [SLOT_BITS-1:0]            free_below_slot,
   output logic                            count_write,       // level 0 only
-  output logic [8:0]                      count_next,
+  output logic [SIZE_BITS-1:0]            count_next,
   output logic                            engine_read,       // a census or traversal micro-operation reads here
   output logic                            visit_first,       // first read of an old node below the subtree's top
   output logic                            release_old,       // that read releases the node's slot
@@ -85,6 +85,7 @@ module obe_tree_stage
   logic                  key_less;
   logic                  live;
   logic [8:0]            count;
+  logic [8:0]            count_stored;
   logic                  rank_less;
   logic                  rank_hit;
   logic [8:0]            rank_right;
@@ -92,7 +93,10 @@ module obe_tree_stage
   assign key_equal = node.tick == uop.tick;
   assign key_less = side_key(uop.side, uop.tick) < side_key(uop.side, node.tick);
   assign live = |node.qty;
-  assign count = node.left_count & count_mask(LEVEL);
+  // Ranks and unlinks read the count as a settled tree holds it. A micro-operation that reads a
+  // count with a failing update's change on it is cancelled, so it never acts on that decision.
+  assign count = node.left_count & settled_mask(LEVEL);
+  assign count_stored = node.left_count & count_mask(LEVEL);
   assign rank_less = token.rank < count;
   assign rank_hit = (token.rank == count) && live;
   assign rank_right = token.rank - count - {8'd0, live};
@@ -104,18 +108,30 @@ module obe_tree_stage
   // level 7 or above.
   localparam logic [8:0] FIT_LIMIT = 9'((1 << (LEVELS - 1 - LEVEL)) - 1);
 
-  logic [8:0] size;
-  logic       single;
-  logic       fit_found;
-  logic       fit_added;
+  logic [8:0]           size;
+  logic                 single;
+  logic                 fit_found;
+  logic                 fit_added;
 
-  assign size = (LEVEL == 0) ? side_count
+  assign size = (LEVEL == 0) ? side_count[8:0]
               : (token.parent_left ? token.parent_count
-                                   : token.parent_size - token.parent_count - {8'd0, token.parent_live});
+                                   : token.parent_size[8:0] - token.parent_count - {8'd0, token.parent_live});
   assign single = size == 9'd1;
-  assign fit_found = size <= FIT_LIMIT;
+
+  // The fit flags also decide the failure marks of cancelled adds, so they read the size with
+  // every change in flight on it, signed.
+  logic [SIZE_BITS-1:0] parent_wide;
+  logic [SIZE_BITS-1:0] size_wide;
+  logic                 size_negative;
+
+  assign parent_wide = (LEVEL == 0) ? '0 : count_extend(token.parent_count, (LEVEL == 0) ? 0 : LEVEL - 1);
+  assign size_wide = (LEVEL == 0) ? side_count
+                   : (token.parent_left ? parent_wide
+                                        : token.parent_size - parent_wide - {{(SIZE_BITS-1){1'b0}}, token.parent_live});
+  assign size_negative = size_wide[SIZE_BITS-1] && size_wide[SIZE_BITS-2];
+  assign fit_found = size_negative || (size_wide <= {1'b0, FIT_LIMIT});
   /* verilator lint_off UNSIGNED */
-  assign fit_added = size < FIT_LIMIT;
+  assign fit_added = size_negative || (size_wide < {1'b0, FIT_LIMIT});
   /* verilator lint_on UNSIGNED */
 
   // CHILD SELECT
@@ -234,7 +250,7 @@ module obe_tree_stage
   // SIDE COUNT
   // Level 0 changes the side's live count on the way down, as the left counts change.
   assign count_write = (LEVEL == 0) && ((search && (is_add || is_remove)) || attach) && !freeze;
-  assign count_next = attach ? 9'd1 : (is_add ? side_count + 9'd1 : side_count - 9'd1);
+  assign count_next = attach ? SIZE_BITS'(1) : (is_add ? side_count + SIZE_BITS'(1) : side_count - SIZE_BITS'(1));
 
   // UNDO LOG ENTRY
   // A slot that an unlink released can be taken again inside the window, so even a new node's
@@ -303,8 +319,8 @@ module obe_tree_stage
     token_next.valid = token.valid && keep;
     token_next.went_left = go_left;
     token_next.slot = read_slot_below;
-    token_next.parent_size = size;
-    token_next.parent_count = count;
+    token_next.parent_size = size_wide;
+    token_next.parent_count = count_stored;
     token_next.parent_live = live;
     token_next.parent_left = key_less;
     token_next.single_above = single;

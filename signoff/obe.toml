@@ -47,9 +47,9 @@ reason = "request and acknowledge of the register handshake, each through a two-
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_write", "reg_addr", "reg_wdata"]
+from = ["u_registers.u_port.request_write", "u_registers.u_port.request_word", "u_registers.u_port.request_data"]
 to = ["u_registers.u_core.held_write", "u_registers.u_core.held_word", "u_registers.u_core.held_data"]
-reason = "the interface holds the request fields stable from the rise of reg_req to the rise of reg_ack; the core loads them only on the synchronized request"
+reason = "the register domain loads the request fields at the edge that raises the request level and holds them until the next access starts, which waits for the core to drop its acknowledge; the core loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

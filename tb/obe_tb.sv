@@ -33,6 +33,8 @@ module obe_tb;
   localparam int LATENCY_LIMIT = 19;
   localparam int LATENCY_DESIGN = 15;
   localparam int LATENCY_BEST_REMOVE = 16;
+  localparam int REFUSED_FULL_BOUND = 72;  // refused add offered alone, specification section Timing simplifications
+  localparam int REFUSED_DONE_BOUND = 244;
 
   // One update holds at most about 1,700 issue slots with the RTL's engine timing (specification,
   // section Partial rebuild), and every accepted operation waits for those ahead of it. Waits are
@@ -341,6 +343,8 @@ module obe_tb;
   int last_latency;
   int worst_latency;  // over operations offered with nothing in flight
   int refusals_in_test;
+  int worst_full_latency;  // refused adds offered alone
+  int worst_done_latency;
 
   // Model streams, one at a time
   string target_folder;
@@ -2733,6 +2737,7 @@ module obe_tb;
 
     localparam int MEDIAN = 30000;
     localparam int GRID = 255;
+    localparam int BAND = 512;
 
     static function int grid_tick(int side, int index);
       return (side == ASK) ? MEDIAN + 1 + index : MEDIAN - 1 - index;
@@ -2753,9 +2758,83 @@ module obe_tb;
       return -1;
     endfunction
 
+    // A tick of the side's band that the intended book does not hold. Verilator ran a do-while loop
+    // here only once, so the loop returns from inside.
+    static function int band_tick(int side);
+      forever begin
+        int tick = (side == ASK) ? MEDIAN + below(BAND) : MEDIAN - 1 - below(BAND);
+        if (!intent.holds(side, tick))
+          return tick;
+      end
+    endfunction
+
+    // Adds of new ticks anywhere in a band of 512 ticks a side and removes of random held levels, with
+    // 96 to 160 levels a side. Its rate is the goal figure, judged by sign-off and not failed here.
+    static task new_tick_stream();
+      int stream = 8000;
+      int ticks[$];
+      longint first_edge = -1;
+      longint last_edge;
+      int unsigned before_rebalances;
+      int refusals_before;
+      int unsigned errors_before;
+      bit [31:0] value;
+      real rate;
+
+      section("128 levels a side, 4 ticks apart, loaded as medians of halves");
+      tick_series(ticks, MEDIAN, 4, 128);
+      load_balanced(ASK, ticks);
+      ticks.delete();
+      for (int i = 0; i < 128; i++)
+        ticks.push_back(MEDIAN - 1 - 4 * i);
+      load_balanced(BID, ticks);
+      drain();
+      reg_read(REG_REBALANCES, value);
+      before_rebalances = value;
+      refusals_before = refusals_in_test;
+      errors_before = seen_errors;
+
+      section("adds of new ticks and removes of held levels offered every cycle");
+      for (int i = 0; i < stream; i++) begin
+        bit [63:0] word;
+        int side = below(2);
+        int count = intent.levels(side);
+        int tick;
+        int unsigned quantity;
+        bit adding = (count < 96) || (count <= 160 && below(2) == 0);
+        if (adding)
+          word = make_op(OP_ADD, side, band_tick(side), random_quantity(), 0);
+        else begin
+          void'(intent.at_rank(side, below(count), tick, quantity));
+          word = make_op(OP_REMOVE, side, tick, 0, 0);
+        end
+        intent.commit(word);
+        offer(word);
+        if (first_edge < 0)
+          first_edge = edge_count;
+        last_edge = edge_count;
+      end
+      drain();
+      reg_read(REG_REBALANCES, value);
+      rate = 1000.0 * stream / ((last_edge - first_edge + 1) * core_period);
+      $display("workload: %0d updates of new ticks in %0d cycles, %0d refusals, %0d unlinks and rebuilds, %0d and %0d levels held",
+               stream, last_edge - first_edge + 1, refusals_in_test - refusals_before, value - before_rebalances,
+               model_levels(BID), model_levels(ASK));
+      $display("FIGURE update_mops %0.1f", rate);
+      if (rate < TARGET_MOPS)
+        $display("workload: %0.1f million a second is below the target of %0.0f", rate, TARGET_MOPS);
+
+      // Every add is of a tick not held and every remove of a held level, so an error beat means
+      // that the stream measured something else.
+      if (seen_errors != errors_before)
+        fail($sformatf("workload: %0d duplicate or missing results in a stream of new ticks and held levels",
+                       seen_errors - errors_before));
+      check_counters("workload of new ticks");
+    endtask
+
     // Levels come and go on a fixed price grid, as a book near the touch does. Adds come singly or in
     // short ascending and descending runs, so that chains form and rebuilds are taken.
-    static task test_workload();
+    static task grid_stream();
       int stream = 4000;
       int ticks[$];
       longint first_edge;
@@ -2827,11 +2906,17 @@ module obe_tb;
       end
       drain();
       reg_read(REG_REBALANCES, value);
-      $display("workload: %0d updates in %0d cycles, %0d refusals, %0d unlinks and rebuilds, %0d and %0d levels held",
+      $display("workload: %0d updates on the grid in %0d cycles, %0d refusals, %0d unlinks and rebuilds, %0d and %0d levels held",
                stream, last_edge - first_edge + 1, refusals_in_test - refusals_before, value - before_rebalances,
                model_levels(BID), model_levels(ASK));
-      $display("FIGURE update_mops %0.1f", 1000.0 * stream / ((last_edge - first_edge + 1) * core_period));
-      check_counters("workload");
+      $display("FIGURE grid_update_mops %0.1f", 1000.0 * stream / ((last_edge - first_edge + 1) * core_period));
+      check_counters("workload on the grid");
+    endtask
+
+    static task test_workload();
+      new_tick_stream();
+      start_core();
+      grid_stream();
     endtask
 
     // TEST: UNCONTENDED LATENCY
@@ -2941,10 +3026,12 @@ module obe_tb;
     // TEST: LATENCY OF REFUSED ADDS OFFERED ALONE
 
     // A refused add is offered with nothing in flight, so its beat is held to the interface's 19
-    // cycles like any other; a later beat is a miss.
+    // cycles like any other; a later beat is a miss. The bound that the specification derives for
+    // the RTL is checked as well.
     static task timed_refusal(int side, int tick, string what);
       longint offered;
       bit [31:0] status;
+      bit done;
       // STATUS bit 1 is set once the engine has finished the work of the last refusal.
       do
         reg_read(REG_STATUS, status);
@@ -2955,19 +3042,85 @@ module obe_tb;
       if (pending.size() != 1 || pending[0].accept_edge != offered + 1)
         fail($sformatf("%s not accepted in the first cycle with the queue empty", what));
       drain(30);
-      $display("latency %s: %0d cycles, %s", what, last_latency, books[0].holds(side, tick) ? "done" : "full");
+      done = books[0].holds(side, tick);
+      $display("latency %s: %0d cycles, %s", what, last_latency, done ? "done" : "full");
+      if (done && last_latency > worst_done_latency)
+        worst_done_latency = last_latency;
+      if (!done && last_latency > worst_full_latency)
+        worst_full_latency = last_latency;
       if (last_latency > LATENCY_LIMIT)
         miss($sformatf("latency of %s is %0d cycles, above %0d", what, last_latency, LATENCY_LIMIT));
+      if (last_latency > (done ? REFUSED_DONE_BOUND : REFUSED_FULL_BOUND))
+        miss($sformatf("latency of %s is %0d cycles, above the bound of %0d for a %s beat", what, last_latency,
+                       done ? REFUSED_DONE_BOUND : REFUSED_FULL_BOUND, done ? "done" : "full"));
     endtask
 
     static function int heavy_key(int level, int position);
       return 20000 + ((2 * position + 1) << (8 - level)) * 4;
     endfunction
 
+    // Input A: a full side of 511 levels with, below level-6 node p, both children and the right
+    // child's two leaves removed. The add just above the left child's left leaf ends at that live
+    // leaf, and the level-6 subtree of three live levels fits.
+    static task hollow_refusals();
+      int ticks[$];
+      section("refused adds below hollowed level-6 nodes of a full side");
+      start_core();
+      tick_series(ticks, 4000, 4, 511);
+      load_balanced(ASK, ticks);
+      drain();
+      for (int region = 0; region < 8; region++) begin
+        int node = 8 * region + 3;
+        remove(ASK, ticks[8 * node + 1]);
+        remove(ASK, ticks[8 * node + 5]);
+        remove(ASK, ticks[8 * node + 4]);
+        remove(ASK, ticks[8 * node + 6]);
+        drain();
+        timed_refusal(ASK, ticks[8 * node] + 1, $sformatf("refused add below hollowed level-6 node %0d", node));
+      end
+      sweep();
+      check_counters("hollowed level-6 nodes");
+    endtask
+
+    // Input B: 262 ascending ticks 2 apart, 40 to 80 of them removed at random, then adds of ticks not
+    // held inside the range, each offered alone.
+    static task thinned_refusals(int side);
+      int ticks[$];
+      int low = 12000;
+      int high = low + 2 * 261;
+      int removes = 40 + below(41);
+      section($sformatf("adds offered alone to %0d ascending ticks with %0d removed", 262, removes));
+      start_core();
+      tick_series(ticks, low, 2, 262);
+      foreach (ticks[i])
+        add(side, ticks[i]);
+      drain();
+      for (int i = 0; i < removes; i++)
+        remove(side, model_at(side, below(model_levels(side))));
+      drain();
+      // Adds go on until ten have been held for the engine, each seen as a beat later than the
+      // uncontended latency, or until 300 have been offered.
+      for (int i = 0, held = 0; i < 300 && held < 10; i++) begin
+        int tick;
+        forever begin
+          tick = low + below(high - low + 1);
+          if (!books[0].holds(side, tick))
+            break;
+        end
+        timed_refusal(side, tick, $sformatf("add %0d to a thinned side", i));
+        if (last_latency > LATENCY_BEST_REMOVE)
+          held++;
+      end
+      sweep();
+      check_counters("thinned side");
+    endtask
+
     static task test_refused_latency();
       int ticks[$];
       int heavy[5] = '{2, 3, 15, 30, 62};
 
+      worst_full_latency = 0;
+      worst_done_latency = 0;
       section("refused adds below dead level-7 nodes of a side of 507 levels, whose checks pass");
       tick_series(ticks, 1000, 4, 511);
       load_balanced(ASK, ticks);
@@ -3003,6 +3156,15 @@ module obe_tb;
       timed_refusal(ASK, 20077, "refused add with the give-up flag set");
       sweep();
       check_counters("refused latency");
+
+      hollow_refusals();
+      for (int stream = 0; stream < 4; stream++)
+        thinned_refusals(stream % 2 ? BID : ASK);
+
+      $display("refused latency: worst full %0d cycles (bound %0d), worst done %0d cycles (bound %0d), limit %0d",
+               worst_full_latency, REFUSED_FULL_BOUND, worst_done_latency, REFUSED_DONE_BOUND, LATENCY_LIMIT);
+      $display("FIGURE refused_full_cycles %0d", worst_full_latency);
+      $display("FIGURE refused_done_cycles %0d", worst_done_latency);
     endtask
 
     // TEST: RANDOM MIXED TRAFFIC
@@ -3314,6 +3476,317 @@ module obe_tb;
       end
       check_counters("queries after STATUS reads");
     endtask
+
+    // TEST: STATUS AROUND ONE OPERATION
+
+    // A STATUS read is one sample, so it never shows the engine idle with an operation queued. One
+    // query, add or change is accepted at each core_clk offset from ten cycles before the request to
+    // past the acknowledge. The slow reg_clk of this run moves the sample across the core_clk phase.
+    static task test_status_idle();
+      int offsets = 60;
+      int held = 40100;
+      int reads = 0;
+      int wrong = 0;
+      int values[4] = '{0, 0, 0, 0};
+      string first_wrong = "";
+
+      section("STATUS read around one query, add or change, accepted at each offset");
+      start_core();
+      offer(make_op(OP_ADD, ASK, held, random_quantity(), 0));
+      offer(make_op(OP_ADD, BID, held - 200, random_quantity(), 0));
+      drain();
+      expect_reg(REG_STATUS, 32'h3, "STATUS at rest");
+
+      for (int pass = 0; pass < 3; pass++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int offset = 0; offset < offsets; offset++) begin
+            int side = below(2);
+            int tick = (side == ASK) ? held + 1 + offset : held - 201 - offset;
+            string name = (kind == 0) ? string'("a query") : (kind == 1) ? string'("an add") : string'("a change");
+            bit [63:0] word;
+            bit [31:0] value;
+            longint request_edge;
+            longint ack_edge;
+            longint accept_edge;
+            longint beat_edge;
+            string problem = "";
+
+            case (kind)
+              0: word = make_op(OP_QUERY, side, 0, 0, below(2));
+              1: word = make_op(OP_ADD, side, tick, random_quantity(), 0);
+              default: word = make_op(OP_CHANGE, side, (side == ASK) ? held : held - 200, random_quantity(), 0);
+            endcase
+
+            // offsets count core cycles from one reg_clk cycle before the request
+            reg_next_drive();
+            fork
+              begin
+                reg_next_drive();
+                request_edge = edge_count;
+                reg_access(0, REG_STATUS, 0, value);
+              end
+              begin
+                core_align();
+                repeat (offset) next_drive();
+                offer(word);
+                op_valid = 0;
+                accept_edge = pending[pending.size() - 1].accept_edge;
+              end
+              begin
+                @(posedge reg_ack);
+                ack_edge = edge_count;
+              end
+            join
+            drain(10);
+            beat_edge = accept_edge + last_latency;
+            if (kind == 1) begin
+              offer(make_op(OP_REMOVE, side, tick, 0, 0));
+              drain(10);
+            end
+
+            // An operation held from before the request to after the acknowledge is seen by the sample.
+            reads++;
+            if (value > 3 || value == 2)
+              problem = "a value that no single cycle gives";
+            else if (accept_edge <= request_edge && beat_edge > ack_edge && value != 0)
+              problem = "the operation was outstanding for the whole access, so 0 is expected";
+            else if (accept_edge > ack_edge && value != 3)
+              problem = "the operation came after the acknowledge, so 3 is expected";
+            if (value <= 3)
+              values[value]++;
+            if (problem != "") begin
+              string text = $sformatf("STATUS read %h with %s accepted %0d core cycles after the request and %0d before the acknowledge, %s",
+                                      value, name, accept_edge - request_edge, ack_edge - accept_edge, problem);
+              if (wrong < 5)
+                $display("%s", text);
+              if (wrong == 0)
+                first_wrong = text;
+              wrong++;
+            end
+          end
+
+      $display("STATUS reads around one operation: %0d reads, %0d of 0x0, %0d of 0x1, %0d of 0x2, %0d of 0x3", reads,
+               values[0], values[1], values[2], values[3]);
+      $display("FIGURE status_reads_wrong %0d", wrong);
+      if (wrong != 0)
+        fail($sformatf("%0d of %0d STATUS reads wrong, the first: %s", wrong, reads, first_wrong));
+      if (values[0] == 0 || values[3] == 0)
+        fail("the offsets did not take the operation across the STATUS sample");
+      check_counters("after STATUS reads around one operation");
+    endtask
+
+    // TEST: REFUSED ADDS AT ONE A CYCLE
+
+    localparam real REFUSED_MOPS = 333.0;  // eleven results a flush of 33 cycles
+
+    static longint refused_first_beat;
+    static longint refused_last_beat;
+    static int refused_beats;
+    static longint refused_gap_edge[2];  // beats that the first and the last gap follow
+    static int refused_gap_beat[2];
+    static int refused_full;
+
+    static task watch_beats(int count);
+      refused_beats = 0;
+      refused_full = 0;
+      while (refused_beats < count) begin
+        @(posedge core_clk);
+        #(core_period * 0.5);
+        if (res_valid) begin
+          if (refused_beats == 0) begin
+            refused_first_beat = edge_count;
+            refused_gap_beat = '{-1, -1};
+          end else if (edge_count > refused_last_beat + 1) begin
+            if (refused_gap_beat[0] < 0) begin
+              refused_gap_edge[0] = refused_last_beat;
+              refused_gap_beat[0] = refused_beats - 1;
+            end
+            refused_gap_edge[1] = refused_last_beat;
+            refused_gap_beat[1] = refused_beats - 1;
+          end
+          refused_last_beat = edge_count;
+          refused_beats++;
+          if (res_data[10:8] == ST_FULL)
+            refused_full++;
+        end
+      end
+    endtask
+
+    // Adds offered one a cycle from rest, judged by the rate of their beats. Each flush leaves a gap
+    // in the beats, so the rate is taken over whole periods, from the beat before the first gap to
+    // the beat before the last. Otherwise the last period would be charged its gap without all of
+    // its beats.
+    static task refused_stream(string name, int side, int ticks[$], int rule);
+      real rate;
+      longint span;
+      longint periods_span;
+      int periods_beats;
+      drain();
+      full_rule = rule;
+      fork
+        watch_beats(ticks.size());
+        begin
+          foreach (ticks[i])
+            offer(make_op(OP_ADD, side, ticks[i], random_quantity(), 0));
+          op_valid = 0;
+        end
+      join
+      full_rule = FULL_MAYBE;
+      drain();
+      span = refused_last_beat - refused_first_beat + 1;
+      periods_span = refused_gap_edge[1] - refused_gap_edge[0];
+      periods_beats = refused_gap_beat[1] - refused_gap_beat[0];
+      rate = (periods_beats > 0) ? mops(periods_beats, periods_span) : mops(refused_beats, span);
+      $display("%s: %0d adds, %0d full, %0d beats in %0d cycles, %0d of them between the first and the last gap in %0d, %0.1f million a second",
+               name, ticks.size(), refused_full, refused_beats, span, periods_beats, periods_span, rate);
+      $display("FIGURE %s_mops %0.1f", name, rate);
+      if (rate < REFUSED_MOPS)
+        miss($sformatf("%s: %0.1f million beats a second, below %0.0f", name, rate, REFUSED_MOPS));
+    endtask
+
+    static task test_refused_rate();
+      int ticks[$];
+      int later[$];
+
+      section("600 adds between the levels of a full ask side, one a cycle");
+      start_core();
+      tick_series(ticks, 10000, 2, SIDE_CAPACITY);
+      full_rule = FULL_NEVER;
+      load_balanced(ASK, ticks);
+      full_rule = FULL_MAYBE;
+      drain();
+      if (model_levels(ASK) != SIDE_CAPACITY)
+        fail($sformatf("a median-first load of %0d ask levels holds %0d", SIDE_CAPACITY, model_levels(ASK)));
+      for (int i = 0; i < 600; i++)
+        later.push_back(10001 + 2 * below(SIDE_CAPACITY - 1));
+      refused_stream("refused_full_side", ASK, later, FULL_ALWAYS);
+
+      // Every add below the lowest ask or above the highest bid goes left at each node.
+      for (int side = 0; side < 2; side++) begin
+        string name = (side == ASK) ? string'("refused_ask_below") : string'("refused_bid_above");
+        int refusals_before;
+        section($sformatf("%s ticks toward the edge to the first refusal, then 600 adds beyond it, one a cycle",
+                          (side == ASK) ? "ask" : "bid"));
+        start_core();
+        refusals_before = refusals_in_test;
+        for (int i = 0; i <= 256; i++)
+          offer(make_op(OP_ADD, side, (side == ASK) ? 10256 - i : 10000 + i, random_quantity(), 0));
+        op_valid = 0;
+        drain();
+        if (refusals_in_test == refusals_before)
+          fail($sformatf("%s: no refusal after 257 adds toward the edge", name));
+        $display("%s: %0d levels held after 257 adds", name, model_levels(side));
+        later.delete();
+        for (int i = 0; i < 600; i++)
+          later.push_back((side == ASK) ? 9999 - i : 10257 + i);
+        refused_stream(name, side, later, FULL_MAYBE);
+        sweep();
+      end
+      check_counters("after refused adds one a cycle");
+    endtask
+
+    // TEST: WRITE CUT BY A REG RESET AS THE ENGINE LEAVES RESET
+
+    // A write of CONTROL with enable set waits through a core reset, and edge 0 of a reg reset falls
+    // from edge R to edge R + 5, around edge R + 3 where the engine takes a waiting request. The
+    // requester is reset with the port, so it moves its fields just after edge 0. The write may take
+    // effect with its own fields or not at all, and CONTROL is 1 either way.
+    static task test_reg_reset_fields();
+      int wrong = 0;
+      int cuts = 0;
+      int placed[5] = '{0, 0, 0, 0, 0};
+      string first_wrong = "";
+
+      section("write of CONTROL waiting through a core reset, cut by a reg reset near edge R + 3");
+      drain();
+      for (int round = 0; round < 20; round++)
+        for (int target = 0; target < 5; target++) begin
+          int variant = (round + target) % 4;
+          bit [11:0] moved_address = (variant == 2) ? (REG_CONTROL | 12'h2) : (variant == 3) ? 12'h028 : REG_CONTROL;
+          bit [31:0] moved_data = (variant == 1) ? 32'h3 : (variant == 2) ? 32'h2 : 32'h0;
+          realtime edge_zero;
+          realtime release_edge;
+          longint rises = reg_ack_rises;
+          int position;
+          bit [31:0] control;
+          bit [31:0] levels;
+          string problem = "";
+          string what;
+
+          // the write waits from the fifth cycle of a core reset
+          core_align();
+          op_valid = 0;
+          core_rst_n = 0;
+          repeat (4) next_drive();
+          reg_next_drive();
+          reg_addr = REG_CONTROL;
+          reg_write = 1;
+          reg_wdata = 32'h1;
+          reg_req = 1;
+          core_align();
+          repeat (RESET_CORE_CYCLES) next_drive();
+
+          reg_next_drive();
+          reg_rst_n = 0;
+          reg_req = 0;
+          edge_zero = $realtime + 0.75 * reg_period;
+          fork
+            begin
+              // edge R lies target to target + 1 core cycles before edge 0
+              core_align();
+              while ($realtime + 1.75 * core_period <= edge_zero - target * core_period)
+                next_drive();
+              release_edge = $realtime + 0.75 * core_period;
+              core_rst_n = 1;
+              intent = new;
+              offer(make_op(OP_ADD, ASK, 20000 + round, random_quantity(), 0));
+              offer(make_op(OP_ADD, ASK, 20100 + target, random_quantity(), 0));
+              op_valid = 0;
+            end
+            begin
+              @(posedge reg_clk);
+              #(0.02);
+              reg_addr = moved_address;
+              reg_wdata = moved_data;
+              repeat (RESET_REG_CYCLES - 1) reg_next_drive();
+              reg_rst_n = 1;
+            end
+          join
+          position = $rtoi((edge_zero - release_edge) / core_period);
+          placed[(position > 4) ? 4 : position]++;
+          what = $sformatf("write of 1 to CONTROL cut by a reg reset %0.2f core cycles after edge R, moved to %h with %h",
+                           (edge_zero - release_edge) / core_period, moved_address, moved_data);
+
+          drain(20);
+          repeat (4) reg_next_drive();
+          if (reg_ack_rises != rises)
+            problem = "reg_ack rose for the cut write";
+          reg_read(REG_CONTROL, control);
+          reg_read(REG_ASK_LEVELS, levels);
+          if (problem == "" && control != 32'h1)
+            problem = $sformatf("CONTROL reads %h, expected 1", control);
+          if (problem == "" && levels != 2)
+            problem = $sformatf("ASK_LEVELS reads %0d after two adds, so the book was cleared", levels);
+          if (problem == "")
+            expect_ready(1, 20, what);
+          cuts++;
+          if (problem != "") begin
+            if (wrong < 5)
+              $display("%s: %s", what, problem);
+            if (wrong == 0)
+              first_wrong = {what, ": ", problem};
+            wrong++;
+          end
+        end
+
+      $display("writes cut by a reg reset as the engine leaves reset: %0d, with edge 0 after edge R + 0 to 4: %0d %0d %0d %0d %0d",
+               cuts, placed[0], placed[1], placed[2], placed[3], placed[4]);
+      $display("FIGURE reg_cut_writes_wrong %0d", wrong);
+      if (wrong != 0)
+        fail($sformatf("%0d of %0d cut writes acted with other fields, the first: %s", wrong, cuts, first_wrong));
+      start_core();
+      check_counters("after writes cut as the engine leaves reset");
+    endtask
   endclass
 
   // RUN
@@ -3382,14 +3855,14 @@ module obe_tb;
     reg_period = 10.0;
     reg_phase = 0.5 + 0.001 * below(9000);
     // A slightly long reg_clk makes its phase against core_clk slide through every value.
-    if (test_name inside {"resets", "registers"})
+    if (test_name inside {"resets", "registers", "status_idle", "reg_reset_fields"})
       reg_period = 10.013;
 
     case (test_name)
       "operations": watchdog_cycles = 20000;
       "attach": watchdog_cycles = 150000;
       "best": watchdog_cycles = 20000;
-      "failures": watchdog_cycles = 250000;
+      "failures": watchdog_cycles = 350000;
       "occupancy": watchdog_cycles = 1500000;
       "ascending": watchdog_cycles = 100000;
       "descending": watchdog_cycles = 100000;
@@ -3398,10 +3871,13 @@ module obe_tb;
       "failing_burst": watchdog_cycles = 100000;
       "shrink": watchdog_cycles = 200000;
       "choice": watchdog_cycles = 100000;
-      "refused_latency": watchdog_cycles = 60000;
+      "refused_latency": watchdog_cycles = 400000;
       "resets": watchdog_cycles = 200000;
-      "registers": watchdog_cycles = 250000;
-      "workload": watchdog_cycles = 30000;
+      "registers": watchdog_cycles = 450000;
+      "status_idle": watchdog_cycles = 150000;
+      "reg_reset_fields": watchdog_cycles = 100000;
+      "refused_rate": watchdog_cycles = 100000;
+      "workload": watchdog_cycles = 250000;
       "latency": watchdog_cycles = 20000;
       "random": watchdog_cycles = 800000;
       "queries": watchdog_cycles = 20000;
@@ -3434,8 +3910,9 @@ module obe_tb;
     join
     Bench::idle(2);
 
-    // The bench is held to twelve runs, so the step, step flush and capacity tests and the model's
-    // streams also run inside the listed runs of the same subject.
+    // The bench is held to twelve runs, so the step, step flush, capacity and refused rate tests, the
+    // model's streams and the STATUS and cut write tests also run inside the listed runs of the same
+    // subject.
     case (test_name)
       "operations": Bench::test_operations();
       "attach": begin
@@ -3449,6 +3926,7 @@ module obe_tb;
         Bench::test_step_flush();
         Bench::test_full_level_flush();
         Bench::test_failing_burst();
+        Bench::test_refused_rate();
       end
       "occupancy": begin
         Bench::test_occupancy_streams();
@@ -3467,7 +3945,14 @@ module obe_tb;
       "choice": Bench::test_choice();
       "refused_latency": Bench::test_refused_latency();
       "resets": Bench::test_resets();
-      "registers": Bench::test_registers();
+      "registers": begin
+        Bench::test_registers();
+        Bench::test_status_idle();
+        Bench::test_reg_reset_fields();
+      end
+      "status_idle": Bench::test_status_idle();
+      "reg_reset_fields": Bench::test_reg_reset_fields();
+      "refused_rate": Bench::test_refused_rate();
       "workload": Bench::test_workload();
       "latency": Bench::test_latency();
       "random": begin

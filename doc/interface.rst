@@ -147,8 +147,10 @@ Timing
 
 * ``op_ready`` is low during a core reset as section Resets gives, while the
   control register's enable bit is clear, and while the operation queue cannot
-  take another operation. With the queue empty it is high, so a continuous
-  stream of operations of any kind is accepted at one per cycle.
+  take another operation. With the queue empty it is high. Queries, changes,
+  and adds and removes that do not fail, start no rebuild and take no rank-0
+  pass are accepted at one per cycle. A remove of the best level holds two
+  slots, because its rank-0 pass takes the next one.
 * The latency of an operation is the number of ``core_clk`` edges from the edge
   that accepts it to the edge that raises its ``res_valid``. With no older
   operation in flight and STATUS bit 1 set when it is accepted, it is at most
@@ -208,6 +210,7 @@ Each access is served once, however long ``reg_req`` stays high. A new access
 starts when ``reg_req`` rises again, which the requester must not do before it
 sees ``reg_ack`` low. ``reg_rdata`` is zero while ``reg_ack`` is low. An access
 to an unused address is acknowledged, reads zero and writes nothing.
+``reg_clk`` may stop while no access is in progress and ``reg_rst_n`` is high.
 
 ========  ==============  ======  ======================================================
 Address   Name            Access  Contents

@@ -564,10 +564,11 @@ In this scheme the beat of a refused add leaves two cycles after an ordinary
 one, 17 cycles after acceptance when it is offered alone, and never waits for
 a census or a traversal. The RTL waits for the engine's choice, and for the
 rebuild when a subtree passes, so its beat comes later and misses the 19
-cycles of the Interface note (section Timing simplifications). The cost is that an add is ``full`` where only a census
-could have made room. A retry after the census, which the first version of
-this scheme had, keeps such an add but gives its beat after about 41 cycles,
-and after about 190 when every subtree needs a census.
+cycles of the Interface note (section Timing simplifications). The cost is
+that an add is ``full`` where only a census could have made room. A retry
+after the census, which the first version of this scheme had, keeps such an
+add but gives its beat after about 41 cycles, and after about 190 when every
+subtree needs a census.
 
 Failure marks change in one rule. A cancelled add whose search ends at a live
 level-8 node sets its mark only when no subtree of its path fits, and its probe
@@ -1164,11 +1165,12 @@ both sides. The stream of new ticks loads 128 levels a side, 4 ticks apart,
 as medians of halves, and then offers 8,000 operations, each on a random
 side: an add of a tick not held, uniform over 512 ticks from the touch on
 that side, or a remove of a random held level. A side below 96 levels gets
-an add and one above 160 a remove. Its adds land all over the band, and REBALANCES
-grows by 3,273 to 3,689 over its 8,000 operations, against 1,177 to 1,285
-over the 4,000 of the grid stream. Both figures are of four seeds. The listed workload run (seed 1) gives 71.5
-for new ticks, which is the figure judged against the 250 asked, and 256.5
-for the grid. The slots of an update split as follows.
+an add and one above 160 a remove. Its adds land all over the band, and
+REBALANCES grows by 3,273 to 3,689 over its 8,000 operations, against 1,177
+to 1,285 over the 4,000 of the grid stream. Both rates in the table are of
+four seeds. The listed workload run (seed 1) gives 71.5 for new ticks, which
+is the figure judged against the 250 asked, and 256.5 for the grid. The
+slots of an update split as follows.
 
 ==========================  ======  ======  ======  =========  ======  ======
 Stream                      Cancel  Choice  Census  Traversal  Writes  Update
@@ -1222,8 +1224,9 @@ the subtree one a cycle and its last take follows its issue by 12 cycles,
 ``S + 12`` cycles in all. One drain cycle follows, the add issues again in the
 next cycle, and its beat leaves 14 cycles after that issue, as for any
 operation. The ``done`` beat therefore leaves ``61 + W + C + S`` cycles after
-acceptance, which gives 64 for a refused add below a dead level-7 node and 66
-below a hollowed level-6 node (``W = 0``, ``C = 2`` and ``S = 3``).
+acceptance. That is 64 for a refused add below a dead level-7 node (``W``,
+``C`` and ``S`` of 1) and 66 below a hollowed level-6 node (``W = 0``,
+``C = 2`` and ``S = 3``), as measured.
 
 ``S`` is bounded by the check. A subtree topped at level 1 or below fits with
 at most 127 live levels. At the root the layout's new slots at each level

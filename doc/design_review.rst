@@ -486,11 +486,13 @@ file in ``tb/targets``, its side and its number, as the bench prints it
      - Define an uncontended operation as one accepted while STATUS bit 1 is
        set, and give the longest wait behind a rebuild in the interface.
      - The Interface note defines the bound from STATUS bit 1 and gives the
-       wait behind rebuilds. Every bench run fails when two results are more
-       than 3,400 cycles apart, twice the bound of one update, and the drift
-       streams measure 6,923 cycles from acceptance behind twelve queued
+       longest hold of one update and the longest wait behind rebuilds, which
+       the specification derives from the RTL (section Timing
+       simplifications). Every bench run fails when two results are more than
+       3,400 cycles apart, above the bound of one update, and the drift
+       streams give the longest wait measured, behind twelve queued
        rebuilds. No case offers an operation exactly in the cycle after a
-       trigger's beat.
+       trigger's beat, and no run comes near either bound.
    * - C4
      - The rebuild's restore, done "as for a flush", undoes the trigger's own
        update. When the cancel starts in the cycle after the trigger's resolve,
@@ -856,7 +858,8 @@ file in ``tb/targets``, its side and its number, as the bench prints it
        window of 128 are unchanged, the largest window falls from 255 to 254
        and the lowest refusal found from 94 to 70. The specification gives
        the wait behind engine work (up to 766 slots, row C3), and the
-       Interface note gives it with the RTL's figure of about 1,700 cycles.
+       Interface note gives it with the RTL's bound (specification, section
+       Timing simplifications).
        The RTL gives the same statuses, but a refused add's beat waits for
        the engine's decision, and a ``done`` comes from its replay after the
        rebuild (specification, section Timing simplifications), so the row

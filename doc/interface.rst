@@ -156,12 +156,12 @@ Timing
   operation in flight and STATUS bit 1 set when it is accepted, it is at most
   19 cycles. The design gives 15, or 16 for a remove that takes the best level
   of its side.
-* An add that starts a rebuild, and every operation accepted after it, waits
-  for the rebuild, and ``op_ready`` is low while the rebuild needs the tree.
-  One update holds the tree for up to about 1,700 cycles (a whole side rebuilt
-  with its census), and an operation waits for every update ahead of it in
-  the queue, 6,923 cycles at most in the bench's drifting window of 254
-  levels.
+* Every operation behind an add or remove that starts a rebuild waits for the
+  rebuild, and ``op_ready`` stays high until the queue is full. One update
+  holds the tree for at most 1,825 cycles. An operation waits for every update
+  ahead of it in the queue and for one more update whose beat has already
+  left, so its latency is at most 44,067 cycles (specification, section Timing
+  simplifications).
 * An add refused at a live level-8 node misses the 19 cycles above when a
   subtree of its path fits, because its beat waits for the rebuild engine.
   Accepted with no older operation in flight and STATUS reading 0x3, it

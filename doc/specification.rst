@@ -692,8 +692,8 @@ An operation accepted while the engine works waits for it. One update holds
 at most 766 slots (section Slots per update), so an operation accepted just
 after a trigger's beat can wait about that long. The 19 cycles of the
 Interface note hold only for an operation accepted while STATUS bit 1 is
-set, as the note says (row C3). With the RTL's timing (section RTL) the same
-count gives about 1,700 slots.
+set, as the note says (row C3). The RTL's engine holds issue longer, and
+section Timing simplifications bounds its hold and the wait that follows.
 
 Buffer bound
 ^^^^^^^^^^^^
@@ -1186,9 +1186,9 @@ The choice column holds the restore wait and the path search, 17 slots a
 rebuild, and the two decision cycles, and is the largest difference from the
 specified timing. The census
 reads a whole side in about 270 slots, so a window of 254 holds about 576 slots
-a move. The bench allows 3,400 cycles between two results, twice the bound
-of about 1,700, and a drain of 3,400 cycles for each operation outstanding
-and one more.
+a move. The bench allows 3,400 cycles between two results, more than the
+longest hold of one update below, and a drain of 3,400 cycles for each
+operation outstanding and one more.
 
 A refused add offered alone, with STATUS reading 0x3, meets nothing in the
 queue or the tree, so its latency follows from the engine's states
@@ -1241,6 +1241,96 @@ without. So ``S`` is at most 147, and the ``done`` beat leaves at most
 reaches either. The testbench's ``refused_latency`` run
 (``make bench-targets``) measured ``full`` beats at 40 to 53 cycles and
 ``done`` beats at 64 to 84 over four seeds, and fails on the 19 cycles.
+
+An update that starts the engine holds issue from its own slot to the first
+slot in which issue resumes, and every operation behind it waits that long.
+Counted in issue slots, one a cycle, from the update's own, with ``W``, ``C``
+and ``S`` as above:
+
+==========================================================  =====================
+Step                                                        Slots
+==========================================================  =====================
+The update's own slot                                       1
+Slots issued behind it up to its resolve, cancelled         11
+Cancel or flush, registered at resolve                      1
+Wait for the restore                                        7, or 8 after a flush
+Path search, issue and record down to level 7               9
+Wait for the level-7 record when only it fits               ``W``, 0 or 1
+Demand counts, one a cycle                                  ``C``
+Last check and decision                                     2
+Census, each direction tried                                ``S + 13``
+Subtree given up in both directions, next pick              9
+Traversal, first issue to last take                         ``S + 12``
+Drain, and the cycle in which issue sees the engine idle    2
+==========================================================  =====================
+
+An attach whose chosen subtree passes the check from the free counts
+therefore holds ``45 + W + C + S`` slots, and a shrink one slot more when it
+waits for its remove's rank-0 pass. A census adds ``S + 13`` when it passes in
+its first direction and ``2S + 26`` when it passes only in the second. A
+subtree given up costs ``2S + 35`` before the next one is censused, and when
+every subtree is given up, the drain follows the last pick in place of the
+traversal. A refused add waits one slot more for its restore. When it passes
+its check, its replay issues in the slot in which issue resumes, as an
+ordinary add, and can itself attach at level 8 and start the engine.
+
+The terms are bounded as follows:
+
+* ``C`` is at most 36, as above. A census runs only when no subtree that fits
+  passes the check from the free counts. A level-7 subtree that fits holds at
+  most one live level, which its layout keeps in the old top's slot, so it
+  always passes. Every census therefore has its candidates at levels 0 to 6, ``C`` of
+  at most 35 and ``W`` of 0.
+* A subtree topped at level ``L`` fits with at most ``2**(8-L) - 1`` live
+  levels, so ``S`` is at most 255 at the root and 127, 63, 31, 15, 7 and 3 at
+  levels 1 to 6. A shrink rebuilds a side that holds less than half of its
+  peak, which is at most 511, so also at most 255.
+* Each subtree is censused at most once, in at most two directions, because a
+  subtree given up is marked tried.
+* A refused add whose check passes rebuilds at most 147 live levels, as above.
+
+The worst case of each trigger is then:
+
+=======================================================================================  =====
+Trigger                                                                                  Slots
+=======================================================================================  =====
+Shrink after a rank-0 pass, census of 255 levels passing only in its second direction    838
+Attach, subtrees at levels 1 to 6 given up, the root's census as in the shrink           1,573
+Refused add that ends ``full``, with the same census as the attach                       1,574
+Refused add that passes its check and whose replay is that attach                        1,802
+=======================================================================================  =====
+
+The attach counts ``31 + 35`` slots to its decision, ``2 * 246 + 6 * 35`` =
+702 for the six subtrees given up, ``2 * 255 + 26`` = 536 for the root's
+census and ``255 + 14`` = 269 for its traversal and drain. The refused add
+that passes holds ``46 + 36 + 147`` = 229 slots until its replay issues, with
+``W + C`` at most 36. An entry whose failure mark proves wrong first holds a
+flush of 23 slots as a probe and is then issued as the update (section Flush
+and replay). One update therefore holds issue for at most 1,802 + 23 = 1,825
+slots. The bound adds the largest of each term separately, and we have not
+built a tree that reaches it.
+
+An accepted operation waits for the updates ahead of it. The queue counts it
+among its 24 outstanding operations, so at most 23 are ahead of it. One more
+update can still hold the tree after its entry has left the queue, because an
+attach, a shrink and a refused add that ends ``full`` give their beats before
+their engine work ends, and the engine serves one update at a time. The
+operation therefore waits for at most 24 holds of 1,825 slots. Its own
+latency is at most 244 cycles, for a refused add whose check passes, and 23
+more when its own failure mark proves wrong. So the latency of an accepted
+operation is at most 24 times 1,825 plus 267, which is 44,067 cycles. A book
+clear during the wait is not counted.
+
+A monitor of the engine's states, added to the testbench for this count and
+not kept, matched these sums at every one of the 11,619 engine starts of the
+runs ``ascending``, ``descending``, ``fill``, ``drift``, ``shrink``,
+``occupancy``, ``choice``, ``attach``, ``workload`` and ``refused_latency``
+(seed 1). The longest hold was 821 slots, an attach in ``refused_latency``
+whose census of 243 levels passed only in its second direction, with ``C`` of
+21. A refused add that passed its check and whose replay started a census
+held 788 slots in all. The longest wait that the bench reported in these runs
+is 6,923 cycles from acceptance, on the window of 254 levels drifting, behind
+twelve whole-side rebuilds of 576 slots.
 
 Trial synthesis and placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1339,13 +1429,12 @@ Open items
 * Place-rb3 misses setup by 2.0 ps on 24 endpoints of the level-2 and
   level-3 flop levels, the level-3 free map and the level-8 write data
   (section Trial synthesis and placement).
-* An operation waits for every update ahead of it in the queue, and each can
-  hold up to 766 slots, or about 1,700 with the RTL's timing. A count by
-  hand, not run, gives about 1,950 with the RTL's timing when the last
-  candidate passes its census only in the second direction. On the drifting
-  window of 254 the longest wait from acceptance was 6,923 cycles, behind
-  twelve whole-side rebuilds of 576 cycles each, as the model's serial
-  timing gives. The Interface note gives these figures (row C3).
+* An operation waits for every update ahead of it in the queue. With the
+  RTL's timing one update can hold issue far longer than the 766 slots of the
+  specified sequence, and an accepted operation can wait for 24 such holds.
+  Section Timing simplifications derives both bounds, which add the largest
+  terms separately and lie well above the waits measured, and the Interface
+  note gives them (row C3).
 * The rebuild's pipeline model is scaled to three and four levels. It reaches
   no census that gives a subtree up, and has no core reset, register port or
   book clear (row E9). It does not have the path release in the check from

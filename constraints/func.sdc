@@ -30,14 +30,10 @@ set_input_delay {*}$core_outside -max 150 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # REGISTER PORT
-set_input_delay {*}$reg_outside -max 4000 [get_ports {reg_req reg_rst_n}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_rst_n}]
+set_input_delay {*}$reg_outside -max 4000 [get_ports {reg_req reg_rst_n reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_rst_n reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$reg_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
-
-# The requester holds these for the whole handshake and only core_clk registers read them,
-# so they are bounded by the crossing below. The zero delay only ties them to reg_clk.
-set_input_delay {*}$reg_outside 0 [get_ports {reg_write reg_addr[*] reg_wdata[*]}]
 
 # SCAN
 # The functional mode holds scan_en low, as the shift mode holds it high, since the block has no

@@ -28,14 +28,10 @@ set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # REGISTER DOMAIN PORTS
-set_input_delay {*}$reg_outside -max 4000 [get_ports {reg_req reg_rst_n scan_in[8]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_rst_n scan_in[8]}]
+set_input_delay {*}$reg_outside -max 4000 [get_ports {reg_req reg_rst_n reg_write reg_addr[*] reg_wdata[*] scan_in[8]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_rst_n reg_write reg_addr[*] reg_wdata[*] scan_in[8]}]
 set_output_delay {*}$reg_outside -max 4000 [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
-
-# The requester holds these for the whole handshake and only core_clk registers read them,
-# so they are bounded by the crossing below. The zero delay only ties them to reg_clk.
-set_input_delay {*}$reg_outside 0 [get_ports {reg_write reg_addr[*] reg_wdata[*]}]
 
 # CLOCK CROSSINGS
 # The two shift clocks come from separate tester channels and are taken as asynchronous. No chain

@@ -123,3 +123,4 @@ rel-9-eco2,4d87ec1 (ECO second pass opening on the first pass's extraction; laun
 rel-9,4d87ec1 (make signoff from a clean clone; SIGNOFF FAIL on the stale slack pending row only: setup met; goals open; own clock slew fails on 7 pins at 83.2 ps),final,63355,0.005404,0,0.004088,0,0,12385,0.566,rebuild_timing.rst
 tr9,5c644b3 (trial: trunk driver copy as a fourth ECO pass on rel-9's last ECO database at 8 threads; own clock slew passes at 65.9 ps; flow extraction),5_6_eco,63355,0.00075,0,0.00275,,0,,,rebuild_timing.rst
 rel-10,5459db3 (make signoff in a copy of rel-9's build folder; stages to the detailed route taken from rel-9; SIGNOFF OPEN: power and IR tool rows and goals; own clock slew passes at 65.9 ps),final,63355,0.005187,0,0.004197,0,0,12384,0.566,rebuild_timing.rst
+rel-11-place,dc768a8 (make signoff from a clean clone; stopped after placement: the early sign-off of commit 717c466 failed its sdc check on the request field ports; level-8 read-modify-write from the macros' read data to their write data),3_place,,-0.04435,-3.63782,0.01121,,,,,rebuild_timing.rst

@@ -124,3 +124,5 @@ rel-9,4d87ec1 (make signoff from a clean clone; SIGNOFF FAIL on the stale slack 
 tr9,5c644b3 (trial: trunk driver copy as a fourth ECO pass on rel-9's last ECO database at 8 threads; own clock slew passes at 65.9 ps; flow extraction),5_6_eco,63355,0.00075,0,0.00275,,0,,,rebuild_timing.rst
 rel-10,5459db3 (make signoff in a copy of rel-9's build folder; stages to the detailed route taken from rel-9; SIGNOFF OPEN: power and IR tool rows and goals; own clock slew passes at 65.9 ps),final,63355,0.005187,0,0.004197,0,0,12384,0.566,rebuild_timing.rst
 rel-11-place,dc768a8 (make signoff from a clean clone; stopped after placement: the early sign-off of commit 717c466 failed its sdc check on the request field ports; level-8 read-modify-write from the macros' read data to their write data),3_place,,-0.04435,-3.63782,0.01121,,,,,rebuild_timing.rst
+keep-1,3b91ac3 (trial: level units kept as modules in synthesis; make place at four threads),3_place,78995,-0.0408,-0.5855,,,,16052,,keep_hierarchy.rst
+keep-3,3b91ac3 (trial: keep-1 with SYNTH_OPT_HIER; make place at four threads),3_place,72041,-0.0138,-0.0369,,,,14464,,keep_hierarchy.rst

@@ -80,8 +80,8 @@ on commit 4d87ec1 in 23 minutes.
 | Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, 49.6 mW for the nine and 75.2 mW in all | `full` of rel-10, power instance list |
 | DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-10, drc, lvs, routing |
 | No input port reaches an output without a register | none | none on rel-10's routed database | `make feedthrough` of rel-10 |
-| Latency, uncontended | <= 19 cycles | 16 | bench, `latency` run |
-| Sustained add and remove rate | >= 250 M/s | 254.5 M/s on the mixed workload; ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8, failing and duplicate bursts 339 | bench, `workload`, `occupancy`, `random` and `failures` runs |
+| Latency, uncontended | <= 19 cycles | 16; a refused add offered alone with a subtree of its path that fits: `full` at 40 to 53 cycles and `done` at 64 to 84 (derived bounds 72 and 244) | bench, `latency` run; `make bench-targets`, run `refused_latency` (fails on 19) |
+| Sustained add and remove rate | >= 250 M/s | 71.5 M/s on adds of new ticks and removes at 96 to 160 live levels a side over a band of 512 ticks (71.5 to 93.8 over four seeds); 256.5 on the grid stream of held ticks (194.6 to 295.8); ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8; failing and duplicate bursts 339, refused adds on a full side 333.3 | bench, `workload`, `occupancy`, `random` and `failures` runs |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.09% of branches | `full` of rel-10 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | `full` of rel-10 |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
@@ -197,18 +197,24 @@ Open:
   with this one failure; not run on rel-9's or rel-10's views).
 - Occupancy: the guaranteed occupancy is 30 live levels by argument and the
   lowest refusal found is 70, against the 128 asked.
-- Update rates while rebuilding stay under 250 million a second: ascending
-  and descending ticks 56.2, random fills 27.7, a drifting window 100.8 on
-  the bench. The RTL's census reads every key and its engine searches the path
-  after the restore, and `model/review/rate_bound.py` shows that no choice of
-  subtree reaches 250 for ascending or random ticks with the specified
-  trigger. The mixed workload keeps 254.5.
-- A refused add that waits for the engine answers 64 cycles after acceptance
-  when its check passes and 40 when full, against the 19 of the Interface
-  note (`make bench-targets`, run `refused_latency`, which fails). An
-  operation waits for every update ahead of it in the queue, 6,923 cycles at
-  most on the drifting window of 254, and the Interface note does not give
-  that bound yet (review row C3).
+- Update rate: the workload run's adds of new ticks give 71.5 million a
+  second against the 250 asked (the sign-off goal `bench_update_mops`, in
+  `signoff/pending`), and only the grid stream, whose adds return to ticks
+  held at the start, reaches 250, on three of four seeds. Rates while
+  rebuilding stay under 250 on every stream that adds new ticks: ascending
+  and descending ticks 56.2, random fills 27.7, a drifting window 100.8. An
+  add that attaches at level 8 holds ingress for its rebuild, the RTL's
+  census reads every key and its engine searches the path after the restore,
+  and `model/review/rate_bound.py` shows that no choice of subtree reaches
+  250 for ascending or random ticks with the specified trigger
+  (`runs/eased_targets.rst`).
+- A refused add with a subtree of its path that fits waits for the engine:
+  its `full` beat comes at most 72 cycles after acceptance and its `done`
+  beat at most 244, against the 19 of the Interface note (measured 40 to 53
+  and 64 to 84; `make bench-targets`, run `refused_latency`, which fails).
+  One update holds the tree for at most 1,825 cycles, and an accepted
+  operation waits at most 44,067 (specification, section Timing
+  simplifications).
 - Survivors among the mutants: 1 of 30 and 5 of 20 in control. Five are
   argued to change nothing at the ports, and mutant 96 (a level-6 write-back
   into a released slot) has no case that reaches it (`runs/mutants.rst`).

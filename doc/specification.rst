@@ -1608,7 +1608,12 @@ Clocks, test and power
   wire of twice the minimum width, and its next legal width (0.16 um) asks
   0.072 um beside it, a gap that the detailed router neither keeps nor checks
   (``runs/trunk_spacing.rst``). The macros' clock pins are sinks of
-  the register tree, each on a copy of the nearest flop leaf's buffer.
+  the register tree, each on a copy of the nearest flop leaf's buffer. The
+  banks of levels 7 and 8 read into each other's write data, so a level's
+  bank buffers (BUFx12f) hang from one level buffer at the banks' centre,
+  and the latency that all but the last stage share is taken off their paths
+  by the derates only once. On separate branches the level-8 banks shared
+  117 ps of about 300 ps and lost 53 ps to the derates (rel-13).
 * ``reg_clk`` has its own small tree by the same rule.
 * Clock gates are ICG cells behind the clock-gate wrapper, with ``scan_en`` as
   test enable. Before the tree is built, each gate is copied so that every
@@ -1634,7 +1639,9 @@ Clocks, test and power
   50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7). A
   leaf left early has the delay buffer that drives it alone sized for its
   target, and a macro leaf still more than 8 ps early takes a second delay
-  buffer and a faster leaf.
+  buffer and a faster leaf. The banks of one level are balanced as one group
+  at their level buffer, so every delay buffer in front of them is shared,
+  and their bank buffers keep their size.
 * ``scan_en`` is static in both modes. The functional mode holds it low and
   the shift mode holds it high, so no mode times it. The flow repairs setup
   with it low and hold with it free, so that the shift paths into the scan

@@ -99,7 +99,41 @@ proc sink_groups {} {
     }
     lappend groups [list $loads [expr {$total / [llength $sinks]}] [llength $sinks] $macro]
   }
-  return $groups
+  return [merge_banks $groups]
+}
+
+# The banks of one level read into each other's write data, so they are balanced as one group at
+# their level buffer, and every delay buffer they need is shared by all of them.
+proc merge_banks {groups} {
+  set merged {}
+  set banks [dict create]
+  foreach group $groups {
+    lassign $group loads latency count macro
+    set level ""
+    if {$macro && [llength $loads] == 1} {
+      set driver [driver_of [[lindex $loads 0] getNet]]
+      if {$driver ne "" && [string match clkbuf_macro_level_* [[$driver getInst] getName]]} {
+        set level [$driver getInst]
+      }
+    }
+    if {$level eq ""} {
+      lappend merged $group
+      continue
+    }
+    dict lappend banks [$level getName] [list $level $latency $count]
+  }
+  dict for {name entries} $banks {
+    set level [lindex $entries 0 0]
+    set total 0.0
+    set sinks 0
+    foreach entry $entries {
+      lassign $entry level latency count
+      set total [expr {$total + $latency * $count}]
+      incr sinks $count
+    }
+    lappend merged [list [list [clock_input $level]] [expr {$total / $sinks}] $sinks 1]
+  }
+  return $merged
 }
 
 proc pin_names {iterms} {
@@ -323,7 +357,7 @@ proc size_leaves {pass} {
     }
     set inst [[lindex $loads 0] getInst]
     set original [[$inst getMaster] getName]
-    if {![string match BUF* $original]} {
+    if {![string match BUF* $original] || [string match clkbuf_macro_level_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

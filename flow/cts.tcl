@@ -180,38 +180,75 @@ if {![llength $leaves]} {
 
 # Each macro gets a leaf buffer of its own beside its clock pins, a copy of the nearest flop leaf
 # driven from the same parent. Two macros on one leaf took that leaf's pins to 199 ps of slew.
-set macro_index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [[$inst findITerm rclk] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The banks of one level read into each other's write data, so their leaf buffers hang from one
+# level buffer at the banks' centre. On separate branches the banks of level 8 shared only the
+# first 117 ps of their 300 ps of latency, and the derates cost their paths 53 ps (rel-13).
+proc nearest_leaf {x y} {
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  foreach leaf $::leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  set leaf [[driver_of $best] getInst]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$macro_index]
-  set net [odb::dbNet_create $block clknet_macro_$macro_index]
+  return [list [[driver_of $best] getInst] $best_distance]
+}
+
+proc add_clock_buffer {leaf input name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  foreach pin {rclk wclk} {
-    [$inst findITerm $pin] connect $net
+  return $net
+}
+
+set levels [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend levels [regsub {\.g_bank\\?\[[0-9]+\\?\]} [$inst getName] ""] $inst
   }
-  puts [format "MACRO CLOCK %s on %s, copy of %s %.1f um away" [$inst getName] [$buffer getName] \
-    [$leaf getName] [expr {double($best_distance) / $dbu}]]
-  incr macro_index
+}
+# The balance stage sizes no bank buffer, so each takes a size that drives its two clock pins
+# (50 fF) within the leaf slew limit.
+set bank_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_index 0
+set level_index 0
+dict for {level macros} $levels {
+  set pins {}
+  foreach inst $macros {
+    set box [[$inst findITerm rclk] getBBox]
+    lappend pins [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set center_x [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]))}]
+  set center_y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / double([llength $pins]))}]
+  lassign [nearest_leaf $center_x $center_y] leaf distance
+  set input [[$leaf findITerm A] getNet]
+  if {[llength $macros] > 1} {
+    set input [add_clock_buffer $leaf $input macro_level_$level_index $center_x $center_y]
+    puts [format "MACRO CLOCK level buffer clkbuf_macro_level_%d for %d banks of %s, copy of %s %.1f um away" \
+      $level_index [llength $macros] $level [$leaf getName] [expr {double($distance) / $dbu}]]
+    incr level_index
+  }
+  foreach pin $pins {
+    set inst [lindex $pin 0]
+    set box [[$inst findITerm rclk] getBBox]
+    set net [add_clock_buffer $leaf $input macro_$macro_index [$box xMin] [$box yMin]]
+    if {[llength $macros] > 1} {
+      [$block findInst clkbuf_macro_$macro_index] swapMaster $bank_buffer
+    }
+    foreach clock_pin {rclk wclk} {
+      [$inst findITerm $clock_pin] connect $net
+    }
+    puts [format "MACRO CLOCK %s on clkbuf_macro_%d, copy of %s" [$inst getName] $macro_index [$leaf getName]]
+    incr macro_index
+  }
 }
 
 # LEGALIZATION

@@ -126,3 +126,8 @@ rel-10,5459db3 (make signoff in a copy of rel-9's build folder; stages to the de
 rel-11-place,dc768a8 (make signoff from a clean clone; stopped after placement: the early sign-off of commit 717c466 failed its sdc check on the request field ports; level-8 read-modify-write from the macros' read data to their write data),3_place,,-0.04435,-3.63782,0.01121,,,,,rebuild_timing.rst
 keep-1,3b91ac3 (trial: level units kept as modules in synthesis; make place at four threads),3_place,78995,-0.0408,-0.5855,,,,16052,,keep_hierarchy.rst
 keep-3,3b91ac3 (trial: keep-1 with SYNTH_OPT_HIER; make place at four threads),3_place,72041,-0.0138,-0.0369,,,,14464,,keep_hierarchy.rst
+keep-4-place,e886832 (trial: keep-3's settings; each stage as its own make target at six threads),3_place,72041,-0.01378,-0.0369,0.01116,,,14464,0.52,keep_hierarchy.rst
+keep-4-cts,e886832 (trial: keep-3's settings; each stage as its own make target at six threads),4_cts,80051,-0.0498,-2.897,0.0100,,,15379,0.55,keep_hierarchy.rst
+keep-4-gr,e886832 (trial: keep-3's settings; first global route before its repair; the repair had not finished),5_1_global_route,,-0.05542,-1.716,-0.02879,0,,,,keep_hierarchy.rst
+bank-1-balance,e886832 with the banks of levels 7 and 8 on one level buffer each (trial on rel-13's placement; four threads),4_2_balance,,-0.06006,,-0.05046,,,,,bank_clock.rst
+bank-1-setup,e886832 with the banks of levels 7 and 8 on one level buffer each (tree-stage setup repair; four threads),4_3_setup,,-0.05504,-21.254,,,,,,bank_clock.rst

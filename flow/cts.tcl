@@ -212,7 +212,7 @@ proc add_clock_buffer {leaf input name x y} {
 set levels [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict lappend levels [regsub {\.g_bank\\?\[[0-9]+\\?\]} [$inst getName] ""] $inst
+    dict lappend levels [regsub {[./]g_bank\\?\[[0-9]+\\?\]} [$inst getName] ""] $inst
   }
 }
 # The balance stage sizes no bank buffer, so each takes a size that drives its two clock pins

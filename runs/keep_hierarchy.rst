@@ -196,3 +196,206 @@ and ``flow/synth_keep.tcl`` holds one command::
 
 keep-1 is the same without ``SYNTH_OPT_HIER``. Neither is in the flow, and the
 hook would also have to join the synthesis inputs that ``flow/flow.mk`` hashes.
+
+Trial keep-4: the kept level units to global route
+---------------------------------------------------
+
+Keep-3 left two questions open: whether the tree and routing keep the boundary
+class within reach of the ECO, and whether the flow's scripts after placement
+still find their objects on a netlist whose level units are kept. We took
+keep-3's settings to the global route in a copy of commit e886832. The flat
+column comes from the release runs on the same RTL. Rel-13 repeated rel-12's
+figures at placement, at the balance stage and in the tree stage's setup
+rounds, and it gives the later flat figures.
+
+Setup
+~~~~~
+
+The copy differs from e886832 in three files. ``flow/config.mk`` adds
+``SYNTH_OPT_HIER = 1`` and ``SYNTH_CANONICALIZE_TCL``, ``flow/synth_keep.tcl``
+holds keep-3's one ``setattr`` command, and ``flow/flow.mk`` lists the hook
+among the synthesis inputs so that its content is hashed. Each stage ran as
+its own make target with ``FLOW_THREADS=6 FLOW_ROUTE_THREADS=6``. Rel-13 ran
+at the default eight threads.
+
+Synthesis gave keep-3's netlist again (69,736 cells, 10,055.8 um2, outline box
+199.8 x 142.8 um), and the six-thread placement gave keep-3's four-thread
+figures to the hundredth of a picosecond.
+
+Path classes come from a session on each stage's database that reads the
+flow's libraries and constraints, estimates parasitics as the stage does,
+holds ``scan_en`` low for setup and lists every failing endpoint. The flat
+classes after the tree come from the twenty endpoints in rel-13's own log.
+
+Results
+~~~~~~~
+
+Setup and TNS are at SS with ``scan_en`` low, as the stage logs give them.
+Hold is the stage log's figure: SS with ideal clocks at placement, SS at the
+balance stage, and the worse of SS and FF from the tree stage on. Cells are
+counted without the nine macros and the tap cells.
+
+=========================================  ==================  ==================
+Figure                                     Flat                keep-4
+=========================================  ==================  ==================
+Placed, worst slack                        -44.35 ps           -13.78 ps
+Placed, TNS                                -3,637.8 ps         -36.9 ps
+Placed, failing endpoints                  not read            6
+Placed, hold                               +11.21 ps           +11.16 ps
+Balance, worst slack                       -84.48 ps           -151.96 ps
+Balance, hold                              -45.57 ps           -59.48 ps
+Tree setup rounds, worst slack             -74.91 ps           -53.19 ps
+Tree setup rounds, TNS                     -22.0 ns            -4.42 ns
+After the tree, worst slack                -77.06 ps           -49.80 ps
+After the tree, TNS                        -22.83 ns           -2.90 ns
+After the tree, failing endpoints          not read            358
+After the tree, hold                       +10.01 ps           +10.00 ps
+After the tree, hold buffers               4,929               5,268
+After the tree, cells                      77,884              80,051
+After the tree, area (um2)                 15,094 (57%)        15,379 (55%)
+Global route, overflow                     0                   0
+Global route, wire length (um)             706,332             711,386
+Global route before repair, worst slack    -78.43 ps           -55.42 ps
+Global route before repair, TNS            -19.77 ns           -1.72 ns
+Global route before repair, hold           -9.12 ps            -28.79 ps
+Global route after repair, worst slack     -72.27 ps           -22.91 ps
+Global route after repair, TNS             -10.39 ns           -0.37 ns
+Global route after repair, hold            -9.04 ps            -28.81 ps
+Global route, cells                        77,975              80,101
+Global route, area (um2)                   15,100 (57%)        15,383 (55%)
+=========================================  ==================  ==================
+
+The balance stage figures are taken before any repair, and both runs read
+over 400 ps of slew there on the enable nets of the clock gates and on the
+``scan_en`` tree. Keep-4's -151.96 ps ran from a level-1 token bit through an
+AOI21x1 driving 19 loads (251.6 ps in one gate) into the rebuild engine. The
+repair at the start of the tree stage's setup rounds removed it, and the
+rounds began at -54.36 ps on the level-4 free map.
+
+Every failing endpoint that the session lists after the tree is in a free map
+(357 of the 358 that it counts). The classes are:
+
+========================================  ==========  =========
+Class after the tree (keep-4)             Worst (ps)  Endpoints
+========================================  ==========  =========
+Level-4 free map, ready slot and flags    -49.80      21
+Level-3 free map, ready slot and flags    -23.15      11
+Level-8 free map, bitmap                  -18.81      308
+Level-7 free map, ready slot and flags    -16.46      12
+Level-8 free map, ready slot              -13.02      5
+Level-8 macro write data                  +9.95       none
+========================================  ==========  =========
+
+The twenty worst flat endpoints after the tree are all level-8 macro write
+data, from -77.06 ps. In keep-4 that loop keeps +9.95 ps, against +40.2 ps at
+placement. The worst path is still the level-3 decision into the level-4 free
+map, and the tree cost it 36 ps, mostly in the clock. The flop unit's clock
+arrives 54 ps after the free map's, and only 20 ps of that comes back as
+common path:
+
+.. code-block:: text
+
+   Startpoint: u_tree.g_level[3].g_flop.u_level/stage_side$_DFF_P_
+   Endpoint: u_tree.g_map[4].u_map.g_map[0].source_slot[4]$_SDFF_PP1_
+     310.61  310.61   clock network delay (propagated)
+     1015.80 v u_tree.g_level[3].g_flop.u_level/_9175_/Y (AND3x4_ASAP7_75t_SL)   take_below[3]
+     1284.03 v u_tree.g_map[4].u_map.g_map[0].source_slot[4]$_SDFF_PP1_/D
+     256.92 1256.92   clock network delay (propagated)
+      19.54 1246.46   clock reconvergence pessimism
+     -49.80   slack (VIOLATED)
+
+The flat level-8 loop lost 33 ps to the tree (-44.35 to -77.06 ps). The
+level-8 bitmap class (308 endpoints) was +7.1 ps at placement. Its worst path
+runs from one level-8 bitmap flop through the find-first logic into another,
+all in the flat part of the block.
+
+Flow scripts on a kept hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the scripts of the tree stages and the global route for name patterns
+before each stage. Apart from the scan synchronizers (``*_sync.first_stage*``,
+``*_sync.sync_out*``), which lie in the register port, they select cells by
+master (``ICGx1_*``, ``ICG*``, ``BUF*``, ``*DFF*``, ``SDF*``, ``BUF|INV|HB``),
+by ``isBlock`` for the macros, or by the names of cells that the tool and the
+scripts create at the top (``clkbuf_leaf_*``, ``clkload*``, ``clkdelay*``).
+A check on the scan-swapped database found that ``get_pins``, ``get_cells``
+and ``sta::sta_to_db_inst`` resolve a flop inside a kept unit by its slashed
+name, which the balance stage relies on. The counts from the stage logs:
+
+==========================================  ==============  ==============
+Stage, object found                         Flat (rel-13)   keep-4
+==========================================  ==============  ==============
+Scan swap, synchronizer flops kept          4               4
+Scan swap, flops swapped                    12,551          12,781
+Macros found by level and bank              9               9
+Stitch, clock groups                        170 + 1         170 + 1
+Stitch, dead instances removed              9               2,981
+Placement, nets over 100 loads              64              58
+Tree, clock gates taken to ICGx4            169             169
+Tree, gate copies                           743             745
+Tree, macros given a leaf of their own      9               9
+Tree, core_clk sinks                        2,865           2,875
+Balance, flop and macro groups              1,074 and 9     1,079 and 9
+Balance, late leaves moved                  3               12
+Balance, delay buffers                      1,391           1,159
+Balance, delay buffers for early macros     2               4
+Tree, hold buffers moved beside their pin   4,811           5,133
+Tree, nets given the trunk rule             611             493
+==========================================  ==============  ==============
+
+No pattern matched fewer objects because of the hierarchy. Fewer nets took the
+trunk rule in keep-4. The rule goes to every clock net that drives only
+buffers and inverters, and keep-4's balance put in 232 fewer delay buffers,
+each of which adds such a net in front of its leaf. We did not check this net
+by net.
+
+Two names need care in later scripts:
+
+* The region trees of the placement repair name their buffers from the net
+  name with brackets and dots mapped to underscores, but not the slash. A net
+  inside a kept unit thus gives 309 top-level buffers such as
+  ``u_tree_g_level_8__g_macro_u_level/_0022__tree_1828``, whose slash names no
+  instance.
+* Inside a kept unit the bank follows a slash
+  (``u_tree.g_level[8].g_macro.u_level/g_bank[0].u_sram.g_128.u_macro``). A
+  script that removes ``.g_bank[n]`` from a macro's name to find its level
+  must also accept ``/g_bank[n]``. The macro placement's own pattern matches
+  ``g_bank`` alone and is not affected.
+
+Not run
+~~~~~~~
+
+* Detailed routing, the ECO passes and every sign-off check. The equivalence
+  of the hierarchical netlist with the RTL is still untested.
+* No testbench ran on the netlist.
+* No session was run on the global-route database, so its classes rest on the
+  stage log's ten worst endpoints. After the repair these are free-map ready
+  slots of levels 8, 4 and 7, from -22.91 ps. The stage's first attempt was
+  stopped during pin access to free cores for the release run, and the stage
+  was started again once the release run had left detailed routing.
+* The hold of -28.81 ps at the global route, against -9.04 ps flat, was not
+  analysed. The log's worst hold endpoints are scan inputs of token flops in
+  the level-7 and level-8 units (``token[248]/SI``) and one functional input
+  (``u_tree.g_level[7].g_macro.u_level/token[232]/D``, -22.94 ps).
+* The flat failing-endpoint counts are not in rel-13's logs, and rel-13's
+  databases were not opened, so the flat classes rest on the logs' twenty
+  worst endpoints.
+* Keep-4 ran at six threads and rel-13 at eight.
+
+Conclusion
+~~~~~~~~~~
+
+The kept units take the level-8 loop out of the failing set at every stage that
+ran, and they cut the TNS to a fifth of the flat figure or less. After the tree
+keep-4 reads -49.80 ps and a TNS of -2.90 ns, against -77.06 ps and -22.83 ns
+flat. After its repair the global route reads -22.91 ps and a TNS of -0.37 ns,
+against -72.27 ps and -10.39 ns flat, with no overflow in either run. The worst
+class is now the refill of a free map after a level's ``take_below``, led by
+level 3 into level 4 after the tree and by levels 8, 4 and 7 at the global
+route. Its loss to the tree comes from the clock skew between the flop units
+and the free maps, not from logic depth. The cost is 2.8% more cells after the
+tree and 2% more design area.
+
+Before keep-3's settings can enter the flow, the hold at the global route has
+to be explained, and the equivalence check has to accept the hierarchical
+netlist.

@@ -128,6 +128,6 @@ keep-1,3b91ac3 (trial: level units kept as modules in synthesis; make place at f
 keep-3,3b91ac3 (trial: keep-1 with SYNTH_OPT_HIER; make place at four threads),3_place,72041,-0.0138,-0.0369,,,,14464,,keep_hierarchy.rst
 keep-4-place,e886832 (trial: keep-3's settings; each stage as its own make target at six threads),3_place,72041,-0.01378,-0.0369,0.01116,,,14464,0.52,keep_hierarchy.rst
 keep-4-cts,e886832 (trial: keep-3's settings; each stage as its own make target at six threads),4_cts,80051,-0.0498,-2.897,0.0100,,,15379,0.55,keep_hierarchy.rst
-keep-4-gr,e886832 (trial: keep-3's settings; first global route before its repair; the repair had not finished),5_1_global_route,,-0.05542,-1.716,-0.02879,0,,,,keep_hierarchy.rst
+keep-4-gr,e886832 (trial: keep-3's settings; each stage as its own make target at six threads),5_1_global_route,80101,-0.02291,-0.370,-0.02881,0,,15383,0.55,keep_hierarchy.rst
 bank-1-balance,e886832 with the banks of levels 7 and 8 on one level buffer each (trial on rel-13's placement; four threads),4_2_balance,,-0.06006,,-0.05046,,,,,bank_clock.rst
 bank-1-setup,e886832 with the banks of levels 7 and 8 on one level buffer each (tree-stage setup repair; four threads),4_3_setup,,-0.05504,-21.254,,,,,,bank_clock.rst

@@ -44,7 +44,9 @@ Balance, hold                   -45.57 ps           -50.46 ps
 Macro groups after balance      9, 298.0 to 307.3   5, 305.0 to 315.3
 Tree-stage setup repair         -74.91 ps,          -55.04 ps,
                                 TNS -22.0 ns        TNS -21.3 ns
-4_cts, hold buffers             4,929               4,916
+4_cts, setup                    -77.06 ps,          -55.86 ps,
+                                TNS -22.8 ns        TNS -22.1 ns
+4_cts, hold and hold buffers    +10.01 ps, 4,929    +10.01 ps, 4,916
 ==============================  ==================  ==================
 
 The worst path after the balance is the same level-8 bank-to-bank loop, now
@@ -54,6 +56,6 @@ about 720 ps of compare, decision and write selection). The total is almost
 unchanged, since the other failing endpoints (flop levels, free maps, the
 register port's read data) do not involve the banks.
 
-Not run: global route, detailed route and sign-off with the new scripts.
+Not run: detailed route and sign-off with the new scripts.
 The scripts in the repository differ from the trial's only in two variable
 names.

@@ -8,7 +8,8 @@ Icarus then simulates the whole ``obe`` from an unknown start, applies both
 resets for their minimum length, and samples ``op_ready``, ``res_valid``,
 ``reg_ack`` and ``scan_out`` for 400 core cycles.
 
-* On the RTL of this commit it passes:
+* ``make reset-xcheck`` on the RTL of commit e886832, which equals that of
+  commit dc768a8, passes:
 
   .. code-block:: text
 
@@ -21,6 +22,9 @@ resets for their minimum length, and samples ``op_ready``, ``res_valid``,
 
      unknown at 49000 ps (core_clk): op_ready=x res_valid=0 reg_ack=0 scan_out=000000000
      RESET_XCHECK FAIL: 496 of 497 samples had an unknown control output
+
+The check is part of ``make own-checks``, so ``make signoff`` runs it and fails
+when it fails.
 
 The check sees only a missing reset that leaves an output unknown. A flop that
 its own logic clears during reset (``reg_ack`` while ``reg_req`` is low) is not

@@ -131,3 +131,4 @@ keep-4-cts,e886832 (trial: keep-3's settings; each stage as its own make target 
 keep-4-gr,e886832 (trial: keep-3's settings; each stage as its own make target at six threads),5_1_global_route,80101,-0.02291,-0.370,-0.02881,0,,15383,0.55,keep_hierarchy.rst
 bank-1-balance,e886832 with the banks of levels 7 and 8 on one level buffer each (trial on rel-13's placement; four threads),4_2_balance,,-0.06006,,-0.05046,,,,,bank_clock.rst
 bank-1-setup,e886832 with the banks of levels 7 and 8 on one level buffer each (tree-stage setup repair; four threads),4_3_setup,,-0.05504,-21.254,,,,,,bank_clock.rst
+bank-1-cts,e886832 with the banks of levels 7 and 8 on one level buffer each (after the tree; four threads),4_cts,,-0.05586,-22.075,0.01001,,,,,bank_clock.rst

@@ -132,3 +132,8 @@ keep-4-gr,e886832 (trial: keep-3's settings; each stage as its own make target a
 bank-1-balance,e886832 with the banks of levels 7 and 8 on one level buffer each (trial on rel-13's placement; four threads),4_2_balance,,-0.06006,,-0.05046,,,,,bank_clock.rst
 bank-1-setup,e886832 with the banks of levels 7 and 8 on one level buffer each (tree-stage setup repair; four threads),4_3_setup,,-0.05504,-21.254,,,,,,bank_clock.rst
 bank-1-cts,e886832 with the banks of levels 7 and 8 on one level buffer each (after the tree; four threads),4_cts,,-0.05586,-22.075,0.01001,,,,,bank_clock.rst
+rel-13-place,e886832 (make signoff from a clean clone; same placement as rel-11 and rel-12),3_place,,-0.04435,-3.63782,0.01121,,,,,rebuild_timing.rst
+rel-13-cts,e886832 (after the tree stage; 4929 hold buffers),4_cts,77884,-0.07706,-22.82651,0.01001,,,,,rebuild_timing.rst
+rel-13-gr,e886832 (global route after its repair; no overflow),5_1_global_route,77975,-0.07227,-10.39454,-0.00904,0,,,,rebuild_timing.rst
+rel-13-route,e886832 (detailed route; extracted at the ECO's start),5_route,,-0.07078,-10.61659,-0.00254,0,0,,,rebuild_timing.rst
+rel-13-eco2,e886832 (ECO third pass opening on the second pass's extraction),5_4_eco,,-0.07138,-8.29826,0.00393,,,,,rebuild_timing.rst

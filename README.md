@@ -17,40 +17,49 @@ nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 
 Not signed off, and no release is tagged.
 
-Run rel-10 is `make signoff` of commit 5459db3 in a copy of the build folder
-of release run rel-9. Its stages up to the detailed route kept their inputs
-and were taken from rel-9, so only the ECO and what follows ran again. It
-routes to GDS with no router marker and meets setup at every corner: +5.2 ps
-at SS, +211.2 ps at TT and +298.9 ps at FF, with hold +4.2 ps at FF and
-+12.0 ps at SS. Its sign-off run ended SIGNOFF OPEN with 26 checks passed,
-among them slack, hold and clocks, port skew, data slew, routing, DRC, LVS,
-the bench, coverage, mutants, gate-level simulation, equivalence, the RTL
-comparison, crossings and record. Open in the command are the outline goal
-(27,144 um2 against 25,000) and power and IR drop, which it cannot run on the
-locked macro power of 0.0 (tool rows). Of the own checks, scan shift, clock
-slew (every one of 15,296 clock pins at most 65.9 ps at SS against 80 ps),
-derates, feed-through, IR drop (1.42% on VDD and 1.49% on VSS at the
-workload) and the floorplan check pass, and the clock layer check fails on
-66 trunk nets with short pieces of wire below M6.
+Release run rel-13 is `make signoff` from a clean clone of commit e886832
+with an empty build folder. It is the first layout of the RTL repairs of
+commit dc768a8 (STATUS bits taken from one cycle, counts sized for the
+changes in flight, the register request fields captured in the register
+domain), with the request fields' input budget of commit 3b91ac3, and with
+the locked limits that give each macro 0.01 mW, so that the command judges
+power and static IR drop again. `make signoff` now also runs the four-state
+reset check. Rel-13 routes with no overflow and no detailed-route violation,
+and after the ECO's passes it misses setup at SS by 71.4 ps with a TNS of
+-8.3 ns, as the ECO's third pass opens. Its final stage, own checks and
+sign-off run had not ended when this was written (run record
+`runs/rebuild_timing.rst`, section Release run rel-13).
 
-Release run rel-9 is `make signoff` from a clean clone of commit 4d87ec1
-with an empty build folder, nothing pulled in during the run. It met setup
-too (+5.4 ps at SS, hold +4.1 ps at FF), and its sign-off run failed only on
-the slack check's pending row, which still described rel-8's miss and is now
-gone. `signoff run --record` on rel-9's database with the row removed ended
-SIGNOFF OPEN with 25 checks passed, and on rel-10's database it did the same
-and wrote rel-10's figures to `runs/signoff.csv`. In rel-9 the
-own clock slew check failed on 7 pins (83.2 ps), the inputs of eight leaf
-buffers on one trunk net, which the ECO now relieves with a copy of the
-net's driver (commit 5c644b3, run in rel-10). The run record is
-`runs/rebuild_timing.rst`, sections Release run rel-9 and Run rel-10. Every
-miss is listed under Open and in `signoff/pending`.
+Rel-13 misses setup because of the repairs' synthesis, not their logic. Flat
+synthesis maps the level-8 read-modify-write (a bank's read data through the
+key compare and the decision into the write data of the level's banks)
+differently after the count widths changed: placement reads -44.35 ps
+against +9.25 ps on the RTL before the repairs. The tree then took about
+40 ps more from that loop, since the four banks hung from different clock
+branches. Two fixes are judged before routing, each on the same RTL:
 
-Synthesis gives 63,355 cells (52,100 before the rebuild), 32% over the
-specification's estimate of about 48,000 and inside the ceiling of 96,000 on
-synthesis spread. The outline goal needs about 10% less cell area. Cuts that
-keep the behavior at the ports reach 26,013 um2 and miss setup after
-placement, so they are kept off main (trial area-1, `runs/area_study.rst`).
+- Commit 89d4f31 hangs the banks of a level from one level buffer and
+  balances them as one group. On rel-13's placement the tree stage's repair
+  ends at -55.0 ps against -74.9 ps (trial bank-1, `runs/bank_clock.rst`).
+  It is in the flow, and no routed run has used it yet.
+- Keeping the level units as modules in synthesis reads -22.9 ps and a TNS
+  of -0.37 ns after the global route's repair, against -72.3 ps and
+  -10.4 ns flat, for 2% more area (trial keep-4,
+  `runs/keep_hierarchy.rst`). It is not in the flow: its hold at global
+  route (-28.8 ps) is not explained, and the equivalence check has not been
+  run on a hierarchical netlist.
+
+The last routed result that met setup is run rel-10 (commit 5459db3, RTL
+before the repairs, stages to the detailed route from release run rel-9 of
+commit 4d87ec1): +5.2 ps at SS and hold +4.2 ps at FF, SIGNOFF OPEN with 26
+checks passed. Its figures stay in the table below where marked.
+
+Synthesis gives 63,885 cells (63,355 before the repairs, 52,100 before the
+rebuild), 33% over the specification's estimate of about 48,000 and inside
+the ceiling of 96,000 on synthesis spread. The outline goal needs about 10%
+less cell area. Cuts that keep the behavior at the ports reach 26,013 um2
+and miss setup after placement, so they are kept off main (trial area-1,
+`runs/area_study.rst`).
 
 ## Targets and measured results
 
@@ -58,17 +67,16 @@ Timing figures rest on the macros' typical-only views derated by 10%, so they
 are estimates. Layout and sign-off figures are of run rel-10 (commit
 5459db3, RTL of commit 8e1e9f4, stages to the detailed route from release
 run rel-9 of commit 4d87ec1) unless marked rel-9, rel-8 or rel-2, the latter
-being of the RTL before the rebuild. Bench, coverage and mutant figures are
-of rel-10's sign-off run and equal rel-9's. CI (`make ci` from a clean clone
-with an empty HOME) passed on commit 4d87ec1 in 17.8 minutes and on commit
-8741346 in 24.3 minutes beside the ECO of rel-10, and `make model` passed
-on commit 4d87ec1 in 23 minutes.
+being of the RTL before the rebuild, and rel-13, of the repaired RTL of
+commit e886832. Bench, coverage and mutant figures are of CI's run on commit
+e886832, which passed in about 30 minutes; `make model` passed on commit
+4d87ec1 in 23 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | +5.2 ps at SS, +211.2 ps at TT, +298.9 ps at FF; rel-9: +5.4 ps at SS; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rel-13 (repaired RTL): -71.4 ps at SS, TNS -8.3 ns, after routing and two ECO passes; rel-10 (RTL before the repairs): +5.2 ps at SS, +211.2 ps at TT, +298.9 ps at FF; rel-9: +5.4 ps at SS; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | ECO log of rel-13; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.2 ps at FF, +12.0 ps at SS; rel-9: +4.1 ps at FF | `full` of rel-10 |
-| Cells | about 48,000 | 63,355 synthesized, 77,341 placed with tree, hold buffers and repair; rel-2: 52,100 synthesized | `full` of rel-10 |
+| Cells | about 48,000 | 63,885 synthesized (rel-13); rel-10: 63,355 synthesized, 77,341 placed with tree, hold buffers and repair; rel-2: 52,100 synthesized | `full` of rel-10 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,144 um2 (194.832 by 139.320 um); rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-10, goals |
 | Starting utilization | 52% | 52% at floorplan, 65.6% of the L core routed | floorplan check on rel-10 |
 | SLVT share | <= 25% of cells | 8.3% of 77,341; rel-9: 7.8% | floorplan check on rel-10 |
@@ -76,14 +84,14 @@ on commit 4d87ec1 in 23 minutes.
 | Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | every one of 15,296 clock pins at most 65.9 ps at SS; 47.7 ps at TT on the register clock pins; rel-9: 7 of 15,295 pins over 80 ps (83.2 ps, leaf buffer inputs on one trunk net); rel-8: at most 73.8 ps | `scripts/check_clock_slew.tcl` on rel-10; `full` of rel-10, clocks |
 | Port skew | 50 ps | 24.0 ps at SS; rel-9: 21.5 ps | `full` of rel-10, clocks |
 | Clock nets above the leaf buffers | M6 and M7 only | 66 of 648 nets fail with 140.1 um below M6 away from their pins (median 1.3 um a net, 16.9 um at most), every one with the trunk rule; rel-9: 66 nets, 127.7 um; rel-8: 57 nets, 133.1 um; rel-2: 184 nets, 269 um | `scripts/clock_layers.py` on rel-10 |
-| Static IR drop | <= 2% per rail | not measured by the command, which refuses the locked macro power of 0.0; own check at the workload's activity 1.42% VDD and 1.49% VSS at 79.9 mW | `make ir-drop` in `make signoff` of rel-10 |
-| Power, workload run | 2 mW a macro in the specification | not judged (the check stops as for IR drop); its instance list, written before the stop, gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, 49.6 mW for the nine and 75.2 mW in all | `full` of rel-10, power instance list |
+| Static IR drop | <= 2% per rail | not yet judged by the command on the repaired RTL (rel-13's sign-off run had not ended); own check on rel-10 at the workload's activity 1.42% VDD and 1.49% VSS at 79.9 mW | `make ir-drop` in `make signoff` of rel-10 |
+| Power, workload run | 2 mW a macro in the specification | not yet judged by the command (as for IR drop); rel-10's instance list gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, 49.6 mW for the nine and 75.2 mW in all | `full` of rel-10, power instance list |
 | DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-10, drc, lvs, routing |
 | No input port reaches an output without a register | none | none on rel-10's routed database | `make feedthrough` of rel-10 |
 | Latency, uncontended | <= 19 cycles | 16; a refused add offered alone with a subtree of its path that fits: `full` at 40 to 53 cycles and `done` at 64 to 84 (derived bounds 72 and 244) | bench, `latency` run; `make bench-targets`, run `refused_latency` (fails on 19) |
 | Sustained add and remove rate | >= 250 M/s | 71.5 M/s on adds of new ticks and removes at 96 to 160 live levels a side over a band of 512 ticks (71.5 to 93.8 over four seeds); 256.5 on the grid stream of held ticks (194.6 to 295.8); ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8; failing and duplicate bursts 339, refused adds on a full side 333.3 | bench, `workload`, `occupancy`, `random` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.09% of branches | `full` of rel-10 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | `full` of rel-10 |
+| Coverage | 90% of lines and branches | 99.24% of lines, 97.71% of branches; rel-10: 99.84% and 99.09% | CI of e886832 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | CI of e886832 |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
 | First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
 | Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
@@ -110,10 +118,10 @@ Closed:
   net above the leaf buffers, global routing, detailed routing, the
   three-pass ECO stage, fill, final database, DEF and GDS, all on the rebuild
   RTL (rel-9, and rel-10 from the ECO on).
-- Timing at every corner: setup +5.2 ps at SS, +211.2 ps at TT and
-  +298.9 ps at FF, hold +4.2 ps at FF, no data slew over 150 ps, port skew
-  24.0 ps against 50 ps (rel-10); the clean release run rel-9 read +5.4 ps
-  at SS and +4.1 ps of hold. The tree stage's delay sizing (commits 06de112 and
+- Timing at every corner on the RTL before the repairs: setup +5.2 ps at SS,
+  +211.2 ps at TT and +298.9 ps at FF, hold +4.2 ps at FF, no data slew over
+  150 ps, port skew 24.0 ps against 50 ps (rel-10); the clean release run
+  rel-9 read +5.4 ps at SS and +4.1 ps of hold. The tree stage's delay sizing (commits 06de112 and
   6056721) put the nine macros at 295.7 to 302.4 ps against a target near
   300.8 ps, and the ECO's launch clock step (commit b614594) took out the
   delay buffer in front of the level-3 decision register's gate, the two
@@ -136,8 +144,26 @@ Closed:
   record pass.
 - Own checks on rel-10: the scan shift simulation through all nine chains,
   the clock slew check, the derate check, the feed-through check, the
-  floorplan check and the IR drop check at the workload's activity pass. The four-state reset check
-  passes on the RTL of commit 8e1e9f4 (`runs/reset_xcheck.rst`).
+  floorplan check and the IR drop check at the workload's activity pass.
+- The four-state reset check (`make reset-xcheck`) is part of `make
+  own-checks`, so `make signoff` fails when it does. It passes on the RTL of
+  commit e886832 (`runs/reset_xcheck.rst`).
+- RTL repairs (commit dc768a8), each with a bench test that fails before the
+  repair and passes after it (`runs/bench_bugs.rst`): STATUS bit 1 is taken
+  from the same cycle as bit 0, so 0x2 is never read (`status_idle`, 7 of
+  540 reads before); the side and left counts are sized for every change
+  that can reach them before a flush, so refused adds on a full side flush
+  together at 333.3 million a second (`refused_rate`, 43.5 and 240.1
+  before); and the register request fields are captured in the register
+  domain when the request rises, so a write that a register reset cuts acts
+  with its own fields or not at all (`reg_reset_fields`, 30 of 100 wrong
+  before).
+- Interface and specification: withdrawn offers, what clearing enable does,
+  what QUERIES counts, a stopped `reg_clk`, the kinds of operation accepted
+  one a cycle, when an attaching add counts among a subtree's levels, when a
+  waiting clear is acknowledged, the bounds of one update's hold (1,825
+  cycles) and of an accepted operation's wait (44,067 cycles), and that
+  unlisted bits read zero (commits dc768a8, 4a33bd2 and 717c466).
 - No input port reaches an output port without a register: the feed-through
   check (`make feedthrough`, part of `make own-checks`) passes on rel-10's,
   rel-9's and rel-2's routed databases, and misses on its bad case (review
@@ -147,19 +173,22 @@ Closed:
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
 - CI (`make ci` from a clean clone with an empty HOME) passed on commit
-  4d87ec1 in 17.8 minutes and on commit 8741346 in 24.3 minutes, with the
-  functional checks beside placement and CI's placement without the setup
-  repair, and `make model` passed on commit 4d87ec1. The commits after
-  8741346 change run records and documents only.
+  e886832 in about 30 minutes, with placement at four threads beside release run
+  rel-13, and on commit 4d87ec1 in 17.8 minutes at eight; `make model` passed
+  on commit 4d87ec1. Its early sign-off run passes the sdc check on the
+  register port's request fields (23 of 23 items). The commits after e886832
+  change the tree stage's scripts, which CI does not run, run records and
+  documents.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
 
 Open:
 
-- Release: rel-10 took rel-9's stages up to the detailed route, so the
-  current flow has not yet run as `make signoff` from a clean checkout with
-  an empty build folder, and no tag is set.
+- Setup at SS on the repaired RTL: release run rel-13 (commit e886832)
+  misses setup at SS by 71.4 ps, TNS -8.3 ns, after routing and the ECO. Commit 89d4f31 (banks of a level on one clock branch) and the
+  kept level units of trial keep-4 are the next steps; neither has been
+  routed. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the
@@ -181,16 +210,15 @@ Open:
   with the rule, the minimum-width rule with double spacing (992 um to
   265 um), and rerouting only these nets with the router's layers at M6 and
   M7, which finds no path to the pins (`runs/route_closure.rst`).
-- Power and IR drop in the command: `signoff` stops with "power.macro_mw:
-  fakeregfile_64x64 must be a macro of the layout, with a power above zero",
-  because the locked limits set the macros' added power to 0.0. This is a
-  tool row, tried again on rel-7's database (run pwr18) and in rel-8 and
-  rel-9 and rel-10 with signoff 1.6d. The own IR check stands in and passes
-  (1.42% on VDD and 1.49% on VSS at 79.9 mW on rel-10). It takes the activity
-  of the testbench's add and remove stream on the RTL, carried onto every
-  flop, clock gate, macro read port and input of the netlist by name
-  (`runs/ir_workload.rst`). The power check's instance list gives each macro
-  5.51 to 5.53 mW at the workload on rel-10, above the specification's 2 mW.
+- Power and IR drop in the command: the locked limits now give each macro
+  0.01 mW, so `signoff` judges power and static IR drop again (2% a rail),
+  and its two 'tool:' rows are gone from `signoff/pending`. No sign-off run
+  has judged them yet: rel-13's had not ended when this was written. Until
+  then, the own IR check stands in (1.42% on VDD and 1.49% on VSS at 79.9 mW
+  on rel-10), with the activity of the testbench's add and remove stream
+  carried onto the netlist by name (`runs/ir_workload.rst`), and the power
+  check's instance list on rel-10 gives each macro 5.51 to 5.53 mW at the
+  workload, above the specification's 2 mW.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`make views-trial` on rel-2's views,
   `runs/views_trial.rst`; on rel-8's views the trial gives the same items,

@@ -47,6 +47,8 @@ Tree-stage setup repair         -74.91 ps,          -55.04 ps,
 4_cts, setup                    -77.06 ps,          -55.86 ps,
                                 TNS -22.8 ns        TNS -22.1 ns
 4_cts, hold and hold buffers    +10.01 ps, 4,929    +10.01 ps, 4,916
+Global route before its repair  -78.43 ps,          -54.88 ps,
+                                TNS -19.8 ns        TNS -18.7 ns
 ==============================  ==================  ==================
 
 The worst path after the balance is the same level-8 bank-to-bank loop, now
@@ -56,6 +58,7 @@ about 720 ps of compare, decision and write selection). The total is almost
 unchanged, since the other failing endpoints (flop levels, free maps, the
 register port's read data) do not involve the banks.
 
-Not run: detailed route and sign-off with the new scripts.
+Not run: detailed route and sign-off with the new scripts. The global
+route's repair had not ended when this record was written.
 The scripts in the repository differ from the trial's only in two variable
 names.

@@ -137,3 +137,4 @@ rel-13-cts,e886832 (after the tree stage; 4929 hold buffers),4_cts,77884,-0.0770
 rel-13-gr,e886832 (global route after its repair; no overflow),5_1_global_route,77975,-0.07227,-10.39454,-0.00904,0,,,,rebuild_timing.rst
 rel-13-route,e886832 (detailed route; extracted at the ECO's start),5_route,,-0.07078,-10.61659,-0.00254,0,0,,,rebuild_timing.rst
 rel-13-eco2,e886832 (ECO third pass opening on the second pass's extraction),5_4_eco,,-0.07138,-8.29826,0.00393,,,,,rebuild_timing.rst
+rel-13-final,e886832 (final stage's report; own checks and sign-off not ended at writing),final,,-0.07135,-8.2919,0.00401,0,0,,,rebuild_timing.rst

@@ -11,7 +11,7 @@ book. It is a flat ASAP7 block of about 63,000 cells before the clock tree and
 nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 100 C).
 
-![Routed layout, run rel-10](runs/route.png)
+![Routed layout, run rel-13 (made by flow/picture.py from its final DEF)](runs/route.png)
 
 ## Status
 
@@ -25,9 +25,10 @@ domain), with the request fields' input budget of commit 3b91ac3, and with
 the locked limits that give each macro 0.01 mW, so that the command judges
 power and static IR drop again. `make signoff` now also runs the four-state
 reset check. Rel-13 routes with no overflow and no detailed-route violation,
-and after the ECO's passes it misses setup at SS by 71.4 ps with a TNS of
--8.3 ns, as the ECO's third pass opens. Its final stage, own checks and
-sign-off run had not ended when this was written (run record
+and after the ECO's passes its final database misses setup at SS by
+71.35 ps with a TNS of -8.29 ns, with hold +4.0 ps (the final stage's
+report). Its own checks and sign-off run
+had not ended when this was written (run record
 `runs/rebuild_timing.rst`, section Release run rel-13).
 
 Rel-13 misses setup because of the repairs' synthesis, not their logic. Flat
@@ -74,7 +75,7 @@ e886832, which passed in about 30 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rel-13 (repaired RTL): -71.4 ps at SS, TNS -8.3 ns, after routing and two ECO passes; rel-10 (RTL before the repairs): +5.2 ps at SS, +211.2 ps at TT, +298.9 ps at FF; rel-9: +5.4 ps at SS; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | ECO log of rel-13; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rel-13 (repaired RTL): -71.35 ps at SS, TNS -8.29 ns, final stage's report; rel-10 (RTL before the repairs): +5.2 ps at SS, +211.2 ps at TT, +298.9 ps at FF; rel-9: +5.4 ps at SS; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | final stage of rel-13; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.2 ps at FF, +12.0 ps at SS; rel-9: +4.1 ps at FF | `full` of rel-10 |
 | Cells | about 48,000 | 63,885 synthesized (rel-13); rel-10: 63,355 synthesized, 77,341 placed with tree, hold buffers and repair; rel-2: 52,100 synthesized | `full` of rel-10 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,144 um2 (194.832 by 139.320 um); rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-10, goals |
@@ -186,7 +187,7 @@ Closed:
 Open:
 
 - Setup at SS on the repaired RTL: release run rel-13 (commit e886832)
-  misses setup at SS by 71.4 ps, TNS -8.3 ns, after routing and the ECO. Commit 89d4f31 (banks of a level on one clock branch) and the
+  misses setup at SS by 71.35 ps, TNS -8.29 ns, on its final database. Commit 89d4f31 (banks of a level on one clock branch) and the
   kept level units of trial keep-4 are the next steps; neither has been
   routed. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um

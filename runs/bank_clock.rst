@@ -49,6 +49,10 @@ Tree-stage setup repair         -74.91 ps,          -55.04 ps,
 4_cts, hold and hold buffers    +10.01 ps, 4,929    +10.01 ps, 4,916
 Global route before its repair  -78.43 ps,          -54.88 ps,
                                 TNS -19.8 ns        TNS -18.7 ns
+Global route after its repair   -72.27 ps,          -46.81 ps,
+                                TNS -10.4 ns        TNS -4.96 ns
+Hold at global route            -9.04 ps            -12.81 ps
+Global route overflow           0                   0
 ==============================  ==================  ==================
 
 The worst path after the balance is the same level-8 bank-to-bank loop, now
@@ -58,7 +62,8 @@ about 720 ps of compare, decision and write selection). The total is almost
 unchanged, since the other failing endpoints (flop levels, free maps, the
 register port's read data) do not involve the banks.
 
-Not run: detailed route and sign-off with the new scripts. The global
-route's repair had not ended when this record was written.
+Not run: detailed route, the ECO and sign-off with the new scripts. The
+hold at global route is not repaired there in either run, and the ECO
+repairs it after routing.
 The scripts in the repository differ from the trial's only in two variable
 names.

@@ -41,7 +41,9 @@ branches. Two fixes are judged before routing, each on the same RTL:
 
 - Commit 89d4f31 hangs the banks of a level from one level buffer and
   balances them as one group. On rel-13's placement the tree stage's repair
-  ends at -55.0 ps against -74.9 ps (trial bank-1, `runs/bank_clock.rst`).
+  ends at -55.0 ps against -74.9 ps, and the global route at -46.8 ps and
+  a TNS of -5.0 ns against -72.3 ps and -10.4 ns (trial bank-1,
+  `runs/bank_clock.rst`).
   It is in the flow, and no routed run has used it yet.
 - Keeping the level units as modules in synthesis reads -22.9 ps and a TNS
   of -0.37 ns after the global route's repair, against -72.3 ps and

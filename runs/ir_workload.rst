@@ -139,3 +139,18 @@ V3Localize (``AstVarRef not under function``) with ``--trace-saif`` at
 ``-O1``, also with ``-fno-gate``, and without ``-O1`` the C++ of the traced
 netlist did not compile within 900 s. No power came from that attempt, and the
 RTL trace above replaces it.
+
+Rel-13
+------
+
+In ``make signoff`` of release run rel-13 (commit e886832) the check stopped
+with "the workload run printed no stream section or summary, so the window is
+missing" and failed the target. The workload run now holds two streams, adds
+of new ticks first and the grid stream of held ticks second, and its grid
+summary reads "updates on the grid in", which the script's pattern no longer
+matched. The pattern now takes the grid stream, the window of the earlier
+runs and the one with the higher update rate. Run again by hand on rel-13's
+final database (``make ir-drop ODB=...``, outside its sign-off run)::
+
+  ir_drop: 80.2 mW analysed at the workload activity of 13415 pins, run time 7.1 min
+  IR DROP PASSED: VDD 1.40% and VSS 1.64%, at most 2.0% of the supply

@@ -16,7 +16,7 @@ from own_common import ROOT, CannotRun
 
 MATCH_FLOOR = 0.95
 STREAM_SECTION = re.compile(r"^(\d+): adds and removes offered every cycle$", re.M)
-STREAM_SUMMARY = re.compile(r"^workload: (\d+) updates in (\d+) cycles.*$", re.M)
+STREAM_SUMMARY = re.compile(r"^workload: (\d+) updates on the grid in (\d+) cycles.*$", re.M)
 SAIF_NET = re.compile(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\) .*\(TC (\d+)\)\)")
 DUT = re.compile(r"^\s*obe\s+(\w+)\s*\(", re.M)
 

@@ -139,3 +139,4 @@ rel-13-route,e886832 (detailed route; extracted at the ECO's start),5_route,,-0.
 rel-13-eco2,e886832 (ECO third pass opening on the second pass's extraction),5_4_eco,,-0.07138,-8.29826,0.00393,,,,,rebuild_timing.rst
 rel-13-final,e886832 (final stage's report; own checks and sign-off not ended at writing),final,,-0.07135,-8.2919,0.00401,0,0,,,rebuild_timing.rst
 bank-1-gr,e886832 with the banks of levels 7 and 8 on one level buffer each (global route after its repair; four threads),5_1_global_route,,-0.04681,-4.9615,-0.01281,0,,,,bank_clock.rst
+rel-13,e886832 (make signoff from a clean clone; SIGNOFF FAIL on slack and record; goals open; own clock slew fails on 16 pins at 100.4 ps; own IR check could not run),final,78130,-0.071354,-8.2919,0.00401,0,0,12562,0.570,rebuild_timing.rst

@@ -24,12 +24,23 @@ changes in flight, the register request fields captured in the register
 domain), with the request fields' input budget of commit 3b91ac3, and with
 the locked limits that give each macro 0.01 mW, so that the command judges
 power and static IR drop again. `make signoff` now also runs the four-state
-reset check. Rel-13 routes with no overflow and no detailed-route violation,
-and after the ECO's passes its final database misses setup at SS by
-71.35 ps with a TNS of -8.29 ns, with hold +4.0 ps (the final stage's
-report). Its own checks and sign-off run
-had not ended when this was written (run record
-`runs/rebuild_timing.rst`, section Release run rel-13).
+reset check. Rel-13 routes with no overflow and no router marker. Its
+sign-off run ended
+
+    SIGNOFF FAIL obe (not signed off): 26 passed; failed: slack, record; open: goals
+
+Setup at SS misses by 71.35 ps on 223 endpoints (TT +163.7 ps, FF
++263.1 ps); hold (+4.0 ps), clocks and port skew, data slew, power, IR drop
+(1.35% on VDD, 1.53% on VSS), routing, DRC, LVS, the bench, coverage,
+mutants, gate-level simulation, equivalence and the RTL comparison pass.
+The record check failed because `runs/signoff.csv` held rel-10's figures. Of
+the own checks, the four-state reset check, scan shift, derates,
+feed-through and the floorplan check pass; clock slew fails on 16 of 15,318
+pins (100.4 ps against 80 ps, not yet analysed), the clock layer check on
+69 nets, and the IR drop check could not run, since its script no longer
+found the workload run's summary. Commit 2d4a729 mends the script, and run
+by hand on rel-13's final database it passes (1.40% and 1.64%). The run
+record is `runs/rebuild_timing.rst`, section Release run rel-13.
 
 Rel-13 misses setup because of the repairs' synthesis, not their logic. Flat
 synthesis maps the level-8 read-modify-write (a bank's read data through the
@@ -67,34 +78,33 @@ and miss setup after placement, so they are kept off main (trial area-1,
 ## Targets and measured results
 
 Timing figures rest on the macros' typical-only views derated by 10%, so they
-are estimates. Layout and sign-off figures are of run rel-10 (commit
-5459db3, RTL of commit 8e1e9f4, stages to the detailed route from release
-run rel-9 of commit 4d87ec1) unless marked rel-9, rel-8 or rel-2, the latter
-being of the RTL before the rebuild, and rel-13, of the repaired RTL of
-commit e886832. Bench, coverage and mutant figures are of CI's run on commit
+are estimates. Layout and sign-off figures are of release run rel-13
+(commit e886832, the repaired RTL) unless marked rel-10 (commit 5459db3, RTL
+of commit 8e1e9f4 before the repairs), rel-9 or rel-2, the latter being of
+the RTL before the rebuild. Bench, coverage and mutant figures are of CI's run on commit
 e886832, which passed in about 30 minutes; `make model` passed on commit
 4d87ec1 in 23 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rel-13 (repaired RTL): -71.35 ps at SS, TNS -8.29 ns, final stage's report; rel-10 (RTL before the repairs): +5.2 ps at SS, +211.2 ps at TT, +298.9 ps at FF; rel-9: +5.4 ps at SS; rel-8: -7.4 ps at SS on 10 endpoints; rel-2: +5.0 ps at SS | final stage of rel-13; `full` of rel-10 |
-| Hold, FF and SS | >= 0 | +4.2 ps at FF, +12.0 ps at SS; rel-9: +4.1 ps at FF | `full` of rel-10 |
-| Cells | about 48,000 | 63,885 synthesized (rel-13); rel-10: 63,355 synthesized, 77,341 placed with tree, hold buffers and repair; rel-2: 52,100 synthesized | `full` of rel-10 |
-| Outline | 25,000 um2, the L's bounding box at 52% | 27,144 um2 (194.832 by 139.320 um); rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-10, goals |
-| Starting utilization | 52% | 52% at floorplan, 65.6% of the L core routed | floorplan check on rel-10 |
-| SLVT share | <= 25% of cells | 8.3% of 77,341; rel-9: 7.8% | floorplan check on rel-10 |
-| Maximum transition, data | 150 ps | no pin over (140.1 ps at worst at SS, 140.7 ps at FF) | `full` of rel-10, electrical |
-| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | every one of 15,296 clock pins at most 65.9 ps at SS; 47.7 ps at TT on the register clock pins; rel-9: 7 of 15,295 pins over 80 ps (83.2 ps, leaf buffer inputs on one trunk net); rel-8: at most 73.8 ps | `scripts/check_clock_slew.tcl` on rel-10; `full` of rel-10, clocks |
-| Port skew | 50 ps | 24.0 ps at SS; rel-9: 21.5 ps | `full` of rel-10, clocks |
-| Clock nets above the leaf buffers | M6 and M7 only | 66 of 648 nets fail with 140.1 um below M6 away from their pins (median 1.3 um a net, 16.9 um at most), every one with the trunk rule; rel-9: 66 nets, 127.7 um; rel-8: 57 nets, 133.1 um; rel-2: 184 nets, 269 um | `scripts/clock_layers.py` on rel-10 |
-| Static IR drop | <= 2% per rail | not yet judged by the command on the repaired RTL (rel-13's sign-off run had not ended); own check on rel-10 at the workload's activity 1.42% VDD and 1.49% VSS at 79.9 mW | `make ir-drop` in `make signoff` of rel-10 |
-| Power, workload run | 2 mW a macro in the specification | not yet judged by the command (as for IR drop); rel-10's instance list gives each macro 5.51 to 5.53 mW at the workload, above the 2 mW, 49.6 mW for the nine and 75.2 mW in all | `full` of rel-10, power instance list |
-| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-10, drc, lvs, routing |
-| No input port reaches an output without a register | none | none on rel-10's routed database | `make feedthrough` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rel-13 (repaired RTL): -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
+| Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
+| Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
+| Starting utilization | 52% | 52% at floorplan, 66.1% of the L core routed | floorplan check on rel-13 |
+| SLVT share | <= 25% of cells | 8.8% of 78,130; rel-10: 8.3% | floorplan check on rel-13 |
+| Maximum transition, data | 150 ps | no pin over (138.9 ps at worst at SS, 139.4 ps at FF) | `full` of rel-13, electrical |
+| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | own check: 16 of 15,318 clock pins over 80 ps at SS (100.4 ps at an ECO leaf buffer's input, 88.9 to 94.5 ps at clock-gate copies); 49.1 ps at TT on the register clock pins; rel-10: every pin at most 65.9 ps at SS | `scripts/check_clock_slew.tcl` in `make signoff` of rel-13 (fails); `full` of rel-13, clocks |
+| Port skew | 50 ps | 15.7 ps at SS; rel-10: 24.0 ps | `full` of rel-13, clocks |
+| Clock nets above the leaf buffers | M6 and M7 only | 69 of 620 nets fail with 133.5 um below M6 away from their pins (6.4 um at most); rel-10: 66 of 648 nets, 140.1 um; rel-2: 184 nets, 269 um | `scripts/clock_layers.py` in `make signoff` of rel-13 (fails) |
+| Static IR drop | <= 2% per rail | 1.35% on VDD and 1.53% on VSS in the command; own check at the workload's activity 1.40% and 1.64% at 80.2 mW | `full` of rel-13, ir; `make ir-drop` on rel-13's final database (commit 2d4a729) |
+| Power, workload run | 2 mW a macro in the specification | 72.6 mW at TT in the command's workload run, 49.7 mW of it in the nine macros, about 5.5 mW a macro, above the specification's 2 mW | `full` of rel-13, power |
+| DRC and LVS | clean | DRC and LVS clean, no routing marker | `full` of rel-13, drc, lvs, routing |
+| No input port reaches an output without a register | none | none on rel-13's routed database | `make feedthrough` in `make signoff` of rel-13 |
 | Latency, uncontended | <= 19 cycles | 16; a refused add offered alone with a subtree of its path that fits: `full` at 40 to 53 cycles and `done` at 64 to 84 (derived bounds 72 and 244) | bench, `latency` run; `make bench-targets`, run `refused_latency` (fails on 19) |
 | Sustained add and remove rate | >= 250 M/s | 71.5 M/s on adds of new ticks and removes at 96 to 160 live levels a side over a band of 512 ticks (71.5 to 93.8 over four seeds); 256.5 on the grid stream of held ticks (194.6 to 295.8); ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8; failing and duplicate bursts 339, refused adds on a full side 333.3 | bench, `workload`, `occupancy`, `random` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.24% of lines, 97.71% of branches; rel-10: 99.84% and 99.09% | CI of e886832 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 | CI of e886832 |
+| Coverage | 90% of lines and branches | 99.24% of lines, 97.71% of branches | `full` of rel-13 and CI of e886832 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 15 of 20 in rel-13's sign-off run; 29 of 30 and 15 of 20 in CI of e886832, which drew another set | `full` of rel-13; CI of e886832 |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
 | First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
 | Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
@@ -120,7 +130,7 @@ Closed:
   clock trees with clock-gate copies at the leaves and the trunk rule on every
   net above the leaf buffers, global routing, detailed routing, the
   three-pass ECO stage, fill, final database, DEF and GDS, all on the rebuild
-  RTL (rel-9, and rel-10 from the ECO on).
+  RTL (rel-9, rel-10 from the ECO on, and rel-13 on the repaired RTL).
 - Timing at every corner on the RTL before the repairs: setup +5.2 ps at SS,
   +211.2 ps at TT and +298.9 ps at FF, hold +4.2 ps at FF, no data slew over
   150 ps, port skew 24.0 ps against 50 ps (rel-10); the clean release run
@@ -129,8 +139,8 @@ Closed:
   300.8 ps, and the ECO's launch clock step (commit b614594) took out the
   delay buffer in front of the level-3 decision register's gate, the two
   classes of rel-8's miss.
-- Clock slew: every clock pin at most 65.9 ps at SS against the
-  specification's 80 ps (own check on rel-10), and the register clock pins at
+- Clock slew on the RTL before the repairs: every clock pin at most 65.9 ps
+  at SS against the specification's 80 ps (own check on rel-10), and the register clock pins at
   most 47.7 ps at TT against 60 ps (sign-off). The tree stage sizes a leaf
   buffer only among sizes that keep its sinks within 66 ps, and the ECO
   splits a slow leaf's registers and gates into groups of at most 12, sizes
@@ -138,16 +148,23 @@ Closed:
   of its driver for its slow loads (commit 5c644b3; rel-9 had 7 pins at up
   to 83.2 ps on one trunk net).
 - Routing: no open net, short or spacing marker in sign-off's readback
-  (rel-9, rel-10). The ECO's first pass ended with 146 and 261 markers after
+  (rel-9, rel-10, rel-13). In rel-9 the ECO's first pass ended with 146 and 261 markers after
   a restart on DRT-1231, and the second pass's route cleared them.
-- Sign-off of rel-10 (26 passed): lock, design, bench, coverage, mutants,
+- Sign-off of rel-13 (26 passed): lock, design, bench, coverage, mutants,
   gate-level simulation, size, equivalence, RTL comparison, structure,
-  crossings, placement, macros, grid, parasitics, corners, slack,
-  electrical, clocks, routing, DRC, LVS, constraints, SDC, exceptions and
-  record pass.
-- Own checks on rel-10: the scan shift simulation through all nine chains,
-  the clock slew check, the derate check, the feed-through check, the
-  floorplan check and the IR drop check at the workload's activity pass.
+  crossings, placement, macros, grid, parasitics, corners, electrical,
+  clocks, power, IR drop, routing, DRC, LVS, constraints, SDC and
+  exceptions pass. Slack and record fail (see Open).
+- Power and IR drop in the command, with the locked 0.01 mW a macro:
+  72.6 mW at TT in the workload run, 49.7 mW of it in the nine macros
+  (about 5.5 mW each, above the specification's 2 mW), and a static drop of
+  1.35% on VDD and 1.53% on VSS against 2% (rel-13).
+- Own checks on rel-13: the scan shift simulation through all nine chains,
+  the derate check, the feed-through check and the floorplan check pass in
+  `make signoff`. The IR drop check at the workload's activity passes when
+  run by hand with the script of commit 2d4a729 (1.40% VDD, 1.64% VSS at
+  80.2 mW); in rel-13's own run it could not find the workload run's
+  summary and failed.
 - The four-state reset check (`make reset-xcheck`) is part of `make
   own-checks`, so `make signoff` fails when it does. It passes on the RTL of
   commit e886832 (`runs/reset_xcheck.rst`).
@@ -168,7 +185,7 @@ Closed:
   cycles) and of an accepted operation's wait (44,067 cycles), and that
   unlisted bits read zero (commits dc768a8, 4a33bd2 and 717c466).
 - No input port reaches an output port without a register: the feed-through
-  check (`make feedthrough`, part of `make own-checks`) passes on rel-10's,
+  check (`make feedthrough`, part of `make own-checks`) passes on rel-13's, rel-10's,
   rel-9's and rel-2's routed databases, and misses on its bad case (review
   row L2, `runs/reset_retiming.rst`).
 - Clock-gate enables after the tree: the engine's side and reset registers
@@ -201,10 +218,9 @@ Open:
   without the census, which lowers the occupancy figures. The trial's netlist
   missed setup after placement by 67.2 ps, since the flat mapping moves the
   level loops after any edit (`runs/area_study.rst`).
-- Clock layers: 66 of the 648 nets above the leaf buffers carry wire below
-  M6 away from their pins in rel-10 (140.1 um in all, median 1.3 um a net,
-  16.9 um at most, the last on the trunk net that the ECO's driver copy
-  rerouted), against 66 nets and 127.7 um in rel-9, 57 nets and 133.1 um in
+- Clock layers: 69 of the 620 nets above the leaf buffers carry wire below
+  M6 away from their pins in rel-13 (133.5 um in all, 6.4 um at most),
+  against 66 of 648 nets and 140.1 um in rel-10, 66 nets and 127.7 um in rel-9, 57 nets and 133.1 um in
   rel-8 and 184 nets and
   269 um in rel-2. They are short M5 jogs between V5 vias inside M6 runs,
   links of 1 to 2 um between neighbouring delay buffers and detours beside
@@ -213,15 +229,10 @@ Open:
   with the rule, the minimum-width rule with double spacing (992 um to
   265 um), and rerouting only these nets with the router's layers at M6 and
   M7, which finds no path to the pins (`runs/route_closure.rst`).
-- Power and IR drop in the command: the locked limits now give each macro
-  0.01 mW, so `signoff` judges power and static IR drop again (2% a rail),
-  and its two 'tool:' rows are gone from `signoff/pending`. No sign-off run
-  has judged them yet: rel-13's had not ended when this was written. Until
-  then, the own IR check stands in (1.42% on VDD and 1.49% on VSS at 79.9 mW
-  on rel-10), with the activity of the testbench's add and remove stream
-  carried onto the netlist by name (`runs/ir_workload.rst`), and the power
-  check's instance list on rel-10 gives each macro 5.51 to 5.53 mW at the
-  workload, above the specification's 2 mW.
+- Clock slew: on rel-13 the own check finds 16 of 15,318 clock pins over
+  80 ps at SS, 100.4 ps at the input of an ECO leaf buffer
+  (`eco_leaf_buf_031651`) and 88.9 to 94.5 ps at clock-gate copies (against
+  at most 65.9 ps on rel-10). The cause is not analysed yet.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`make views-trial` on rel-2's views,
   `runs/views_trial.rst`; on rel-8's views the trial gives the same items,

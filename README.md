@@ -42,11 +42,11 @@ found the workload run's summary. Commit 2d4a729 mends the script, and run
 by hand on rel-13's final database it passes (1.40% and 1.64%). The run
 record is `runs/rebuild_timing.rst`, section Release run rel-13.
 
-Rel-13 misses setup because of the repairs' synthesis, not their logic. Flat
-synthesis maps the level-8 read-modify-write (a bank's read data through the
-key compare and the decision into the write data of the level's banks)
-differently after the count widths changed: placement reads -44.35 ps
-against +9.25 ps on the RTL before the repairs. The tree then took about
+Rel-13's miss is led by the level-8 read-modify-write (a bank's read data
+through the key compare and the decision into the write data of the level's
+banks). The repairs widen only its count bits, but flat synthesis maps the
+loop differently since then: placement reads -44.35 ps against +9.25 ps on
+the RTL before the repairs. The tree then took about
 40 ps more from that loop, since the four banks hung from different clock
 branches. Two fixes are judged before routing, each on the same RTL:
 
@@ -257,7 +257,10 @@ Open:
   One update holds the tree for at most 1,825 cycles, and an accepted
   operation waits at most 44,067 (specification, section Timing
   simplifications).
-- Survivors among the mutants: 1 of 30 and 5 of 20 in control. Five are
+- Survivors among the mutants: 1 of 30 and 5 of 20 in control in CI of
+  e886832, and 2 of 30 (mutants 10 and 25) and 5 of 20 in rel-13's sign-off
+  run, which drew another set. Mutant 25 is the level-7 path-record count
+  argued before as mutant 24. Five are
   argued to change nothing at the ports, and mutant 96 (a level-6 write-back
   into a released slot) has no case that reaches it (`runs/mutants.rst`).
 

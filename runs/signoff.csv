@@ -9,17 +9,24 @@ obe,bench_failing_mops,339
 obe,bench_fill_least_levels,256
 obe,bench_fill_median_levels,267
 obe,bench_fill_mops,27.7
+obe,bench_grid_update_mops,256.5
 obe,bench_latency_cycles,16
-obe,bench_update_mops,254.5
-obe,cell_area_um2,12383.9
-obe,core_area_um2,26426.9
-obe,die_area_um2,27144
+obe,bench_refused_ask_below_mops,333.3
+obe,bench_refused_bid_above_mops,333.3
+obe,bench_refused_full_side_mops,333.3
+obe,bench_reg_cut_writes_wrong,0
+obe,bench_status_reads_wrong,0
+obe,bench_update_mops,71.5
+obe,cell_area_um2,12562.1
+obe,core_area_um2,26530.9
+obe,die_area_um2,27249.4
 obe,excepted_endpoints,188
 obe,exceptions,10
-obe,hold_slack_ns,0.004197
+obe,hold_slack_ns,0.00401
 obe,max_delays_ns,1
 obe,period_ns,1
-obe,setup_slack_ns,0.005187
-obe,synth_cells,63355
-obe,timed_endpoints,53292
-obe,wire_length_um,537066
+obe,power_mw,72.5798
+obe,setup_slack_ns,-0.071354
+obe,synth_cells,63885
+obe,timed_endpoints,53566
+obe,wire_length_um,564484

@@ -33,7 +33,10 @@ Setup at SS misses by 71.35 ps on 223 endpoints (TT +163.7 ps, FF
 +263.1 ps); hold (+4.0 ps), clocks and port skew, data slew, power, IR drop
 (1.35% on VDD, 1.53% on VSS), routing, DRC, LVS, the bench, coverage,
 mutants, gate-level simulation, equivalence and the RTL comparison pass.
-The record check failed because `runs/signoff.csv` held rel-10's figures. Of
+The record check failed because `runs/signoff.csv` held rel-10's figures.
+`signoff run --record` on rel-13's database, with the slack row of commit
+cc4049a in `signoff/pending`, ended SIGNOFF OPEN with 26 passed (open: slack,
+goals) and wrote rel-13's figures to `runs/signoff.csv`. Of
 the own checks, the four-state reset check, scan shift, derates,
 feed-through and the floorplan check pass; clock slew fails on 16 of 15,318
 pins (100.4 ps against 80 ps, not yet analysed), the clock layer check on
@@ -154,7 +157,8 @@ Closed:
   gate-level simulation, size, equivalence, RTL comparison, structure,
   crossings, placement, macros, grid, parasitics, corners, electrical,
   clocks, power, IR drop, routing, DRC, LVS, constraints, SDC and
-  exceptions pass. Slack and record fail (see Open).
+  exceptions pass. Slack and record fail (see Open); with the slack row
+  pending, `signoff run --record` on the same database ends SIGNOFF OPEN.
 - Power and IR drop in the command, with the locked 0.01 mW a macro:
   72.6 mW at TT in the workload run, 49.7 mW of it in the nine macros
   (about 5.5 mW each, above the specification's 2 mW), and a static drop of

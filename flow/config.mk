@@ -33,3 +33,13 @@ export ADDER_MAP_FILE =
 # reset had no partner in the sign-off comparison of the netlist with the RTL.
 export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
+# The level-8 unit is kept as a module. Flat, ABC mapped its read-modify-write through the whole
+# block's logic, and the loop from a bank's read data to the banks' write data missed setup by
+# 44.35 ps after placement (rel-13). With every level unit kept, that loop met setup at every stage
+# to the global route (trial keep-4), but sign-off's comparison with the RTL then found 127
+# registers without a partner or with another next state (5,567 with levels 6 to 8 kept, trial
+# keep-678), because flat synthesis merges and removes registers across the other units. With
+# level 8 alone kept it passes as the flat netlist does (trial keep-8). With -hieropt, constants and
+# unread ports still cross the boundary.
+export SYNTH_OPT_HIER = 1
+export SYNTH_CANONICALIZE_TCL = $(OBE_HOME)/flow/synth_keep.tcl

@@ -163,6 +163,12 @@ set leaf_far 55.0
 set leaf_cluster_um 30.0
 set leaf_group_loads 12
 set leaf_group_um 20.0
+# A group whose centre lies more than 30 um from the leaf's driver gets its buffer halfway between
+# them, so that the long wire is cut in two. At the group's centre the buffer took the far end of the
+# wire with it: in rel-13 a tree-stage gate copy 78 um from its BUFx8 leaf driver went alone to a
+# BUFx12 beside it, whose input then read 100.4 ps at SS, and the leaf's 15 other loads, within
+# 20 um of the driver, read up to 94.5 ps behind the same wire.
+set leaf_midpoint_um 30.0
 
 # Groups of the items {object x y} by position, with at most size items that span at most span dbu.
 proc spread_groups {items span} {
@@ -181,6 +187,7 @@ proc spread_groups {items span} {
 set split_leaves {}
 set split_trunks {}
 set leaf_buffers 0
+set leaf_midpoints 0
 if {$eco_leaves} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -247,7 +254,15 @@ if {$eco_leaves} {
         set sum_x [expr {$sum_x + [lindex $item 1]}]
         set sum_y [expr {$sum_y + [lindex $item 2]}]
       }
-      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+      if {max(abs($centre_x - $driver_x), abs($centre_y - $driver_y)) > $leaf_midpoint_um * $dbu} {
+        set centre_x [expr {($centre_x + $driver_x) / 2.0}]
+        set centre_y [expr {($centre_y + $driver_y) / 2.0}]
+        incr leaf_midpoints
+      }
+      set location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
       set index $leaf_buffers
       incr leaf_buffers
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
@@ -273,7 +288,7 @@ if {$eco_leaves} {
     }
   }
 }
-puts "ECO [llength $split_leaves] clock leaves split, [llength $split_trunks] of them now trunk nets"
+puts "ECO [llength $split_leaves] clock leaves split, [llength $split_trunks] of them now trunk nets, $leaf_midpoints buffers halfway to the driver"
 foreach line $split_leaves {
   puts "  $line"
 }

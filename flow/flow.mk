@@ -40,7 +40,7 @@ floorplan: $(FLOW_BUILD)/2_5_scan.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # SYNTHESIS
-$(FLOW_BUILD)/1_synth.inputs: flow/config.mk \
+$(FLOW_BUILD)/1_synth.inputs: flow/config.mk flow/synth_keep.tcl \
                               $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv) FORCE
 	@mkdir -p $(FLOW_BUILD)
 	@{ sha256sum $(filter-out FORCE,$^); echo "dont_use $(FLOW_DONT_USE)"; } > $@.new

@@ -81,8 +81,8 @@ that delay.
 Note that placers take the abstract's bounding box as its footprint. A
 standard cell of the parent in the notch is reported as an overlap with
 ``obe``, although the notch is open on every layer, so the feed decoder's cells
-cannot yet be placed there from these views. The kit's technology LEF has no
+cannot be placed there from these views. The kit's technology LEF has no
 OVERLAP layer with which the abstract could describe the L. Until that is
 solved the feed decoder must come as a hard block of its own, or its cells
 must be placed in the notch as fixed cells without legalization. The trial
-keeps this as a failing item (``runs/views_trial.rst``).
+keeps this as a failing item (run record "Hand-off views in a parent").

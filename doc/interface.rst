@@ -93,10 +93,10 @@ in is ``done``.
 tree path of its tick ends at a live level-8 node and no subtree on that path
 can be rebuilt one level lower, counting the subtree's live levels without
 the add. It depends on the shape of the tree, not on a count of levels.
-Ascending or descending ticks fill a side to 256 live levels
-and random ticks to about 267 before the first ``full``, and the occupancy
-that the trees guarantee is 30 levels (specification, section Occupancy). The
-feed decoder should load a snapshot as medians of halves (the median, then the
+Ascending or descending ticks fill a side to 256 live levels and random ticks
+to about 267 before the first ``full``, and the occupancy that the trees
+guarantee is 30 levels (specification, section Occupancy bound). The feed
+decoder should load a snapshot as medians of halves (the median, then the
 medians of the two halves on each side of it, and so on), so that the tree
 fills evenly and no rebuild holds the load up. No rebuild is ever dropped, so
 the same operations give the same statuses whatever gaps they arrive with.

@@ -214,10 +214,6 @@ either gives the failing update's result or clears a mark, and the entry that a
 wrong probe rewinds to is then the oldest in flight. Replay therefore always
 makes progress.
 
-A probe takes no rank-0 pass and does not change the speculative best. With a
-right mark it changes nothing, and with a wrong one its flush sets the
-speculative best from the best at resolve.
-
 In a run of removes of ticks not held, each flush marks the ten updates that
 were in the tree or at resolve behind the failing one. They are replayed as
 probes after the restore, and the first unmarked remove after them fails and
@@ -244,10 +240,9 @@ four choices prevents:
 * A wrong probe that replays from the entry after its own. Its update never
   gives a result.
 
-The model's queue counts operations, so it cannot show the last rule of the
-queue. A wrong probe can be the oldest of 24 outstanding operations, and its
-replay then spans the whole queue. Read as a zero span, it leaves 24 operations
-that never issue.
+The model's queue counts operations, so it cannot show the replay of section
+Queue and issue that spans the whole queue. Read as a zero span, that replay
+would leave 24 operations that never issue.
 
 Counts in flight
 ^^^^^^^^^^^^^^^^
@@ -258,9 +253,9 @@ a flush has restored them, younger micro-operations read the changes of the
 failing update and of the updates behind it. Those readers are all cancelled,
 so these counts decide no result. They do decide the failure marks of
 cancelled adds, through the fit flags, and a count that wraps there loses the
-marks. On a side of 511 levels with 9-bit side counts, the adds behind the
-first refused add read a side count of 0, find a subtree that fits, and each
-flushes alone when it is replayed.
+marks. With 9-bit side counts, for example, the adds behind the first refused
+add on a side of 511 levels would read a side count of 0, find a subtree that
+fits, and each flush alone when it is replayed.
 
 Each count is therefore sized for the most changes that can be on it at once:
 
@@ -299,18 +294,17 @@ Level 7                0 to 1         -3 to 4         4
 Level 8                0              -2 to 2         3
 =====================  =============  ==============  ====
 
-Levels 0 to 4 keep the widths that they had, one bit over the settled range.
-Levels 5 to 8 gain one or two bits, and the side counts, their log entries and
-the tokens' sizes gain one. Every macro level fits the five bits of the macro
+The side count's entries in the level-0 log and the subtree sizes in the
+tokens have the same 10 bits. Every macro level fits the five bits of the macro
 word. Level 8 has no children, so no size is found from its count, and it
 follows the rule all the same.
 
 The fit flags read the sizes by this rule, and a negative size fits. Ranks and
-unlinks read the count's low ``9 - L`` bits and the size's low nine bits, as
-before, because a micro-operation that reads a failing update's change is
-cancelled before its rank or unlink can take effect. So the rank loop and the
-unlink's write data are unchanged, and only the fit compare, which runs from
-the token's registers, widens.
+unlinks read only the count's low ``9 - L`` bits and the size's low nine bits,
+because a micro-operation that reads a failing update's change is cancelled
+before its rank or unlink can take effect. The full width is read only by the
+fit compare, which runs from the token's registers, and stays out of the rank
+loop and the unlink's write data.
 
 Queue and issue
 ~~~~~~~~~~~~~~~
@@ -329,14 +323,14 @@ cleared by a wrong probe, as given in section Flush and replay.
 
 An operation with a bad opcode, or an add or change with quantity zero, issues
 as a micro-operation marked bad. It passes the tree without reading or writing
-and gives its ``bad`` result in order. A marked add or remove issues as a
-probe, a change micro-operation with quantity zero. That pattern is free
+and gives its ``bad`` result in order. The probe of a marked add or remove
+(section Flush and replay) can use the pattern of a change with quantity zero
 because a real change with quantity zero is bad, and the tree writes no
 quantity for it.
 
-A flush sets the issue pointer to the entry after the failing update, or to the
-entry of a probe with a wrong mark. In the second case that entry can be the
-oldest of 24 outstanding, and the replay then spans the whole queue.
+The entry of a probe with a wrong mark, to which its flush sets the issue
+pointer, can be the oldest of 24 outstanding, and the replay then spans the
+whole queue.
 
 The hazard check holds the head operation:
 
@@ -364,66 +358,22 @@ pass counts as outstanding from the issue of its remove, not from its own
 issue, or a remove between the two could slip through without a pass. When
 the last rank-0 pass issued for a side resolves, the speculative best becomes
 the better of its answer and the adds of that side issued after it. A flush
-sets both to the best at resolve. Probes take no pass and leave the
-speculative best alone.
+restores both as step 4 of section Flush and replay gives. Probes take no pass
+and leave the speculative best alone.
 
 A remove's result beat carries the best after the remove, so a remove followed
 by its rank-0 pass takes its best from the pass, one cycle later.
 
-Rotation engine
----------------
-
-The frozen design kept the trees fit with single steps next to the node that an
-update touched: the reclaim of a dead leaf, the refill of a dead node from its
-leaf child and the rotation of a chain of three single children. The partial
-rebuild of section Occupancy replaces them. The unlink at a remove takes the
-place of the reclaim, and the RTL has no refill or rotation. The Steps column
-of section Occupancy keeps the frozen figures for comparison.
-
-REBALANCES counts every remove that ends ``done`` having unlinked a subtree,
-and every rebuild that writes its subtree. A trigger with no subtree that fits,
-a rebuild that gives up and a rebuild dropped before its first issue count
-nothing.
-
 Occupancy
 ---------
 
-A side holds its 511 levels only when all nine tree levels are full. The
-frozen rotation engine repaired the tree only next to the node that an update touched,
-so the number of levels held at the first refused add depends on the order of
-the operations. The figures below come from the reference model, which applies
-the step of every update before the next operation and never drops one. They
-are the same for bid and ask.
-
-==========================================  ======================================
-Operations on one side                      Live levels at the first refusal
-==========================================  ======================================
-Ascending or descending ticks from empty    16
-Distinct ticks in random order, 25 seeds    27 least, 69 median
-Window of N levels moving up one tick at    3 for N = 3, 8 for N = 8,
-a time, from empty                          16 for N = 32 to 256
-Snapshot of N levels loaded as medians of   N, after 13, 10, 6, 4, 2 and 0 ticks
-halves, then the same window                for N = 3, 8, 32, 64, 128 and 256
-Snapshot of N levels loaded median first,   29 for N = 32 to 128
-then alternately outward
-==========================================  ======================================
-
-The edge of the book sets these limits. A level beyond the current best or
-worst level is attached below the outermost node, and a rotation only folds a
-chain of three single children, so that edge grows by one tree level for every
-two new levels. Removes at the other edge leave dead nodes whose children are
-not leaves, and no step clears them.
-
-The guaranteed occupancy is one live level a side. An add is refused only below
-a level-8 node, and a level-8 node is reclaimed in the step of the remove that
-kills it, so a refused path always holds a live level. A search of about 9,000
-random sequences and 270,000 small changes of the best one, run for 60 seconds
-in the reference model, reached this bound with a sequence of 36 ask
-operations that leaves dead nodes from the root down to level 7 above one live
-level-8 node. The search is not exhaustive, and the argument above makes its
-result exact. In the hardware a dropped step can leave a dead level-8 node in
-place. The next add that reaches it takes it over, so a refused path still
-holds a live level.
+A side holds its 511 levels only when all nine tree levels are full, so the
+number of levels that it holds at the first refused add depends on the order of
+the operations. Rotations next to the node that an update touches would not
+keep a side fit. A level beyond the current best or worst level is attached
+below the outermost node, and a rotation that only folds a chain of three
+single children lets that edge grow by one tree level for every two new
+levels, so ascending ticks would be refused at 16 live levels.
 
 Partial rebuild
 ~~~~~~~~~~~~~~~
@@ -440,13 +390,13 @@ waits on the traversal. The rebuild keeps the key set, the quantities and the
 counts above the subtree, and the top of the subtree keeps its slot, so no
 pointer above it changes.
 
-The rules below include the fixes of design review rows E1 to E8, E10, D13 and
-D14, and each has a case in the reference model's tests. The rebuild's
+The rules below cover design review rows E1 to E8, E10, D13 and D14, and
+each has a case in the reference model's tests. The rebuild's
 pipeline model (row E9) holds the rules of E1 to E3 and D13 to D17 cycle by
 cycle at three and four levels, with the cancel from the level-7 stage, the
 restore that passes entries without a change, the start on restored levels,
 the takes straight from level 8 and the direction rule. The path release in
-the check from the free counts (section Triggers) is not in it yet, and at
+the check from the free counts (section Triggers) is not in it, and at
 those sizes every restore ends before the first engine read, so the start
 rule is held there but not tested.
 
@@ -533,6 +483,11 @@ remove that ends ``missing`` has its releases undone by the flush, like its
 counts. The unlink is what lets the traversal below reach every old node by
 rank.
 
+REBALANCES counts every remove that ends ``done`` having unlinked a subtree,
+and every rebuild that writes its subtree. A trigger with no subtree that fits,
+a rebuild that gives up and a rebuild dropped before its first issue count
+nothing.
+
 Refused adds
 ^^^^^^^^^^^^
 
@@ -560,21 +515,20 @@ attach. Then:
   set a refused add skips the census and holds only its flush, and any add or
   remove of the side that ends ``done`` clears it.
 
-In this scheme the beat of a refused add leaves two cycles after an ordinary
-one, 17 cycles after acceptance when it is offered alone, and never waits for
-a census or a traversal. The RTL waits for the engine's choice, and for the
-rebuild when a subtree passes, so its beat comes later and misses the 19
-cycles of the Interface note (section Timing simplifications). The cost is
+In the specified sequence the beat of a refused add leaves two cycles after an
+ordinary one, 17 cycles after acceptance when it is offered alone, and never
+waits for a census or a traversal. The RTL waits for the engine's choice, and
+for the rebuild when a subtree passes, so its beat comes later and misses the
+19 cycles of the Interface note (section Timing simplifications). The cost is
 that an add is ``full`` where only a census could have made room. A retry
-after the census, which the first version of this scheme had, keeps such an
-add but gives its beat after about 41 cycles, and after about 190 when every
-subtree needs a census.
+after the census would keep such an add, but its beat would leave after about
+41 cycles, and after about 190 when every subtree needs a census.
 
-Failure marks change in one rule. A cancelled add whose search ends at a live
-level-8 node sets its mark only when no subtree of its path fits, and its probe
-is right only when its own search ends the same way, at a live level-8 node
-with no subtree of its path that fits, because a rebuild after the mark can
-have made room. Otherwise it is replayed as an
+For refused adds the failure marks follow one more rule. A cancelled add
+whose search ends at a live level-8 node sets its mark only when no subtree of
+its path fits, and its probe is right only when its own search ends the same
+way, at a live level-8 node with no subtree of its path that fits, because a
+rebuild after the mark can have made room. Otherwise it is replayed as an
 add and gets its own check and rebuild. A mark taken on a tree that a rebuild
 then changes would give ``full`` where the order of operations gives ``done``
 (two refused adds back to back in two regions of a full side), and every add
@@ -607,8 +561,8 @@ sees a write of cycle ``w`` when ``t + 1 + d >= w`` at a flop level and
    ``7 - L`` at level ``L`` after an attach and ``9 - L`` after a shrink.
    Behind an ascending attach there are none, because adds that turn right at
    every node write nothing before they end at the new level-8 node. A
-   refusal's flush restores every entry, its own included, ``10 - L`` at
-   level ``L``. Meanwhile the engine clears its
+   refusal's flush restores every entry, its own included (section Refused
+   adds). Meanwhile the engine clears its
    held-word flags and, in the two cycles after the cancel, chooses the
    subtree from registers: the path sizes and slots that the trigger's token
    recorded, and the free counts that the older operations leave, as for a
@@ -670,9 +624,9 @@ of each level is cleared at the edge after that level's last restore write
 write), with the held-word flags, and again when ingress resumes. A restore write loads the entry too, and an entry left from
 it would stand in for the traversal's first read of that node, whose slot
 would then never be released (row D13). The read data of a macro level
-therefore gains no source, and the loop that sets the clock is unchanged. A
-flop level has a register of its own, which adds one input to its read
-multiplexer.
+therefore has no source besides the macro and the bypass, and the loop that
+sets the clock carries nothing else. A flop level has a register of its own,
+which is one input of its read multiplexer.
 
 A micro-operation that passes the same node again takes it from this entry
 and does not read the macro. Because ranks come in order, the subtrees of one
@@ -755,8 +709,7 @@ registers fails. The lowest refusal that we found is at 70 live levels,
 with dead nodes above one live leaf in every light level-6 unit and a few
 heavy units below which the census waits both ways. That is below the 128
 asked, and it is listed as open. The argument depends neither on the order of
-the choice nor on the timing, and the search with the rules of this section
-found the same 70.
+the choice nor on the timing.
 
 Figures
 ^^^^^^^
@@ -765,35 +718,35 @@ The figures below come from the reference model, which applies every rebuild
 before the next operation, and from ``make -C model occupancy``. They are the
 same for bid and ask.
 
-=============================================  ==========  =========  ==========
-Operations on one side                         Target      Steps      Rebuild
-=============================================  ==========  =========  ==========
-Ascending or descending ticks from empty,      256         16         256
+=============================================  ==========  ==========
+Operations on one side                         Target      Rebuild
+=============================================  ==========  ==========
+Ascending or descending ticks from empty,      256         256
 live levels at the first refusal
-Distinct ticks in random order, 25 seeds       median 256  27 least,  256 least,
-                                                           69 median  267 median
-Window of 128 levels moving 10,000 ticks       no refusal  16         no refusal
-Largest window that moves 10,000 ticks                     2          254
-Worst case over sequences with removes         128         1          70 found,
-                                                                      30 argued
-Grid workload (M updates a second)             250         not run    672
-=============================================  ==========  =========  ==========
+Distinct ticks in random order, 25 seeds       median 256  256 least,
+                                                           267 median
+Window of 128 levels moving 10,000 ticks       no refusal  no refusal
+Largest window that moves 10,000 ticks                     254
+Worst case over sequences with removes         128         70 found,
+                                                           30 argued
+Grid workload (M updates a second)             250         672
+=============================================  ==========  ==========
 
 The worst case found by the model's own search (90 seconds) is 128 or 131,
-as its seed varies. The 70 comes from the searches of
-``model/review/shrink_giveup.py`` over sides with dead levels 0 to 5 and a few
-heavy level-6 units: three of 300 seconds with the choice by spare levels
-alone and one of 240 seconds with the rules above, all ending at one heavy
-unit. There a census would find room, and the rebuild
-after the refusal takes the next add of that region. On the side that the
+as its seed varies. The 70 comes from a search of 240 seconds by
+``model/review/shrink_giveup.py`` with the rules above, over sides with dead
+levels 0 to 5 and a few heavy level-6 units, and it ends at one heavy unit.
+There a census would find room, and the rebuild after the refusal takes the
+next add of that region. On the side that the
 review built with five heavy units, every subtree also fails the census, and
 its add is refused at 94. A retry after the census would keep the largest
 window at 255 and that lowest refusal at 94, but it misses the latency.
 
-A copy into free slots alone (the shadow copy) was evaluated first. It
-refuses ascending ticks at 62 live levels, random orders at 66 least and 123
-median, and a window of 128 while it fills, because the upper levels of a
-large side have no free slots and only small subtrees pass.
+The rebuild writes into the slots that its traversal releases because a copy
+into free slots alone would pass only small subtrees, since the upper levels
+of a large side have no free slots. Such a copy would refuse ascending ticks at
+62 live levels, random orders at 66 least and 123 median, and a window of 128
+while it fills.
 
 Slots per update
 ^^^^^^^^^^^^^^^^
@@ -888,15 +841,6 @@ of a refused path fails, the first refused add holds 175 slots (1, a flush of
 12, 6 before the census can start and a census of 156) and each later one 23,
 as long as the side does not change.
 
-Without the path release and with the levels left free as the third key on
-every path, ascending and descending ticks give 95 and 94 million a second,
-the window of 128 161 and the grid workload 664, and random ticks and the
-window of 32 are unchanged. With the choice by spare levels alone, the cancel
-at resolve, the restore of every entry before the engine starts and the delay
-line for every key, which the scheme had before that, ascending and
-descending ticks give 68 million a second, random ticks 44, the window of 32
-206, the window of 128 115 and the grid workload 565.
-
 No rebalancing work is dropped. The engine holds ingress for as long as it
 needs, and the queue fills and ``op_ready`` falls meanwhile. One update holds
 at most 1 + 12 + 8 + 255 + 9 + 1 + 9 + 5 + 200 + 255 + 11 = 766 slots. That
@@ -911,8 +855,8 @@ at most 481 slots. The most seen for one update, over every run and search, is
 Cells
 ^^^^^
 
-The estimate replaces the rotation engine. Flops are counted from the fields
-that they hold.
+We estimate the rebuild's cells with its flops counted from the fields that
+they hold.
 
 ================================================  =======  ==========
 Block                                             Flops    Cells
@@ -937,19 +881,19 @@ Total                                             1,420    about 5,500
 ================================================  =======  ==========
 
 That is about 2,500 cells over the 3,000 asked, a fifth of it for the held
-words and the delay line, and section Trial synthesis gives the RTL's figure.
-The choice grows by about 300 cells over the scheme before, because its third key on the edge path is a 15-bit compare of
-``S * 2**L`` in place of a 4-bit count of spare levels, and the path release
-adds one to each level's free count in the check, about 30 cells. The rules
-before these add about 400 cells: the pass over entries without a write is a
-find-next over at most ten write flags at each level, the order of the
-choice adds one compare with a constant for each subtree, and the direct
-takes a 41-bit multiplexer. No new path is longer than a level stage. The
+words and the delay line, and section Trial synthesis and placement gives the
+RTL's figure. The third key of the choice on the edge path, a 15-bit compare
+of ``S * 2**L``, takes about 300 cells more than a 4-bit count of spare levels
+would, and the path release, one more in each level's free count in the check,
+about 30 cells. The pass over entries without a write (a find-next over at
+most ten write flags at each level), the order of the choice (one compare with
+a constant for each subtree) and the direct takes (a 41-bit multiplexer) take
+about 400 cells. No path of the rebuild is longer than a level stage. The
 subtree sizes and fit flags come from the level above, the cancel is
 registered at the level-7 stage, the choice and the layout are sequential
 over registers, and the takes use the ready next-free register of each level.
-The read data of a macro level gains no source, and each flop level's read
-multiplexer gains one input.
+The read data of a macro level and the read multiplexer of a flop level are as
+section Sequence gives.
 
 RTL
 ^^^
@@ -1012,8 +956,7 @@ as follows.
 The old-node entry of a macro level is its bypass entry. A census or
 traversal read loads it, rebuild writes do not, and it is emptied when a
 census or traversal starts and after the last write. A flop level has a
-register of its own, which adds one input to its read multiplexer. The read
-data of a macro level gains no source, and the bypass entry takes its word
+register of its own, as in section Sequence. The bypass entry takes its word
 from the restore or the stage only, so no path runs from the engine's write
 port into the bypass match of the level above.
 
@@ -1036,40 +979,35 @@ follows.
 * The refill's side and its find-first search are chosen from registers
   alone. A restore's claim cancels the refill only at the map's clear port,
   because the claim comes from the flush register, and through the side choice
-  it led about twenty levels of logic into the level-8 map bits (run rb15,
-  -32.3 ps after the tree stage's repair). The outputs and registers of the
-  map are unchanged, which a sequential equivalence run of the old and new
-  level-8 map showed.
+  it would lead about twenty levels of logic into the level-8 map bits (run
+  rb15, -32.3 ps after the tree stage's repair).
 * The free count follows every change one cycle late. Only the engine reads
   it, after the restore and the path search.
 * A layout stage holds its range relative to the range's lowest key, with the
   middle key that the stage above found for it. It compares registers and
-  prepares both ways down beside the compare. The stages take ten cycles, one
-  more than before, and the delay to the take is one shorter, so every key
-  still takes its slot in cycle ``k + 13``.
+  prepares both ways down beside the compare. The stages take ten cycles, and
+  the delay after them brings every key to its take in cycle ``k + 13``.
 * The demand count takes each packed part from a register found one cycle
   ahead.
 * Resolve loads the fields of a flush (entry, cause, side and tick) in every
   cycle, because they are read only in the cycle of the flush.
 * Each level's writes and takes use that level's own slot, the old top's slot
   at the top and the level's ready slot below it, in place of the slot chosen
-  by the key's level, so no write waits for that choice. An assertion checks
-  that the two agree for every key.
+  by the key's level, so no write waits for that choice.
 * The engine's side register has a copy for each level, loaded with it, which
   selects the level's ready slot and steers its writes and takes. Synthesis
-  keeps the copies apart. One register drove all of them through a buffer tree
-  of about 290 ps into the clock-gate enables of the flop levels' nodes, which
-  are clocked about 155 ps before the registers that launch them (run
-  cts-rb3, -198.7 ps). An assertion checks that the copies equal the side.
+  keeps the copies apart. One register would drive all of them through a
+  buffer tree of about 290 ps into the clock-gate enables of the flop levels'
+  nodes, which are clocked about 155 ps before the registers that launch them
+  (run cts-rb3, -198.7 ps).
 * A free map's clock gate opens in every cycle with a token at its level,
   during a flush or an undo, with a pending release on its side, or with a
   refill due on its side, all from registers. This covers every change of the
   map, and a map bit that no release or claim touches keeps its value. The
-  exact enable ran through the stages' releases and the undo's claim compares
-  into gates clocked about 170 ps before the launching registers. An assertion
-  checks that the gate is open whenever the map changes.
-* The event counters' carries are written as wide ANDs. Synthesis still
-  chains them, and the placement's repair closes them (+0.7 ps in
+  exact enable would run through the stages' releases and the undo's claim
+  compares into gates clocked about 170 ps before the launching registers.
+* The event counters' carries are written as wide ANDs. Synthesis chains
+  them all the same, and the placement's repair closes them (+0.7 ps in
   place-rb3).
 
 A refused add whose path has a subtree that fits gives no beat at resolve and
@@ -1078,8 +1016,9 @@ is replayed as an ordinary add after the rebuild and gives its ``done`` beat
 then. Otherwise resolve gives the ``full`` beat and counts the refusal, and the
 engine runs the census path of step 4 unless the side's give-up flag is set.
 Resolve keeps each side's peak and starts a shrink at the resolve of the
-remove, or of its rank-0 pass when it has one. REBALANCES counts the unlinks
-from resolve and, from the engine, every rebuild whose traversal starts.
+remove, or of its rank-0 pass when it has one. Of the REBALANCES events of
+section Triggers, resolve counts the unlinks and the engine counts each
+rebuild as its traversal starts.
 
 Assertions check that no take finds its level without a ready slot, that each
 key reaches the writer with its place, that no word is left held at the end
@@ -1098,8 +1037,6 @@ ascending ticks, 120 of descending ticks, 2,960 of the random fills and 21,315
 of 66 streams of our own that load 300 levels median first, remove 200 at
 random or from the best end, and then add and remove at random, with 62
 shrinks, 20 refused adds that passed their check and 15 refusal rebuilds).
-These streams found that a probe's full mark must be judged with the fit flag
-of the probe's own path, as section Refused adds gives, and the RTL does so.
 The bench's shrink streams also run refused adds while the give-up flag is
 set, past the first refusal, with every status as the model's. The RTL's
 timing differs from the sequence above in the following ways, and the model's
@@ -1130,14 +1067,14 @@ candidate above level 7 fits
 
 The options are those of the model's ``serial`` variant in ``make -C model
 occupancy``, and the model's test ``serial engine`` holds its results to those
-of the default options. Its slot counts follow the RTL before the check was
-registered, with one cycle for the decision (49 cycles from the cancel for the
-first rebuild of ascending ticks). The RTL now takes two. Its logged engine
-cycles are one more than before for every one of the 240 rebuilds of the
-bench's ascending run and the 178 of its workload run, so that first rebuild
-holds 50. The figures below were counted with the model's decision set to two
-cycles (``SERIAL_DECIDE`` in ``model/tree.py``), and the model's option and its
-test still count one (section Open items).
+of the default options. The variant counts one cycle for the decision, where
+the RTL takes two. The RTL's logged engine cycles are one more than the
+variant's for every one of the 240 rebuilds of the bench's ascending run and
+the 178 of its workload run, so the first rebuild of ascending ticks holds 50
+cycles from the cancel, against the variant's 49. The figures below were
+counted with the model's decision set to two cycles (``SERIAL_DECIDE`` in
+``model/tree.py``), and the model's option and its test count one (section
+Open items).
 
 With these options the slots per update, counted as in section Slots per
 update, are as follows. The last column gives the rate that the testbench
@@ -1341,78 +1278,39 @@ macros included as in every row.
 =========================================  =======  ==========
 Design                                     Cells    Area (um2)
 =========================================  =======  ==========
-Rotation engine (frozen RTL)               52,109   9,560
 Level-stage parts of the rebuild           46,371   8,807
-Whole rebuild, first RTL (place-rb1)       60,874   10,553
-Whole rebuild, cut (place-rb3)             63,009   10,821
+Whole rebuild (place-rb3)                  63,009   10,821
 =========================================  =======  ==========
 
 The rebuild therefore takes about 16,600 cells over the parts in the level
 stages, against the estimate of 5,500 in section Cells and the 3,000 asked.
-The RTL has 12,451 flops. The cuts of section RTL added about 2,100 cells,
-most of them in the tokens' parent fields, the free maps' pending releases
-and prepared ready slots, and the layout stages' extra register. Synthesized
-alone to generic gates, the layout stages take about 3,600 cells and the
-writer about 1,700. The rest is the choice with its demand count, the census
-count, the path record and the engine's write port at each level.
+The RTL has 12,451 flops. The first timing cuts of section RTL, in the tokens'
+parent fields, the free maps' pending releases and prepared ready slots, and
+the layout stages' extra register, take about 2,100 of these cells (place-rb1
+against place-rb3). Synthesized alone to generic gates, the layout stages take
+about 3,600 cells and the writer about 1,700. The rest is the choice with its
+demand count, the census count, the path record and the engine's write port at
+each level.
 
-``make place FLOW_THREADS=4`` with the flow of the frozen design gives the
-following at the slow corner, after the placement stage's repair. The frozen
-RTL placed at +11.0 ps.
-
-=============================  ===========  ===========  ===========
-Placed, slow corner            place-rb1    place-rb2    place-rb3
-=============================  ===========  ===========  ===========
-Setup WNS                      -303.3 ps    -123.6 ps    -2.0 ps
-Setup TNS                      -674 ns      -217 ns      -0.027 ns
-Failing endpoints              3,970        3,231        24
-Hold WNS                       +11.3 ps     +11.5 ps     +11.6 ps
-Area with macros               13,461 um2   13,642 um2   13,882 um2
-Utilization over the L         53%          53%          53%
-SLVT share                     4.0%         4.8%         4.4%
-=============================  ===========  ===========  ===========
-
-Place-rb3 is the RTL before the copies of the side and reset registers and the
-free maps' registered gate enables. Its 24 failing endpoints, none worse than -2.0 ps, are
-the read of the level-2 flop level into the level-3 token and the level-3 free
-map's ready registers, the level-2 node writes, two level-8 write data pins
-and a level-3 clock gate enable. Every class of place-rb1 (the choice, the
-free maps' claim registers, the layout stages, the level stages, the issue
-stage, resolve and the counters) meets or is within those 2 ps. Commit 5b2ea92
-placed at -121.6 ps (place-rb9), because the placement's repair stopped on
-resolve's best-level registers, whose nets ran out to the live-level counts
-beside the register port. With the counts kept in resolve and the port's
-copies kept from events (commit bba408e), the repair runs to its end and the
-RTL places at +7.0 ps with no failing endpoint (place-rb11, eight threads).
-The tree then took 50 to 80 ps from every class. With the clock gates copied
-to the leaves of one tree (section Clocks, test and power), the design reads
--47.5 ps and a TNS of -27.6 ns after the tree and balance (cts-rb15), and
--32.3 ps and -9.5 ns after the tree stage's repair (run rb15), where the
-level-8 free-map bits led. With their refill chosen from registers (section
-RTL), release run rel-7 reads -37.9 ps after the tree
-stage, -15.9 ps after the global route's repair and -1.7 ps after routing
-and the ECO, on 5 level-3 node registers. Release run rel-8, with the leaf
-sizing bounded by the clock slew, reads -37.9 ps after the tree stage,
--18.2 ps after the global route's repair and -7.4 ps after routing and the
-ECO, on level-3 node registers fed from the level's decision register and
-on a level-8 macro-to-macro path. Release run rel-9, with the delay sizing
-of early leaves and macros and the ECO's launch clock step, reads -38.7 ps
-after the tree stage, -13.0 ps after the global route's repair and +5.4 ps
-at SS after routing and the ECO. The run record of the rebuild's timing
-gives the paths by class.
+Placement trial place-rb11 reads +7.0 ps at the slow corner after the
+placement stage's repair, with no failing endpoint (eight threads). Release
+run rel-9 reads -38.7 ps after the tree stage, -13.0 ps after the global
+route's repair and +5.4 ps at SS after routing and the ECO. The run record of
+the rebuild's timing gives the paths by class for each run.
 
 Open items
 ^^^^^^^^^^
 
-* The guaranteed occupancy is 30 live levels a side by argument, and the
-  lowest refusal found is at 70, against the 128 asked (rows Q1 and E5).
-* Ascending and descending ticks give 105 and 104 million updates a second,
-  random ticks 47 and a window of 128 that drifts 187, against 250 (row C2).
-  For ascending, descending and random ticks, section Slots per update shows
-  that no choice of subtree reaches 250 with the trigger found in the tree
-  and one take a cycle.
-* The trial synthesis gives about 16,600 cells for the rebuild, against the
-  estimate of 5,500 and the 3,000 asked (row E7).
+* The guaranteed occupancy and the lowest refusal found are below the 128
+  live levels asked (section Occupancy bound, rows Q1 and E5).
+* Ascending, descending and random ticks and a window of 128 that drifts stay
+  below the 250 million updates a second asked, even with the specified
+  timing. For the first three, no choice of subtree reaches 250 with the
+  trigger found in the tree and one take a cycle (section Slots per update,
+  row C2).
+* The trial synthesis of the rebuild is far above the estimate of section
+  Cells and the 3,000 cells asked (section Trial synthesis and placement,
+  row E7).
 * The RTL's census reads every key, and its engine searches the path after
   the restore (section Timing simplifications). Ascending ticks give 56
   million updates a second on the bench, random fills 28 and the drifting
@@ -1421,30 +1319,25 @@ Open items
   of 512 ticks at 96 to 160 live levels a side, against the 250 asked, and
   194.6 to 295.8 for its grid stream.
 * A refused add with a subtree of its path that fits waits for the engine
-  and answers later than the 19 cycles of the Interface note. Offered alone
-  with the engine idle, its ``full`` beat leaves at most 72 cycles after
-  acceptance and its ``done`` beat at most 244 (section Timing
-  simplifications). The bench measured 40 to 53 and 64 to 84 (run
-  ``refused_latency`` in ``make bench-targets``, which fails on it).
-* Place-rb3 misses setup by 2.0 ps on 24 endpoints of the level-2 and
-  level-3 flop levels, the level-3 free map and the level-8 write data
-  (section Trial synthesis and placement).
+  and answers later than the 19 cycles of the Interface note, and the run
+  ``refused_latency`` in ``make bench-targets`` fails on it (section Timing
+  simplifications).
+* The model's serial variant and its test count one cycle for the engine's
+  decision, where the RTL takes two (section Timing simplifications).
 * An operation waits for every update ahead of it in the queue. With the
-  RTL's timing one update can hold issue far longer than the 766 slots of the
-  specified sequence, and an accepted operation can wait for 24 such holds.
-  Section Timing simplifications derives both bounds, which add the largest
-  terms separately and lie well above the waits measured, and the Interface
-  note gives them (row C3).
+  RTL's timing one update can hold issue far longer than in the specified
+  sequence, and an accepted operation can wait for 24 such holds. Section
+  Timing simplifications derives both bounds, which add the largest terms
+  separately and lie well above the waits measured, and the Interface note
+  gives them (row C3).
 * The rebuild's pipeline model is scaled to three and four levels. It reaches
-  no census that gives a subtree up, and has no core reset, register port or
-  book clear (row E9). It does not have the path release in the check from
-  the free counts, and it never reaches an engine read before the end of a
-  restore, so the start on restored levels is not tested there. The
-  reference model applies each rebuild at once, counts slots from the
-  sequence above, and counts a restore from searches made on the side as the
-  trigger left it, each alone. Its streams mark the operations behind every
-  cancel on that side, and do not follow the stale pointers that a cancelled
-  search can meet.
+  no census that gives a subtree up, has no core reset, register port or book
+  clear (row E9), and leaves out or does not reach the parts that section
+  Partial rebuild lists. The reference model applies each rebuild at once,
+  counts slots from the sequence above, and counts a restore from searches
+  made on the side as the trigger left it, each alone. Its streams mark the
+  operations behind every cancel on that side, and do not follow the stale
+  pointers that a cancelled search can meet.
 
 Register port and resets
 ------------------------
@@ -1506,9 +1399,9 @@ the port at the same edge, so that every copy carries the same reset in the
 same cycle: one for ordering and the top, one for the tree, one for the
 register port, and one for the free map of each tree level from 1 to 8, whose
 clock gates take the reset into their enables. One register for the whole
-engine drove its reset through a long buffer tree into those enables, which
-are clocked before the registers (run cts-rb3). The port therefore reaches
-eleven registers and no output, and only those registers are held to the port
+engine would drive its reset through a long buffer tree into those enables,
+which are clocked before the registers (run cts-rb3). The port therefore
+reaches eleven registers and no output, and only those registers are held to the port
 skew limit on its account. The engine takes the reset one cycle after the port. It resets every
 engine register except data registers that are used only under a valid flag or
 a presence bit, and the register port's held fields and read data. The held
@@ -1607,27 +1500,29 @@ Clocks, test and power
   with twice the minimum spacing (0.064 um). The kit allows these layers no
   wire of twice the minimum width, and its next legal width (0.16 um) asks
   0.072 um beside it, a gap that the detailed router neither keeps nor checks
-  (``runs/trunk_spacing.rst``). The macros' clock pins are sinks of
-  the register tree, each on a copy of the nearest flop leaf's buffer. The
+  (run record "Spacing beside the trunk wires"). The macros' clock pins are
+  sinks of the register tree, each on a copy of the nearest flop leaf's buffer. The
   banks of levels 7 and 8 read into each other's write data, so a level's
   bank buffers (BUFx12f) hang from one level buffer at the banks' centre,
   and the latency that all but the last stage share is taken off their paths
-  by the derates only once. On separate branches the level-8 banks shared
-  117 ps of about 300 ps and lost 53 ps to the derates (rel-13).
+  by the derates only once. On separate branches the level-8 banks would
+  share 117 ps of about 300 ps and lose 53 ps to the derates (rel-13).
 * ``reg_clk`` has its own small tree by the same rule.
 * Clock gates are ICG cells behind the clock-gate wrapper, with ``scan_en`` as
   test enable. Before the tree is built, each gate is copied so that every
   copy clocks at most 16 sinks, and the copies hang from the leaves of the one
-  tree like flops. A gate with a gated tree of its own below it shared only
-  the port with the ungated flops, and the long-life derates on about 370 ps
-  of clock path then took about 75 ps from every path between them (runs
-  cts-rb11 and cts-rb15). After routing, the ECO splits a gate's leaf that
-  reads over 66 ps at SS by position, in halves and then until the loads of a
+  tree like flops. A gate with a gated tree of its own below it would share
+  only the port with the ungated flops, and the long-life derates on about
+  370 ps of clock path would then take about 75 ps from every path between
+  them (runs cts-rb11 and cts-rb15). After routing, the ECO splits a gate's
+  leaf that reads over 66 ps at SS by position, in halves and then until the loads of a
   group span at most 20 um, and gives each further group a copy of the gate,
   since a copy's 16 sinks can lie spread along the notch. A leaf over 66 ps
   gives its slow registers and gates to new buffers, in groups of at most 12
   loads within 20 um, and keeps its buffers and macros; a leaf driver smaller
-  than a BUFx8 is sized up to one instead. A second ECO pass splits the leaves
+  than a BUFx8 is sized up to one instead. A group whose centre lies more than
+  30 um from the leaf's driver has its buffer halfway between them, so that
+  the long wire is cut in two. A second ECO pass splits the leaves
   that the first pass's gate copies slowed, and a third repairs on the
   extracted wires of the second. In the first and second passes, a net above
   the leaves whose slowest load reads over 75 ps at SS gets a copy of its
@@ -1651,16 +1546,17 @@ Clocks, test and power
   chains. The flops of each clock gate stay together on a chain, in serpentine
   order, so that a shift path changes clock subtree only between gate groups.
   Subtrees of different gates differ by over 100 ps, and chains by location
-  alone took 11,749 hold buffers.
+  alone would need 11,749 hold buffers.
 * LVT is the main flavour. SLVT is used only where a path needs it, at most 25%
   of cells. On the routed database, the ECO gives every cell on a path within
   3 ps of a setup miss at SS its SLVT twin, registers included, since the
   flavours share footprint and pin shapes. Before that, in the second and
   third passes, a delay buffer on the launch clock of a setup miss is taken
   out when every register and gate below it keeps 45 ps of setup and no
-  register of a miss captures below it: the tree stage's balance puts delay
-  buffers in front of some gates, and the level-3 stage's decision register
-  launched its worst paths through two of them (rel-8).
+  register of a miss captures below it. The tree stage's balance puts delay
+  buffers in front of some gates, and two of them lie on the launch clock of
+  the level-3 stage's decision register, which launches the worst paths of
+  rel-8.
 
 Floorplan
 ---------
@@ -1670,6 +1566,12 @@ notch W/3 wide and 0.4 H tall that is kept for the feed decoder. The notch
 holds no row, cell, pin or wire of ours. The die is drawn rectilinear, and the
 notch also carries a placement blockage and an obstruction on every metal
 layer, for the tools that read only the bounding box.
+
+Synthesis keeps the level-8 unit as a module of its own and flattens the
+rest. Mapped with the whole block, the unit's loop from a bank's read data to
+the banks' write data missed setup by 44.35 ps after placement (rel-13). Other
+units kept as modules leave registers that the comparison with the RTL cannot
+pair, because the flat part merges registers across them.
 
 We size the outline from the synthesized netlist. Each flop that scan will
 replace is counted at its SDFH size, so the cells come to 7,993 um2. The nine

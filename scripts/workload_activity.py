@@ -160,6 +160,12 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# A unit that synthesis keeps as a module joins its cells' names to the path with a slash, where the
+# trace has a dot.
+def traced(name):
+    return plain(name).replace("/", ".")
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -302,7 +308,7 @@ def main():
     groups = defaultdict(list)
     unmatched = []
     for name, master, outputs in flops:
-        register = plain(name).split("$")[0]
+        register = traced(name).split("$")[0]
         if register not in after:
             unmatched.append(name)
             continue
@@ -318,12 +324,12 @@ def main():
     enable_duties = []
     clock_rates = []
     for name in gates:
-        if f"{plain(name)}.GCLK" not in after or f"{plain(name)}.ENA" not in after:
+        if f"{traced(name)}.GCLK" not in after or f"{traced(name)}.ENA" not in after:
             unmatched.append(name)
             continue
         gate_hits += 1
-        rate, duty = activity(f"{plain(name)}.GCLK")
-        enable_duties.append(activity(f"{plain(name)}.ENA")[1])
+        rate, duty = activity(f"{traced(name)}.GCLK")
+        enable_duties.append(activity(f"{traced(name)}.ENA")[1])
         clock_rates.append(rate)
         commands.append(("pins", f"{name}/GCLK", rate, duty))
 
@@ -332,9 +338,9 @@ def main():
     for name, outputs in macros:
         for pin in outputs:
             macro_total += 1
-            if f"{plain(name)}.{plain(pin)}" in after:
+            if f"{traced(name)}.{plain(pin)}" in after:
                 macro_pins += 1
-                rate, duty = activity(f"{plain(name)}.{plain(pin)}")
+                rate, duty = activity(f"{traced(name)}.{plain(pin)}")
                 commands.append(("pins", f"{name}/{pin}", rate, duty))
 
     input_hits = 0

@@ -399,3 +399,52 @@ tree and 2% more design area.
 Before keep-3's settings can enter the flow, the hold at the global route has
 to be explained, and the equivalence check has to accept the hierarchical
 netlist.
+
+Kept units in sign-off's logic checks
+-------------------------------------
+
+Keep-4's netlist went through sign-off's logic checks before any kept unit
+entered the flow. ``signoff run signoff/obe.toml --only
+size,equiv,rtl,structure,crossings`` ran with ``-D flow=`` on a folder that
+held keep-4's synthesized netlist and its global-route database as the final
+one. Two more syntheses kept fewer units, levels 6 to 8 (keep-678) and level 8
+alone (keep-8), each taken to the floorplan stage at four threads, and
+``--only equiv,rtl`` ran on them in the same way.
+
+=============  =====  =====  ===================================================
+Trial          equiv  rtl    rtl's failing items
+=============  =====  =====  ===================================================
+keep-4         pass   fail   127 of 13,130 registers without a partner or with
+                             another next state
+keep-678       pass   fail   5,567 of 13,058 registers, 121 of 1,310 macro inputs
+keep-8         pass   pass   none, 23 of 39,746 compare points on 20,000 random
+                             cycles, as in rel-13
+=============  =====  =====  ===================================================
+
+On keep-4 the netlist had 156 registers that the RTL's synthesis does not
+keep, all in the token registers of levels 0 to 5, and the RTL had 24 without
+a partner, in the rebuild's ``release_line`` and ``register_pass``. Flat
+synthesis removes or merges those registers across the units, and a kept
+boundary stops it, so the comparison cannot pair them, and the registers that
+read them are then left undecided or found to differ. With levels 6 to 8 kept
+the pairing failed in the level-4 and level-5 logs as well, and the count
+grew to 5,567. Keep-8 gives the flat netlist's result. Size, structure and
+crossings passed on keep-4.
+
+The own checks ran on keep-4's global-route database. Scan shift, derates and
+feed-through passed. The workload activity of the own IR check stopped, since
+it matched 41.67% of the flops against the 95% that it needs: a kept unit's
+cells carry a slash between the unit and the cell, where the trace has a dot.
+Commit ef555fc maps the slash.
+
+Keep-4's hold of -28.81 ps at the global route was read at FF with the
+global route's parasitics. The worst endpoints are the scan inputs of token
+registers in the level-7 and level-8 units, fed from ``scan_in[2]`` or from
+the neighbouring token register, and the token paths from level 6 into
+level 7 (-16 to -23 ps). These are register-to-register paths with no logic,
+which the ECO's hold repair would take, but keep-4 did not reach the ECO. Why
+they lose about 20 ps more between the
+tree and the global route with the units kept was not found.
+
+The flow keeps level 8 alone (commit 1fd2d5e). Keep-8 was not placed as a
+trial. Release run rel-14 is its first layout.

@@ -1522,9 +1522,12 @@ Clocks, test and power
   loads within 20 um, and keeps its buffers and macros; a leaf driver smaller
   than a BUFx8 is sized up to one instead. A group whose centre lies more than
   30 um from the leaf's driver has its buffer halfway between them, so that
-  the long wire is cut in two. A second ECO pass splits the leaves
-  that the first pass's gate copies slowed, and a third repairs on the
-  extracted wires of the second. In the first and second passes, a net above
+  the long wire is cut in two, and a leaf that keeps slow loads after its
+  split has its driver sized up to a BUFx12. A second ECO pass splits the
+  leaves that the first pass's gate copies slowed, and a third repairs on the
+  extracted wires of the second. The third splits nothing, and sizes up the
+  buffer that drives any clock net with a load still over 75 ps (to a BUFx12,
+  or from a BUFx12 to a BUFx16f). In the first and second passes, a net above
   the leaves whose slowest load reads over 75 ps at SS gets a copy of its
   driver on the same input for its loads over 70 ps within 30 um of the
   slowest, since a buffer in front of them would delay their branches by a

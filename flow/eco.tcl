@@ -169,6 +169,9 @@ set leaf_group_um 20.0
 # BUFx12 beside it, whose input then read 100.4 ps at SS, and the leaf's 15 other loads, within
 # 20 um of the driver, read up to 94.5 ps behind the same wire.
 set leaf_midpoint_um 30.0
+# A leaf that keeps slow loads after its split has its driver sized up to a BUFx12. The midpoint
+# buffer still left rel-13's leaf at 85.9 ps on the BUFx8 (second pass on rel-13's first, trial
+# eco-mid), and the same wires read 67.6 ps behind a BUFx12.
 
 # Groups of the items {object x y} by position, with at most size items that span at most span dbu.
 proc spread_groups {items span} {
@@ -241,6 +244,12 @@ if {$eco_leaves} {
         lappend far [list $pin [expr {int($x)}] [expr {int($y)}]]
       }
     }
+    set sized ""
+    if {[llength $far] < [llength $slow] && [regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $driver_master -> drive flavor]
+        && $drive < 12} {
+      replace_cell [$driver getName] BUFx12_ASAP7_75t_$flavor
+      set sized ", driver $driver_master to BUFx12_ASAP7_75t_$flavor"
+    }
     set groups {}
     foreach group [split_groups $far $leaf_group_loads] {
       set groups [concat $groups [spread_groups $group [expr {$leaf_group_um * $dbu}]]]
@@ -271,8 +280,8 @@ if {$eco_leaves} {
       set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
       $new_net setSigType CLOCK
     }
-    lappend split_leaves [format "%s %.1f ps, %d loads moved to %d buffers" [$net getName] $worst \
-      [llength $far] [llength $groups]]
+    lappend split_leaves [format "%s %.1f ps, %d loads moved to %d buffers%s" [$net getName] $worst \
+      [llength $far] [llength $groups] $sized]
 
     # A leaf that gave every load to the new buffer is now a trunk net, and takes the trunk rule
     # before the first route (two such nets went without it in run rel-1).
@@ -290,6 +299,51 @@ if {$eco_leaves} {
 }
 puts "ECO [llength $split_leaves] clock leaves split, [llength $split_trunks] of them now trunk nets, $leaf_midpoints buffers halfway to the driver"
 foreach line $split_leaves {
+  puts "  $line"
+}
+
+# CLOCK DRIVERS
+# The third pass splits nothing, so a clock net whose slowest load still reads over 75 ps at SS on
+# the second pass's wires has its buffer driver sized up, to a BUFx12 or from a BUFx12 to a BUFx16f.
+# The wires stay, and only the driver's own pins are routed again.
+set driver_limit 75.0
+set sized_drivers {}
+if {$eco_leaves == 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> drive flavor]
+        || $drive >= 16 || [dict exists $moved [$driver getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $driver_limit} {
+      continue
+    }
+    set original [[$driver getMaster] getName]
+    set target [expr {$drive < 12 ? "BUFx12_ASAP7_75t_$flavor" : "BUFx16f_ASAP7_75t_$flavor"}]
+    replace_cell [$driver getName] $target
+    lappend sized_drivers [format "%s %.1f ps, %s to %s" [$net getName] $worst $original $target]
+  }
+}
+puts "ECO [llength $sized_drivers] clock drivers sized up"
+foreach line $sized_drivers {
   puts "  $line"
 }
 

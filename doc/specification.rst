@@ -115,7 +115,10 @@ flop-held nodes in the next cycle.
 
 The tree stages never stall. A micro-operation that ends its search early
 passes the lower levels without reading or writing them. A flop level reads its
-node through a multiplexer and writes it at the edge that ends the cycle. A
+node through a multiplexer and writes it at the edge that ends the cycle. Each
+quarter of that multiplexer's bits is selected by its own copy of the token's
+side and slot, loaded with the token, because one register would drive every
+bit of it through a buffer tree (about 165 ps at level 3, rel-14). A
 macro level takes its read address from the level above at the edge that ends
 the level above's cycle, decides in its own cycle, and presents its write and
 the next level's address before the edge that ends that cycle. So every lower

@@ -87,11 +87,47 @@ module obe_flop_level
   node_t node;
   logic  entry_hit;
 
-  if (LEVEL == 0) begin : g_root_read
-    assign stored_node = nodes[token.uop.side][0];
-  end else begin : g_read
-    assign stored_node = nodes[token.uop.side][token.slot[LEVEL-1:0]];
+  // READ SELECT COPIES
+  // Each quarter of the read multiplexer takes its own copy of the token's side and slot, loaded
+  // with the token, so that no one register drives every bit of it through a buffer tree (about
+  // 165 ps at level 3). The keep attribute stops synthesis from merging the copies.
+  localparam int NODE_BITS = $bits(node_t);
+  localparam int READ_GROUPS = 4;
+  logic [NODE_BITS-1:0] read_bits;
+
+  for (genvar group = 0; group < READ_GROUPS; group++) begin : g_read
+    localparam int LOW = group * NODE_BITS / READ_GROUPS;
+    localparam int HIGH = (group + 1) * NODE_BITS / READ_GROUPS - 1;
+    (* keep *)
+    logic                 read_side;
+    logic [NODE_BITS-1:0] selected;
+
+    always_ff @(posedge token_clk) begin
+      read_side <= token_in.uop.side;
+    end
+
+    read_side_copy: assert property (@(posedge clk) disable iff (!rst_n) token_valid |-> read_side == token.uop.side);
+
+    if (LEVEL == 0) begin : g_root
+      assign selected = nodes[read_side][0];
+    end else begin : g_slot
+      (* keep *)
+      logic [LEVEL-1:0] read_slot;
+
+      always_ff @(posedge token_clk) begin
+        read_slot <= token_in.slot[LEVEL-1:0];
+      end
+
+      read_slot_copy: assert property (@(posedge clk) disable iff (!rst_n)
+        token_valid |-> read_slot == token.slot[LEVEL-1:0]);
+
+      assign selected = nodes[read_side][read_slot];
+    end
+
+    assign read_bits[HIGH:LOW] = selected[HIGH:LOW];
   end
+
+  assign stored_node = node_t'(read_bits);
 
   // OLD-NODE ENTRY
   logic                 entry_valid;

@@ -140,3 +140,9 @@ rel-13-eco2,e886832 (ECO third pass opening on the second pass's extraction),5_4
 rel-13-final,e886832 (final stage's report; own checks and sign-off not ended at writing),final,,-0.07135,-8.2919,0.00401,0,0,,,rebuild_timing.rst
 bank-1-gr,e886832 with the banks of levels 7 and 8 on one level buffer each (global route after its repair; four threads),5_1_global_route,,-0.04681,-4.9615,-0.01281,0,,,,bank_clock.rst
 rel-13,e886832 (make signoff from a clean clone; SIGNOFF FAIL on slack and record; goals open; own clock slew fails on 16 pins at 100.4 ps; own IR check could not run),final,78130,-0.071354,-8.2919,0.00401,0,0,12562,0.570,rebuild_timing.rst
+keep-8-rtl,e886832 with the level-8 unit kept in synthesis (signoff equiv and rtl on the floorplan database: both pass),1_synth,,,,,,,,,keep_hierarchy.rst
+rel-14-place,ef555fc (make signoff from a clean clone; stopped in 4_cts),3_place,69505,-0.02585,-6.86516,0.01113,,,14057,0.53,rebuild_timing.rst
+rel-14-tree,ef555fc (tree stage's setup repair),4_3_setup,,-0.0572,-23.48869,,,,,,rebuild_timing.rst
+rdsel-place,c8001ed (trial: read select copies on rel-14's flow; four threads),3_place,69729,-0.00473,-0.0091,0.01127,,,14116,0.53,rebuild_timing.rst
+eco-mid2,e886832 routed (rel-13's first ECO pass) with the second pass of d06b0cd (four threads),5_4_eco,,-0.0713,-8.27108,0.00247,,0,,,clock_slew_eco.rst
+eco-mid3,e886832 routed (eco-mid's second pass) with the third pass of d06b0cd (four threads),5_5_eco,,-0.07138,-8.28334,0.00314,,0,,,clock_slew_eco.rst

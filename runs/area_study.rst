@@ -27,24 +27,24 @@ and each unit was mapped on its own. The split total is about 7% above the
 flat figure because the mapping cannot optimize across the cuts, so the unit
 figures are estimates. The flop counts are exact.
 
-==============================================  ======  =====  =======
-Unit                                            Cells   Flops  um2
-==============================================  ======  =====  =======
-Undo logs of levels 0 to 8                      11,088  3,781  2,106
-Free maps of levels 1 to 8                      14,055  1,416  1,795
-Flop levels 0 to 3                              7,653   2,370  1,327
-Rebuild engine                                  7,510   664    905
-Queue and ingress register                      5,457   1,404  865
-Level stages 0 to 8 (logic)                     8,485   0      778
-Macro levels 4 to 8 (tokens, bypass, writes)    4,970   1,017  724
-Rebuild layout                                  3,626   405    469
-Rebuild writer                                  2,262   469    335
-Register port                                   1,408   267    209
-Resolve, issue and result                       3,174   532    442
-Tree glue                                       797     166    116
-Split total                                     70,485  12,491 10,070
-Flat synthesis                                  63,355  12,491 9,405.5
-==============================================  ======  =====  =======
+==============================================  ======  ======  =======
+Unit                                            Cells   Flops   um2
+==============================================  ======  ======  =======
+Undo logs of levels 0 to 8                      11,088  3,781   2,106
+Free maps of levels 1 to 8                      14,055  1,416   1,795
+Flop levels 0 to 3                              7,653   2,370   1,327
+Rebuild engine                                  7,510   664     905
+Queue and ingress register                      5,457   1,404   865
+Level stages 0 to 8 (logic)                     8,485   0       778
+Macro levels 4 to 8 (tokens, bypass, writes)    4,970   1,017   724
+Rebuild layout                                  3,626   405     469
+Rebuild writer                                  2,262   469     335
+Register port                                   1,408   267     209
+Resolve, issue and result                       3,174   532     442
+Tree glue                                       797     166     116
+Split total                                     70,485  12,491  10,070
+Flat synthesis                                  63,355  12,491  9,405.5
+==============================================  ======  ======  =======
 
 With the free maps' second ports, the flop levels' old-node entries and the
 subtree sizes in the stages, the rebuild takes about 2,100 to 2,300 um2 in
@@ -57,23 +57,23 @@ Each step below is a flat synthesis on top of the steps before it. Steps
 under about 40 um2 are within the mapping's noise, because an equivalent
 rewrite of the same logic moved the result by 35 to 45 um2.
 
-===  ==========================================================  =====  =======
-Cut  Change                                                      Flops  um2
-===  ==========================================================  =====  =======
-C1   The one-cycle copy of the recorded size is dropped          -71    -75.2
-C2   A rank search carries the ranked tick and quantity in its   -360   -217.1
+===  ==========================================================  ======  =======
+Cut  Change                                                      Flops   um2
+===  ==========================================================  ======  =======
+C1   The one-cycle copy of the recorded size is dropped          -71     -75.2
+C2   A rank search carries the ranked tick and quantity in its   -360    -217.1
      micro-operation, and the dead outcome fields go
-C3   The flop levels keep the old-node entry in undo-log         -228   -62.2
+C3   The flop levels keep the old-node entry in undo-log         -228    -62.2
      position 0
-C4   The layout derives counts from the range a placed key       -80    -49.6
+C4   The layout derives counts from the range a placed key       -80     -49.6
      keeps
-C5   Demand and census counts share a register per level         -72    -29.2
-C6   Rank and parent size share a token field                    -72    -7.0
-C7   Held words take their first child from the last take       -56    -40.3
-C8   Level 0 logs the direction of the count change              -80    +36.0
-C9   Held words take their own slot from the last take           -21    -38.8
-All                                                              -1,040 -483.4
-===  ==========================================================  =====  =======
+C5   Demand and census counts share a register per level         -72     -29.2
+C6   Rank and parent size share a token field                    -72     -7.0
+C7   Held words take their first child from the last take        -56     -40.3
+C8   Level 0 logs the direction of the count change              -80     +36.0
+C9   Held words take their own slot from the last take           -21     -38.8
+All                                                              -1,040  -483.4
+===  ==========================================================  ======  =======
 
 Three new assertions (``old_entry_unused``, ``every_key_placed`` and
 ``root_attach_on_empty_side``) guard the facts that C3, C4 and C8 rest on.

@@ -38,15 +38,15 @@ Both ran on a copy of eco-2's final database at four threads: fillers
 removed, the wires of the 241 nets destroyed, the rule given to the 10,
 ``detailed_route``, then the check.
 
-===========================================  ===========  ===========  ==================
-Figure                                       eco-2        0.16 um rule 0.032 um, 0.072 sp
-===========================================  ===========  ===========  ==================
-Check failures                               243          210          133
-Wire below M6 beyond the stubs               953 um       1,077 um     213 um
-Median / largest per failing net             2.3 / 24.2   2.9 / 57.6   1.2 / 18.1 um
-Router markers at the end                                 0            0
-Run time                                                  97 min       50 min
-===========================================  ===========  ===========  ==================
+===========================================  ===========  ============  ==================
+Figure                                       eco-2        0.16 um rule  0.032 um, 0.072 sp
+===========================================  ===========  ============  ==================
+Check failures                               243          210           133
+Wire below M6 beyond the stubs               953 um       1,077 um      213 um
+Median / largest per failing net             2.3 / 24.2   2.9 / 57.6    1.2 / 18.1 um
+Router markers at the end                                 0             0
+Run time                                                  97 min        50 min
+===========================================  ===========  ============  ==================
 
 A spacing-only rule more than halves the failures, but the specification
 gives the trunk double width, so it was not put into the flow. Of the 133

@@ -23,18 +23,18 @@ fail on a missing file, a bad number and a file of pins alone.
 
 Worst pins, drop in mV at 76.8 mW, before and after the change:
 
-=========================  ==========  =========  ==========  =========
-Level                      VDD macro   VDD cell   VSS macro   VSS cell
-=========================  ==========  =========  ==========  =========
-M9 from the feed points    4.7 / 0.1   3.0 / 1.9  0.0 / 0.0   0.0 / 2.1
-M9 to M8 vias and M8       3.7 / 5.7   7.0 / 3.6  8.9 / 6.3   3.2 / 6.6
-M8 to M5 stacks            18.5 / 1.4  5.1 / 1.8  18.7 / 2.1  7.2 / 0.3
-M5 straps                  7.1 / 0.9   2.2 / 1.3  4.7 / 2.0   8.5 / 0.1
-M5 to M2 stacks                        1.6 / 0.7              1.8 / 0.3
-M2 and M1 rails                        2.3 / 2.3              2.8 / 1.8
-Macro M4 rows              2.6 / 1.2              5.2 / 0.8
-Total                      36.5 / 9.4  21.1 / 11.5 37.6 / 11.1 23.6 / 11.2
-=========================  ==========  =========  ==========  =========
+=========================  ==========  ===========  ===========  ===========
+Level                      VDD macro   VDD cell     VSS macro    VSS cell
+=========================  ==========  ===========  ===========  ===========
+M9 from the feed points    4.7 / 0.1   3.0 / 1.9    0.0 / 0.0    0.0 / 2.1
+M9 to M8 vias and M8       3.7 / 5.7   7.0 / 3.6    8.9 / 6.3    3.2 / 6.6
+M8 to M5 stacks            18.5 / 1.4  5.1 / 1.8    18.7 / 2.1   7.2 / 0.3
+M5 straps                  7.1 / 0.9   2.2 / 1.3    4.7 / 2.0    8.5 / 0.1
+M5 to M2 stacks                        1.6 / 0.7                 1.8 / 0.3
+M2 and M1 rails                        2.3 / 2.3                 2.8 / 1.8
+Macro M4 rows              2.6 / 1.2                5.2 / 0.8
+Total                      36.5 / 9.4  21.1 / 11.5  37.6 / 11.1  23.6 / 11.2
+=========================  ==========  ===========  ===========  ===========
 
 The macros drew about 8 mA a rail through one 0.12 um M5 strap, which reached
 M8 through three stacks of four cuts. The cells of the 10 um L8 channel sat on
@@ -44,17 +44,16 @@ straps of a rail under a pad.
 Change
 ------
 
-==============================================  =============
-Grid (same cells and currents)                  VDD / VSS
-==============================================  =============
-Before                                          5.22 / 5.37%
-M9 lined up with the bumps                      4.62 / 4.85%
-and four 0.216 um M5 pairs over each macro      2.37 / 2.27%
-and core M5 straps 0.216 um instead of 0.12     1.61 / 1.61%
-As built in ``flow/grid.tcl`` (macro straps     1.64 / 1.59%
-centred)
-The same, placed again on the new grid          1.74 / 1.67%
-==============================================  =============
+====================================================  =============
+Grid (same cells and currents)                        VDD / VSS
+====================================================  =============
+Before                                                5.22 / 5.37%
+M9 lined up with the bumps                            4.62 / 4.85%
+and four 0.216 um M5 pairs over each macro            2.37 / 2.27%
+and core M5 straps 0.216 um instead of 0.12           1.61 / 1.61%
+As built in ``flow/grid.tcl`` (macro straps centred)  1.64 / 1.59%
+The same, placed again on the new grid                1.74 / 1.67%
+====================================================  =============
 
 The feed points were generated again from the new grid (297 VDD and 216 VSS on
 M9, 171 and 90 before). The grid takes 12.0% of M5's track length (7.0%

@@ -46,10 +46,10 @@ Placed, slow corner        place-1     place-2
 =========================  ==========  ==========
 setup WNS                  -208 ps     -8.9 ps
 setup TNS                  -882 ns     -0.23 ns
-failing before repair     12,807      3,069
+failing before repair      12,807      3,069
 area with macros           10,958 um2  12,045 um2
 utilization over the L     0.547       0.602
-SLVT share                 0          2.1%
+SLVT share                 0           2.1%
 =========================  ==========  ==========
 
 The remaining paths are the macro loop (L7 read data to its own write data,

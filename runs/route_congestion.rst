@@ -101,12 +101,12 @@ probe with the grid rebuilt that way:
    M6              497118        124778           25.10%             2 /  0 / 17
    Total          3046994        987943           32.42%             3 /  0 / 18
 
-===========================  ==========  ==========  ===============
+============================  ==========  ==========  ================
 Probe on cts-3, 2 iterations  trunk rule  no rule     rule, 4-row vias
-===========================  ==========  ==========  ===============
+============================  ==========  ==========  ================
 M6 overflow                   143         546         17
 total overflow                158         566         18
-===========================  ==========  ==========  ===============
+============================  ==========  ==========  ================
 
 The via arrays carry the current from M8 to M5 for the cells and the macros,
 so the grid's drop must be judged again at sign-off with the smaller arrays.

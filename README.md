@@ -17,66 +17,64 @@ nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 
 Not signed off, and no release is tagged.
 
-Release run rel-13 is `make signoff` from a clean clone of commit e886832
-with an empty build folder. It is the first layout of the RTL repairs of
-commit dc768a8 (STATUS bits taken from one cycle, counts sized for the
-changes in flight, the register request fields captured in the register
-domain), with the request fields' input budget of commit 3b91ac3, and with
-the locked limits that give each macro 0.01 mW, so that the command judges
-power and static IR drop again. `make signoff` now also runs the four-state
-reset check. Rel-13 routes with no overflow and no router marker. Its
-sign-off run ended
+The last complete release run is rel-13, `make signoff` from a clean clone of
+commit e886832 with an empty build folder. It routes with no overflow and no
+router marker, and its sign-off run ended
 
     SIGNOFF FAIL obe (not signed off): 26 passed; failed: slack, record; open: goals
 
 Setup at SS misses by 71.35 ps on 223 endpoints (TT +163.7 ps, FF
-+263.1 ps); hold (+4.0 ps), clocks and port skew, data slew, power, IR drop
-(1.35% on VDD, 1.53% on VSS), routing, DRC, LVS, the bench, coverage,
-mutants, gate-level simulation, equivalence and the RTL comparison pass.
-The record check failed because `runs/signoff.csv` held rel-10's figures.
-`signoff run --record` on rel-13's database, with the slack row of commit
-cc4049a in `signoff/pending`, ended SIGNOFF OPEN with 26 passed (open: slack,
-goals) and wrote rel-13's figures to `runs/signoff.csv`. Of
-the own checks, the four-state reset check, scan shift, derates,
-feed-through and the floorplan check pass; clock slew fails on 16 of 15,318
-pins (100.4 ps against 80 ps, not yet analysed), the clock layer check on
-69 nets, and the IR drop check could not run, since its script no longer
-found the workload run's summary. Commit 2d4a729 mends the script, and run
-by hand on rel-13's final database it passes (1.40% and 1.64%). The run
-record is `runs/rebuild_timing.rst`, section Release run rel-13.
++263.1 ps), led by the level-8 read-modify-write; hold (+4.0 ps), clocks and
+port skew, data slew, power, IR drop (1.35% on VDD, 1.53% on VSS), routing,
+DRC, LVS, the bench, coverage, mutants, gate-level simulation, equivalence and
+the RTL comparison pass. `signoff run --record` on its database, with the
+slack row in `signoff/pending`, ended SIGNOFF OPEN with 26 passed. Of the own
+checks, clock slew failed on 16 pins (100.4 ps), the clock layer check on 69
+nets, and the IR drop check could not run. The run record is
+`runs/rebuild_timing.rst`, section Release run rel-13.
 
-Rel-13's miss is led by the level-8 read-modify-write (a bank's read data
-through the key compare and the decision into the write data of the level's
-banks). The repairs widen only its count bits, but flat synthesis maps the
-loop differently since then: placement reads -44.35 ps against +9.25 ps on
-the RTL before the repairs. The tree then took about
-40 ps more from that loop, since the four banks hung from different clock
-branches. Two fixes are judged before routing, each on the same RTL:
+The commits since then mend each cause that rel-13 showed, and none of them
+has yet been through a complete routed run:
 
-- Commit 89d4f31 hangs the banks of a level from one level buffer and
-  balances them as one group. On rel-13's placement the tree stage's repair
-  ends at -55.0 ps against -74.9 ps, and the global route at -46.8 ps and
-  a TNS of -5.0 ns against -72.3 ps and -10.4 ns (trial bank-1,
-  `runs/bank_clock.rst`).
-  It is in the flow, and no routed run has used it yet.
-- Keeping the level units as modules in synthesis reads -22.9 ps and a TNS
-  of -0.37 ns after the global route's repair, against -72.3 ps and
-  -10.4 ns flat, for 2% more area (trial keep-4,
-  `runs/keep_hierarchy.rst`). It is not in the flow: its hold at global
-  route (-28.8 ps) is not explained, and the equivalence check has not been
-  run on a hierarchical netlist.
+- The banks of levels 7 and 8 hang from one level buffer each (commit
+  89d4f31), and synthesis keeps the level-8 unit as a module of its own
+  (commit 1fd2d5e). Keeping every level unit failed sign-off's RTL comparison
+  on 127 registers; level 8 alone passes it as the flat netlist does
+  (`runs/keep_hierarchy.rst`).
+- Each quarter of a flop level's node read multiplexer takes its own copy of
+  the token's side and slot (commit c8001ed). Release run rel-14 (`make
+  signoff` of commit ef555fc, stopped after the tree stage) placed at
+  -25.85 ps with level 3's token side bit driving that multiplexer through
+  165 ps of buffers, and read -57.2 ps after the tree. With the copies the
+  same flow places at -4.73 ps and a TNS of -9.1 ps (trial rdsel).
+- The ECO places a far leaf group's buffer halfway to the driver, sizes up
+  the driver of a leaf that keeps slow loads, and in its third pass sizes up
+  the buffer of any clock net still over 75 ps (commits 1fd2d5e and
+  d06b0cd). All of rel-13's 16 misses were loads of one leaf whose BUFx8 drove
+  a gate copy 78 um away. One ECO pass with these rules on rel-13's databases
+  left every clock pin at 71.4 ps or less, with setup and hold as before
+  (trials eco-mid2 and eco-mid3, `runs/clock_slew_eco.rst`).
+- The own IR check's activity script finds the kept unit's cells (commit
+  ef555fc) and the workload run's summary (commit 2d4a729). It has passed by
+  hand on rel-13's database and has not yet run inside a complete `make
+  signoff`.
+
+Release run rel-15, `make signoff` from a clean clone of commit c8001ed with
+an empty build folder, was started on this machine and had not reached the
+global route when these figures were written; its stages are content-hashed
+and saved one by one in its build folder.
 
 The last routed result that met setup is run rel-10 (commit 5459db3, RTL
-before the repairs, stages to the detailed route from release run rel-9 of
-commit 4d87ec1): +5.2 ps at SS and hold +4.2 ps at FF, SIGNOFF OPEN with 26
-checks passed. Its figures stay in the table below where marked.
+before the repairs of commit dc768a8): +5.2 ps at SS and hold +4.2 ps at FF,
+SIGNOFF OPEN with 26 checks passed. Its figures stay in the table below where
+marked.
 
-Synthesis gives 63,885 cells (63,355 before the repairs, 52,100 before the
-rebuild), 33% over the specification's estimate of about 48,000 and inside
-the ceiling of 96,000 on synthesis spread. The outline goal needs about 10%
-less cell area. Cuts that keep the behavior at the ports reach 26,013 um2
-and miss setup after placement, so they are kept off main (trial area-1,
-`runs/area_study.rst`).
+Synthesis gave 63,885 cells in rel-13 (63,355 before the repairs, 52,100
+before the rebuild), 33% over the specification's estimate of about 48,000
+and inside the ceiling of 96,000 on synthesis spread. The outline goal needs
+about 10% less cell area. Cuts that keep the behavior at the ports reach
+26,013 um2 and miss setup after placement, so they are kept off main (trial
+area-1, `runs/area_study.rst`).
 
 ## Targets and measured results
 
@@ -85,19 +83,19 @@ are estimates. Layout and sign-off figures are of release run rel-13
 (commit e886832, the repaired RTL) unless marked rel-10 (commit 5459db3, RTL
 of commit 8e1e9f4 before the repairs), rel-9 or rel-2, the latter being of
 the RTL before the rebuild. Bench, coverage and mutant figures are of CI's run on commit
-e886832, which passed in about 30 minutes; `make model` passed on commit
+c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 4d87ec1 in 23 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | rel-13 (repaired RTL): -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: trial rdsel (c8001ed) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
 | Starting utilization | 52% | 52% at floorplan, 66.1% of the L core routed | floorplan check on rel-13 |
 | SLVT share | <= 25% of cells | 8.8% of 78,130; rel-10: 8.3% | floorplan check on rel-13 |
 | Maximum transition, data | 150 ps | no pin over (138.9 ps at worst at SS, 139.4 ps at FF) | `full` of rel-13, electrical |
-| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | own check: 16 of 15,318 clock pins over 80 ps at SS (100.4 ps at an ECO leaf buffer's input, 88.9 to 94.5 ps at clock-gate copies); 49.1 ps at TT on the register clock pins; rel-10: every pin at most 65.9 ps at SS | `scripts/check_clock_slew.tcl` in `make signoff` of rel-13 (fails); `full` of rel-13, clocks |
+| Maximum transition, clock | 80 ps at SS (own), 60 ps at TT (sign-off) | own check: 16 of 15,318 clock pins over 80 ps at SS (100.4 ps at an ECO leaf buffer's input, 88.9 to 94.5 ps at clock-gate copies, one leaf net); 49.1 ps at TT on the register clock pins; with the ECO rules of d06b0cd on rel-13's databases every pin at most 71.4 ps at SS (trials eco-mid2, eco-mid3); rel-10: every pin at most 65.9 ps at SS | `scripts/check_clock_slew.tcl` in `make signoff` of rel-13 (fails) and on the trials' extractions; `full` of rel-13, clocks |
 | Port skew | 50 ps | 15.7 ps at SS; rel-10: 24.0 ps | `full` of rel-13, clocks |
 | Clock nets above the leaf buffers | M6 and M7 only | 69 of 620 nets fail with 133.5 um below M6 away from their pins (6.4 um at most); rel-10: 66 of 648 nets, 140.1 um; rel-2: 184 nets, 269 um | `scripts/clock_layers.py` in `make signoff` of rel-13 (fails) |
 | Static IR drop | <= 2% per rail | 1.35% on VDD and 1.53% on VSS in the command; own check at the workload's activity 1.40% and 1.64% at 80.2 mW | `full` of rel-13, ir; `make ir-drop` on rel-13's final database (commit 2d4a729) |
@@ -106,8 +104,8 @@ e886832, which passed in about 30 minutes; `make model` passed on commit
 | No input port reaches an output without a register | none | none on rel-13's routed database | `make feedthrough` in `make signoff` of rel-13 |
 | Latency, uncontended | <= 19 cycles | 16; a refused add offered alone with a subtree of its path that fits: `full` at 40 to 53 cycles and `done` at 64 to 84 (derived bounds 72 and 244) | bench, `latency` run; `make bench-targets`, run `refused_latency` (fails on 19) |
 | Sustained add and remove rate | >= 250 M/s | 71.5 M/s on adds of new ticks and removes at 96 to 160 live levels a side over a band of 512 ticks (71.5 to 93.8 over four seeds); 256.5 on the grid stream of held ticks (194.6 to 295.8); ascending and descending ticks 56.2, random fills 27.7, drifting window 100.8; failing and duplicate bursts 339, refused adds on a full side 333.3 | bench, `workload`, `occupancy`, `random` and `failures` runs |
-| Coverage | 90% of lines and branches | 99.24% of lines, 97.71% of branches | `full` of rel-13 and CI of e886832 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 15 of 20 in rel-13's sign-off run; 29 of 30 and 15 of 20 in CI of e886832, which drew another set | `full` of rel-13; CI of e886832 |
+| Coverage | 90% of lines and branches | 99.25% of lines, 97.71% of branches (CI of c8001ed); rel-13: 99.24% and 97.71% | CI of c8001ed; `full` of rel-13 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 15 of 20 in CI of c8001ed (survivors 10 and 25, as in rel-13's sign-off run); 29 of 30 and 15 of 20 in CI of 0e6db2c, which drew another set | CI of c8001ed and 0e6db2c; `full` of rel-13 |
 | First refusal, ascending and descending ticks one a cycle | 256 live levels | 256 and 256, as the model | bench, `occupancy` run |
 | First refusal, random ticks, 25 seeds | median 256 | least 256, median 267, as the model | bench, `random` run |
 | Window of 128 moving 10,000 ticks | no refusal | no refusal; a window of 254 moves without a refusal too | bench, `occupancy` run (drift streams) |
@@ -197,12 +195,11 @@ Closed:
   maps' gates open on a registered superset of their changes. The worst gate
   enable after the tree went from -198.7 ps (cts-rb3) to -25.0 ps (cts-rb9).
 - CI (`make ci` from a clean clone with an empty HOME) passed on commit
-  e886832 in about 30 minutes, with placement at four threads beside release run
-  rel-13, and on commit 4d87ec1 in 17.8 minutes at eight; `make model` passed
-  on commit 4d87ec1. Its early sign-off run passes the sdc check on the
-  register port's request fields (23 of 23 items). The commits after e886832
-  change the tree stage's scripts, which CI does not run, run records and
-  documents.
+  c8001ed in 29.1 minutes and on commit 0e6db2c in 28.1 minutes, each with
+  placement at four threads beside a release run, and on commit 4d87ec1 in
+  17.8 minutes at eight alone; `make model` passed on commit 4d87ec1. Its
+  early sign-off run passes the sdc check (23 of 23 items). The commits after
+  c8001ed change run records, documents and `signoff/pending`.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
@@ -210,9 +207,12 @@ Closed:
 Open:
 
 - Setup at SS on the repaired RTL: release run rel-13 (commit e886832)
-  misses setup at SS by 71.35 ps, TNS -8.29 ns, on its final database. Commit 89d4f31 (banks of a level on one clock branch) and the
-  kept level units of trial keep-4 are the next steps; neither has been
-  routed. No tag is set.
+  misses setup at SS by 71.35 ps, TNS -8.29 ns, on its final database, and
+  the row `obe:slack` in `signoff/pending` lists it. Release run rel-14
+  (commit ef555fc, banks on one level buffer and level 8 kept) read
+  -57.2 ps after the tree stage and was stopped there. Trial rdsel (commit
+  c8001ed) places at -4.73 ps; release run rel-15 of that commit had not
+  reached the global route when these figures were written. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the
@@ -234,9 +234,14 @@ Open:
   265 um), and rerouting only these nets with the router's layers at M6 and
   M7, which finds no path to the pins (`runs/route_closure.rst`).
 - Clock slew: on rel-13 the own check finds 16 of 15,318 clock pins over
-  80 ps at SS, 100.4 ps at the input of an ECO leaf buffer
-  (`eco_leaf_buf_031651`) and 88.9 to 94.5 ps at clock-gate copies (against
-  at most 65.9 ps on rel-10). The cause is not analysed yet.
+  80 ps at SS, up to 100.4 ps, all on one leaf net whose BUFx8 drove a gate
+  copy 78 um away. The ECO's rules of commits 1fd2d5e and d06b0cd leave
+  every pin at 71.4 ps or less in one pass on rel-13's databases (trials
+  eco-mid2 and eco-mid3, `runs/clock_slew_eco.rst`), and no complete run has
+  used them yet.
+- Own IR drop check inside `make signoff`: mended (commits 2d4a729 and
+  ef555fc), passed by hand on rel-13's database (1.40% VDD, 1.64% VSS), and
+  not yet run inside a complete `make signoff`.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`make views-trial` on rel-2's views,
   `runs/views_trial.rst`; on rel-8's views the trial gives the same items,
@@ -261,12 +266,21 @@ Open:
   One update holds the tree for at most 1,825 cycles, and an accepted
   operation waits at most 44,067 (specification, section Timing
   simplifications).
-- Survivors among the mutants: 1 of 30 and 5 of 20 in control in CI of
-  e886832, and 2 of 30 (mutants 10 and 25) and 5 of 20 in rel-13's sign-off
-  run, which drew another set. Mutant 25 is the level-7 path-record count
+- Survivors among the mutants: 2 of 30 (mutants 10 and 25) and 5 of 20 in
+  control in CI of c8001ed and in rel-13's sign-off run, and 1 of 30 in CI of
+  0e6db2c, which drew another set. Mutant 25 is the level-7 path-record count
   argued before as mutant 24. Five are
   argued to change nothing at the ports, and mutant 96 (a level-6 write-back
   into a released slot) has no case that reaches it (`runs/mutants.rst`).
+- CI time: `make ci` takes about 29 minutes with its placement at four
+  threads beside a release run (c8001ed, 0e6db2c), against the 20 minutes
+  aimed at; alone at eight threads it took 17.8 minutes (4d87ec1).
+- Script notes: the ECO's launch clock step prints -1,000,000,000 ps of room
+  for a delay buffer with a register of a miss below it, its mark for a
+  buffer that it keeps; and `flow/eco.tcl` measures a clock net's slowest
+  load in two places with the same eight lines (third-pass driver sizing and
+  clock-gate leaves), besides the gate copy code that repeats the shape of the
+  one in `flow/cts.tcl`.
 
 ## RTL freeze
 
@@ -285,7 +299,11 @@ from resolve's events, one cycle behind them (commit bba408e). For the tree
 stage's repair, which stopped on the level-8 free-map bits (rb15), a free
 map chooses its refill's side and search from registers alone (commit
 8e1e9f4), which a sequential equivalence run of the map showed to change no
-register or output. None of these changes a cycle at the ports, and the count
+register or output. For placement, where level 3's token side bit drove
+the whole node read multiplexer through 165 ps of buffers (rel-14), each
+quarter of a flop level's read multiplexer takes its own copy of the token's
+side and slot, with assertions that the copies equal the token (commit
+c8001ed). None of these changes a cycle at the ports, and the count
 registers read the same values within a read's sampling window.
 
 ## Documents

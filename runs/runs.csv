@@ -146,3 +146,5 @@ rel-14-tree,ef555fc (tree stage's setup repair),4_3_setup,,-0.0572,-23.48869,,,,
 rdsel-place,c8001ed (trial: read select copies on rel-14's flow; four threads),3_place,69729,-0.00473,-0.0091,0.01127,,,14116,0.53,rebuild_timing.rst
 eco-mid2,e886832 routed (rel-13's first ECO pass) with the second pass of d06b0cd (four threads),5_4_eco,,-0.0713,-8.27108,0.00247,,0,,,clock_slew_eco.rst
 eco-mid3,e886832 routed (eco-mid's second pass) with the third pass of d06b0cd (four threads),5_5_eco,,-0.07138,-8.28334,0.00314,,0,,,clock_slew_eco.rst
+rel-15-place,c8001ed (make signoff from a clean clone; read while running),3_place,69860,0.00781,0,0.01109,,,14142,0.53,rebuild_timing.rst
+rel-15-tree1,c8001ed (tree stage's first setup round; read while running),4_3_setup,,-0.0339,-1.7639,,,,,,rebuild_timing.rst

@@ -60,9 +60,12 @@ has yet been through a complete routed run:
   signoff`.
 
 Release run rel-15, `make signoff` from a clean clone of commit c8001ed with
-an empty build folder, was started on this machine and had not reached the
-global route when these figures were written; its stages are content-hashed
-and saved one by one in its build folder.
+an empty build folder, places with setup met (+7.81 ps at SS, TNS 0) and
+reads -33.9 ps with a TNS of -1.76 ns after the tree stage's first setup
+round, against -58.1 ps in rel-14 and -74.91 ps and -22.0 ns at the end of
+rel-13's tree stage. It had not reached the global route when these figures
+were written (`runs/rebuild_timing.rst`, section Release run rel-15); its
+stages are content-hashed and saved one by one in its build folder.
 
 The last routed result that met setup is run rel-10 (commit 5459db3, RTL
 before the repairs of commit dc768a8): +5.2 ps at SS and hold +4.2 ps at FF,
@@ -88,7 +91,7 @@ c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: trial rdsel (c8001ed) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-15 after the tree stage's first setup round -33.9 ps; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
@@ -211,8 +214,10 @@ Open:
   the row `obe:slack` in `signoff/pending` lists it. Release run rel-14
   (commit ef555fc, banks on one level buffer and level 8 kept) read
   -57.2 ps after the tree stage and was stopped there. Trial rdsel (commit
-  c8001ed) places at -4.73 ps; release run rel-15 of that commit had not
-  reached the global route when these figures were written. No tag is set.
+  c8001ed) places at -4.73 ps, and release run rel-15 of that commit places
+  at +7.81 ps and reads -33.9 ps after the tree stage's first setup round; it
+  had not reached the global route when these figures were written. No tag
+  is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the
@@ -280,7 +285,10 @@ Open:
   buffer that it keeps; and `flow/eco.tcl` measures a clock net's slowest
   load in two places with the same eight lines (third-pass driver sizing and
   clock-gate leaves), besides the gate copy code that repeats the shape of the
-  one in `flow/cts.tcl`.
+  one in `flow/cts.tcl`. The testbench judges waits against 1,700 slots for one
+  update's hold, and cites section Partial rebuild for it, where the
+  specification derives 1,825 in section Timing simplifications. The tighter
+  figure has held on every run so far.
 
 ## RTL freeze
 

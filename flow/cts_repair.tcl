@@ -18,6 +18,114 @@ set_wire_rc -clock -layers $longlife_clock_trunk_layers
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# USEFUL SKEW
+# The balance stage brings every register to one target, and the tree stage's setup repair then
+# stops on paths whose logic it cannot shorten further. Many registers that capture those misses
+# launch paths with far more room: on rel-15's balance database, the level-3 log entries that
+# capture the node read multiplexer (-42.3 ps) launch with 346 ps to spare, and the rebuild chain's
+# registers that capture the flush decision with 28 to 102 ps. Such a register takes its clock
+# later, through a delay buffer in front of its clock pin and those of the other registers of its
+# clock net that qualify.
+#
+# A register qualifies when its data pin misses setup at SS, every path from it keeps at least
+# useful_skew_out_room of setup at SS, and its data pin keeps at least useful_skew_hold_room of
+# hold, so that one step (a delay buffer, about 24 ps at SS) leaves its own paths met and its hold
+# within what the hold repair below mends. Flops only: no macro or clock gate moves. A round adds
+# at most one buffer in front of a register, and the room is read again before the next. On
+# rel-15's balance database, three rounds took the TNS at SS from -13.4 to -8.8 ns and the misses
+# from 796 to 463 endpoints (run skewtrial).
+set useful_skew_buffer BUFx4_ASAP7_75t_L
+set useful_skew_out_room 45.0            ;# ps of setup on every path from the register
+set useful_skew_hold_room 25.0           ;# ps of hold at the register's data pin
+set useful_skew_group_loads 16           ;# clock pins on one delay buffer
+
+proc useful_skew_slack {inst pins kind} {
+  set worst 1e9
+  foreach name $pins {
+    set pin [get_pins -quiet "[$inst getName]/$name"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc useful_skew_round {round} {
+  global useful_skew_buffer useful_skew_out_room useful_skew_hold_room useful_skew_group_loads
+  set block [ord::get_db_block]
+  # Database objects only: an edit below invalidates the timing engine's path objects.
+  set misses [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {[llength $cell] == 1} {
+      set inst [sta::sta_to_db_inst $cell]
+      dict set misses [$inst getName] $inst
+    }
+  }
+  set by_net [dict create]
+  set taken 0
+  dict for {name inst} $misses {
+    if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set out [useful_skew_slack $inst {Q QN} slack_max]
+    set hold [useful_skew_slack $inst {D} slack_min]
+    if {$out < $useful_skew_out_room || $hold < $useful_skew_hold_room} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    dict lappend by_net [[$clock_pin getNet] getName] [list $clock_pin $x $y]
+    incr taken
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers 0
+  dict for {net_name items} $by_net {
+    foreach group [split_groups $items $useful_skew_group_loads] {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $group {
+        lassign $item iterm x y
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      set buffer [insert_buffer -buffer_cell $useful_skew_buffer -load_pins $pins -location $location \
+        -buffer_name clkskew -net_name clkskew_net]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+      incr buffers
+    }
+  }
+  puts "USEFUL SKEW round $round: [dict size $misses] endpoints miss setup, $taken registers qualify, $buffers delay buffers"
+  return $buffers
+}
+
+proc useful_skew_rounds {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set_case_analysis 0 [get_ports scan_en]
+    set buffers [useful_skew_round $round]
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns -max
+    unset_case_analysis [get_ports scan_en]
+    report_worst_slack -min
+    if {$buffers == 0} {
+      break
+    }
+  }
+}
+useful_skew_rounds 3
+
 # HOLD
 # Hold is repaired with a margin for the routed parasitics and may not take setup below its own
 # margin. The repair puts its buffers beside the driver, which left a chain of them in front of a

@@ -133,7 +133,8 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.inputs
 # ROUTING
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_1_global_route.inputs: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/5_1_global_route.inputs: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/useful_skew.tcl \
+                                    $(FLOW_COMMON) FORCE
 	$(flow_inputs)
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/5_1_global_route.inputs
 	$(call flow_stage,$(FLOW_THREADS),global_route)

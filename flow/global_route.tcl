@@ -2,6 +2,16 @@ source flow/common.tcl
 
 open_routing_stage 4_cts
 
+# USEFUL SKEW
+# The tree repair's result, with placement parasitics, before any wire is routed: registers that
+# capture a miss with room on their own paths take their clock later, and those that launch one
+# with room at their data pins earlier (flow/useful_skew.tcl). Hold below a moved clock is
+# repaired by the ECO after routing. The new delay buffers are legalized with the rest.
+source flow/useful_skew.tcl
+estimate_parasitics -placement
+useful_skew_rounds 3
+detailed_placement
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_report_file $flow_build/5_1_congestion.rpt -verbose

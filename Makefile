@@ -56,13 +56,16 @@ power-sources: $(BUILD)/flow/2_4_grid.odb scripts/bumps.py
 	$(PYTHON) scripts/bumps.py $< signoff/obe.power.toml
 
 # FULL SIGN-OFF (outside CI)
-# Every check runs even when one before it fails, and the target fails if any did.
+# Every check runs even when one before it fails, and the target fails if any did. A release run
+# gives SIGNOFF_RECORD=--record, so that its sign-off run writes its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff: final views
 	@status=0; \
 	$(MAKE) clock-layers || status=1; \
 	$(MAKE) -k own-checks ODB=$(BUILD)/flow/final.odb || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/final.odb || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
 	exit $$status
 
 # PROTOCOL MODEL (outside CI)

@@ -337,7 +337,9 @@ of this repository. `make model` also needs Rumur (Debian package `rumur`).
   only when its inputs' content changes.
 - `make views`: the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC).
 - `make signoff`: the flow, the views, the clock layer report, the own checks,
-  the floorplan check on the final database and the full sign-off run.
+  the floorplan check on the final database and the full sign-off run;
+  `make signoff SIGNOFF_RECORD=--record` has that run write its figures to
+  `runs/signoff.csv`, as a release run does.
 - `make views-trial`: the views read into a fresh OpenROAD session in an
   L-shaped parent; `make views-trial-fail-demo` runs it on an abstract
   without a pin.

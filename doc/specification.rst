@@ -1543,6 +1543,18 @@ Clocks, test and power
   buffer and a faster leaf. The banks of one level are balanced as one group
   at their level buffer, so every delay buffer in front of them is shared,
   and their bank buffers keep their size.
+* Useful skew follows the tree stage's setup repair. A flop whose data pin
+  misses setup at SS takes its clock one delay buffer (a BUFx4, about 24 ps
+  at SS) later when every path from it keeps 45 ps of setup at SS and its
+  data pin 25 ps of hold, with at most 16 clock pins on one such buffer and
+  up to three rounds. The tree repair does this before its hold repair, and
+  the routing stage again on the tree repair's result before the global
+  route. There a flop that launches a miss also takes its clock from the
+  input of the first buffer up its clock path, through its clock gate, when
+  every flop and gate below that buffer keeps 45 ps of setup at its data or
+  enable pin and 10 ps of hold on the paths from it, none of them captures a
+  miss and no macro is below; a delay buffer left without loads is removed.
+  The ECO's hold repair after routing mends the hold that this takes.
 * ``scan_en`` is static in both modes. The functional mode holds it low and
   the shift mode holds it high, so no mode times it. The flow repairs setup
   with it low and hold with it free, so that the shift paths into the scan

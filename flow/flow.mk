@@ -5,9 +5,10 @@ ORFS_NETLIST := $(ORFS_WORK)/results/asap7/obe/base/1_2_yosys.v
 OPENROAD := openroad -no_init -exit
 
 # THREADS
-# Results repeat only at a fixed thread count, so the counts are set here for every run.
+# Results repeat only at a fixed thread count, so the counts are set here for every run. Detailed
+# routing and the ECO passes, which route again, take 14 of the 15 cores.
 FLOW_THREADS ?= 8
-FLOW_ROUTE_THREADS ?= 10
+FLOW_ROUTE_THREADS ?= 14
 
 # DON'T USE
 # The platform's list bars every scan flop and clock gate. We need both, and DFFHQx4 has no scan twin.

@@ -24,6 +24,7 @@
     "rtl/obe_rebuild.sv",
     "rtl/obe_tree.sv",
     "rtl/obe_tree_find_first.sv",
+    "rtl/obe_tree_first_onehot.sv",
     "rtl/obe_tree_stage.sv",
     "rtl/obe_undo_log.sv",
     "rtl/obe.sv"

@@ -80,6 +80,16 @@ module obe_free_map #(
 
   logic                  found;
   logic [INDEX_BITS-1:0] found_slot;
+  logic [SLOT_COUNT-1:0] found_mask;   // the found slot, one-hot
+
+  // The map's own loop runs from the map through the search into the map's next state, so the
+  // refill clears its slot by the search's one-hot mask. The index goes to the ready registers.
+  obe_tree_first_onehot #(
+    .WIDTH (SLOT_COUNT)
+  ) u_first (
+    .bits  (free[refill_side]),
+    .first (found_mask)
+  );
 
   obe_tree_find_first #(
     .WIDTH      (SLOT_COUNT),
@@ -144,7 +154,7 @@ module obe_free_map #(
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_decode
     assign set_decoded[0][slot] = release_slot[0] == INDEX_BITS'(slot);
     assign set_decoded[1][slot] = pending_slot == INDEX_BITS'(slot);
-    assign clear_decoded[0][slot] = (claiming ? claim_slot[0] : found_slot) == INDEX_BITS'(slot);
+    assign clear_decoded[0][slot] = claiming ? (claim_slot[0] == INDEX_BITS'(slot)) : found_mask[slot];
     assign clear_decoded[1][slot] = claim_slot[1] == INDEX_BITS'(slot);
   end
 
@@ -308,6 +318,9 @@ module obe_free_map #(
   end
 
   // CHECKS
+  // The one-hot mask and the index name the same slot.
+  found_mask_index: assert property (@(posedge clk) disable iff (!rst_n)
+    found_mask == (found ? (SLOT_COUNT'(1) << found_slot) : '0));
   // A take never meets a claim, because stages are frozen while a restore runs.
   take_ready: assert property (@(posedge clk) disable iff (!rst_n)
     !take || next_valid[take_side]);

@@ -984,6 +984,10 @@ follows.
   because the claim comes from the flush register, and through the side choice
   it would lead about twenty levels of logic into the level-8 map bits (run
   rb15, -32.3 ps after the tree stage's repair).
+* The search gives the lowest free slot twice: as an index, for the ready
+  registers, and as a one-hot mask (in groups of 16 slots), which clears the
+  slot in the map. The map's own loop, from its bits through the search to
+  their next state, has no index encoder or decoder in it.
 * The free count follows every change one cycle late. Only the engine reads
   it, after the restore and the path search.
 * A layout stage holds its range relative to the range's lowest key, with the

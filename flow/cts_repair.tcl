@@ -184,10 +184,13 @@ detailed_placement
 # Where one net feeds both a macro's write data, which needs 50 ps of hold, and a flop, the hold
 # buffers delay the flop's long path too. After the hold repair the level-8 write data and bypass
 # flops read -27 ps (cts-9). Setup is repaired again around the hold buffers, which stay, and the
-# few hold misses that the resizing makes are repaired once more.
+# few hold misses that the resizing makes are repaired once more. The repair is bounded at 600
+# moves: with both corners loaded and the hold buffers in, rel-16's took 115 minutes for 1,200
+# moves and its TNS pass, and moved the worst endpoint from -20.25 to -17.76 ps in the first
+# 1,200; the routing stage repairs again with routed parasitics.
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -max_iterations 600
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement

@@ -148,3 +148,7 @@ eco-mid2,e886832 routed (rel-13's first ECO pass) with the second pass of d06b0c
 eco-mid3,e886832 routed (eco-mid's second pass) with the third pass of d06b0cd (four threads),5_5_eco,,-0.07138,-8.28334,0.00314,,0,,,clock_slew_eco.rst
 rel-15-place,c8001ed (make signoff from a clean clone; read while running),3_place,69860,0.00781,0,0.01109,,,14142,0.53,rebuild_timing.rst
 rel-15-tree1,c8001ed (tree stage's first setup round; read while running),4_3_setup,,-0.0339,-1.7639,,,,,,rebuild_timing.rst
+rel-15-tree,c8001ed (tree-stage setup step; two rounds),4_3_setup,,-0.0332,-1.31238,,,,,,rebuild_timing.rst
+skewtrial,c8001ed (rel-15's balance database with the capture step of aec30ac; four threads),4_2_balance,,-0.07219,-8.75366,,,,,,rebuild_timing.rst
+skewtrial-gr,c8001ed (rel-15's tree-stage database with the two steps of 55b748e; four threads),4_3_setup,,-0.01621,-0.22426,,,,,,rebuild_timing.rst
+rel-16-cts,aec30ac (tree repair on rel-15's build folder; read while running after 1200 setup moves),4_cts,,-0.01776,,,,,,,rebuild_timing.rst

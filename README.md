@@ -60,12 +60,37 @@ has yet been through a complete routed run:
   signoff`.
 
 Release run rel-15, `make signoff` from a clean clone of commit c8001ed with
-an empty build folder, places with setup met (+7.81 ps at SS, TNS 0) and
-reads -33.9 ps with a TNS of -1.76 ns after the tree stage's first setup
-round, against -58.1 ps in rel-14 and -74.91 ps and -22.0 ns at the end of
-rel-13's tree stage. It had not reached the global route when these figures
-were written (`runs/rebuild_timing.rst`, section Release run rel-15); its
-stages are content-hashed and saved one by one in its build folder.
+an empty build folder, placed with setup met (+7.81 ps at SS, TNS 0) and
+ended the tree stage's setup step at -33.20 ps with a TNS of -1.31 ns,
+against -57.2 ps in rel-14 and -74.91 ps and -22.0 ns at the end of rel-13's
+tree stage. Its worst paths then fell in four classes (`runs/rebuild_timing.rst`,
+section Useful skew after the tree stage):
+
+- Level-3 log entries that capture the node read multiplexer, with 285 to
+  400 ps of setup on every path from them. The tree repair now gives such a
+  register its clock one delay buffer later (useful skew, commit aec30ac).
+  Its rerun on rel-15's database (rel-16, `make signoff` of aec30ac on the
+  same build folder) took the tree repair from -33.20 ps to -20.04 ps
+  (TNS -0.32 ns) before the hold repair, and to -17.76 ps after the first
+  1,200 moves of the setup repair that follows it.
+- The level-4 bank read address and bypass hit, launched by a level-3 read
+  select copy with 120.5 ps at its data pin. The routing stage now repeats
+  the capture step and moves such a launch clock one buffer earlier (commit
+  55b748e); on rel-15's tree-stage database both steps gave -16.21 ps and a
+  TNS of -0.22 ns (trial skewtrial-gr).
+- The rebuild's `best` and `register_pass` registers, which the capture step
+  takes.
+- The level-8 free map's own loop, from a map bit through the 256-way search,
+  its index encoder and the decoders into the map's next state, with no room
+  on either side. The refill now clears its slot by a one-hot mask from the
+  search (commit b93fd93): the bench passes 16 of 16 on it, and a Yosys
+  equivalence proof of the new map against the old one passes (20,321 points)
+  and fails on a mask off by one slot.
+
+Release run rel-18 is `make signoff SIGNOFF_RECORD=--record` from a clean
+clone of commit 81be1b3, which carries all of these, with an empty build
+folder, started on this commit's day; its stages are content-hashed and saved
+one by one. It had not passed synthesis when these figures were written.
 
 The last routed result that met setup is run rel-10 (commit 5459db3, RTL
 before the repairs of commit dc768a8): +5.2 ps at SS and hold +4.2 ps at FF,
@@ -91,7 +116,7 @@ c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-15 after the tree stage's first setup round -33.9 ps; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps part way through the setup repair after it; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
@@ -202,7 +227,13 @@ Closed:
   placement at four threads beside a release run, and on commit 4d87ec1 in
   17.8 minutes at eight alone; `make model` passed on commit 4d87ec1. Its
   early sign-off run passes the sdc check (23 of 23 items). The commits after
-  c8001ed change run records, documents and `signoff/pending`.
+  c8001ed add useful skew to the tree repair and the routing stage, change
+  the free map's RTL, bound the tree repair's last setup repair and give
+  `make signoff` its record option. On commit b93fd93 (the RTL of the head)
+  `signoff run --only lock,design,bench` passes 16 of 16, and `--only
+  mutants,coverage` passes with 99.25% of lines, 97.72% of branches, 29 of 30
+  mutants (survivor 10) and 15 of 20 in control; CI itself has not run on
+  these commits here.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.
@@ -211,13 +242,14 @@ Open:
 
 - Setup at SS on the repaired RTL: release run rel-13 (commit e886832)
   misses setup at SS by 71.35 ps, TNS -8.29 ns, on its final database, and
-  the row `obe:slack` in `signoff/pending` lists it. Release run rel-14
-  (commit ef555fc, banks on one level buffer and level 8 kept) read
-  -57.2 ps after the tree stage and was stopped there. Trial rdsel (commit
-  c8001ed) places at -4.73 ps, and release run rel-15 of that commit places
-  at +7.81 ps and reads -33.9 ps after the tree stage's first setup round; it
-  had not reached the global route when these figures were written. No tag
-  is set.
+  the row `obe:slack` in `signoff/pending` lists it. No later run has been
+  routed: rel-14 (commit ef555fc) read -57.2 ps after the tree stage and was
+  stopped there; rel-15 (commit c8001ed) placed at +7.81 ps and ended the
+  tree stage's setup step at -33.20 ps; its tree repair with the capture step
+  of useful skew (rel-16, commit aec30ac) read -17.76 ps part way through its
+  setup repair, led by the level-8 free map's loop, which commit b93fd93
+  shortens. Release run rel-18 (commit 81be1b3) carries every mend and had
+  not been routed when these figures were written. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the
@@ -285,7 +317,11 @@ Open:
   buffer that it keeps; and `flow/eco.tcl` measures a clock net's slowest
   load in two places with the same eight lines (third-pass driver sizing and
   clock-gate leaves), besides the gate copy code that repeats the shape of the
-  one in `flow/cts.tcl`. The testbench judges waits against 1,700 slots for one
+  one in `flow/cts.tcl`. The capture step of useful skew is written twice,
+  in `flow/cts_repair.tcl` and `flow/useful_skew.tcl` (74 lines), so that
+  the tree repair's input hash stayed that of its run, and the launch step's
+  walk up a clock path repeats the shape of the ECO's launch clock walk in
+  `flow/eco.tcl`. The testbench judges waits against 1,700 slots for one
   update's hold, and cites section Partial rebuild for it, where the
   specification derives 1,825 in section Timing simplifications. The tighter
   figure has held on every run so far.

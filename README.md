@@ -71,8 +71,9 @@ section Useful skew after the tree stage):
   register its clock one delay buffer later (useful skew, commit aec30ac).
   Its rerun on rel-15's database (rel-16, `make signoff` of aec30ac on the
   same build folder) took the tree repair from -33.20 ps to -20.04 ps
-  (TNS -0.32 ns) before the hold repair, and to -17.76 ps after the first
-  1,200 moves of the setup repair that follows it.
+  (TNS -0.32 ns) before the hold repair, and ended at -17.76 ps with a TNS
+  of -0.48 ns and hold +8.97 ps at FF. That make was stopped once the stage
+  was saved.
 - The level-4 bank read address and bypass hit, launched by a level-3 read
   select copy with 120.5 ps at its data pin. The routing stage now repeats
   the capture step and moves such a launch clock one buffer earlier (commit
@@ -116,7 +117,7 @@ c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps part way through the setup repair after it; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
@@ -246,9 +247,8 @@ Open:
   routed: rel-14 (commit ef555fc) read -57.2 ps after the tree stage and was
   stopped there; rel-15 (commit c8001ed) placed at +7.81 ps and ended the
   tree stage's setup step at -33.20 ps; its tree repair with the capture step
-  of useful skew (rel-16, commit aec30ac) read -17.76 ps part way through its
-  setup repair, led by the level-8 free map's loop, which commit b93fd93
-  shortens. Release run rel-18 (commit 81be1b3) carries every mend and had
+  of useful skew (rel-16, commit aec30ac) ended at -17.76 ps, led by the
+  level-8 free map's loop, which commit b93fd93 shortens. Release run rel-18 (commit 81be1b3) carries every mend and had
   not been routed when these figures were written. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild

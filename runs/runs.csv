@@ -152,3 +152,4 @@ rel-15-tree,c8001ed (tree-stage setup step; two rounds),4_3_setup,,-0.0332,-1.31
 skewtrial,c8001ed (rel-15's balance database with the capture step of aec30ac; four threads),4_2_balance,,-0.07219,-8.75366,,,,,,rebuild_timing.rst
 skewtrial-gr,c8001ed (rel-15's tree-stage database with the two steps of 55b748e; four threads),4_3_setup,,-0.01621,-0.22426,,,,,,rebuild_timing.rst
 rel-16-cts,aec30ac (tree repair on rel-15's build folder),4_cts,,-0.01776,-0.48074,0.00897,,,,,rebuild_timing.rst
+rel-18-place,81be1b3 (make signoff SIGNOFF_RECORD=--record from a clean clone; read while running),3_place,71625,0.00436,0,0.0112,,,14332,0.53,rebuild_timing.rst

@@ -90,8 +90,14 @@ section Useful skew after the tree stage):
 
 Release run rel-18 is `make signoff SIGNOFF_RECORD=--record` from a clean
 clone of commit 81be1b3, which carries all of these, with an empty build
-folder, started on this commit's day; its stages are content-hashed and saved
-one by one. It had not passed synthesis when these figures were written.
+folder; its stages are content-hashed and saved one by one. Synthesis gave
+66,477 cells (rel-15 64,462, the one-hot search included) and the floorplan
+a die of 197.208 by 140.940 um (rel-15 195.750 by 139.860). Placement meets
+setup at +4.36 ps with a TNS of 0 and hold at +11.20 ps, with 71,625 cells,
+7.7% SLVT; the balance stage reads -75.31 ps before repair (rel-15
+-78.61 ps). It was in the tree stage's setup step when these figures were
+written, and the commits after 81be1b3 change no input of its stages before
+the tree repair.
 
 The last routed result that met setup is run rel-10 (commit 5459db3, RTL
 before the repairs of commit dc768a8): +5.2 ps at SS and hold +4.2 ps at FF,

@@ -254,7 +254,11 @@ Open:
   stopped there; rel-15 (commit c8001ed) placed at +7.81 ps and ended the
   tree stage's setup step at -33.20 ps; its tree repair with the capture step
   of useful skew (rel-16, commit aec30ac) ended at -17.76 ps, led by the
-  level-8 free map's loop, which commit b93fd93 shortens. Release run rel-18 (commit 81be1b3) carries every mend and had
+  level-8 free map's loop, which commit b93fd93 shortens. The routing
+  stage's useful skew on rel-16's tree repair, followed by its global route,
+  read -39.33 ps on a few endpoints (TNS -0.14 ns) before the stage's repair,
+  and the launch step left hold at -7.28 ps at FF for the ECO to mend (trial
+  gr-skew). Release run rel-18 (commit 81be1b3) carries every mend and had
   not been routed when these figures were written. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild

@@ -154,3 +154,4 @@ skewtrial-gr,c8001ed (rel-15's tree-stage database with the two steps of 55b748e
 rel-16-cts,aec30ac (tree repair on rel-15's build folder),4_cts,,-0.01776,-0.48074,0.00897,,,,,rebuild_timing.rst
 rel-18-place,81be1b3 (make signoff SIGNOFF_RECORD=--record from a clean clone; read while running),3_place,71625,0.00436,0,0.0112,,,14332,0.53,rebuild_timing.rst
 gr-skew,c8001ed (rel-16's tree repair with the routing stage of 55b748e; six threads; before the stage's repair),5_1_global_route,,-0.03933,-0.13669,-0.00781,0,,,,rebuild_timing.rst
+gr-skew-repaired,c8001ed (trial gr-skew after the routing stage's repair; six threads),5_1_global_route,,-0.00117,-0.00117,-0.00781,0,,,,rebuild_timing.rst

@@ -99,6 +99,15 @@ setup at +4.36 ps with a TNS of 0 and hold at +11.20 ps, with 71,625 cells,
 written, and the commits after 81be1b3 change no input of its stages before
 the tree repair.
 
+Release run rel-19 is `make signoff SIGNOFF_RECORD=--record` from a clean
+clone of commit f80b70c (the RTL of c8001ed with both useful skew steps) on
+rel-15's build folder, whose stages up to the tree repair (rel-16's) have the
+input hashes of that commit, so that it starts at the routing stage. The
+same routing stage on that database in trial gr-skew ended its repair at
+-1.17 ps on one endpoint (a level-8 free map bit) with global-route
+parasitics, hold -7.81 ps at FF for the ECO to mend. It had not finished the
+routing stage when these figures were written.
+
 The last routed result that met setup is run rel-10 (commit 5459db3, RTL
 before the repairs of commit dc768a8): +5.2 ps at SS and hold +4.2 ps at FF,
 SIGNOFF OPEN with 26 checks passed. Its figures stay in the table below where
@@ -258,8 +267,10 @@ Open:
   stage's useful skew on rel-16's tree repair, followed by its global route,
   read -39.33 ps on a few endpoints (TNS -0.14 ns) before the stage's repair,
   and the launch step left hold at -7.28 ps at FF for the ECO to mend (trial
-  gr-skew). Release run rel-18 (commit 81be1b3) carries every mend and had
-  not been routed when these figures were written. No tag is set.
+  gr-skew); after the stage's repair only that free map bit missed, at
+  -1.17 ps. Release runs rel-18 (commit 81be1b3, every mend) and rel-19
+  (commit f80b70c, from rel-16's tree repair) had not been routed when these
+  figures were written. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the

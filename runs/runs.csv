@@ -155,3 +155,5 @@ rel-16-cts,aec30ac (tree repair on rel-15's build folder),4_cts,,-0.01776,-0.480
 rel-18-place,81be1b3 (make signoff SIGNOFF_RECORD=--record from a clean clone; read while running),3_place,71625,0.00436,0,0.0112,,,14332,0.53,rebuild_timing.rst
 gr-skew,c8001ed (rel-16's tree repair with the routing stage of 55b748e; six threads; before the stage's repair),5_1_global_route,,-0.03933,-0.13669,-0.00781,0,,,,rebuild_timing.rst
 gr-skew-repaired,c8001ed (trial gr-skew after the routing stage's repair; six threads),5_1_global_route,,-0.00117,-0.00117,-0.00781,0,,,,rebuild_timing.rst
+rel-18-cts,81be1b3 and 3ba2084 (tree repair; read while running),4_cts,,-0.00558,-0.05296,0.01,,,,,rebuild_timing.rst
+rel-18-gr,81be1b3 and 3ba2084 (global route after repair; read while running),5_1_global_route,79944,0.00995,0,-0.00738,0,,15293,0.56,rebuild_timing.rst

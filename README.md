@@ -90,23 +90,21 @@ section Useful skew after the tree stage):
 
 Release run rel-18 is `make signoff SIGNOFF_RECORD=--record` from a clean
 clone of commit 81be1b3, which carries all of these, with an empty build
-folder; its stages are content-hashed and saved one by one. Synthesis gave
+folder, continued at the tree repair from a clean clone of commit 3ba2084 on
+the same build folder (no input of the stages before it changed between
+them). Its stages are content-hashed and saved one by one. Synthesis gave
 66,477 cells (rel-15 64,462, the one-hot search included) and the floorplan
 a die of 197.208 by 140.940 um (rel-15 195.750 by 139.860). Placement meets
-setup at +4.36 ps with a TNS of 0 and hold at +11.20 ps, with 71,625 cells,
-7.7% SLVT; the balance stage reads -75.31 ps before repair (rel-15
--78.61 ps). It was in the tree stage's setup step when these figures were
-written, and the commits after 81be1b3 change no input of its stages before
-the tree repair.
-
-Release run rel-19 is `make signoff SIGNOFF_RECORD=--record` from a clean
-clone of commit f80b70c (the RTL of c8001ed with both useful skew steps) on
-rel-15's build folder, whose stages up to the tree repair (rel-16's) have the
-input hashes of that commit, so that it starts at the routing stage. The
-same routing stage on that database in trial gr-skew ended its repair at
--1.17 ps on one endpoint (a level-8 free map bit) with global-route
-parasitics, hold -7.81 ps at FF for the ECO to mend. It had not finished the
-routing stage when these figures were written.
+setup at +4.36 ps (TNS 0, hold +11.20 ps, 71,625 cells, 7.7% SLVT); the
+tree-stage setup step ends at -21.0 ps, the tree repair's useful skew takes
+it to -2.79 ps on one endpoint and the repair ends at -5.58 ps with a TNS of
+-0.05 ns and hold +10.00 ps; the routing stage's useful skew meets setup, and
+after global routing (no overflow) and its repair setup at SS is met by
++9.95 ps, with hold at -7.38 ps at FF for the ECO's hold repair
+(`runs/rebuild_timing.rst`, section Release run rel-18). It was in detailed
+routing when these figures were written. Release run rel-19 (commit f80b70c,
+the RTL of c8001ed from rel-16's tree repair) was stopped in its routing
+stage so as not to share the cores with rel-18.
 
 The last routed result that met setup is run rel-10 (commit 5459db3, RTL
 before the repairs of commit dc768a8): +5.2 ps at SS and hold +4.2 ps at FF,
@@ -132,7 +130,7 @@ c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-18 (81be1b3, one-hot free map search) after the tree repair -5.58 ps and after the global route's repair +9.95 ps (hold -7.38 ps at FF before the ECO); rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
@@ -268,9 +266,9 @@ Open:
   read -39.33 ps on a few endpoints (TNS -0.14 ns) before the stage's repair,
   and the launch step left hold at -7.28 ps at FF for the ECO to mend (trial
   gr-skew); after the stage's repair only that free map bit missed, at
-  -1.17 ps. Release runs rel-18 (commit 81be1b3, every mend) and rel-19
-  (commit f80b70c, from rel-16's tree repair) had not been routed when these
-  figures were written. No tag is set.
+  -1.17 ps. Release run rel-18 (commit 81be1b3, every mend) meets setup at
+  SS by 9.95 ps after its global route's repair, with hold at -7.38 ps at FF
+  for the ECO; it was in detailed routing when these figures were written. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the

@@ -246,8 +246,9 @@ Closed:
   `make signoff` its record option. On commit b93fd93 (the RTL of the head)
   `signoff run --only lock,design,bench` passes 16 of 16, and `--only
   mutants,coverage` passes with 99.25% of lines, 97.72% of branches, 29 of 30
-  mutants (survivor 10) and 15 of 20 in control; CI itself has not run on
-  these commits here.
+  mutants (survivor 10) and 15 of 20 in control; on rel-18's placement the
+  early sign-off run passes 5 of 5 (sdc 23 of 23) and the floorplan check
+  passes. CI itself has not run on these commits here.
 - REBALANCES counts every remove that unlinks a subtree and every rebuild
   that writes its subtree, as the frozen design counted its dead-leaf
   reclaims, and the bench checks it against the model.

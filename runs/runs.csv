@@ -157,3 +157,4 @@ gr-skew,c8001ed (rel-16's tree repair with the routing stage of 55b748e; six thr
 gr-skew-repaired,c8001ed (trial gr-skew after the routing stage's repair; six threads),5_1_global_route,,-0.00117,-0.00117,-0.00781,0,,,,rebuild_timing.rst
 rel-18-cts,81be1b3 and 3ba2084 (tree repair; read while running),4_cts,,-0.00558,-0.05296,0.01,,,,,rebuild_timing.rst
 rel-18-gr,81be1b3 and 3ba2084 (global route after repair; read while running),5_1_global_route,79944,0.00995,0,-0.00738,0,,15293,0.56,rebuild_timing.rst
+rel-18-route,81be1b3 and 3ba2084 (routed and extracted; read while running),5_route,,0.00694,0,-0.0063,0,0,,,rebuild_timing.rst

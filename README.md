@@ -101,8 +101,11 @@ it to -2.79 ps on one endpoint and the repair ends at -5.58 ps with a TNS of
 -0.05 ns and hold +10.00 ps; the routing stage's useful skew meets setup, and
 after global routing (no overflow) and its repair setup at SS is met by
 +9.95 ps, with hold at -7.38 ps at FF for the ECO's hold repair
-(`runs/rebuild_timing.rst`, section Release run rel-18). It was in detailed
-routing when these figures were written. Release run rel-19 (commit f80b70c,
+(`runs/rebuild_timing.rst`, section Release run rel-18). Detailed routing
+(24 minutes on 14 threads) leaves no marker, and on the routed database with
+its extracted parasitics setup at SS is met by 6.94 ps (TNS 0) and hold at
+FF reads -6.30 ps (TNS -81.4 ps), which the ECO's passes repair. It was in
+the ECO's first pass when these figures were written. Release run rel-19 (commit f80b70c,
 the RTL of c8001ed from rel-16's tree repair) was stopped in its routing
 stage so as not to share the cores with rel-18.
 
@@ -130,7 +133,7 @@ c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-18 (81be1b3, one-hot free map search) after the tree repair -5.58 ps and after the global route's repair +9.95 ps (hold -7.38 ps at FF before the ECO); rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-18 (81be1b3, one-hot free map search) after the tree repair -5.58 ps after the global route's repair +9.95 ps and routed and extracted +6.94 ps (hold -6.30 ps at FF before the ECO); rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
@@ -268,8 +271,9 @@ Open:
   and the launch step left hold at -7.28 ps at FF for the ECO to mend (trial
   gr-skew); after the stage's repair only that free map bit missed, at
   -1.17 ps. Release run rel-18 (commit 81be1b3, every mend) meets setup at
-  SS by 9.95 ps after its global route's repair, with hold at -7.38 ps at FF
-  for the ECO; it was in detailed routing when these figures were written. No tag is set.
+  SS by 6.94 ps on its routed, extracted database, with hold at -6.30 ps at
+  FF for the ECO; it was in the ECO's first pass when these figures were
+  written, so `obe:slack` stays pending until its sign-off run. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the

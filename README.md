@@ -104,8 +104,13 @@ after global routing (no overflow) and its repair setup at SS is met by
 (`runs/rebuild_timing.rst`, section Release run rel-18). Detailed routing
 (24 minutes on 14 threads) leaves no marker, and on the routed database with
 its extracted parasitics setup at SS is met by 6.94 ps (TNS 0) and hold at
-FF reads -6.30 ps (TNS -81.4 ps), which the ECO's passes repair. It was in
-the ECO's first pass when these figures were written. Release run rel-19 (commit f80b70c,
+FF reads -6.30 ps (TNS -81.4 ps). After the ECO's second pass (290 hold
+buffers in two passes, no router marker left) the extracted database meets
+setup at SS by 8.15 ps and hold at FF by 3.94 ps, and the own clock slew
+check passes with every one of 15,395 clock pins at 68.3 ps or less (10 over
+80 ps after the first pass, up to 93.3 ps). It was in the ECO's third pass
+when these figures were written; its final database, views, own checks and
+sign-off run are still to come, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
 the RTL of c8001ed from rel-16's tree repair) was stopped in its routing
 stage so as not to share the cores with rel-18.
 
@@ -133,7 +138,7 @@ c8001ed, which passed in 29.1 minutes; `make model` passed on commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-18 (81be1b3, one-hot free map search) after the tree repair -5.58 ps after the global route's repair +9.95 ps and routed and extracted +6.94 ps (hold -6.30 ps at FF before the ECO); rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
+| Clock, SS 0.63 V 100 C, every derate and uncertainty | 1.0 ns, setup slack >= 0 | placement with ideal clocks: rel-15 (c8001ed) +7.81 ps, trial rdsel (c8001ed, four threads) -4.73 ps, rel-14 (ef555fc) -25.85 ps, rel-13 -44.35 ps; rel-18 (81be1b3, one-hot free map search) after the tree repair -5.58 ps after the global route's repair +9.95 ps, routed and extracted +6.94 ps, after the ECO's second pass +8.15 ps with hold +3.94 ps at FF (own figures, before sign-off); rel-15 after the tree stage's setup step -33.20 ps (TNS -1.31 ns), its tree repair with useful skew (rel-16, aec30ac) -20.04 ps before the hold repair and -17.76 ps (TNS -0.48 ns) at its end; rel-13 (repaired RTL) routed: -71.35 ps at SS on 223 of 26,642 endpoints (level-8 bank read data to bank write data), +163.7 ps at TT, +263.1 ps at FF; rel-10 (RTL before the repairs): +5.2 ps at SS; rel-9: +5.4 ps at SS; rel-2: +5.0 ps at SS | `full` of rel-13, slack; `full` of rel-10 |
 | Hold, FF and SS | >= 0 | +4.0 ps at FF, +4.5 ps at SS; rel-10: +4.2 ps at FF | `full` of rel-13 |
 | Cells | about 48,000 | 63,885 synthesized, 78,130 placed with tree, hold buffers and repair; rel-10: 63,355 and 77,341; rel-2: 52,100 synthesized | `full` of rel-13 |
 | Outline | 25,000 um2, the L's bounding box at 52% | 27,249 um2 (195.21 by 139.59 um); rel-10: 27,144 um2; rel-2: 23,979 um2; trial area-1: 26,013 um2 | `full` of rel-13, goals |
@@ -271,9 +276,9 @@ Open:
   and the launch step left hold at -7.28 ps at FF for the ECO to mend (trial
   gr-skew); after the stage's repair only that free map bit missed, at
   -1.17 ps. Release run rel-18 (commit 81be1b3, every mend) meets setup at
-  SS by 6.94 ps on its routed, extracted database, with hold at -6.30 ps at
-  FF for the ECO; it was in the ECO's first pass when these figures were
-  written, so `obe:slack` stays pending until its sign-off run. No tag is set.
+  SS by 8.15 ps and hold at FF by 3.94 ps after its ECO's second pass; it
+  was in the ECO's third pass when these figures were written, so
+  `obe:slack` stays pending until its sign-off run. No tag is set.
 - Outline: the rebuild RTL's floorplan at 52% is 194.832 by 139.320 um
   (27,144 um2 in sign-off), over the 25,000 um2 goal, because the rebuild
   takes about 11,000 cells against the 3,000 asked. Cuts that keep the
@@ -298,8 +303,9 @@ Open:
   80 ps at SS, up to 100.4 ps, all on one leaf net whose BUFx8 drove a gate
   copy 78 um away. The ECO's rules of commits 1fd2d5e and d06b0cd leave
   every pin at 71.4 ps or less in one pass on rel-13's databases (trials
-  eco-mid2 and eco-mid3, `runs/clock_slew_eco.rst`), and no complete run has
-  used them yet.
+  eco-mid2 and eco-mid3, `runs/clock_slew_eco.rst`). On rel-18's database
+  after the ECO's second pass the check passes, every pin at 68.3 ps or less;
+  its `make signoff` has not yet run the check on the final database.
 - Own IR drop check inside `make signoff`: mended (commits 2d4a729 and
   ef555fc), passed by hand on rel-13's database (1.40% VDD, 1.64% VSS), and
   not yet run inside a complete `make signoff`.

@@ -159,3 +159,4 @@ rel-18-cts,81be1b3 and 3ba2084 (tree repair; read while running),4_cts,,-0.00558
 rel-18-gr,81be1b3 and 3ba2084 (global route after repair; read while running),5_1_global_route,79944,0.00995,0,-0.00738,0,,15293,0.56,rebuild_timing.rst
 rel-18-route,81be1b3 and 3ba2084 (routed and extracted; read while running),5_route,,0.00694,0,-0.0063,0,0,,,rebuild_timing.rst
 rel-18-eco2,81be1b3 and 3ba2084 (after the ECO's second pass; read while running),5_4_eco,,0.00815,0,0.00394,,0,,,rebuild_timing.rst
+rel-18-final,81be1b3 and 3ba2084 (final stage's report; before sign-off),final,,0.00815,0,0.00401,,0,,,rebuild_timing.rst

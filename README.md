@@ -11,7 +11,7 @@ book. It is a flat ASAP7 block of about 63,000 cells before the clock tree and
 nine fakeregfile SRAM macros, for the long-life grade at 1.0 GHz (SS, 0.63 V,
 100 C).
 
-![Routed layout, run rel-13 (made by flow/picture.py from its final DEF)](runs/route.png)
+![Routed layout, run rel-18 (made by flow/picture.py from its final DEF)](runs/route.png)
 
 ## Status
 
@@ -108,9 +108,11 @@ FF reads -6.30 ps (TNS -81.4 ps). After the ECO's second pass (290 hold
 buffers in two passes, no router marker left) the extracted database meets
 setup at SS by 8.15 ps and hold at FF by 3.94 ps, and the own clock slew
 check passes with every one of 15,395 clock pins at 68.3 ps or less (10 over
-80 ps after the first pass, up to 93.3 ps). It was in the ECO's third pass
-when these figures were written; its final database, views, own checks and
-sign-off run are still to come, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
+80 ps after the first pass, up to 93.3 ps). The third pass leaves no marker
+either, and the final stage's own reading of its database is setup at SS
++8.15 ps and hold +4.01 ps (the layout picture above is of it). Its views,
+own checks and sign-off run were still to come when these figures were
+written, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
 the RTL of c8001ed from rel-16's tree repair) was stopped in its routing
 stage so as not to share the cores with rel-18.
 

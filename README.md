@@ -110,9 +110,13 @@ setup at SS by 8.15 ps and hold at FF by 3.94 ps, and the own clock slew
 check passes with every one of 15,395 clock pins at 68.3 ps or less (10 over
 80 ps after the first pass, up to 93.3 ps). The third pass leaves no marker
 either, and the final stage's own reading of its database is setup at SS
-+8.15 ps and hold +4.01 ps (the layout picture above is of it). Its views,
-own checks and sign-off run were still to come when these figures were
-written, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
++8.15 ps and hold +4.01 ps (the layout picture above is of it). Its views
+are written, and inside its `make signoff` the own checks on the final
+database give: clock slew passes (15,395 clock pins, at most 68.3 ps), the
+four-state reset check, the scan shift simulation, the derate check and the
+feed-through check pass, and the clock layer check fails on 63 nets (a
+listed item). The own IR drop check and the sign-off run were still running
+when these figures were written, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
 the RTL of c8001ed from rel-16's tree repair) was stopped in its routing
 stage so as not to share the cores with rel-18.
 

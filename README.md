@@ -115,8 +115,9 @@ are written, and inside its `make signoff` the own checks on the final
 database give: clock slew passes (15,395 clock pins, at most 68.3 ps), the
 four-state reset check, the scan shift simulation, the derate check and the
 feed-through check pass, and the clock layer check fails on 63 nets (a
-listed item). The own IR drop check and the sign-off run were still running
-when these figures were written, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
+listed item), and the own IR drop check passes at the workload's activity
+(VDD 1.60%, VSS 1.46%, 80.9 mW). The sign-off run was still running when
+these figures were written, so nothing here is signed off yet. Release run rel-19 (commit f80b70c,
 the RTL of c8001ed from rel-16's tree repair) was stopped in its routing
 stage so as not to share the cores with rel-18.
 
@@ -313,8 +314,8 @@ Open:
   after the ECO's second pass the check passes, every pin at 68.3 ps or less;
   its `make signoff` has not yet run the check on the final database.
 - Own IR drop check inside `make signoff`: mended (commits 2d4a729 and
-  ef555fc), passed by hand on rel-13's database (1.40% VDD, 1.64% VSS), and
-  not yet run inside a complete `make signoff`.
+  ef555fc); it ran and passed inside rel-18's `make signoff` (VDD 1.60%,
+  VSS 1.46%), whose sign-off run had not ended when this was written.
 - The views' abstract is a rectangle to a placer, so the feed decoder's cells
   cannot be placed in the notch from it (`make views-trial` on rel-2's views,
   `runs/views_trial.rst`; on rel-8's views the trial gives the same items,

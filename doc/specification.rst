@@ -1532,9 +1532,12 @@ Clocks, test and power
   the long wire is cut in two, and a leaf that keeps slow loads after its
   split has its driver sized up to a BUFx12. A second ECO pass splits the
   leaves that the first pass's gate copies slowed, and a third repairs on the
-  extracted wires of the second. The third splits nothing, and sizes up the
-  buffer that drives any clock net with a load still over 75 ps (to a BUFx12,
-  or from a BUFx12 to a BUFx16f). In the first and second passes, a net above
+  extracted wires of the second. Every pass sizes up a clock buffer whose own
+  output reads over 75 ps at SS, since the timer can read a driver's output
+  slower than any of its loads. The third splits nothing, and also sizes up
+  the buffer that drives any clock net with a load still over 75 ps. A driver
+  takes the first larger size of its flavor that brings its output and loads
+  to 75 ps or under, or the largest, a BUFx16f. In the first and second passes, a net above
   the leaves whose slowest load reads over 75 ps at SS gets a copy of its
   driver on the same input for its loads over 70 ps within 30 um of the
   slowest, since a buffer in front of them would delay their branches by a

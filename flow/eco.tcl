@@ -303,44 +303,80 @@ foreach line $split_leaves {
 }
 
 # CLOCK DRIVERS
-# The third pass splits nothing, so a clock net whose slowest load still reads over 75 ps at SS on
-# the second pass's wires has its buffer driver sized up, to a BUFx12 or from a BUFx12 to a BUFx16f.
-# The wires stay, and only the driver's own pins are routed again.
+# A clock buffer whose own output reads over 75 ps at SS is sized up in every pass. The timer can
+# read a driver's output slower than any of its loads: a macro's leaf buffer read 87.3 ps at its
+# output on the final database where its two clock pins read under 80, and no load rule saw it.
+# The third pass splits nothing, so there a clock net whose slowest load still reads over 75 ps on
+# the second pass's wires has its driver sized up too. A driver takes the first larger size of
+# its flavor that brings its output and loads to 75 ps or under, or the largest, so that its
+# latency changes no more than it must. The wires stay, and only the driver's own pins are routed
+# again. Nets split or drivers moved in this pass are left, since their wires are not yet drawn.
 set driver_limit 75.0
+set driver_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f}
 set sized_drivers {}
-if {$eco_leaves == 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+set split_nets [dict create]
+foreach line $split_leaves {
+  dict set split_nets [lindex $line 0] 1
+}
+proc clock_net_slews {net} {
+  set output 0.0
+  set loads 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
       continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+    set slew [get_property $pin slew_max]
+    if {[$iterm isOutputSignal]} {
+      set output [expr {max($output, $slew)}]
+    } else {
+      set loads [expr {max($loads, $slew)}]
     }
-    if {$driver eq "" || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> drive flavor]
-        || $drive >= 16 || [dict exists $moved [$driver getName]]} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[llength $pin] == 1} {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$worst <= $driver_limit} {
-      continue
-    }
-    set original [[$driver getMaster] getName]
-    set target [expr {$drive < 12 ? "BUFx12_ASAP7_75t_$flavor" : "BUFx16f_ASAP7_75t_$flavor"}]
-    replace_cell [$driver getName] $target
-    lappend sized_drivers [format "%s %.1f ps, %s to %s" [$net getName] $worst $original $target]
   }
+  return [list $output $loads]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [dict exists $split_nets [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUFx(\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> drive flavor]
+      || $drive eq "16f" || [dict exists $moved [$driver getName]]} {
+    continue
+  }
+  lassign [clock_net_slews $net] output loads
+  set worst [expr {$eco_leaves == 0 ? max($output, $loads) : $output}]
+  if {$worst <= $driver_limit} {
+    continue
+  }
+  set original [[$driver getMaster] getName]
+  set index [lsearch -exact $driver_sizes $drive]
+  if {$index < 0} {
+    continue
+  }
+  set target $original
+  lassign [list $output $loads] new_output new_loads
+  set larger [lrange $driver_sizes [expr {$index + 1}] end]
+  foreach size $larger {
+    set candidate BUFx${size}_ASAP7_75t_$flavor
+    if {[[ord::get_db] findMaster $candidate] eq "NULL"} {
+      continue
+    }
+    replace_cell [$driver getName] $candidate
+    set target $candidate
+    lassign [clock_net_slews $net] new_output new_loads
+    set new_worst [expr {$eco_leaves == 0 ? max($new_output, $new_loads) : $new_output}]
+    if {$new_worst <= $driver_limit} {
+      break
+    }
+  }
+  lappend sized_drivers [format "%s output %.1f ps, loads %.1f ps, %s to %s, then %.1f and %.1f ps" \
+    [$net getName] $output $loads $original $target $new_output $new_loads]
 }
 puts "ECO [llength $sized_drivers] clock drivers sized up"
 foreach line $sized_drivers {

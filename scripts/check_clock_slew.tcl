@@ -83,7 +83,8 @@ if {[catch {
 puts "clock_slew: [file tail $odb] at the slow corner, parasitics from $parasitics"
 
 # CLOCK PINS
-# Every load of a net from a clock port, through buffers, inverters and clock gates.
+# Every load of a net from a clock port, through buffers, inverters and clock gates, and the output
+# of each such buffer, inverter and gate.
 set kinds {}
 set pending {}
 foreach clock {core_clk reg_clk} {
@@ -123,6 +124,9 @@ while {[llength $pending] > 0} {
     }
     dict set kinds "[$inst getName]/$pin" $kind
     if {$next ne "" && [[$inst findITerm $next] getNet] ne "NULL"} {
+      # The SDC's clock-path limit holds at a driver's output as well as at its loads, and the
+      # timer can read a driver's output slower than every load on its net.
+      dict set kinds "[$inst getName]/$next" "$kind output"
       lappend pending [[$inst findITerm $next] getNet]
     }
   }
@@ -144,7 +148,7 @@ foreach name [dict keys $kinds] {
   dict incr counts [dict get $kinds $name]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
-foreach kind {register "clock gate" macro buffer other} {
+foreach kind {register "clock gate" macro buffer other "buffer output" "clock gate output"} {
   if {![dict exists $counts $kind]} {
     dict set counts $kind 0
   }
@@ -152,14 +156,16 @@ foreach kind {register "clock gate" macro buffer other} {
 puts [format "clock_slew: %d register, %d clock gate, %d macro and %d buffer pins, %d other loads" \
   [dict get $counts register] [dict get $counts "clock gate"] [dict get $counts macro] \
   [dict get $counts buffer] [dict get $counts other]]
-if {[dict get $counts register] == 0 || [dict get $counts macro] == 0} {
-  miss "the clock nets reach no register or no macro"
+puts [format "clock_slew: %d buffer and %d clock gate outputs" \
+  [dict get $counts "buffer output"] [dict get $counts "clock gate output"]]
+if {[dict get $counts register] == 0 || [dict get $counts macro] == 0 || [dict get $counts "buffer output"] == 0} {
+  miss "the clock nets reach no register, no macro or no buffer"
 }
 
-puts [format "%10s  %-10s  %s" "slew (ps)" kind pin]
+puts [format "%10s  %-17s  %s" "slew (ps)" kind pin]
 foreach row [lrange $rows 0 9] {
   lassign $row slew kind name
-  puts [format "%10.1f  %-10s  %s" $slew $kind $name]
+  puts [format "%10.1f  %-17s  %s" $slew $kind $name]
 }
 
 # VERDICT

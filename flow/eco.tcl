@@ -303,9 +303,9 @@ foreach line $split_leaves {
 }
 
 # CLOCK DRIVERS
-# A clock buffer whose own output reads over 75 ps at SS is sized up in every pass. The timer can
-# read a driver's output slower than any of its loads: a macro's leaf buffer read 87.3 ps at its
-# output on the final database where its two clock pins read under 80, and no load rule saw it.
+# A clock buffer whose own output reads over 75 ps at SS is sized up in every pass, since the SDC's
+# clock-path limit holds at outputs too and the timer can read a driver's output slower than any of
+# its loads: a macro's leaf buffer reads 15 to 18 ps more at its output than at its clock pins.
 # The third pass splits nothing, so there a clock net whose slowest load still reads over 75 ps on
 # the second pass's wires has its driver sized up too. A driver takes the first larger size of
 # its flavor that brings its output and loads to 75 ps or under, or the largest, so that its

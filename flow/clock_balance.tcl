@@ -265,9 +265,13 @@ puts "BALANCE $inserted delay buffers in all"
 # A buffer that drives only sinks takes the size and flavor that bring its sinks' mean arrival
 # nearest the target, twice over, since a new size changes the load on the buffer above.
 # A size that takes a sink's clock slew over 66 ps at SS is not taken, the limit of the ECO's leaf
-# split. The macros' clock pins load 25 fF each, so the sizing for latency alone gave four macro
-# leaves a BUFx5 and their clock pins 85 to 87 ps against the specification's 80 (rel-7).
+# split, nor one that takes the leaf buffer's own output over 75 ps, the limit of the ECO's driver
+# step. The macros' clock pins load 25 fF each, so the sizing for latency alone gave four macro
+# leaves a BUFx5 and their clock pins 85 to 87 ps against the specification's 80 (rel-7). The
+# SDC's clock-path limit holds at the buffer's output too, which reads slower than its loads: on
+# routed wires a BUFx8 macro leaf reads 66.0 ps at its clock pins and 87.5 ps at its output.
 set leaf_slew_limit 66.0                 ;# ps
+set leaf_output_limit 75.0               ;# ps
 proc max_sink_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -278,6 +282,16 @@ proc max_sink_slew {net} {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
+}
+
+# Whether the net's sinks and its driver's output are within their limits.
+proc leaf_slews_met {net} {
+  if {[max_sink_slew $net] > $::leaf_slew_limit} {
+    return 0
+  }
+  set driver [driver_of $net]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [expr {[get_property $pin slew_max] <= $::leaf_output_limit}]
 }
 
 proc mean_arrival {net} {
@@ -323,7 +337,7 @@ proc size_for_target {inst cells net target error} {
     }
     replace_cell [$inst getName] $cell
     set cell_error [expr {abs([mean_arrival $net] - $target)}]
-    if {$cell_error < $error && [max_sink_slew $net] <= $::leaf_slew_limit} {
+    if {$cell_error < $error && [leaf_slews_met $net]} {
       set best $cell
       set error $cell_error
     }
@@ -363,7 +377,7 @@ proc size_leaves {pass} {
     set net [[$inst findITerm Y] getNet]
     set best $original
     set best_error [expr {abs($latency - $group_target)}]
-    if {[max_sink_slew $net] > $leaf_slew_limit} {
+    if {![leaf_slews_met $net]} {
       set best_error Inf
     }
     lassign [size_for_target $inst $leaf_cells $net $group_target $best_error] best best_error

@@ -57,8 +57,11 @@ The check reads the slow libraries and ``constraints/func.sdc`` with
 extracted with the kit's ``rcx_patterns.rules``, a SPEF can be given as a
 second argument, and otherwise the placement estimates of the tree stage are
 used. The output says which. Every load of a net from ``core_clk`` or
-``reg_clk``, through buffers, inverters and clock gates, is judged. A load that
-is no register, clock gate, macro or buffer input fails as well.
+``reg_clk``, through buffers, inverters and clock gates, is judged, and so is
+the output of every such buffer, inverter and gate, since the SDC's
+clock-path limit holds there too and the timer can read a driver's output
+slower than all its loads. A load that is no register, clock gate, macro or
+buffer input fails as well.
 
 .. code-block:: text
 

@@ -81,6 +81,8 @@ own-checks-fail-demo:
 	$(call expect_miss,$(PYTHON) scripts/scan_shift.py $(DEMO_OUT)/scan_gate_enable.odb --out $(DEMO_OUT)/scan_gate_enable,$(DEMO_OUT)/scan_gate_enable.log)
 	$(call bad_database,clock_slew_weak_buffer)
 	$(call expect_miss,tclsh scripts/check_clock_slew.tcl $(DEMO_OUT)/clock_slew_weak_buffer.odb,$(DEMO_OUT)/clock_slew_weak_buffer.log)
+	$(call bad_database,clock_slew_driver_output)
+	$(call expect_miss,tclsh scripts/check_clock_slew.tcl $(DEMO_OUT)/clock_slew_driver_output.odb,$(DEMO_OUT)/clock_slew_driver_output.log)
 	$(call expect_miss,$(PYTHON) scripts/check_derates.py $(DEMO_ODB) --config tests/cases/derates_weak.toml --out $(DEMO_OUT)/derates_weak,$(DEMO_OUT)/derates_weak.log)
 	$(call bad_database,feedthrough_port)
 	$(call expect_miss,tclsh scripts/check_feedthrough.tcl $(DEMO_OUT)/feedthrough_port.odb,$(DEMO_OUT)/feedthrough_port.log)

@@ -1543,8 +1543,9 @@ Clocks, test and power
   slowest, since a buffer in front of them would delay their branches by a
   stage. One BUFx12 with 19 loads on 172 um gave 83.2 ps (rel-9).
 * A leaf buffer's size is chosen for its sinks' latency among those that keep
-  its sinks' clock slew at most 66 ps at SS. A macro's two clock pins load
-  50 fF, and routed, a BUFx5 gave them 87 ps and a BUFx8 66 ps (rel-7). A
+  its sinks' clock slew at most 66 ps at SS and its own output at most 75 ps.
+  A macro's two clock pins load 50 fF; routed, a BUFx8 gives them 66 ps and
+  its own output 87.5 ps, a BUFx12f 46.8 ps and 61.5 ps (rel-20). A
   leaf left early has the delay buffer that drives it alone sized for its
   target, and a macro leaf still more than 8 ps early takes a second delay
   buffer and a faster leaf. The banks of one level are balanced as one group

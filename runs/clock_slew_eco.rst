@@ -77,3 +77,48 @@ clock pins on the first pass's gate copies ``eco_gate_30`` and
 Not run: the whole three-pass ECO with both rules from rel-13's routed
 database, and the sign-off command on any trial. The first release run with
 both rules is rel-14.
+
+Driver outputs
+--------------
+
+The SDC's clock-path limit of 80 ps holds at every pin of a clock path, a
+buffer's or clock gate's output as well as its loads. A run of commit c92fcf8
+from a clean checkout, judged against that limit at every pin,
+read 87.3 ps at ``clkbuf_macro_2/Y`` (the leaf buffer of the level-6 macro)
+in both modes at SS, which the own check of that commit, judging loads only,
+could not see. The timer reads a leaf buffer's output well above its loads. On
+rel-20's database after the ECO's second pass, with its extracted wires, the
+sizes of ``clkbuf_macro_2`` read (``replace_cell`` in a timing session with
+the stage's SPEF, a probe not kept in the repository):
+
+===========  ===============  ==========================  ===================
+Size         Output (ps)      Macro clock pins (ps)       Pin arrival (ps)
+===========  ===============  ==========================  ===================
+BUFx6f       109.6            82.6                        314.0
+BUFx8        87.5             66.0                        311.2
+BUFx10       72.0             54.5                        302.1
+BUFx12       63.4             48.1                        300.7
+BUFx12f      61.5             46.8                        294.8
+BUFx16f      50.6             38.7                        292.6
+===========  ===============  ==========================  ===================
+
+A BUFx8 keeps the pins within the balance stage's 66 ps and misses at its
+output, as the reported 87.3 ps did; rel-20's balance stage gave this leaf a
+BUFx12f. The rules now:
+
+* The balance stage takes no leaf size that brings the leaf buffer's own
+  output over 75 ps at SS, besides its sinks over 66 ps (commit 76f6171). On
+  rel-20's tree database the changed stage gives the same netlist and every
+  instance the same cell and place as rel-20's own balance stage.
+* Every ECO pass sizes up a clock buffer whose own output reads over 75 ps
+  at SS, and the third also one with a load over 75 ps, to the first larger
+  size of its flavor that brings both to 75 ps or under, or to a BUFx16f
+  (commit 66449d2). In rel-20 no driver qualified in any of the three passes.
+* The own clock slew check judges every buffer and clock gate output on the
+  clock nets as well as every load (commit 66449d2). On the bad input
+  ``tests/cases/clock_slew_driver_output.tcl`` (``clkbuf_macro_2`` made a
+  BUFx8 on rel-20's second-pass database) it fails on that output alone,
+  82.5 ps with the check's own extraction, where every load reads 68.3 ps or
+  less; the check of commit c92fcf8 passes the same database (15,395 clock
+  pins at most 68.3 ps). The bad case leaves the old output pin's wire end
+  in place, which the extraction reports (RCX-0114).

@@ -65,14 +65,21 @@ buffer input fails as well.
 
 .. code-block:: text
 
-   clock_slew: 4_2_cts_repair.odb at the slow corner, parasitics from placement estimates (no routed clock net)
-   clock_slew: 11612 register, 152 clock gate, 18 macro and 2758 buffer pins, 0 other loads
-         66.1  macro       u_tree.g_level\[8\].g_macro.u_level.g_bank\[3\].u_sram.g_128.u_macro/rclk
-   CLOCK SLEW PASSED: 14540 clock pins at most 66.1 ps, limit 80 ps
+   clock_slew: final.odb at the slow corner, parasitics from extracted from the routing of 2656 clock nets (asap7/rcx_patterns.rules)
+   clock_slew: 12556 register, 962 clock gate, 18 macro and 1859 buffer pins, 0 other loads
+   clock_slew: 1692 buffer and 962 clock gate outputs
+         72.6  buffer output      clkbuf_macro_0/Y
+         72.4  buffer output      clkbuf_macro_1/Y
+         68.3  clock gate         eco_gate_23/CLK
+   CLOCK SLEW PASSED: 18049 clock pins at most 72.6 ps, limit 80 ps
 
-The ten worst pins are all macro clock pins, at 65.6 to 66.1 ps. It takes
-about 20 s. On ``3_place.odb``, which has no tree, every clock pin fails
-(9,561 ps worst), as expected.
+That is rel-20's final database inside its ``make signoff`` (three of the ten
+worst lines shown). The two worst pins are the outputs of the single macros'
+leaf buffers; every load reads 68.3 ps or less. It takes
+about 2 minutes with the extraction. On ``3_place.odb``, which has no tree,
+the check before it read outputs failed every clock pin (9,561 ps worst); the
+present check stops there with status 2, since it finds no clock buffer (read
+from the script, not run).
 
 Derates
 -------
@@ -159,8 +166,13 @@ seen. The testbench now releases the resets during the shift.
 Not run or not checked
 ----------------------
 
-* No routed database existed, so the extraction path and the SPEF argument of
-  the clock transition check have not been run.
+* The clock transition check's extraction path has run on rel-20's routed
+  databases; its SPEF argument has not been run.
+* The driver output case was run by hand on rel-20's second-pass database
+  (``5_4_eco.odb``): the check failed with status 1 on ``clkbuf_macro_2/Y``
+  alone (82.5 ps), and the check of commit c92fcf8 passed the same database
+  (15,395 pins at most 68.3 ps). ``make own-checks-fail-demo`` with this case
+  has not been run.
 * The shift simulation has no delays. Shift hold and setup are sign-off's
   timing of the shift mode.
 * The derate check reads back about 40 arcs of each kind on four paths of each

@@ -160,3 +160,9 @@ rel-18-gr,81be1b3 and 3ba2084 (global route after repair; read while running),5_
 rel-18-route,81be1b3 and 3ba2084 (routed and extracted; read while running),5_route,,0.00694,0,-0.0063,0,0,,,rebuild_timing.rst
 rel-18-eco2,81be1b3 and 3ba2084 (after the ECO's second pass; read while running),5_4_eco,,0.00815,0,0.00394,,0,,,rebuild_timing.rst
 rel-18-final,81be1b3 and 3ba2084 (final stage's report; before sign-off),final,,0.00815,0,0.00401,,0,,,rebuild_timing.rst
+rel-20-place,c92fcf8 (make signoff SIGNOFF_RECORD=--record from a clean clone; read while running),3_place,71625,0.00436,0,0.0112,,,14332,0.53,rebuild_timing.rst
+rel-20-cts,c92fcf8 (tree repair; read while running),4_cts,,-0.00558,-0.05296,0.01,,,15289,0.56,rebuild_timing.rst
+rel-20-gr,c92fcf8 (global route after repair; read while running),5_1_global_route,79944,0.00995,0,-0.00738,0,,15293,0.56,rebuild_timing.rst
+rel-20-route,c92fcf8 (routed and extracted; read while running),5_route,,0.00694,0,-0.0063,0,0,,,rebuild_timing.rst
+rel-20-eco2,1a06ca6 (after the ECO's second pass; read while running),5_4_eco,,0.00815,0,0.00394,,0,,,rebuild_timing.rst
+rel-20-final,1a06ca6 (final stage's report; before sign-off),final,,0.00815,0,0.00401,,0,15336,0.57,rebuild_timing.rst

@@ -17,16 +17,16 @@ obe,bench_refused_full_side_mops,333.3
 obe,bench_reg_cut_writes_wrong,0
 obe,bench_status_reads_wrong,0
 obe,bench_update_mops,71.5
-obe,cell_area_um2,12562.1
-obe,core_area_um2,26530.9
-obe,die_area_um2,27249.4
+obe,cell_area_um2,12771.7
+obe,core_area_um2,27068.8
+obe,die_area_um2,27794.5
 obe,excepted_endpoints,188
 obe,exceptions,10
-obe,hold_slack_ns,0.00401
+obe,hold_slack_ns,0.004012
 obe,max_delays_ns,1
 obe,period_ns,1
-obe,power_mw,72.5798
-obe,setup_slack_ns,-0.071354
-obe,synth_cells,63885
-obe,timed_endpoints,53566
-obe,wire_length_um,564484
+obe,power_mw,73.0867
+obe,setup_slack_ns,0.00815
+obe,synth_cells,66468
+obe,timed_endpoints,53600
+obe,wire_length_um,569849

@@ -166,3 +166,4 @@ rel-20-gr,c92fcf8 (global route after repair; read while running),5_1_global_rou
 rel-20-route,c92fcf8 (routed and extracted; read while running),5_route,,0.00694,0,-0.0063,0,0,,,rebuild_timing.rst
 rel-20-eco2,1a06ca6 (after the ECO's second pass; read while running),5_4_eco,,0.00815,0,0.00394,,0,,,rebuild_timing.rst
 rel-20-final,1a06ca6 (final stage's report; before sign-off),final,,0.00815,0,0.00401,,0,15336,0.57,rebuild_timing.rst
+rel-20-signoff,a3e9a21 (sign-off run of make signoff; SIGNOFF OPEN 27 passed; open goals),signoff,80309,0.00815,0,0.004012,0,0,27794,0.567,rebuild_timing.rst
